@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began, in passes that looked
+for faults in ordinary operation, in limits, errors and mode changes, and in the budgets. Each finding came
+with a concrete failing case. A second review later worked four cases through the refined design. The
+table keeps each finding, its fix and the test or run that covers it. R marks a serious finding, M a
+moderate one and S a case of the second review.
+
+Bench runs are selected with ``+test=NAME`` on the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - MISO driven on the free-running 8-cycle strobe: synchronizer and edge detect (up to 25.5 ns), a wait
+       for the strobe (up to 60 ns) and the pad (4.2 ns) add to about 90 ns against the 50 ns half period
+       at 10 MHz, so 7 of 8 strobe phases give wrong bits while static timing passes.
+     - serious
+     - ``spi_miso`` is the shift register's last stage and loads in the cycle after the synchronized SCK
+       fall, valid under 40 ns. It still changes at most once in 8 cycles.
+     - ``+test=miso_phase``, SCK phase swept against ``clk``
+   * - R2
+     - A replay started at the slot start ended by cycle 4,888, before the next search (6,862 to 8,062),
+       and whole-run activity showed the lanes busy 10% of the time, so the grid would be sized for about
+       half the real peak current.
+     - serious
+     - The replay is locked to the write pointer and runs through the whole next slot. Power, IR and EM are
+       taken over the search window only.
+     - ``+test=workload``, with the assertion that the demodulator is active in each search window
+   * - R3
+     - The unique word's phase was discarded. With a true carrier phase of 100 degrees a decision-directed
+       loop settles at 10 degrees and the payload comes out one quadrant off, in about 3 slots of 4.
+     - serious
+     - The replay starts at the first unique-word sample and the carrier loop trains on the known word
+       before the payload.
+     - ``+test=random_phase``, every quadrant, every payload decision checked
+   * - R4
+     - After one run the TAP's request and the core's history flop were both 1. ``rst_n`` alone cleared
+       the history, and MBIST started in functional mode. ``trst_n`` alone, or power-up with TCK idle,
+       did the same.
+     - serious
+     - The request is a level held while the MBIST instruction is current. The core starts only on a level
+       that it has seen low since its own reset ended.
+     - ``+test=mbist_resets``, each reset alone in each cycle of the handshake
+   * - R5
+     - A random 64-bit word passes eight byte parities with probability 1/256, so at power-up a garbage
+       state is loaded as valid with 86% probability over 512 words, and ``rst_n`` during a write can
+       leave a good-parity word at address 0.
+     - serious
+     - RAM contents are not kept across ``rst_n``. The init sweep writes the reset state to both state RAMs,
+       host RAM access is refused meanwhile, and hopping waits for the host's pattern and enable.
+     - ``+test=init_busy``, and the sign-off gate-level runs from random start states
+   * - R6
+     - A bad pattern word left the index at 0. The search wrote a noise peak into state 0, the next real
+       visit to channel 0 missed its unique word, and the demodulator emitted unmarked symbols.
+     - serious
+     - A bad pattern word voids its slot: no retune, ``fe_rx_en`` low, no write-back, no symbols, and the
+       slot number is recorded.
+     - ``+test=pattern_parity``, a pattern word written with inverted parity
+   * - R7
+     - TDO at pin timing: 7 ns remain after the 40 ns output delay and 3 ns of uncertainty, against about
+       7.8 ns for the TCK pad, a balanced TCK tree, the flop and a 16 mA pad at 10 pF.
+     - serious
+     - ``tck`` and ``tdo`` on adjacent pads, a 30 mA pad for ``tdo``, and the TDO flop on its own short TCK
+       branch, listed as an offset register.
+     - Sign-off timing of ``tdo`` in every mode at the slow corner
+   * - R8
+     - Turned SRAMs have their Metal4 supply stripes parallel to the horizontal Metal5 straps, so nothing
+       connects them, and vertical Metal5 would cut the tracks of the ADC bus and east pads.
+     - serious
+     - Only the two thin state RAMs are turned, and vertical TopMetal1 straps reach their stripes with
+       stacked vias. The other macros take horizontal Metal5 straps.
+     - The CI flow checks (unconnected supply), sign-off grid and macro checks
+   * - M1
+     - Mixing timing offsets in a pass gave 65 or 66 streaming cycles, and pass counts that did not scale
+       with the lane count.
+     - moderate
+     - One timing offset a pass, ``9 x ceil(16 / LANES)`` passes of 64 cycles, with the overhead budgeted.
+     - ``+test=workload``, ``FIGURE search_cycles`` at most 1,200
+   * - M2
+     - 32-bit soft symbols need 163% of the 10 Mb/s link.
+     - moderate
+     - 4-bit I and Q, four symbols a word, a slot in 46 us (45% of the link).
+     - ``+test=workload``, the host reading every slot at 10 MHz with no overflow
+   * - M3
+     - A slot counted in core cycles drifts against the asynchronous ADC clock, about 6.6 samples between
+       visits to one frequency at 50 ppm.
+     - moderate
+     - The slot is counted in decimated samples.
+     - ``+test=drift``, ``adc_clk`` off its nominal frequency
+   * - M4
+     - ``BIST_EN`` switches only the macro inputs. Read data would reach the hop controller and checkers,
+       host writes would be lost silently, and the Liberty model times read data from the functional clock
+       only.
+     - moderate
+     - Functional units in synchronous reset during a run, flags masked, SPI busy, and both macro clock pins
+       on one net.
+     - ``+test=mbist_host``, and the MBIST simulation through the TAP on the final netlist
+   * - M5
+     - March C- at speed on all seven macros at once draws about 34 mW in the SRAMs.
+     - moderate
+     - One macro at a time.
+     - Power of the MBIST workload against the search window (not yet run)
+   * - M6
+     - A glitch on ``scan_en`` in functional mode would switch every scan flop and open every clock gate.
+     - moderate
+     - The internal scan enable is ``scan_en & test_mode``.
+     - ``+test=scan_en_func``
+   * - M7
+     - A stuck host flag at the end of a single-rail checker hides every later error.
+     - moderate
+     - Both registered rails and sticky "seen 01" and "seen 10" bits go to the host, and a load needs a
+       code word.
+     - Unit test ``tests/unit/checkers``, a stuck-at on every node and on each final rail
+   * - M8
+     - After a short ``rst_n`` during a write, ``spi_cs_n`` is already low and the data byte is decoded as
+       a command.
+     - moderate
+     - A frame is accepted only after ``spi_cs_n`` has been seen high since the reset.
+     - ``+test=spi_reset``, ``rst_n`` in mid-frame
+   * - M9
+     - Macro input hold is 0.85 to 1.03 ns at the slow corner against about 0.27 ns of clock-to-output.
+     - moderate
+     - The macros are clocked about 0.7 ns early.
+     - Sign-off timing, hold into the macros at the slow and fast corners
+   * - M10
+     - Clock tree and repairs add 15 to 20% of cell area, so a routed 56% would need a larger core than
+       planned.
+     - moderate
+     - 56% is the synthesized netlist with scan plus the macros over the core. The routed figure is
+       recorded as well.
+     - The CI flow checks (floorplan)
+   * - S1
+     - Counting in decimated samples still follows the ADC clock, not the transmitter's. At 50 ppm the
+       burst moves 0.026 samples a slot and leaves the search window of 4 samples after about 150 slots.
+     - moderate
+     - One sample is dropped or repeated in the guard of the slot after each detected burst with
+       ``t_best`` not 0, so the slot tracks the received timing indefinitely.
+     - ``+test=drift``, and the model's unit tests
+   * - S2
+     - A slot without a burst wrote a noise peak as the frequency's state and moved the slot grid at
+       random.
+     - moderate
+     - Below ``DETECT_THRESHOLD`` the saved state is kept, no slip is made, and the header says "not
+       detected".
+     - The model's unit tests and the top-level scenario, which has a hop without a burst
+   * - S3
+     - March C- leaves all-zero or all-one words in the pattern and state RAMs. Both fail odd parity, so
+       hopping after a run would void every slot or run every hop from the reset state.
+     - serious
+     - After every run, completed or aborted, hopping is disabled, ``pattern_valid`` is cleared and the
+       state RAMs are re-initialized. The host reloads the pattern.
+     - ``+test=mbist_host`` and ``+test=mbist_resets``
+   * - S4
+     - A hop that ran from the reset state after a state parity error was not written back, so the bad word
+       stayed and every later visit to that frequency ran from the reset state.
+     - moderate
+     - Such a hop is written back if its burst is detected, so one upset costs at most the stored state.
+       The sticky flags and slot number remain.
+     - ``+test=pattern_parity``, with a state word written with inverted parity

@@ -1,0 +1,680 @@
+==========================
+Pager chip specification
+==========================
+
+The pager chip is the baseband of a frequency-hopped TDMA satellite paging receiver. It takes I/Q samples
+from an external 8-bit ADC at 20 Msps, retunes an off-chip synthesizer at each hop, searches each burst's
+unique word over 144 frequency and timing hypotheses, demodulates the payload and keeps soft symbols for a
+host that reads them over SPI. It is one flat level, ``pager_chip``, with its pad ring in IHP SG13G2: 60
+pads, about 31,000 standard cells and 7 SRAMs, with the core clock at 117.5 MHz.
+
+The ports, registers and memory map are given in *Pager chip interface*. This document gives the design,
+its numeric formats and budgets, and the floorplan and power grid that follow from them. The Python
+reference model in the repository follows the formats below bit for bit, and the unit and top-level test
+vectors come from it.
+
+Overview
+========
+
+A slot is one hop. It lasts 512 decimated samples at 5 Msps (102.4 us, nominally 12,032 core cycles) and
+holds 8 symbols of synthesizer settling guard, the 64-symbol unique word, 52 payload symbols and 4 symbols
+of margin for the timing search. Symbols are QPSK at 1.25 Msym/s, so there are 4 decimated samples a
+symbol, 23.5 core cycles a sample and 94 core cycles a symbol.
+
+The core has seven units:
+
+- The input stage captures the ADC on ``adc_clk``, crosses into ``clk`` through an 8-entry asynchronous
+  FIFO, removes the carrier offset with an NCO, decimates by 4 in two halfband stages and writes one slot
+  into one bank of the ping-pong sample buffer.
+- The hop controller walks the hop pattern, programs the synthesizer over its 3-wire port, drives the front
+  end and, at each slot start, loads the carrier and timing state saved for the slot's frequency.
+- The correlator bank has ``LANES`` lanes (8). Each lane correlates the buffered unique word against one
+  frequency and timing hypothesis.
+- The peak search picks the best hypothesis, refines it with its neighbours and writes the new state back.
+- The demodulator replays the previous slot with a timing interpolator, a Gardner timing loop, a fine
+  de-rotator and a carrier loop, and writes soft symbols to the symbol buffer.
+- The host interface is an SPI slave with the register file, the interrupt and the host's RAM access.
+- The test unit holds the IEEE 1149.1 TAP with boundary scan, the MBIST controller and the scan control.
+
+The search always overlaps the replay of the previous slot. That overlap, with every lane busy, is the
+peak workload on which power, IR drop and electromigration are judged.
+
+Clocks and resets
+=================
+
+We have three clocks, asynchronous to each other:
+
+=========== ============ =================================================================
+Clock       Period       Drives
+=========== ============ =================================================================
+``clk``     8.5106 ns    everything in the core except the ADC capture and the TAP
+``adc_clk`` 50 ns        ADC capture registers, FIFO write side and its reset synchronizer
+``tck``     100 ns       TAP, boundary-scan register, TAP side of the MBIST handshake
+=========== ============ =================================================================
+
+SPI SCK is not a clock inside the chip. It is synchronized and oversampled by ``clk``.
+
+Crossings are the FIFO's Gray pointers in both directions, the SPI inputs and the MBIST run level through
+two-flop synchronizers (``sync_2ff``), and the MBIST status back into ``tck`` through synchronizers. Each
+crossing is bounded by a maximum delay of 8.5 ns.
+
+Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) stop each lane, the peak search and the demodulator
+when they are idle. The gates' scan enable is the internal scan enable.
+
+Each reset acts alone, and neither reset clears the other's logic.
+
+``rst_n`` (chip reset)
+   Asserted asynchronously and released through ``reset_sync`` in ``clk`` and in ``adc_clk``. It must be
+   held low for at least 200 ns (4 ``adc_clk`` periods) with ``clk`` and ``adc_clk`` running. That covers
+   the two synchronizer stages of each clock, the FIFO pointers and the ADC capture. It clears every
+   register of the ``clk`` and ``adc_clk`` domains, including the MBIST controller, and leaves the TAP
+   alone. RAM contents are not kept. After the release the hop controller writes the reset state to all
+   256 entries of both state RAMs (the init sweep, 256 cycles and a few more), and the host's accesses get
+   the busy status until it ends. ``CTRL`` and ``PATTERN_LEN`` return to zero, so the pattern is not valid
+   and hopping stays off until the host loads the pattern and enables it. The SPI slave takes a frame only
+   once ``spi_cs_n`` has been seen high after the release. An MBIST run starts only after the run level has
+   been seen low after the release.
+
+``trst_n`` (TAP reset)
+   Asynchronous, at least 100 ns (one TCK period) low, or five TCK cycles with TMS high. It puts the TAP in
+   Test-Logic-Reset with IDCODE in the instruction register and clears the MBIST data register, so the run
+   level falls. If a run was in progress it is aborted, and the rules after an MBIST run apply. It does not
+   reset any core register.
+
+MBIST synchronous reset
+   While a run is active the functional units are held in synchronous reset, their error flags are masked
+   and the host gets the busy status.
+
+At power-up ``trst_n`` must be held low together with ``rst_n`` (see *Integration notes*, section
+Power-up and reset).
+
+Slot schedule
+=============
+
+The slot is counted in decimated samples and never in core cycles, because ``adc_clk`` is asynchronous to
+``clk``. The hop strobe, the state load and the bank swap all follow the write index ``j`` (0 to 511) of the
+sample writer, which is also the address in the bank. Symbol ``k`` (0 to 115 over the unique word and the
+payload) is nominally centred on sample ``32 + 4k``.
+
+====== ============ ===================================================================================
+j      Core cycle   Event
+====== ============ ===================================================================================
+0      0            slot start, bank swap, hop-state read, NCO load register written
+8      188          a pending slip is applied (drop or repeat one sample)
+24     564          first demodulator read of the previous slot's bank
+32     752          first unique-word sample
+287    6,745        last unique-word sample
+288    6,768        first payload sample, last sample that the correlator can read
+292    6,862        search starts in the current bank
+343    8,062        latest end of the search, 1,200 cycles after its start
+384    9,024        pattern word of the next slot read and checked, synthesizer frame starts
+495    11,633       last payload sample
+500    11,750       last demodulator read of the previous slot
+511    12,009       last sample of the slot
+====== ============ ===================================================================================
+
+During slot n the input stage writes bank n mod 2 through port A. The correlator reads the same bank
+through port B from ``j = 292`` on, and the search and write-back finish inside slot n. During slot n+1 the
+demodulator replays slot n from bank n mod 2 through port B, locked to the writer: when the writer writes
+sample ``j`` of the new bank, the demodulator reads sample ``j`` of the old one, from 24 to 500. The
+demodulator latches slot n's search result at slot n+1's start, before slot n+1's search overwrites it.
+Port B of a bank therefore belongs to the correlator in the slot in which the bank is written and to the
+demodulator in the next.
+
+The peak workload window is ``j = 292`` to ``j = 343`` of every slot after the first. In it all lanes run
+while the demodulator replays the previous slot. Power, IR drop and electromigration are taken over this
+window only, because the lanes, about 60% of the cells, are busy for about 10% of a slot and an average
+over a whole run would size the grid for half the real peak current. The workload bench prints the window
+as ``FIGURE`` lines and asserts that the demodulator is active in each window.
+
+Units and number formats
+========================
+
+All formats are two's complement unless they are called unsigned. ``>>>`` is an arithmetic shift, which
+rounds towards minus infinity.
+
+Sine and cosine table
+---------------------
+
+``sincos_table`` maps an 8-bit phase ``p`` (angle ``2 pi p / 256``) to
+``cos_v = floor(127 cos(2 pi p / 256) + 0.5)`` and ``sin_v = floor(127 sin(2 pi p / 256) + 0.5)``, both
+signed 8 bit. It is a hand-written quarter-wave table of 65 entries with the symmetries of the quadrants,
+and it is shared by the NCO, the lanes and the fine de-rotator.
+
+A rotation by ``exp(-j theta)`` uses the table at the index of ``theta``::
+
+   yI = (xI * c + xQ * s) >>> 7
+   yQ = (xQ * c - xI * s) >>> 7
+
+Input stage
+-----------
+
+``adc_i`` and ``adc_q`` are 8-bit, captured on the rising edge of ``adc_clk`` and passed through the
+FIFO of 8 entries. The FIFO cannot fill, because the ``clk`` side takes one sample in 5.875 cycles on
+average and can read one every 4 cycles.
+
+The carrier NCO runs once per 20 Msps sample with a 24-bit phase and a 24-bit frequency word. The output
+sample is rotated by ``phase[23:16]`` before the increment, and then ``phase <= phase + freq``. The
+de-rotated samples are 9-bit (``|y| <= 254``), so no saturation is needed.
+
+A load from the hop controller writes the NCO's load register, and from then on the NCO counts as loaded.
+The NCO numbers its input samples ``n`` from ``rst_n``, as the halfband stages do, and applies the waiting
+word at the next sample whose ``n`` is a multiple of 4. That sample is rotated by phase 0, ``freq`` takes
+the new word, and ``phase`` restarts from it. The accumulator and its load mux are one cycle and are not
+pipelined.
+
+- A load in the cycle in which such a sample enters waits for the next multiple of 4.
+- A second load before the word is applied replaces it.
+- ``srst`` clears the load register, the phase and the frequency, but not the sample count.
+
+The load point does not depend on the timing of the crossing. Decimated sample ``m`` is written at
+``j = 0`` 15 cycles after ADC sample ``4m + 3`` enters the NCO, and the hop controller writes the load
+register within 5 cycles of that write (the state RAM address follows ``slot_start`` by one cycle). By then
+ADC sample ``4m + 4`` has entered and sample ``4m + 8`` has not, so the new word applies from ADC sample
+``4(m + 2)``. The input stage bench checks this window at every slot start and measures 9 cycles of margin
+at each end.
+
+Both halfband stages use the same integer coefficients, divided by 512::
+
+   h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3]
+
+A stage numbers its 9-bit inputs ``x[n]`` from its reset (inputs before the reset count as zero). After
+each odd input ``n`` it gives::
+
+   y = sat9((sum over i = 0..10 of h[i] * x[n - i] + 256) >>> 9)
+
+where ``sat9`` clamps to -256..255. The gain at DC is one, and the sum of the tap magnitudes (1.2) lets a
+full-scale input reach the clamp. Stage 1 takes the NCO output to 10 Msps and stage 2 takes it to 5 Msps.
+Decimated sample ``m`` is produced after ADC sample ``4m + 3`` and is centred on ADC sample ``4m - 12``.
+
+The sample writer stores one decimated sample a word, ``[31:16]`` I and ``[15:0]`` Q, each sign-extended
+from 9 bits. After ``j = 511`` the bank toggles and ``j`` returns to 0 with a ``slot_start`` pulse.
+
+Slip tracking
+   The peak search can request one slip per slot, and only for a detected burst: a drop when
+   ``t_best > 0`` and a repeat when ``t_best < 0``. The writer applies it at ``j = 8`` of the next slot, in
+   the guard. A drop discards the next decimated sample without advancing ``j``. A repeat writes the same
+   sample at ``j`` and ``j + 1``. The header of that slot carries the "slip applied" flag, and
+   ``SLIP_COUNT`` adds one for a drop and subtracts one for a repeat. With one sample a slot, the slot grid
+   follows the received timing for as long as the link lasts, which covers a ``clk`` or ``adc_clk`` offset
+   of up to one sample in 512 (about 2,000 ppm).
+
+Hop controller
+--------------
+
+Hopping runs when ``CTRL.enable`` is set, the pattern is valid and the init sweep has ended. At
+``j = 384`` of slot n the controller reads the pattern word of slot n+1 (the pattern index walks 0 to
+``PATTERN_LEN - 1`` and wraps) and checks its parity. A good word starts the synthesizer frame, the 24-bit
+word ``{SYN_HIGH[15:0], index[7:0]}`` sent MSB first. ``syn_data`` is set up, ``syn_clk`` is high for one
+strobe period and low for one (one bit in 16 cycles), and ``syn_le`` is high for one strobe period after
+the last bit. The frame takes about 400 cycles and ends long before the slot boundary. At the boundary
+``fe_hop`` pulses for one strobe period, ``fe_gain`` takes the pattern word's gain, and ``fe_rx_en`` is high
+for the slot.
+
+At ``slot_start`` of slot n+1 the controller reads the carrier and timing words of the slot's frequency
+index from both state RAMs in the same cycle and checks both. If both are good, the carrier word's
+frequency goes to the NCO and the timing word's ``mu`` goes to the peak search. If either is bad, both are
+taken as the reset state (frequency 0, ``mu`` 0), header flag bit 1 is set, and ``STATE_ERR_SLOT`` takes
+the slot number.
+
+The slot number (``SLOT_COUNT``) counts slots from the first hop after hopping was enabled, which is slot
+number 0.
+
+State and pattern words
+   Data bits are packed seven to a byte. Byte ``i`` holds data bits ``[7i+6:7i]`` in its bits ``[6:0]`` and
+   its odd parity bit in bit 7.
+
+   ============== ===================================================================================
+   Word           Data bits
+   ============== ===================================================================================
+   carrier state  ``[23:0]`` NCO frequency word, ``[39:24]`` slot number of the last detection,
+                  ``[55:40]`` zero
+   timing state   ``[7:0]`` ``mu`` (signed, 1/256 sample), ``[23:8]`` slot number of the last detection,
+                  ``[31:24]`` last ``t_best`` (signed), ``[55:32]`` zero
+   hop pattern    ``[7:0]`` frequency index (state RAM address), ``[9:8]`` ``fe_gain``, ``[13:10]`` zero
+   ============== ===================================================================================
+
+   The reset state is all data bits zero, which is ``8'h80`` in every byte.
+
+Correlator bank
+---------------
+
+The search of slot n starts when ``j`` reaches 292 in the current bank, if the slot is active (hopping on
+and the pattern word good). A hypothesis is a timing offset ``t`` (-4 to +4 samples) and a frequency bin
+``b`` (0 to 15). The passes run for ``t`` from -4 to +4 and, inside that, for group ``g`` from 0 to
+``GROUPS - 1`` with ``GROUPS = ceil(16 / LANES)``. Lane ``l`` takes bin ``b = g * LANES + l``, and a lane
+whose bin is 16 or more is idle with a magnitude of 0. Every lane of a pass sees the same broadcast sample,
+so a pass covers one timing offset. Each pass streams exactly 64 cycles, and passes follow back to back.
+With 8 lanes there are ``9 x 2 = 18`` passes and 1,152 streaming cycles.
+
+In a pass each lane starts with ``theta = 0`` (16 bit) and adds ``step_b = ((b - 8) * BIN_STEP) mod 2^16``
+after each symbol. ``BIN_STEP`` is unsigned 16 bit, 0x0200 after reset, which puts the bins 9.77 kHz apart.
+For ``k`` = 0 to 63 the lane takes sample ``32 + 4k + t``, rotates it by ``theta[15:8]`` to a 10-bit
+``r``, and strips the unique-word symbol ``(aI, aQ)``, where bit 0 is +1 and bit 1 is -1::
+
+   accI += aI * rI + aQ * rQ
+   accQ += aI * rQ - aQ * rI
+
+The accumulators are 18-bit and cannot overflow. The magnitude is
+``max(|accI|, |accQ|) + (min(|accI|, |accQ|) >> 1)``, unsigned 17 bit (clamped, though 64 full-scale
+symbols reach only 97,536).
+
+The unique word comes from eight host registers. Register ``w`` holds symbols ``8w`` to ``8w + 7``, with
+symbol ``8w`` in bits ``[15:14]`` (``uI``, ``uQ``) and symbol ``8w + 7`` in bits ``[1:0]``.
+
+Peak search and refinement
+--------------------------
+
+The best hypothesis is the first strictly greater magnitude in pass order, and within a pass in lane
+order. The search keeps the four neighbours of the best one: ``up`` at ``(t - 1, b)``, ``down`` at
+``(t + 1, b)``, ``left`` at ``(t, b - 1)`` and ``right`` at ``(t, b + 1)``. A neighbour outside the grid
+counts as 0, so at an edge of the grid the refinement steps inwards. With ``quarter = m_best >> 2``:
+
+- ``dmu`` is +64 when ``down - up > quarter``, -64 when ``up - down > quarter``, else 0.
+- ``dq`` is +1 when ``right - left > quarter``, -1 when ``left - right > quarter``, else 0.
+- The burst is detected when ``m_best[16:1] >= DETECT_THRESHOLD`` (0x0400 after reset).
+- The new carrier word is ``old + (((b - 8) * BIN_STEP + dq * (BIN_STEP >>> 2)) << 4)``, wrapped to 24 bits.
+- The new ``mu`` is ``sat8(old mu + dmu)``, clamped to -128..127.
+
+A detected burst in an active slot has both state words written back at the slot's index, with parity
+generated, and a slip requested when ``t_best`` is not 0. Below the threshold nothing is written, the saved
+state stays, no slip is requested and the header says "not detected". The demodulator still produces the
+slot's words.
+
+The result to the demodulator holds ``t_best``, ``b_best``, ``dq``, the new ``mu``, the detected bit, the
+frequency index, the slot number and the flags. ``LAST_RESULT`` shows ``b_best``, ``t_best + 4`` and the
+detected bit.
+
+Demodulator
+-----------
+
+The demodulator replays slot n during slot n+1 if slot n was active. For symbol ``k`` (0 to 115) it uses
+``p_k = 32 + 4k + t_best`` and the current ``mu`` (signed, 1/256 sample, starting at the result's ``mu``).
+Per rail::
+
+   mu >= 0:  y = s[p] + ((mu * (s[p + 1] - s[p])) >>> 8)
+   mu <  0:  y = s[p] + ((mu * (s[p] - s[p - 1])) >>> 8)
+
+The mid sample ``y_mid_k`` is the same formula at ``p - 2``. The results fit in 11 bits.
+
+Timing loop
+   For ``k >= 1``, ``e_t = Re{(y_k - y_(k-1)) * conj(y_mid_k)}`` and after symbol ``k``
+   ``mu <= sat8(mu - sign(e_t))``, with ``sign(0) = 0``. The new ``mu`` is used from the next symbol. A
+   late sample gives ``e_t > 0``, so ``mu`` steps down. The step is 1/256 sample a symbol and the sign of
+   ``e_t`` is noisy on random data, so from a quarter sample off the loop moves ``mu`` by 4 to 20 steps
+   towards the burst's timing within one slot. It trims the search's ``mu`` and does not replace it.
+
+Fine de-rotator and carrier loop
+   ``z`` is ``y`` rotated by ``phi[15:8]`` and kept as 12-bit. ``phi`` (16 bit) starts at 0 and ``omega``
+   (16 bit, phase a symbol) starts at ``(b_best - 8) * BIN_STEP + dq * (BIN_STEP >>> 2)``. For ``k < 64``
+   the reference ``a`` is the unique-word symbol, and for ``k >= 64`` it is the decision (``aI = -1`` when
+   ``zI < 0``, else +1, and the same for Q). The error ``e = aI * zQ - aQ * zI`` is scaled up to
+   ``es = e * 256`` (21 bits), and after symbol ``k``::
+
+      omega <= omega + (es >>> KI_SHIFT)
+      phi   <= phi + omega_new + (es >>> KP_SHIFT)
+
+   Both wrap at 16 bits. ``KP_SHIFT`` and ``KI_SHIFT`` come from ``LOOP_GAIN`` (3 and 9 after reset).
+   Training on the known word also removes the QPSK phase ambiguity.
+
+   At the nominal burst level (80 LSB a rail at the ADC) ``e`` is about ``160 sin(phase error)``, so the
+   reset shifts correct about half of the phase error at each symbol and change ``omega`` by about 0.4
+   degrees a symbol for each radian of error. The loop then pulls in any carrier phase within the 64
+   training symbols. The model's tests sweep the phase at the first unique-word symbol from 0 to 345
+   degrees in 15 degree steps, with and without noise (5 LSB a rail), and every payload decision is
+   right. The same holds at burst levels from 30 to 127 LSB.
+
+Soft symbols
+   For ``k >= 64``, ``sI = sat4(zI >>> SOFT_SHIFT)`` and ``sQ`` likewise, clamped to -8..7, with
+   ``SOFT_SHIFT`` 5 after reset. Four symbols make a word, the first in ``[31:24]`` as ``{sI, sQ}``. The 52
+   payload symbols make 13 words, after a header word
+   ``{slot_number[15:0], freq_index[7:0], flags[7:0]}``. Flag bit 0 is detected, bit 1 is a state parity
+   error (the hop ran from the reset state) and bit 2 is a slip applied in this slot.
+
+A slot takes 14 words, and a symbol bank of 512 words holds 36 slots (words 504 to 511 are unused). The
+demodulator fills bank S, raises ``BANK_READY[S]`` and moves to the other bank if the host has released it
+with ``SYMBOL_ACK`` or it was never filled. Otherwise it drops slots and sets ``OVERFLOW``. The host reads a
+slot's 448 bits in 46 us at 10 MHz SCK, which is 45% of a slot.
+
+Host interface
+--------------
+
+The SPI slave (mode 0) synchronizes SCK, ``spi_cs_n`` and MOSI with two flops and samples MOSI on the
+synchronized rising edge of SCK. ``spi_miso`` is the last stage of the shift register and loads in the
+cycle after the synchronized falling edge, so it is valid about 4 cycles plus the pad delay (under 40 ns)
+after SCK falls and changes at most once in 8 cycles. Frames, registers and arbitration are in
+*Pager chip interface*.
+
+Search cycle budget
+===================
+
+The search, from the first sample read (port B address with read enable) to the state write-back (the
+state RAMs' write enable), must take at most 1,200 cycles. The bench prints it as
+``FIGURE search_cycles N``. The 18 passes stream 1,152 cycles, which leaves 48 for the rest. The pipeline
+fills once, because the lanes take the next pass while the previous pass's magnitudes are compared.
+
+===================================================== ========= ==================
+Step                                                  Planned   Measured
+===================================================== ========= ==================
+Streaming, 18 passes of 64 cycles                     1,152     1,152
+RAM latency (address register to wrapper register,    3         to be measured
+plus the broadcast register)
+Lane pipeline (table, rotation, strip, accumulate)    5         to be measured
+Magnitude                                             2         to be measured
+Compare over the lanes of the last pass               3         to be measured
+Refinement (neighbours, steps, new state)             4         to be measured
+Write-back (parity generation, RAM write)             2         to be measured
+Total                                                 1,171     to be measured
+===================================================== ========= ==================
+
+The number of passes is ``9 x ceil(16 / LANES)``. At 6 or 7 lanes there are 27 passes (1,728 cycles), so
+the limit of 1,200 cycles holds only for 8 to 10 lanes, and another lane count restates it.
+
+Architectural latencies
+=======================
+
+Each latency is checked by a bench assertion.
+
+- The hop-state load, from the state RAM address to the NCO's load register, takes at most 4 cycles. The
+  address is registered in cycle 0, the wrapper's read register holds the data in cycle 2, the checker
+  tree's final pair and the data are registered at the end of cycle 2, and the load register is written
+  in cycle 3.
+- The carrier loop, from the fine de-rotator's output to the update of ``phi``, takes at most 6 cycles.
+  A symbol comes every 94 cycles, so the loop never waits.
+- The NCO phase accumulator with its load mux is one cycle and is not pipelined.
+
+Parity and two-rail checking
+============================
+
+Carrier and timing state words are 64 bits (8 bytes) and pattern words 16 bits (2 bytes). Bit ``8i + 7``
+is the odd parity bit of byte ``i``, so the XOR of each byte's 8 bits is 1. Parity is generated for every
+write (init sweep, write-back and host writes) as ``bit7 = ~XOR(bits[6:0])``. ``CTRL.parity_invert``
+inverts the generated parity of host writes to the pattern and state RAMs, which is how the benches make a
+bad word.
+
+Every read of a state or pattern word is checked by a totally self-checking two-rail tree, as in the
+textbook treatment of self-checking checkers:
+
+- ``parity_two_rail`` turns a byte into the pair ``(f, g) = (XOR(byte[3:0]), XOR(byte[7:4]))``, which is
+  a code word (01 or 10) exactly when the byte has odd parity.
+- ``two_rail_cell`` combines two pairs ``(a0, a1)`` and ``(b0, b1)`` into ``z0 = a0 b0 | a1 b1`` and
+  ``z1 = a0 b1 | a1 b0``. Its output is a code word only when both inputs are.
+- ``two_rail_tree`` joins 8 pairs through 7 cells for a state word and 2 pairs through 1 cell for a pattern
+  word.
+
+The final pair is registered on both rails, and the word is good only when the rails differ. A load is
+enabled only by a code word. The host sees both registered rails of each tree and sticky "seen 01" and
+"seen 10" bits (``CHECKER``), so a rail stuck at the end of the tree shows as a missing code word. The
+checker modules keep their hierarchy through synthesis, so the structure is not merged into other logic.
+
+A bad hop-state word is not loaded. The hop runs from the reset state, the flag and slot number are
+recorded, and a detected burst is still written back, so one upset costs at most the stored state. A bad
+pattern word voids its slot: no synthesizer frame, no ``fe_hop``, ``fe_rx_en`` low for the slot, no
+write-back, no soft symbols, and ``PATTERN_ERR_SLOT`` takes the slot number.
+
+Memories
+========
+
+================================== =================================== =============================
+Instance                           Macro                               Use
+================================== =================================== =============================
+``sample_ram_0``, ``sample_ram_1`` ``RM_IHPSG13_2P_512x32_c2_bm_bist`` ping-pong sample buffer
+``carrier_state_ram``              ``RM_IHPSG13_1P_256x64_c2_bm_bist`` carrier state per frequency
+``timing_state_ram``               ``RM_IHPSG13_1P_256x64_c2_bm_bist`` timing state per frequency
+``hop_pattern_ram``                ``RM_IHPSG13_1P_512x16_c2_bm_bist`` hop pattern, host written
+``symbol_ram_0``, ``symbol_ram_1`` ``RM_IHPSG13_1P_512x32_c2_bm_bist`` ping-pong soft-symbol buffer
+================================== =================================== =============================
+
+Each macro sits in a wrapper that holds the read register at the macro's pins, drives the BIST port from
+the MBIST controller and ties ``A_DLY`` and ``B_DLY`` to 1. An address registered in cycle ``c`` is taken
+by the macro at the end of cycle ``c``, and the read data is in the wrapper's register in cycle ``c + 2``.
+The functional and BIST clock pins share one clock net in every mode, because the Liberty model times the
+read data only from the functional clock.
+
+Access rules
+   - Ports A and B of one sample bank never address the same word in a cycle. The writer uses port A of
+     the current bank. The correlator reads at most address 288 of the current bank, and only after
+     ``j`` has reached 292, and the demodulator reads the other bank. A bench assertion checks this.
+   - The state RAMs are single port, with the priority hop load, then write-back, then init sweep, then
+     host. The host's access waits a few cycles.
+   - The symbol RAMs give the demodulator's write priority over the host's read.
+   - The pattern RAM gives the hop controller's read priority over the host.
+   - Host RAM accesses are refused with the busy status during the init sweep and MBIST.
+
+Read budget
+   The read access is about 6.7 ns at the slow corner. With the macro clocked about 0.7 ns ahead of its
+   read register and 5% OCV, the data arrives about 6.3 ns after the register's clock edge against about
+   8.1 ns required, so the read register sits at the pins with no logic before it. The early macro clock
+   costs the address and data paths 0.7 ns of their 5 ns of spare setup. It also helps the macro's input
+   hold of 0.85 to 1.03 ns at the slow corner, since a register's clock-to-output of about 0.27 ns plus
+   the 0.7 ns advance gives about 0.97 ns. The router adds hold buffers where a pin is still short, and the
+   hold slack into the macros is checked at the slow and fast corners.
+
+MBIST
+=====
+
+A run is requested by bit 0 (run) of the 8-bit MBIST data register, selected by TAP instruction 4'b1000.
+The bit is a level that is held while the instruction is current and cleared when another instruction
+becomes current or on ``trst_n``. The level is synchronized into ``clk``. The core starts a run on a high
+level only if it has seen the level low since its own reset ended, and it aborts the run when the level
+falls. So neither reset alone can start a run.
+
+A run tests the 7 macros one at a time, so that the SRAM power stays below the functional peak. Each gets
+March C- over all addresses with all-zero and all-one words: ``{w0 up; r0,w1 up; r1,w0 up; r0,w1 down;
+r1,w0 down; r0}``. Both ports of the two-port macros are tested, port A first. ``BIST_EN`` of the macro
+under test is driven from a ``clk`` register. The done, fail and running bits go back to the data register
+through synchronizers.
+
+During a run the functional units are held in synchronous reset, their error flags are masked and SPI
+accesses get the busy status. After every run, completed or aborted:
+
+- hopping is disabled (``CTRL.enable`` cleared) and ``pattern_valid`` is cleared,
+- the init sweep writes the reset state into both state RAMs again,
+- the host must reload the hop pattern and set the enable, because the run has overwritten the pattern
+  RAM.
+
+TAP, scan and modes
+===================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 0001):
+
+============= ========= ==========================================================
+Instruction   Code      Register
+============= ========= ==========================================================
+EXTEST        0000      boundary scan, outputs driven from the update register
+IDCODE        0001      32'h15047001 (version 1, part 0x5047, bit 0 set)
+SAMPLE        0010      boundary scan (SAMPLE/PRELOAD)
+MBIST         1000      8-bit MBIST register: run, done, fail, running
+BYPASS        1111      bypass, also for every other code
+============= ========= ==========================================================
+
+``tdo`` changes on the falling edge of TCK. The boundary-scan register covers the functional signal pins of
+``pager_core``. From ``tdi`` it holds observe cells for ``adc_i[7:0]``, ``adc_q[7:0]``, ``rst_n``,
+``spi_sck``, ``spi_cs_n`` and ``spi_mosi``, then control and observe cells for ``spi_miso``, ``irq``,
+``syn_clk``, ``syn_data``, ``syn_le``, ``fe_rx_en``, ``fe_hop`` and ``fe_gain[1:0]``. Clocks, JTAG and test
+pins are not in the chain.
+
+Full scan covers every ``clk`` and ``adc_clk`` register in three chains of one clock domain each. Chain 0
+holds the ``adc_clk`` domain, and chains 1 and 2 the ``clk`` domain. TAP registers are not scanned, and no
+chain ends on a synchronizer's first stage. The internal scan enable is ``scan_en & test_mode`` through an
+instantiated AND cell (``scan_gate``), so a glitch on ``scan_en`` in functional mode changes nothing.
+``scan_in`` is gated by ``test_mode``, ``scan_out`` is driven low outside it, and in ``test_mode`` the
+reset synchronizers are bypassed.
+
+====== =========== ========= ======== =========== ========= =============
+Mode   ``clk``     adc_clk   tck      test_mode   scan_en   MBIST run
+====== =========== ========= ======== =========== ========= =============
+func   8.5106 ns   50 ns     100 ns   0           0         0
+shift  50 ns       50 ns     100 ns   1           1         0
+mbist  8.5106 ns   50 ns     100 ns   0           0         1
+====== =========== ========= ======== =========== ========= =============
+
+Setup uncertainty is 3% of each period, hold uncertainty 50 ps, with 5% OCV derates.
+
+Output timing
+=============
+
+Every output driven by ``clk`` (``syn_*``, ``fe_*``, ``spi_miso``, ``irq``) comes from a pad register that
+changes at most once in 8 core cycles. ``syn_*``, ``fe_*`` and ``irq`` update on a strobe every 8 cycles,
+and ``spi_miso`` loads in the cycle after the synchronized SCK fall, which at 10 MHz SCK is at least 11.75
+cycles after the previous load. We time these outputs over the 8-cycle window (a multicycle of 8 for setup
+and 7 for hold) with an output delay of 45% of it, 30.64 ns. The reason is that the external parts sample
+them at the SPI or synthesizer rate, far below the core clock, and a bench assertion checks that none of
+them changes twice within 8 cycles.
+
+TDO budget
+   TDO is launched on the falling TCK edge and sampled 50 ns later. Less the 40 ns output delay and 3 ns
+   of uncertainty, 7 ns remain for the TCK pad (0.7 to 0.9 ns), the clock branch, the flop and the output
+   pad driving 10 pF. A tree balanced over boundary-scan cells on all sides would take 1.5 to 2 ns, and a
+   16 mA pad 4.35 ns, which is about 7.8 ns with derates. We therefore put ``tck`` and ``tdo`` on adjacent
+   south pads, use a 30 mA pad for ``tdo``, and clock the TDO flop from its own short TCK branch next to
+   both pads. That flop is listed as an offset register, because its clock is deliberately not balanced
+   with the rest of the TCK tree. Sign-off timing of ``tdo`` in every mode at the slow corner gives the
+   figure.
+
+Floorplan
+=========
+
+The core is square and its size is fixed at RTL freeze from 56% utilization, counted as at floorplanning:
+the synthesized netlist with scan flops plus the macros, over the core area.
+
+- Cell area is estimated at 0.66 mm2 (31,000 cells, a sixth of them scan flops).
+- Macro area is 0.69 mm2 (two 685.5 x 219.8 um sample RAMs, two 784.5 x 118.8 um state RAMs, a
+  236.8 x 191.3 um pattern RAM and two 416.6 x 191.3 um symbol RAMs).
+- The core is ``(0.66 + 0.69) / 0.56 = 2.41 mm2``, about 1,550 um on a side.
+
+The clock tree and repairs add 15 to 20% of cell area, so the routed layout sits near 60%. Both figures are
+recorded. With the 180 um pad cells, bond pads and seal ring the die is about 2,270 um on a side, which
+leaves about 1,630 um for pads between the corner cells. The south side is the fullest, with 17 pads of
+80 um (1,360 um), so the ring fits without growing the core.
+
+All macros sit on the core's edges with their pin edges facing inwards, so that neither the sample
+broadcast nor the convergence of the lanes' magnitudes crosses a macro. Only the two thin state RAMs are
+turned. Coordinates are from the core's lower-left corner for a 1,550 um core.
+
+===================================== ================================ ================================
+Macro                                 Place                            Orientation
+===================================== ================================ ================================
+``sample_ram_0``, ``sample_ram_1``    south edge, x 60 to 745 and      mirrored, pins facing north
+                                      805 to 1,490
+``symbol_ram_0``, ``symbol_ram_1``    north edge, x 160 to 577 and     pins facing south
+                                      637 to 1,054
+``hop_pattern_ram``                   north edge, x 1,114 to 1,351     pins facing south
+``carrier_state_ram``                 west edge, y 540 to 1,324        turned, pins facing east
+``timing_state_ram``                  east edge, y 540 to 1,324        turned, pins facing west
+===================================== ================================ ================================
+
+- The input stage is in the south-west, above ``sample_ram_0`` and below ``carrier_state_ram``, where the
+  ADC bus arrives from the west pads and the south-west spill. ADC bits from pads behind the carrier state
+  RAM cross it on Metal5.
+- The correlator bank fills the centre above the sample RAMs, with its lanes in two rows of four. The
+  sample read registers sit at the RAM pins and feed one broadcast register at the middle of the lanes'
+  south side. The peak search sits at the lanes' east side.
+- The hop controller is in the east, near the synthesizer and front-end pads, the timing state RAM and the
+  pattern RAM.
+- The demodulator is west of centre, between the sample RAMs' read registers and the symbol RAMs.
+- The host interface is in the north, near the SPI pads and the symbol RAMs.
+- The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
+  registered at each macro.
+
+The south and north pads face the backs of macros, so their signals enter through the gaps at the west
+end, the middle and the east end, and the pad order is chosen for that. The clock pad faces the 60 um gap
+between the two sample RAMs, so the clock reaches the centre without crossing a macro.
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the grid and the pad connections.
+
+Power grid
+==========
+
+The grid is sized for the peak workload, estimated at 60 mW at the typical corner, which is about 50 mA a
+rail at 1.2 V. The first measured figure from the search window of the workload bench replaces the
+estimate. MBIST tests one macro at a time, so its power stays below that peak.
+
+The specification's limits are a static drop of 2% a rail at 1.25 times peak power and a DC current
+density under 70% of the technology LEF's limit at 1.25 times peak, in the ring, straps, vias and pad
+connections. The drop limit at the workload's own power is 1.6%, which is 19.2 mV at 1.2 V. The design
+current for electromigration is ``1.25 x 50 = 62.5 mA`` a rail.
+
+The technology LEF gives these figures. We read the cut limits as current per square micron of cut, as the
+LEF defines them, which is the stricter reading.
+
+=========== =============== =============== =============== ===============================
+Layer       Sheet or cut    Limit           70% of limit    Use
+            resistance
+=========== =============== =============== =============== ===============================
+Metal1      0.135 ohm/sq    1 mA/um         0.7 mA/um       standard-cell rails
+Via1-Via4   20 ohm/cut      0.4 mA/um2      0.010 mA/cut    stacked vias to the rails
+Metal5      0.103 ohm/sq    2 mA/um         1.4 mA/um       straps over the unturned SRAMs
+TopVia1     4.0 ohm/cut     1.4 mA/um2      0.17 mA/cut     Metal5 to TopMetal1
+TopMetal1   0.021 ohm/sq    15 mA/um        10.5 mA/um      vertical straps, ring sides
+TopVia2     2.2 ohm/cut     10 mA/um2       5.7 mA/cut      TopMetal1 to TopMetal2
+TopMetal2   0.0145 ohm/sq   16 mA/um        11.2 mA/um      horizontal straps, ring sides
+=========== =============== =============== =============== ===============================
+
+Pads and ring
+   Each rail has six pads spread over the four sides. If the worst pad takes 1.5 times its share, it
+   carries ``1.5 x 62.5 / 6 = 15.6 mA``, which needs 1.5 um of TopMetal1. The pad connections are 20 um
+   wide, about 0.1 ohm over their length, and each joint between TopMetal1 and TopMetal2 has at least 4
+   TopVia2 cuts (3 are needed). The ring is 20 um wide on each rail, on TopMetal1 along the west and east
+   sides and on TopMetal2 along the south and north sides. Pads of one rail are about 1,070 um apart along
+   the ring, and at peak power about 4.2 mA flows each way from a pad. The drop along half a segment of
+   the TopMetal1 sides is then about ``4.2 mA x 0.56 ohm / 2 = 1.2 mV``.
+
+TM2.bR
+   TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for more than 50 um.
+   The VDD and VSS rings on TopMetal2 are therefore 5 um apart, and the TopMetal2 straps stay 5 um from the
+   ring. The straps themselves are 4 um wide, below the rule's width, so they keep the normal 2 um spacing.
+   A project script measures the rule on the final layout.
+
+Core mesh
+   TopMetal1 straps run north-south, 6 um wide, one VDD and one VSS in every 100 um (50 um apart).
+   TopMetal2 straps run east-west, 4 um wide, with the same pitch. Each set conducts in its own direction
+   only, with ``0.021 x 100 / 6 = 0.35 ohm/sq`` north-south and ``0.0145 x 100 / 4 = 0.36 ohm/sq``
+   east-west, so the mesh acts as a sheet of about 0.35 ohm/sq. For a square sheet fed on all four sides
+   with uniform current ``I``, the drop at the centre is about ``0.074 x I x R_sheet``, here
+   ``0.074 x 50 mA x 0.35 ohm = 1.3 mV``. We allow a factor of two for the current that concentrates in
+   the lanes, which gives 2.6 mV. The largest strap current, at the ends of a TopMetal1 strap, is about
+   4 mA at 1.25 times peak with the same factor, far below the 63 mA that 6 um carries.
+
+Vias to the rails
+   Each TopMetal1 strap drops a via stack onto every Metal1 rail that it crosses. A stack feeds 100 um of a
+   rail that serves 7.56 um of rows, which at the design current and the factor of two for the lanes is
+   about 0.04 mA. With the cut limit of 0.010 mA, each Via1 to Via4 level has at least 4 cuts, laid
+   along the rail under the strap, and TopVia1 has at least 2. The stack's resistance is then about
+   ``4 x 5 + 2 = 22 ohm`` and its drop under 1 mV.
+
+Rails
+   A Metal1 rail fed every 100 um carries about 0.16 uA a micron, which drops
+   ``i r P^2 / 8 = 0.16 uA/um x 0.31 ohm/um x 100^2 / 8``, under 0.1 mV.
+
+SRAMs
+   An SRAM's VDD!, VSS! and VDDARRAY! pins are Metal4 stripes. Over the unturned macros they run
+   north-south and are crossed by horizontal Metal5 straps, 2 um wide (2.8 mA each), joined up to the
+   TopMetal1 straps. Over the two turned state RAMs the stripes run east-west, parallel to Metal5, so the
+   vertical TopMetal1 straps cross them with stacked vias from Metal4. Via4 cut counts at each crossing
+   follow the per-cut limit above and the macro's current.
+
+The estimate totals about 6 mV a rail (pad connection 0.8 mV, ring 1.2 mV, mesh 2.6 mV, vias and rails
+1 mV) against the 19.2 mV limit. The margin covers a less even current than assumed and the areas over the
+SRAMs, where the mesh has no vias to Metal1. A project script reads the current of
+every ring segment, strap, via and pad connection on the final layout and checks the electromigration
+limit, and the sign-off grid check reports the static drop at the measured peak power.
+
+Design refinements
+==================
+
+A second review of the architecture worked four cases through it. The design above already contains the
+answers, which are collected here.
+
+- **Timing drift.** The slot grid follows the received timing by dropping or repeating one sample in the
+  guard of the slot after a detected burst with ``t_best`` not 0. The slot therefore tracks the link
+  indefinitely, whatever the offset between ``adc_clk`` and the transmitter's clock, up to one sample a
+  slot.
+- **Detection threshold.** Below ``DETECT_THRESHOLD`` the saved state is kept, no slip is requested, and
+  the header says "not detected". The slot's soft symbols are still written.
+- **MBIST and hopping.** After every MBIST run, completed or aborted, hopping is disabled,
+  ``pattern_valid`` is cleared and the state RAMs are re-initialized. The host must reload the pattern and
+  set the enable again.
+- **Parity error and write-back.** A hop that ran from the reset state after a state parity error is
+  written back if its burst is detected, so one upset costs at most the stored state. The sticky flags and
+  the slot number of the error remain for the host.
