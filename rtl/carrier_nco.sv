@@ -1,0 +1,95 @@
+// Carrier phase accumulator that tags each input sample with its rotation index.
+module carrier_nco (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              srst,
+    input  logic              load,
+    input  logic [23:0]       load_frequency,
+    input  logic              in_valid,
+    input  logic signed [7:0] in_i,
+    input  logic signed [7:0] in_q,
+    output logic              out_valid,
+    output logic [7:0]        out_index,
+    output logic signed [7:0] out_i,
+    output logic signed [7:0] out_q
+);
+
+    logic [1:0]  input_count;           // input number n mod 4
+    logic        load_pending;
+    logic [23:0] pending_frequency;
+    logic        apply;
+    logic [23:0] phase;
+    logic [23:0] frequency;
+
+    // INPUT NUMBERING
+    // Inputs are counted from rst_n only, as the halfband stages count them, so a
+    // load lands on the same sample whatever srst has done.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_count <= '0;
+        end else if (in_valid) begin
+            input_count <= input_count + 2'd1;
+        end
+    end
+
+    // LOAD REGISTER
+    // A load waits here for the next input whose number is a multiple of 4. A load in
+    // the cycle of that input is kept for the one after, and a second load replaces a
+    // waiting one.
+    assign apply = in_valid & load_pending & (input_count == 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_pending <= 1'b0;
+            pending_frequency <= '0;
+        end else if (srst) begin
+            load_pending <= 1'b0;
+            pending_frequency <= '0;
+        end else if (load) begin
+            load_pending <= 1'b1;
+            pending_frequency <= load_frequency;
+        end else if (apply) begin
+            load_pending <= 1'b0;
+        end
+    end
+
+    // ACCUMULATOR WITH LOAD
+    // The applying sample is rotated by phase 0 and the next one by the new word.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+            frequency <= '0;
+        end else if (srst) begin
+            phase <= '0;
+            frequency <= '0;
+        end else if (apply) begin
+            phase <= pending_frequency;
+            frequency <= pending_frequency;
+        end else if (in_valid) begin
+            phase <= phase + frequency;
+        end
+    end
+
+    // TAGGED SAMPLE
+    // Data are forced to zero under srst while the valid keeps the sample count.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_index <= '0;
+            out_i <= '0;
+            out_q <= '0;
+        end else begin
+            out_valid <= in_valid;
+            if (srst) begin
+                out_index <= '0;
+                out_i <= '0;
+                out_q <= '0;
+            end else if (in_valid) begin
+                out_index <= apply ? 8'd0 : phase[23:16];
+                out_i <= in_i;
+                out_q <= in_q;
+            end
+        end
+    end
+
+endmodule

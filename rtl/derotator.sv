@@ -1,0 +1,84 @@
+// De-rotation of the input samples by the carrier NCO phase.
+module derotator (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              srst,
+    input  logic              in_valid,     // at most every second cycle, inputs held in between
+    input  logic [7:0]        phase_index,
+    input  logic signed [7:0] in_i,
+    input  logic signed [7:0] in_q,
+    output logic              out_valid,
+    output logic signed [8:0] out_i,
+    output logic signed [8:0] out_q
+);
+
+    logic signed [7:0]  table_cos;
+    logic signed [7:0]  table_sin;
+    logic               second_pass;
+    logic               operand_valid;
+    logic               operand_q;
+    logic signed [7:0]  operand_cos;
+    logic signed [7:0]  operand_sin;
+    logic signed [7:0]  operand_cos_factor;
+    logic signed [7:0]  operand_sin_factor;
+    logic signed [7:0]  correction;
+    logic signed [8:0]  rotated;
+    logic [6:0]         unused_fraction;
+
+    // TABLE LOOKUP
+    sincos_table u_sincos_table (
+        .phase_index (phase_index),
+        .cos_value   (table_cos),
+        .sin_value   (table_sin)
+    );
+
+    // OPERANDS FOR THE I AND Q PASSES
+    // The Q pass computes xQ*c - xI*s as xQ*c + (~xI)*s + s, so that both
+    // passes share one multiply-add without a negated product.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_pass <= 1'b0;
+            operand_valid <= 1'b0;
+            operand_q <= 1'b0;
+            operand_cos <= '0;
+            operand_sin <= '0;
+            operand_cos_factor <= '0;
+            operand_sin_factor <= '0;
+        end else begin
+            second_pass <= in_valid;
+            operand_valid <= in_valid | second_pass;
+            operand_q <= second_pass;
+            operand_cos <= table_cos;
+            operand_sin <= table_sin;
+            operand_cos_factor <= second_pass ? in_q : in_i;
+            operand_sin_factor <= second_pass ? ~in_i : in_q;
+        end
+    end
+
+    // MULTIPLY-ADD
+    // The sum stays within 16 bits because the table amplitude is 127, so
+    // |y| <= 254 after the shift and no saturation is needed.
+    assign correction = operand_q ? operand_sin : 8'sd0;
+    assign {rotated, unused_fraction} = 16'(operand_cos_factor * operand_cos + operand_sin_factor * operand_sin + correction);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_i <= '0;
+            out_q <= '0;
+        end else begin
+            out_valid <= operand_valid & operand_q;
+            if (srst) begin
+                out_i <= '0;
+                out_q <= '0;
+            end else if (operand_valid) begin
+                if (operand_q) begin
+                    out_q <= rotated;
+                end else begin
+                    out_i <= rotated;
+                end
+            end
+        end
+    end
+
+endmodule
