@@ -1,0 +1,285 @@
+// Correlator bank: reads the unique word from the sample buffer and broadcasts it to the correlator lanes.
+module correlator_bank #(
+    parameter int LANES = 8
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  srst,
+    input  logic                  scan_enable,
+
+    // SEARCH CONTROL
+    input  logic                  search_start,
+    input  logic                  bank_select,
+    input  logic [127:0]          unique_word,
+    input  logic [15:0]           bin_step,
+    output logic                  search_first_read,
+    output logic                  lanes_busy,
+    output logic [15:0]           search_bin_step,
+
+    // SAMPLE BUFFER PORT B
+    output logic                  sample_read_enable,
+    output logic [8:0]            sample_read_address,
+    output logic                  sample_read_bank,
+    input  logic [31:0]           sample_data_0,
+    input  logic [31:0]           sample_data_1,
+
+    // MAGNITUDES
+    output logic                  magnitude_valid,
+    output logic [LANES*17-1:0]   lane_magnitudes
+);
+
+    localparam int GROUPS = (16 + LANES - 1) / LANES;
+    localparam logic [3:0] DRAIN_CYCLES = 4'd8;   // lane stages after the broadcast register
+
+    logic              search_accept;
+    logic              clock_enable;
+    logic [3:0]        drain_count;
+
+    logic              pass_first;
+    logic              pass_last;
+    logic              search_last;
+    logic [5:0]        symbol;
+    logic [1:0]        group;
+
+    logic              valid_1;
+    logic              first_1;
+    logic              last_1;
+    logic              search_last_1;
+    logic              symbol_i_1;
+    logic              symbol_q_1;
+    logic [1:0]        group_1;
+
+    logic              valid_2;
+    logic              first_2;
+    logic              last_2;
+    logic              search_last_2;
+    logic              symbol_i_2;
+    logic              symbol_q_2;
+    logic [1:0]        group_2;
+    logic [15:0]       group_step;     // step of the group's bin 0
+
+    logic [15:0]       lanes_step;      // LANES * BIN_STEP
+    logic [15:0]       group_offset_step;
+
+    logic [31:0]       sample_word;
+    logic signed [8:0] broadcast_i;
+    logic signed [8:0] broadcast_q;
+    logic              broadcast_valid;
+    logic              broadcast_first;
+    logic              broadcast_last;
+    logic              broadcast_search_last;
+    logic              broadcast_symbol_i;
+    logic              broadcast_symbol_q;
+    logic [15:0]       lane_offset_step [LANES];    // l * BIN_STEP
+    logic [15:0]       lane_step [LANES];
+    logic [LANES-1:0]  lane_active;
+
+    logic [LANES-1:0]  lane_valid;
+    logic [LANES-1:0]  gated_clk;
+
+    // SEARCH START
+    // A start is taken only when the lanes have drained. The bin step and its multiples are held for the
+    // whole search, which also keeps a single adder in front of each step register.
+    assign search_accept = search_start && !lanes_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lanes_busy <= 1'b0;
+            drain_count <= '0;
+            sample_read_bank <= 1'b0;
+            search_bin_step <= '0;
+            lanes_step <= '0;
+        end else if (srst) begin
+            lanes_busy <= 1'b0;
+            drain_count <= '0;
+            sample_read_bank <= 1'b0;
+            search_bin_step <= '0;
+            lanes_step <= '0;
+        end else if (search_accept) begin
+            lanes_busy <= 1'b1;
+            drain_count <= '0;
+            sample_read_bank <= bank_select;
+            search_bin_step <= bin_step;
+            lanes_step <= 16'(LANES) * bin_step;
+        end else if (broadcast_search_last) begin
+            drain_count <= DRAIN_CYCLES;
+        end else if (drain_count != 4'd0) begin
+            lanes_busy <= (drain_count != 4'd1);
+            drain_count <= drain_count - 4'd1;
+        end
+    end
+
+    // PASS SEQUENCER
+    pass_sequencer #(
+        .GROUPS(GROUPS)
+    ) u_sequencer (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .srst        (srst),
+        .start       (search_accept),
+        .running     (sample_read_enable),
+        .first_read  (search_first_read),
+        .read_address(sample_read_address),
+        .symbol      (symbol),
+        .group       (group),
+        .pass_first  (pass_first),
+        .pass_last   (pass_last),
+        .search_last (search_last)
+    );
+
+    // READ LATENCY
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+            first_1 <= 1'b0;
+            last_1 <= 1'b0;
+            search_last_1 <= 1'b0;
+            symbol_i_1 <= 1'b0;
+            symbol_q_1 <= 1'b0;
+            group_1 <= '0;
+            valid_2 <= 1'b0;
+            first_2 <= 1'b0;
+            last_2 <= 1'b0;
+            search_last_2 <= 1'b0;
+            symbol_i_2 <= 1'b0;
+            symbol_q_2 <= 1'b0;
+            group_2 <= '0;
+        end else if (srst) begin
+            valid_1 <= 1'b0;
+            first_1 <= 1'b0;
+            last_1 <= 1'b0;
+            search_last_1 <= 1'b0;
+            symbol_i_1 <= 1'b0;
+            symbol_q_1 <= 1'b0;
+            group_1 <= '0;
+            valid_2 <= 1'b0;
+            first_2 <= 1'b0;
+            last_2 <= 1'b0;
+            search_last_2 <= 1'b0;
+            symbol_i_2 <= 1'b0;
+            symbol_q_2 <= 1'b0;
+            group_2 <= '0;
+        end else begin
+            valid_1 <= sample_read_enable;
+            first_1 <= pass_first;
+            last_1 <= pass_last;
+            search_last_1 <= search_last;
+            symbol_i_1 <= unique_word[{symbol, 1'b1}];
+            symbol_q_1 <= unique_word[{symbol, 1'b0}];
+            group_1 <= group;
+            valid_2 <= valid_1;
+            first_2 <= first_1;
+            last_2 <= last_1;
+            search_last_2 <= search_last_1;
+            symbol_i_2 <= symbol_i_1;
+            symbol_q_2 <= symbol_q_1;
+            group_2 <= group_1;
+        end
+    end
+
+    // GROUP STEP
+    // Bin b turns by (b - 8) * BIN_STEP a symbol, and bin 0 of group g is g * LANES.
+    assign group_offset_step = group_1[1] ? (lanes_step << 1) : (group_1[0] ? lanes_step : 16'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_step <= '0;
+        end else if (srst) begin
+            group_step <= '0;
+        end else begin
+            group_step <= group_offset_step - (search_bin_step << 3);
+        end
+    end
+
+    // BROADCAST REGISTER
+    assign sample_word = sample_read_bank ? sample_data_1 : sample_data_0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            broadcast_i <= '0;
+            broadcast_q <= '0;
+            broadcast_valid <= 1'b0;
+            broadcast_first <= 1'b0;
+            broadcast_last <= 1'b0;
+            broadcast_search_last <= 1'b0;
+            broadcast_symbol_i <= 1'b0;
+            broadcast_symbol_q <= 1'b0;
+        end else if (srst) begin
+            broadcast_i <= '0;
+            broadcast_q <= '0;
+            broadcast_valid <= 1'b0;
+            broadcast_first <= 1'b0;
+            broadcast_last <= 1'b0;
+            broadcast_search_last <= 1'b0;
+            broadcast_symbol_i <= 1'b0;
+            broadcast_symbol_q <= 1'b0;
+        end else begin
+            broadcast_i <= sample_word[24:16];
+            broadcast_q <= sample_word[8:0];
+            broadcast_valid <= valid_2;
+            broadcast_first <= first_2;
+            broadcast_last <= last_2;
+            broadcast_search_last <= search_last_2;
+            broadcast_symbol_i <= symbol_i_2;
+            broadcast_symbol_q <= symbol_q_2;
+        end
+    end
+
+    // LANES
+    // Every lane keeps its clock from the search start until its last magnitude is out, and srst opens the
+    // gates so that the synchronous reset reaches the lanes.
+    assign clock_enable = lanes_busy || srst;
+
+    for (genvar l = 0; l < LANES; l++) begin : lanes
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_offset_step[l] <= '0;
+            end else if (srst) begin
+                lane_offset_step[l] <= '0;
+            end else if (search_accept) begin
+                lane_offset_step[l] <= 16'(l) * bin_step;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_step[l] <= '0;
+                lane_active[l] <= 1'b0;
+            end else if (srst) begin
+                lane_step[l] <= '0;
+                lane_active[l] <= 1'b0;
+            end else begin
+                lane_step[l] <= group_step + lane_offset_step[l];
+                lane_active[l] <= (6'(group_2) * 6'(LANES) + 6'(l)) < 6'd16;
+            end
+        end
+
+        clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     (clock_enable),
+            .scan_enable(scan_enable),
+            .gated_clk  (gated_clk[l])
+        );
+
+        correlator_lane u_lane (
+            .clk            (gated_clk[l]),
+            .rst_n          (rst_n),
+            .srst           (srst),
+            .valid          (broadcast_valid),
+            .first          (broadcast_first),
+            .last           (broadcast_last),
+            .active         (lane_active[l]),
+            .sample_i       (broadcast_i),
+            .sample_q       (broadcast_q),
+            .symbol_i       (broadcast_symbol_i),
+            .symbol_q       (broadcast_symbol_q),
+            .step           (lane_step[l]),
+            .magnitude      (lane_magnitudes[17*l +: 17]),
+            .magnitude_valid(lane_valid[l])
+        );
+    end
+
+    // Lane 0 holds a bin in every pass, so its flag marks each set of magnitudes.
+    assign magnitude_valid = lane_valid[0];
+
+endmodule

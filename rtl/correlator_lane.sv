@@ -1,0 +1,292 @@
+// One frequency hypothesis of the unique-word correlator, from the broadcast sample to its magnitude.
+module correlator_lane (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              srst,
+    input  logic              valid,
+    input  logic              first,
+    input  logic              last,
+    input  logic              active,
+    input  logic signed [8:0] sample_i,
+    input  logic signed [8:0] sample_q,
+    input  logic              symbol_i,
+    input  logic              symbol_q,
+    input  logic [15:0]       step,
+    output logic [16:0]       magnitude,
+    output logic              magnitude_valid
+);
+
+    logic [15:0]        phase;
+    logic signed [7:0]  table_cos;
+    logic signed [7:0]  table_sin;
+
+    logic signed [8:0]  input_i;
+    logic signed [8:0]  input_q;
+    logic signed [7:0]  cosine;
+    logic signed [7:0]  sine;
+    logic               symbol_i_1;
+    logic               symbol_q_1;
+    logic               first_1;
+    logic               last_1;
+
+    logic signed [16:0] product_ic;
+    logic signed [16:0] product_qs;
+    logic signed [16:0] product_qc;
+    logic signed [16:0] product_is;
+    logic               symbol_i_2;
+    logic               symbol_q_2;
+    logic               first_2;
+    logic               last_2;
+
+    logic signed [16:0] rotation_sum_i;
+    logic signed [16:0] rotation_sum_q;
+    logic signed [9:0]  rotated_i;
+    logic signed [9:0]  rotated_q;
+    logic               symbol_i_3;
+    logic               symbol_q_3;
+    logic               first_3;
+    logic               last_3;
+
+    logic signed [10:0] wide_i;
+    logic signed [10:0] wide_q;
+    logic signed [10:0] term_i;         // aI * rI
+    logic signed [10:0] term_q;         // aQ * rQ
+    logic signed [10:0] cross_i;        // aI * rQ
+    logic signed [10:0] cross_q;        // aQ * rI
+    logic signed [10:0] stripped_i;
+    logic signed [10:0] stripped_q;
+    logic               first_4;
+    logic               last_4;
+
+    logic signed [17:0] accumulator_i;
+    logic signed [17:0] accumulator_q;
+    logic               last_5;
+
+    logic [16:0]        absolute_i;
+    logic [16:0]        absolute_q;
+    logic               last_6;
+
+    logic [16:0]        larger;
+    logic [15:0]        smaller_half;
+    logic               last_7;
+
+    // PHASE AND TABLE
+    // The phase returns to zero after the last symbol of a pass, so the next pass starts at theta = 0.
+    sincos_table u_table (
+        .phase_index(phase[15:8]),
+        .cos_value  (table_cos),
+        .sin_value  (table_sin)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+        end else if (srst) begin
+            phase <= '0;
+        end else if (valid && !last) begin
+            phase <= phase + step;
+        end else begin
+            phase <= '0;
+        end
+    end
+
+    // LANE INPUT
+    // An idle lane takes zero samples, so its sums and magnitude are zero.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_i <= '0;
+            input_q <= '0;
+            cosine <= '0;
+            sine <= '0;
+            symbol_i_1 <= 1'b0;
+            symbol_q_1 <= 1'b0;
+            first_1 <= 1'b0;
+            last_1 <= 1'b0;
+        end else if (srst) begin
+            input_i <= '0;
+            input_q <= '0;
+            cosine <= '0;
+            sine <= '0;
+            symbol_i_1 <= 1'b0;
+            symbol_q_1 <= 1'b0;
+            first_1 <= 1'b0;
+            last_1 <= 1'b0;
+        end else begin
+            input_i <= active ? sample_i : '0;
+            input_q <= active ? sample_q : '0;
+            cosine <= table_cos;
+            sine <= table_sin;
+            symbol_i_1 <= symbol_i;
+            symbol_q_1 <= symbol_q;
+            first_1 <= valid && first;
+            last_1 <= valid && last;
+        end
+    end
+
+    // PRODUCTS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_ic <= '0;
+            product_qs <= '0;
+            product_qc <= '0;
+            product_is <= '0;
+            symbol_i_2 <= 1'b0;
+            symbol_q_2 <= 1'b0;
+            first_2 <= 1'b0;
+            last_2 <= 1'b0;
+        end else if (srst) begin
+            product_ic <= '0;
+            product_qs <= '0;
+            product_qc <= '0;
+            product_is <= '0;
+            symbol_i_2 <= 1'b0;
+            symbol_q_2 <= 1'b0;
+            first_2 <= 1'b0;
+            last_2 <= 1'b0;
+        end else begin
+            product_ic <= input_i * cosine;
+            product_qs <= input_q * sine;
+            product_qc <= input_q * cosine;
+            product_is <= input_i * sine;
+            symbol_i_2 <= symbol_i_1;
+            symbol_q_2 <= symbol_q_1;
+            first_2 <= first_1;
+            last_2 <= last_1;
+        end
+    end
+
+    // ROTATION
+    // Samples are 9-bit and table values at most 127 in size, so each sum fits 17 bits and |r| <= 508.
+    assign rotation_sum_i = product_ic + product_qs;
+    assign rotation_sum_q = product_qc - product_is;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotated_i <= '0;
+            rotated_q <= '0;
+            symbol_i_3 <= 1'b0;
+            symbol_q_3 <= 1'b0;
+            first_3 <= 1'b0;
+            last_3 <= 1'b0;
+        end else if (srst) begin
+            rotated_i <= '0;
+            rotated_q <= '0;
+            symbol_i_3 <= 1'b0;
+            symbol_q_3 <= 1'b0;
+            first_3 <= 1'b0;
+            last_3 <= 1'b0;
+        end else begin
+            rotated_i <= 10'(rotation_sum_i >>> 7);
+            rotated_q <= 10'(rotation_sum_q >>> 7);
+            symbol_i_3 <= symbol_i_2;
+            symbol_q_3 <= symbol_q_2;
+            first_3 <= first_2;
+            last_3 <= last_2;
+        end
+    end
+
+    // SYMBOL STRIP
+    assign wide_i = 11'(rotated_i);
+    assign wide_q = 11'(rotated_q);
+    assign term_i = symbol_i_3 ? -wide_i : wide_i;
+    assign term_q = symbol_q_3 ? -wide_q : wide_q;
+    assign cross_i = symbol_i_3 ? -wide_q : wide_q;
+    assign cross_q = symbol_q_3 ? -wide_i : wide_i;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stripped_i <= '0;
+            stripped_q <= '0;
+            first_4 <= 1'b0;
+            last_4 <= 1'b0;
+        end else if (srst) begin
+            stripped_i <= '0;
+            stripped_q <= '0;
+            first_4 <= 1'b0;
+            last_4 <= 1'b0;
+        end else begin
+            stripped_i <= term_i + term_q;
+            stripped_q <= cross_i - cross_q;
+            first_4 <= first_3;
+            last_4 <= last_3;
+        end
+    end
+
+    // ACCUMULATION
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator_i <= '0;
+            accumulator_q <= '0;
+            last_5 <= 1'b0;
+        end else if (srst) begin
+            accumulator_i <= '0;
+            accumulator_q <= '0;
+            last_5 <= 1'b0;
+        end else if (first_4) begin
+            accumulator_i <= 18'(stripped_i);
+            accumulator_q <= 18'(stripped_q);
+            last_5 <= last_4;
+        end else begin
+            accumulator_i <= accumulator_i + 18'(stripped_i);
+            accumulator_q <= accumulator_q + 18'(stripped_q);
+            last_5 <= last_4;
+        end
+    end
+
+    // ABSOLUTE VALUES
+    // 64 symbols of at most 1016 keep each sum within 65,024, so 17 bits hold its size.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            absolute_i <= '0;
+            absolute_q <= '0;
+            last_6 <= 1'b0;
+        end else if (srst) begin
+            absolute_i <= '0;
+            absolute_q <= '0;
+            last_6 <= 1'b0;
+        end else begin
+            absolute_i <= accumulator_i[17] ? 17'(-accumulator_i) : 17'(accumulator_i);
+            absolute_q <= accumulator_q[17] ? 17'(-accumulator_q) : 17'(accumulator_q);
+            last_6 <= last_5;
+        end
+    end
+
+    // ORDER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            larger <= '0;
+            smaller_half <= '0;
+            last_7 <= 1'b0;
+        end else if (srst) begin
+            larger <= '0;
+            smaller_half <= '0;
+            last_7 <= 1'b0;
+        end else if (absolute_i > absolute_q) begin
+            larger <= absolute_i;
+            smaller_half <= absolute_q[16:1];
+            last_7 <= last_6;
+        end else begin
+            larger <= absolute_q;
+            smaller_half <= absolute_i[16:1];
+            last_7 <= last_6;
+        end
+    end
+
+    // MAGNITUDE
+    // The largest result is 97,536, so max + min / 2 never needs the saturation of a 17-bit field.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            magnitude <= '0;
+            magnitude_valid <= 1'b0;
+        end else if (srst) begin
+            magnitude <= '0;
+            magnitude_valid <= 1'b0;
+        end else if (last_7) begin
+            magnitude <= larger + 17'(smaller_half);
+            magnitude_valid <= 1'b1;
+        end else begin
+            magnitude_valid <= 1'b0;
+        end
+    end
+
+endmodule
