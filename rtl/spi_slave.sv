@@ -1,0 +1,204 @@
+// SPI slave in mode 0, oversampled by clk, turning frames into 16-bit register and RAM accesses.
+module spi_slave (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        spi_sck,
+    input  logic        spi_cs_n,
+    input  logic        spi_mosi,
+    output logic        spi_miso,       // pad register, last stage of the shift register
+    input  logic [7:0]  status,         // shifted out during the command byte
+    input  logic        busy,           // refuse the accesses of the frame
+    output logic        access_req,     // held until access_ack
+    output logic        access_write,
+    output logic [15:0] access_addr,
+    output logic [15:0] access_wdata,
+    input  logic        access_ack,
+    input  logic [15:0] access_rdata
+);
+
+    localparam logic [2:0] PHASE_IDLE = 3'd0;
+    localparam logic [2:0] PHASE_COMMAND = 3'd1;
+    localparam logic [2:0] PHASE_ADDRESS = 3'd2;
+    localparam logic [2:0] PHASE_DUMMY = 3'd3;
+    localparam logic [2:0] PHASE_DATA = 3'd4;
+    localparam logic [2:0] PHASE_IGNORE = 3'd5;
+
+    // INPUT SYNCHRONIZERS
+    logic sck_sync;
+    logic cs_n_sync;
+    logic mosi_sync;
+
+    sync_2ff #(.WIDTH(3)) u_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     ({spi_sck, spi_cs_n, spi_mosi}),
+        .q     ({sck_sync, cs_n_sync, mosi_sync})
+    );
+
+    // EDGES
+    // cs_n_last resets low, so a frame needs spi_cs_n seen high after reset before it starts.
+    logic sck_last;
+    logic cs_n_last;
+    logic frame_start;
+    logic in_frame;
+    logic sck_rise;
+    logic sck_fall;
+    logic [2:0] phase;
+
+    assign in_frame = (phase != PHASE_IDLE) & ~cs_n_sync;
+    assign frame_start = cs_n_last & ~cs_n_sync;
+    assign sck_rise = in_frame & sck_sync & ~sck_last;
+    assign sck_fall = in_frame & ~sck_sync & sck_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sck_last <= 1'b0;
+            cs_n_last <= 1'b0;
+        end else begin
+            sck_last <= sck_sync;
+            cs_n_last <= cs_n_sync;
+        end
+    end
+
+    // FRAME DECODE
+    logic [3:0]  bit_count;
+    logic [14:0] receive;
+    logic [15:0] received_word;
+    logic        read_frame;
+    logic        refused;
+    logic        load_pending;
+    logic [15:0] next_addr;
+    logic [15:0] read_word;
+    logic        issue_read;
+    logic        issue_write;
+
+    assign received_word = {receive, mosi_sync};
+    assign issue_read = (sck_rise && phase == PHASE_ADDRESS && bit_count == 4'd15 && read_frame)
+                      || (sck_fall && load_pending);
+    assign issue_write = sck_rise && phase == PHASE_DATA && bit_count == 4'd15 && !read_frame;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= PHASE_IDLE;
+            bit_count <= '0;
+            receive <= '0;
+            read_frame <= 1'b0;
+            refused <= 1'b0;
+            load_pending <= 1'b0;
+            next_addr <= '0;
+        end else if (cs_n_sync) begin
+            phase <= PHASE_IDLE;
+            bit_count <= '0;
+            load_pending <= 1'b0;
+        end else if (frame_start) begin
+            phase <= PHASE_COMMAND;
+            bit_count <= '0;
+            refused <= busy;
+            load_pending <= 1'b0;
+        end else begin
+            if (busy && phase != PHASE_IDLE)
+                refused <= 1'b1;
+
+            if (sck_rise) begin
+                receive <= received_word[14:0];
+                bit_count <= bit_count + 4'd1;
+                case (phase)
+                    PHASE_COMMAND: begin
+                        if (bit_count == 4'd7) begin
+                            bit_count <= '0;
+                            read_frame <= received_word[7];
+                            if (received_word[6:0] == 7'd0)
+                                phase <= PHASE_ADDRESS;
+                            else
+                                phase <= PHASE_IGNORE;
+                        end
+                    end
+                    PHASE_ADDRESS: begin
+                        if (bit_count == 4'd15) begin
+                            bit_count <= '0;
+                            next_addr <= received_word;
+                            if (read_frame) begin
+                                phase <= PHASE_DUMMY;
+                                next_addr <= received_word + 16'd1;
+                            end else begin
+                                phase <= PHASE_DATA;
+                            end
+                        end
+                    end
+                    PHASE_DUMMY: begin
+                        if (bit_count == 4'd7) begin
+                            bit_count <= '0;
+                            phase <= PHASE_DATA;
+                            load_pending <= 1'b1;
+                        end
+                    end
+                    PHASE_DATA: begin
+                        if (bit_count == 4'd15) begin
+                            load_pending <= read_frame;
+                            if (!read_frame)
+                                next_addr <= next_addr + 16'd1;
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+
+            if (sck_fall && load_pending) begin
+                load_pending <= 1'b0;
+                next_addr <= next_addr + 16'd1;
+            end
+        end
+    end
+
+    // ACCESS REQUESTS
+    // A read is issued once the address is in and again each time a word is loaded for
+    // output, so every word is fetched 16 SCK periods ahead of its first bit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_req <= 1'b0;
+            access_write <= 1'b0;
+            access_addr <= '0;
+            access_wdata <= '0;
+            read_word <= '0;
+        end else begin
+            if (access_ack) begin
+                access_req <= 1'b0;
+                if (!access_write)
+                    read_word <= access_rdata;
+            end
+
+            if (issue_read && !refused && !busy) begin
+                access_req <= 1'b1;
+                access_write <= 1'b0;
+                access_addr <= (phase == PHASE_ADDRESS) ? received_word : next_addr;
+            end else if (issue_write && !refused && !busy) begin
+                access_req <= 1'b1;
+                access_write <= 1'b1;
+                access_addr <= next_addr;
+                access_wdata <= received_word;
+            end
+        end
+    end
+
+    // MISO SHIFT REGISTER
+    // spi_miso changes only at a frame start and in the cycle after a synchronized SCK
+    // fall, so at 10 MHz SCK it changes at most once in 8 cycles and holds between frames.
+    logic [15:0] transmit;
+
+    assign spi_miso = transmit[15];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            transmit <= '0;
+        end else if (frame_start) begin
+            transmit <= {status, 8'd0};
+        end else if (sck_fall) begin
+            if (load_pending)
+                transmit <= refused ? 16'd0 : read_word;
+            else
+                transmit <= {transmit[14:0], 1'b0};
+        end
+    end
+
+endmodule

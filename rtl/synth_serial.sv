@@ -1,0 +1,92 @@
+// Three-wire synthesizer port: 24-bit word MSB first, one bit per two strobe periods, then a latch pulse.
+module synth_serial (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        srst,
+    input  logic        strobe8,
+    input  logic        start,      // one cycle, ignored while busy
+    input  logic [23:0] word,
+    output logic        syn_clk,    // pad register
+    output logic        syn_data,   // pad register
+    output logic        syn_le      // pad register
+);
+
+    // Strobe periods of a frame: 2k shows bit 23-k with the clock low, 2k+1 raises the
+    // clock, LOW_STEP drops clock and data, LATCH_STEP raises syn_le.
+    localparam logic [5:0] LOW_STEP = 6'd48;
+    localparam logic [5:0] LATCH_STEP = 6'd49;
+    localparam logic [5:0] END_STEP = 6'd50;
+
+    logic        pending;
+    logic        active;
+    logic [5:0]  step;
+    logic [23:0] shift;
+    logic        busy;
+
+    assign busy = pending | active;
+
+    // FRAME SEQUENCE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+            active <= 1'b0;
+            step <= '0;
+            shift <= '0;
+        end else if (srst) begin
+            pending <= 1'b0;
+            active <= 1'b0;
+            step <= '0;
+            shift <= '0;
+        end else begin
+            if (start && !busy) begin
+                pending <= 1'b1;
+                shift <= word;
+            end
+
+            if (strobe8) begin
+                if (pending) begin
+                    pending <= 1'b0;
+                    active <= 1'b1;
+                    step <= '0;
+                end else if (active) begin
+                    step <= step + 6'd1;
+                    if (step[0] && step < LOW_STEP)
+                        shift <= {shift[22:0], 1'b0};
+                    if (step + 6'd1 == END_STEP)
+                        active <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // PAD REGISTERS
+    // They change only in a strobe cycle, which is what the output timing exception assumes.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            syn_clk <= 1'b0;
+            syn_data <= 1'b0;
+            syn_le <= 1'b0;
+        end else if (strobe8) begin
+            if (srst) begin
+                syn_clk <= 1'b0;
+                syn_data <= 1'b0;
+                syn_le <= 1'b0;
+            end else if (pending) begin
+                syn_clk <= 1'b0;
+                syn_data <= shift[23];
+                syn_le <= 1'b0;
+            end else if (active) begin
+                syn_clk <= ~step[0] && step < LOW_STEP;
+                syn_data <= step[0] ? shift[22] : shift[23];
+                syn_le <= step + 6'd1 == LATCH_STEP;
+                if (step + 6'd1 >= LOW_STEP)
+                    syn_data <= 1'b0;
+            end else begin
+                syn_clk <= 1'b0;
+                syn_data <= 1'b0;
+                syn_le <= 1'b0;
+            end
+        end
+    end
+
+endmodule

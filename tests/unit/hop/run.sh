@@ -1,0 +1,24 @@
+#!/bin/bash
+# Usage: run.sh [+corrupt]
+set -euo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+build="$root/build/unit/hop"
+mkdir -p "$build"
+
+rtl=(hop_controller synth_serial state_arbiter state_init two_rail_tree two_rail_cell parity_two_rail
+     checker_monitor)
+sources=()
+for name in "${rtl[@]}"; do
+    sources+=("$root/rtl/$name.sv")
+done
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --top-module hop_tb -Mdir "$build/obj" -o hop_tb \
+    "${sources[@]}" "$here/ram_model.sv" "$here/hop_tb.sv" \
+    > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
+
+log="$build/run.log"
+"$build/obj/hop_tb" "$@" | tee "$log"
+grep -q '^PASS hop' "$log"
