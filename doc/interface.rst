@@ -125,7 +125,8 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    2       pattern_valid  R        0       set by a non-zero write to ``PATTERN_LEN``
    3       hopping        R        0       enable, pattern valid and init done
    4       filling_bank   R        0       symbol bank that the demodulator fills
-   5       overflow       R        0       a slot was dropped because neither bank was free
+   5       overflow       R        0       set when a slot is dropped because neither symbol bank is
+                                           free, cleared by a write to ``SYMBOL_ACK``
    15:6    reserved       R        0
    ======= ============== ======== ======= ==========================================================
 
@@ -159,7 +160,7 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    15:0    threshold      RW       0x0400  detected when bits 16:1 of the best magnitude reach it
    ======= ============== ======== ======= ==========================================================
 
-0x07 ``LOOP_GAIN``
+0x07 ``LOOP_GAIN`` (0x0593 after reset)
    ======= ============== ======== ======= ==========================================================
    Bits    Name           Access   Reset   Description
    ======= ============== ======== ======= ==========================================================
@@ -239,12 +240,27 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    15:9    reserved       R        0
    ======= ============== ======== ======= ==========================================================
 
+   The register takes the result in the cycle in which a search ends (``search_done``) and holds it until
+   the next search ends, so it never shows a search in progress.
+
 0x10 ``SLIP_COUNT``
    ======= ============== ======== ======= ==========================================================
    Bits    Name           Access   Reset   Description
    ======= ============== ======== ======= ==========================================================
    15:0    slips          R        0       signed count, plus 1 for a drop and minus 1 for a repeat
    ======= ============== ======== ======= ==========================================================
+
+0x11 ``SEARCH_CYCLES``
+   ======= ============== ======== ======= ==========================================================
+   Bits    Name           Access   Reset   Description
+   ======= ============== ======== ======= ==========================================================
+   11:0    cycles         R        0       length of the last search that wrote back, in core cycles
+                                           from its first sample read (cycle 0) to the write-back
+                                           grant, 1,745 at 6 lanes. It stops at 4095.
+   15:12   reserved       R        0
+   ======= ============== ======== ======= ==========================================================
+
+   A search whose burst is not detected writes nothing back and leaves the register as it was.
 
 0x20 to 0x27 ``UW0`` to ``UW7``
    ======= ============== ======== ======= ==========================================================
@@ -255,8 +271,9 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    1:0     symbol 8w+7    RW       0       last symbol of the register
    ======= ============== ======== ======= ==========================================================
 
-An MBIST run clears ``CTRL.enable`` and ``pattern_valid`` when it ends. The other registers keep their
-values.
+An MBIST run clears ``CTRL.enable`` and ``pattern_valid`` when it ends. ``SLOT_COUNT``, ``CHECKER``,
+``SEARCH_CYCLES`` and ``STATUS.filling_bank`` come from units that the run holds in reset, so they read 0
+after it. The other registers keep their values.
 
 Memory map
 ==========
@@ -297,7 +314,8 @@ slip applied in this slot. Bits 7:3 are 0. A void slot (pattern parity error) wr
 
 The demodulator fills one bank with 36 slots, sets the bank's ready bit in ``IRQ_STATUS`` and moves to the
 other bank if the host has released it with ``SYMBOL_ACK`` or it has not been filled since the reset.
-Otherwise it drops slots and sets ``overflow`` until a bank is released.
+Otherwise it drops slots until a bank is released. Each dropped slot sets ``IRQ_STATUS.overflow`` and
+``STATUS.overflow``, and the second stays set until the host writes ``SYMBOL_ACK``.
 
 Synthesizer port
 ================
@@ -323,8 +341,8 @@ Where two requests meet, the outcome is as follows.
 Sample bank ports A and B
    Ports A and B of one bank never address the same word in one cycle, and doing so is forbidden. The
    schedule prevents it: the writer owns port A of the current bank, the correlator reads the current bank
-   only up to address 288 after ``j`` has reached 292, and the demodulator reads the other bank. A bench
-   assertion checks it.
+   only up to address 288 after ``j`` has reached 292, and the demodulator reads the other bank. An
+   assertion in the RTL checks it for both banks.
 
 State RAMs
    The priority is hop load, then write-back, then init sweep, then host. A host access waits until the
@@ -344,8 +362,9 @@ Symbol banks
 
 Registers
    When a hardware event and a host write of 1 meet on a ``W1C`` bit in one cycle, the event wins and the
-   bit stays set. A ``SYMBOL_ACK`` in the same cycle as the demodulator's bank switch counts as given
-   before it.
+   bit stays set. In the same way a dropped slot in the cycle of a ``SYMBOL_ACK`` write leaves
+   ``STATUS.overflow`` set. A ``SYMBOL_ACK`` in the same cycle as the demodulator's bank switch counts as
+   given before it.
 
 MBIST and functional access
    During a run the functional units are held in synchronous reset, and every host access is refused with

@@ -28,8 +28,8 @@ The core has seven units:
   into one bank of the ping-pong sample buffer.
 - The hop controller walks the hop pattern, programs the synthesizer over its 3-wire port, drives the front
   end and, at each slot start, loads the carrier and timing state saved for the slot's frequency.
-- The correlator bank has ``LANES`` lanes (8). Each lane correlates the buffered unique word against one
-  frequency and timing hypothesis.
+- The correlator bank has ``LANES`` lanes (6, see Lane count and search budget). Each lane correlates the
+  buffered unique word against one frequency and timing hypothesis.
 - The peak search picks the best hypothesis, refines it with its neighbours and writes the new state back.
 - The demodulator replays the previous slot with a timing interpolator, a Gardner timing loop, a fine
   de-rotator and a carrier loop, and writes soft symbols to the symbol buffer.
@@ -106,7 +106,7 @@ j      Core cycle   Event
 287    6,745        last unique-word sample
 288    6,768        first payload sample, last sample that the correlator can read
 292    6,862        search starts in the current bank
-343    8,062        latest end of the search, 1,200 cycles after its start
+366    8,607        end of the search and state write-back, 1,745 cycles after its start
 384    9,024        pattern word of the next slot read and checked, synthesizer frame starts
 495    11,633       last payload sample
 500    11,750       last demodulator read of the previous slot
@@ -121,11 +121,12 @@ demodulator latches slot n's search result at slot n+1's start, before slot n+1'
 Port B of a bank therefore belongs to the correlator in the slot in which the bank is written and to the
 demodulator in the next.
 
-The peak workload window is ``j = 292`` to ``j = 343`` of every slot after the first. In it all lanes run
+The peak workload window is ``j = 292`` to ``j = 366`` of every slot after the first. In it all lanes run
 while the demodulator replays the previous slot. Power, IR drop and electromigration are taken over this
-window only, because the lanes, about 60% of the cells, are busy for about 10% of a slot and an average
-over a whole run would size the grid for half the real peak current. The workload bench prints the window
-as ``FIGURE`` lines and asserts that the demodulator is active in each window.
+window only, because the lanes, the largest part of the logic, are busy for about 15% of a slot and an
+average over a whole run would size the grid for a fraction of the real peak current. The workload bench
+prints the window as ``FIGURE`` lines. An assertion in ``pager_core`` checks that the demodulator is active
+in every cycle of a search whenever the slot before was active and searched.
 
 Units and number formats
 ========================
@@ -245,7 +246,8 @@ and the pattern word good). A hypothesis is a timing offset ``t`` (-4 to +4 samp
 ``GROUPS - 1`` with ``GROUPS = ceil(16 / LANES)``. Lane ``l`` takes bin ``b = g * LANES + l``, and a lane
 whose bin is 16 or more is idle with a magnitude of 0. Every lane of a pass sees the same broadcast sample,
 so a pass covers one timing offset. Each pass streams exactly 64 cycles, and passes follow back to back.
-With 8 lanes there are ``9 x 2 = 18`` passes and 1,152 streaming cycles.
+With 6 lanes there are ``9 x 3 = 27`` passes and 1,728 streaming cycles. In the third group of each
+timing offset lanes 0 to 3 take bins 12 to 15 and lanes 4 and 5 are idle.
 
 In a pass each lane starts with ``theta = 0`` (16 bit) and adds ``step_b = ((b - 8) * BIN_STEP) mod 2^16``
 after each symbol. ``BIN_STEP`` is unsigned 16 bit, 0x0200 after reset, which puts the bins 9.77 kHz apart.
@@ -345,35 +347,51 @@ cycle after the synchronized falling edge, so it is valid about 4 cycles plus th
 after SCK falls and changes at most once in 8 cycles. Frames, registers and arbitration are in
 *Pager chip interface*.
 
-Search cycle budget
-===================
+Lane count and search budget
+============================
 
-The search, from the first sample read (port B address with read enable) to the state write-back (the
-state RAMs' write enable), must take at most 1,200 cycles. The bench prints it as
-``FIGURE search_cycles N``. The 18 passes stream 1,152 cycles, which leaves 48 for the rest. The pipeline
-fills once, because the lanes take the next pass while the previous pass's magnitudes are compared.
+We set ``LANES`` to 6 after the first synthesis of the whole chip. It gave 44,425 cells with 8 lanes and
+37,689 with 6, both counted with the pads and macros, against the 31,000 of the plan. The lanes are the
+only unit whose size moves that much, and 6 is the count nearest the plan within the accepted 6 to 10.
 
-===================================================== ========= ==================
-Step                                                  Planned   Measured
-===================================================== ========= ==================
-Streaming, 18 passes of 64 cycles                     1,152     1,152
-RAM latency (address register to wrapper register,    3         to be measured
-plus the broadcast register)
-Lane pipeline (table, rotation, strip, accumulate)    5         to be measured
-Magnitude                                             2         to be measured
-Compare over the lanes of the last pass               3         to be measured
-Refinement (neighbours, steps, new state)             4         to be measured
-Write-back (parity generation, RAM write)             2         to be measured
-Total                                                 1,171     to be measured
-===================================================== ========= ==================
+The search is counted in core cycles from the first sample read (port B address with read enable), which
+is cycle 0, to the cycle in which the hop controller grants the state write-back. The state RAMs see the
+write enable in the cycle after the grant and take both words at its end. The peak search keeps the count
+of the last search that wrote back, and the host reads it as ``SEARCH_CYCLES``. The top-level bench reads
+that register and prints it as ``FIGURE search_cycles N``.
 
-The number of passes is ``9 x ceil(16 / LANES)``. At 6 or 7 lanes there are 27 passes (1,728 cycles), so
-the limit of 1,200 cycles holds only for 8 to 10 lanes, and another lane count restates it.
+The number of passes is ``9 x ceil(16 / LANES)``. Six lanes take 27 passes and stream
+``27 x 64 = 1,728`` cycles. The pipeline fills once, because the lanes take the next pass while the
+previous pass's magnitudes are compared, and after the last read only its own length is added. The table
+gives the cycle in which each step ends, from a simulation of the correlator bank and peak search with an
+immediate grant.
+
+=============================================================== ========= =========
+Step                                                            8 lanes   6 lanes
+=============================================================== ========= =========
+First sample read                                               0         0
+Last sample read, end of the last pass                          1,151     1,727
+Last sample in the broadcast register (RAM latency)             1,154     1,730
+Magnitudes of the last pass (lane pipeline and magnitude)       1,162     1,738
+Last hypothesis compared (one busy lane a cycle)                1,170     1,742
+Refinement decided                                              1,172     1,744
+``search_done`` and write-back grant (``SEARCH_CYCLES``)        1,173     1,745
+State RAM write enable                                          1,174     1,746
+=============================================================== ========= =========
+
+At 6 lanes the last pass has only 4 busy lanes, and its compare takes 4 cycles instead of 8. The unit test
+measures 1,745 to 1,747 cycles at 6 lanes, because its bench holds the grant for up to 2 cycles. In the
+chip the grant is immediate, since only the hop load at ``slot_start`` has a higher claim on the state
+RAMs.
+
+The plan's 1,200 cycles hold for 8 to 10 lanes (18 passes, 1,171 to 1,175 cycles measured). At 6 lanes the
+search takes 1,745 cycles and ends at ``j = 366``. That is still before the pattern read at ``j = 384``
+and well inside the slot, and the rest of the schedule is unchanged.
 
 Architectural latencies
 =======================
 
-Each latency is checked by a bench assertion.
+Each latency is checked by a concurrent assertion in the RTL, which every simulation of the RTL runs.
 
 - The hop-state load, from the state RAM address to the NCO's load register, takes at most 4 cycles. The
   address is registered in cycle 0, the wrapper's read register holds the data in cycle 2, the checker
@@ -382,6 +400,30 @@ Each latency is checked by a bench assertion.
 - The carrier loop, from the fine de-rotator's output to the update of ``phi``, takes at most 6 cycles.
   A symbol comes every 94 cycles, so the loop never waits.
 - The NCO phase accumulator with its load mux is one cycle and is not pipelined.
+
+Further assertions check the rules of the slot schedule and of the sample banks' ports. All of them are
+disabled while ``rst_n`` or an MBIST run holds the units in reset.
+
+============================== =============== ==============================================================
+Assertion                      Module          Property
+============================== =============== ==============================================================
+``hop_state_load``             ``pager_core``  ``nco_load`` follows each ``state_read_strobe`` within 1 to 4
+                                               cycles (3 in the design)
+``carrier_loop_latency``       ``pager_core``  ``carrier_phase_update`` follows each ``carrier_error_valid``
+                                               within 1 to 6 cycles (3 in the design)
+``nco_phase_step``             ``carrier_nco`` the phase moves by exactly the frequency word after an input
+``nco_load_restart``           ``carrier_nco`` after an applied load the frequency and the phase both hold the
+                                               new word, so the next sample is rotated by it
+``nco_phase_hold``             ``carrier_nco`` without an input neither the phase nor the frequency moves
+``demodulator_covers_search``  ``pager_core``  the demodulator is active in every cycle of a search if the
+                                               slot before was active (not void) and searched
+``bank0_ports_apart``,         ``pager_core``  ports A and B of a sample bank never address the same word in
+``bank1_ports_apart``                          one cycle
+============================== =============== ==============================================================
+
+``demodulator_covers_search`` reads two flags of ``pager_core`` that are set at ``slot_start`` from the
+previous slot's ``search_done`` and ``slot_void``. Nothing else reads them, and synthesis leaves no cells
+for them. The netlist is the same with and without the assertions.
 
 Parity and two-rail checking
 ============================
@@ -400,12 +442,26 @@ textbook treatment of self-checking checkers:
 - ``two_rail_cell`` combines two pairs ``(a0, a1)`` and ``(b0, b1)`` into ``z0 = a0 b0 | a1 b1`` and
   ``z1 = a0 b1 | a1 b0``. Its output is a code word only when both inputs are.
 - ``two_rail_tree`` joins 8 pairs through 7 cells for a state word and 2 pairs through 1 cell for a pattern
-  word.
+  word. Two more cells then join in the pairs of the check masks below.
 
 The final pair is registered on both rails, and the word is good only when the rails differ. A load is
 enabled only by a code word. The host sees both registered rails of each tree and sticky "seen 01" and
 "seen 10" bits (``CHECKER``), so a rail stuck at the end of the tree shows as a missing code word. The
 checker modules keep their hierarchy through synthesis, so the structure is not merged into other logic.
+
+Check masks
+   A totally self-checking tree must see every code word on every line in normal use, or a stuck line can
+   wait unseen for the error that it hides. Normal reads do not give that, because several bytes are
+   constant (the zero fields of the state words, the reset state), so in a plain tree some leaves and cells
+   only ever see one code word. We therefore look at each word through one of four masks and move to the
+   next mask at every check. A mask inverts an even number of bits in each byte, which keeps the byte's
+   parity while its nibble parities can flip. The lines of a leaf take different masks, and every line and
+   both rails of every leaf toggle even on constant data. The labels are chosen so that the two inputs of
+   every cell see all four code-word pairs. The mask state is two registers and their complements, which
+   enter the tree as two more leaves. A stuck mask register is therefore caught too, and synthesis must keep
+   all four. The checker unit test applies every single stuck-at fault of the three trees with the words of
+   normal reads. All 504 are detected within 64 reads. With the masks held at their reset values, 101 of 480
+   are never detected.
 
 A bad hop-state word is not loaded. The hop runs from the reset state, the flag and slot number are
 recorded, and a detected burst is still written back, so one upset costs at most the stored state. A bad
@@ -434,7 +490,8 @@ read data only from the functional clock.
 Access rules
    - Ports A and B of one sample bank never address the same word in a cycle. The writer uses port A of
      the current bank. The correlator reads at most address 288 of the current bank, and only after
-     ``j`` has reached 292, and the demodulator reads the other bank. A bench assertion checks this.
+     ``j`` has reached 292, and the demodulator reads the other bank. An assertion in ``pager_core``
+     checks this.
    - The state RAMs are single port, with the priority hop load, then write-back, then init sweep, then
      host. The host's access waits a few cycles.
    - The symbol RAMs give the demodulator's write priority over the host's read.

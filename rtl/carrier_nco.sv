@@ -70,6 +70,26 @@ module carrier_nco (
         end
     end
 
+    // ONE-CYCLE ACCUMULATOR ASSERTIONS
+    // An input moves the phase by the frequency word at the next edge, an applied load restarts it from
+    // the new word, and without an input nothing moves. The disable goes through its own net, because a
+    // property that reads the asynchronous reset itself counts as a synchronous use of it.
+    logic checks_enabled;
+
+    assign checks_enabled = rst_n & ~srst;
+
+    nco_phase_step: assert property (@(posedge clk) disable iff (!checks_enabled)
+        in_valid && !apply |=> phase == $past(phase + frequency))
+        else $error("NCO phase did not advance by the frequency word in the cycle after an input");
+
+    nco_load_restart: assert property (@(posedge clk) disable iff (!checks_enabled)
+        apply |=> (frequency == $past(pending_frequency)) && (phase == $past(pending_frequency)))
+        else $error("NCO did not restart from the applied word in the cycle after the load");
+
+    nco_phase_hold: assert property (@(posedge clk) disable iff (!checks_enabled)
+        !in_valid |=> $stable(phase) && $stable(frequency))
+        else $error("NCO phase or frequency moved without an input");
+
     // TAGGED SAMPLE
     // Data are forced to zero under srst while the valid keeps the sample count.
     always_ff @(posedge clk or negedge rst_n) begin

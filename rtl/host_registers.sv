@@ -44,8 +44,9 @@ module host_registers (
     input  logic [1:0]   bank_ready,
     input  logic         overflow_event,
     input  logic         symbol_fill_bank,
-    input  logic         symbol_overflow,
-    input  logic [8:0]   last_result,
+    input  logic         search_done,
+    input  logic [8:0]   search_result,      // LAST_RESULT layout
+    input  logic [11:0]  search_cycles,
     input  logic         slip_drop,
     input  logic         slip_repeat,
 
@@ -91,6 +92,7 @@ module host_registers (
     localparam logic [5:0] REG_SLOT_COUNT = 6'h0e;
     localparam logic [5:0] REG_LAST_RESULT = 6'h0f;
     localparam logic [5:0] REG_SLIP_COUNT = 6'h10;
+    localparam logic [5:0] REG_SEARCH_CYCLES = 6'h11;
 
     // REGISTERS
     logic [5:0]  irq_status;
@@ -98,6 +100,8 @@ module host_registers (
     logic [15:0] pattern_error_slot;
     logic [15:0] state_error_slot;
     logic [15:0] slip_count;
+    logic        overflow;
+    logic [8:0]  last_result;
     logic [15:0] uw_word [8];
     logic        irq_pending;
 
@@ -137,7 +141,7 @@ module host_registers (
         case (register_index)
             REG_ID: register_value = ID_VALUE;
             REG_CTRL: register_value = {14'd0, parity_invert, enable};
-            REG_STATUS: register_value = {10'd0, symbol_overflow, symbol_fill_bank, hopping, pattern_valid,
+            REG_STATUS: register_value = {10'd0, overflow, symbol_fill_bank, hopping, pattern_valid,
                                           mbist_active, init_busy};
             REG_PATTERN_LEN: register_value = {6'd0, pattern_len};
             REG_SYN_HIGH: register_value = syn_high;
@@ -152,6 +156,7 @@ module host_registers (
             REG_SLOT_COUNT: register_value = slot_number;
             REG_LAST_RESULT: register_value = {7'd0, last_result};
             REG_SLIP_COUNT: register_value = slip_count;
+            REG_SEARCH_CYCLES: register_value = {4'd0, search_cycles};
             6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27: register_value = uw_word[register_index[2:0]];
             default: register_value = 16'd0;
         endcase
@@ -332,6 +337,26 @@ module host_registers (
                 else if (slip_repeat && !slip_drop)
                     slip_count <= slip_count - 16'd1;
             end
+        end
+    end
+
+    // OVERFLOW LEVEL AND SEARCH RESULT
+    // An overflow in the cycle of a SYMBOL_ACK write leaves the level set.
+    logic symbol_ack_write;
+
+    assign symbol_ack_write = register_write & (register_index == REG_SYMBOL_ACK);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow <= 1'b0;
+            last_result <= '0;
+        end else begin
+            if (overflow_event)
+                overflow <= 1'b1;
+            else if (symbol_ack_write)
+                overflow <= 1'b0;
+            if (search_done)
+                last_result <= search_result;
         end
     end
 

@@ -108,6 +108,7 @@ module pager_core #(
     logic        slot_void;
     logic [7:0]  slot_index;
     logic [15:0] slot_number;
+    logic        state_read_strobe;
     logic        nco_load;
     logic [23:0] nco_freq;
     logic [7:0]  state_mu;
@@ -144,7 +145,9 @@ module pager_core #(
     logic                  correlator_read_bank;
     logic                  magnitude_valid;
     logic [LANES*17-1:0]   lane_magnitudes;
+    logic                  search_active;
     logic                  search_done;
+    logic [11:0]           search_cycles;
     logic                  wb_req;
     logic [7:0]            wb_index;
     logic [55:0]           wb_carrier;
@@ -159,7 +162,7 @@ module pager_core #(
     logic [7:0]            result_index;
     logic [15:0]           result_slot_number;
     logic                  result_state_reset;
-    logic [8:0]            last_result;
+    logic [8:0]            search_result;
 
     // DEMODULATOR
     logic [1:0]  demod_read_enable;
@@ -172,9 +175,12 @@ module pager_core #(
     logic        demod_symbol1_wen;
     logic [8:0]  demod_symbol1_addr;
     logic [31:0] demod_symbol1_din;
+    logic        demod_active;
     logic        fill_bank;
     logic [1:0]  bank_ready;
     logic        overflow;
+    logic        carrier_error_valid;
+    logic        carrier_phase_update;
 
     // HOST INTERFACE
     logic         strobe8;
@@ -399,7 +405,7 @@ module pager_core #(
         .slot_void         (slot_void),
         .slot_index        (slot_index),
         .slot_number       (slot_number),
-        .state_read_strobe (),
+        .state_read_strobe (state_read_strobe),
         .nco_load          (nco_load),
         .nco_freq          (nco_freq),
         .state_mu          (state_mu),
@@ -487,7 +493,7 @@ module pager_core #(
         .lane_magnitudes   (lane_magnitudes),
         .bin_step          (search_bin_step),
         .detect_threshold  (detect_threshold),
-        .search_active     (),
+        .search_active     (search_active),
         .search_done       (search_done),
         .state_freq        (nco_freq),
         .state_mu          (state_mu),
@@ -501,6 +507,7 @@ module pager_core #(
         .wb_timing         (wb_timing),
         .wb_done           (wb_done),
         .search_writeback  (),
+        .search_cycles     (search_cycles),
         .slip_drop         (slip_drop),
         .slip_repeat       (slip_repeat),
         .result_b_best     (result_b_best),
@@ -513,7 +520,7 @@ module pager_core #(
         .result_state_reset(result_state_reset)
     );
 
-    assign last_result = {result_detected, 4'(result_t_best + 4'sd4), result_b_best};
+    assign search_result = {result_detected, 4'(result_t_best + 4'sd4), result_b_best};
 
     // DEMODULATOR
     demodulator u_demodulator (
@@ -553,12 +560,12 @@ module pager_core #(
         .symbol_ram1_wen     (demod_symbol1_wen),
         .symbol_ram1_addr    (demod_symbol1_addr),
         .symbol_ram1_din     (demod_symbol1_din),
-        .demod_active        (),
+        .demod_active        (demod_active),
         .fill_bank           (fill_bank),
         .bank_ready          (bank_ready),
         .overflow            (overflow),
-        .carrier_error_valid (),
-        .carrier_phase_update()
+        .carrier_error_valid (carrier_error_valid),
+        .carrier_phase_update(carrier_phase_update)
     );
 
     // HOST INTERFACE
@@ -595,8 +602,9 @@ module pager_core #(
         .bank_ready        (bank_ready),
         .overflow_event    (overflow),
         .symbol_fill_bank  (fill_bank),
-        .symbol_overflow   (overflow),
-        .last_result       (last_result),
+        .search_done       (search_done),
+        .search_result     (search_result),
+        .search_cycles     (search_cycles),
         .slip_drop         (slip_drop),
         .slip_repeat       (slip_repeat),
         .host_pattern_req  (host_pattern_req),
@@ -811,5 +819,53 @@ module pager_core #(
         .bist_addr(symbol_bist_addr[1]),
         .bist_din ({32{symbol_bist_data[1]}})
     );
+
+    // SCHEDULE AND LATENCY ASSERTIONS
+    // The properties are disabled through their own net, because one that reads the asynchronous reset
+    // itself counts as a synchronous use of it. Latency windows look back with $past, since the simulator
+    // takes no ranged delay. The two slot flags are read only by the properties, so synthesis leaves no
+    // cells for them.
+    logic checks_enabled;
+    logic slot_searched;            // a search of this slot has ended
+    logic previous_slot_searched;   // the slot before this one was active and searched
+
+    assign checks_enabled = rst_n_clk && !mbist_active;
+
+    always_ff @(posedge clk or negedge rst_n_clk) begin
+        if (!rst_n_clk) begin
+            slot_searched <= 1'b0;
+            previous_slot_searched <= 1'b0;
+        end else if (mbist_active) begin
+            slot_searched <= 1'b0;
+            previous_slot_searched <= 1'b0;
+        end else if (slot_start) begin
+            slot_searched <= 1'b0;
+            previous_slot_searched <= slot_searched && !slot_void;
+        end else if (search_done) begin
+            slot_searched <= 1'b1;
+        end
+    end
+
+    hop_state_load: assert property (@(posedge clk) disable iff (!checks_enabled)
+        $past(state_read_strobe, 4) |-> nco_load || $past(nco_load) || $past(nco_load, 2) || $past(nco_load, 3))
+        else $error("NCO load register not written 1 to 4 cycles after the hop-state read");
+
+    carrier_loop_latency: assert property (@(posedge clk) disable iff (!checks_enabled)
+        $past(carrier_error_valid, 6) |-> carrier_phase_update || $past(carrier_phase_update)
+            || $past(carrier_phase_update, 2) || $past(carrier_phase_update, 3)
+            || $past(carrier_phase_update, 4) || $past(carrier_phase_update, 5))
+        else $error("carrier phase not updated 1 to 6 cycles after the fine de-rotator output");
+
+    demodulator_covers_search: assert property (@(posedge clk) disable iff (!checks_enabled)
+        search_active && previous_slot_searched |-> demod_active)
+        else $error("demodulator idle during a search that follows an active, searched slot");
+
+    bank0_ports_apart: assert property (@(posedge clk) disable iff (!checks_enabled)
+        !(bank0_a_men && sample_b_men[0] && (bank0_a_addr == sample_b_addr[0])))
+        else $error("ports A and B of sample bank 0 address one word in one cycle");
+
+    bank1_ports_apart: assert property (@(posedge clk) disable iff (!checks_enabled)
+        !(bank1_a_men && sample_b_men[1] && (bank1_a_addr == sample_b_addr[1])))
+        else $error("ports A and B of sample bank 1 address one word in one cycle");
 
 endmodule

@@ -31,6 +31,7 @@ module peak_search #(
     output logic [55:0]         wb_timing,
     input  logic                wb_done,
     output logic                search_writeback,
+    output logic [11:0]         search_cycles,      // length of the last search that wrote back
 
     // SLIP
     output logic                slip_drop,
@@ -52,6 +53,7 @@ module peak_search #(
     logic               gated_clk;
     logic               clock_enable;
     logic               active;
+    logic [11:0]        search_count;   // cycles since the first read
 
     logic [23:0]        old_freq;
     logic signed [7:0]  old_mu;
@@ -131,6 +133,28 @@ module peak_search #(
             active <= 1'b1;
         end else if ((search_done && !wb_req) || search_writeback) begin
             active <= 1'b0;
+        end
+    end
+
+    // SEARCH LENGTH
+    // The count is 1 in the cycle after the first read, so at the write-back it equals the distance to the
+    // first read. It stops at its top value.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_count <= '0;
+            search_cycles <= '0;
+        end else if (srst) begin
+            search_count <= '0;
+            search_cycles <= '0;
+        end else begin
+            if (search_begin) begin
+                search_count <= 12'd1;
+            end else if (search_count != 12'hfff) begin
+                search_count <= search_count + 12'd1;
+            end
+            if (search_writeback) begin
+                search_cycles <= search_count;
+            end
         end
     end
 

@@ -74,6 +74,7 @@ module correlator_tb;
     logic [55:0]           wb_timing;
     logic                  wb_done = 1'b0;
     logic                  search_writeback;
+    logic [11:0]           search_cycles;
     logic                  slip_drop;
     logic                  slip_repeat;
     logic [3:0]            result_b_best;
@@ -134,6 +135,7 @@ module correlator_tb;
         .wb_timing         (wb_timing),
         .wb_done           (wb_done),
         .search_writeback  (search_writeback),
+        .search_cycles     (search_cycles),
         .slip_drop         (slip_drop),
         .slip_repeat       (slip_repeat),
         .result_b_best     (result_b_best),
@@ -173,6 +175,7 @@ module correlator_tb;
     int slip_seen = 0;
     int grant_delay = 0;
     int wait_count = 0;
+    logic [11:0] cycles_before = '0;
     bit checking = 1'b0;
 
     task automatic fail(input string message);
@@ -391,6 +394,7 @@ module correlator_tb;
         slip_seen = 0;
         wait_count = 0;
         grant_delay = $urandom_range(0, 2);
+        cycles_before = search_cycles;
         @(negedge clk);
         search_start = 1'b1;
         @(negedge clk);
@@ -399,6 +403,7 @@ module correlator_tb;
 
     task automatic finish_search(input bit scramble);
         int timeout;
+        int length;
         timeout = 0;
         // the slot's state must be held by the peak search from the first read on
         if (scramble) begin
@@ -412,12 +417,12 @@ module correlator_tb;
             state_reset_flag = !state_reset_flag;
             bin_step = 16'($urandom);
         end
-        while ((search_active || lanes_busy || first_read_cycle < 0) && timeout < 4000) begin
+        while ((search_active || lanes_busy || first_read_cycle < 0) && timeout < 4000 + grant_delay) begin
             @(negedge clk);
             timeout++;
         end
         repeat (4) @(negedge clk);
-        if (timeout >= 4000) fail("search did not finish");
+        if (timeout >= 4000 + grant_delay) fail("search did not finish");
         if (reads != PASSES * 64) fail($sformatf("%0d reads, expected %0d", reads, PASSES * 64));
         if (passes != PASSES) fail($sformatf("%0d magnitude sets, expected %0d", passes, PASSES));
         if (done_count != 1) fail($sformatf("%0d done pulses", done_count));
@@ -425,9 +430,14 @@ module correlator_tb;
         if (slip_seen != ((expected_detected != 0 && slot_void_value == 0 && expected_slip != 0) ? 1 : 0)) fail("slip pulse count");
         if (wb_req || search_active) fail("search still active");
         if (writeback_count == 1) begin
-            $display("%s lanes %0d search_cycles %0d (grant after %0d)", case_name, LANES,
-                     writeback_cycle - first_read_cycle, grant_delay);
-            if (PASSES == 18 && writeback_cycle - first_read_cycle > SEARCH_LIMIT) fail("search longer than 1200 cycles");
+            length = writeback_cycle - first_read_cycle;
+            $display("%s lanes %0d search_cycles %0d (grant after %0d)", case_name, LANES, length, grant_delay);
+            if (PASSES == 18 && grant_delay <= 2 && length > SEARCH_LIMIT) fail("search longer than 1200 cycles");
+            if (int'(search_cycles) != ((length > 4095) ? 4095 : length)) begin
+                fail($sformatf("search_cycles output %0d, measured %0d", search_cycles, length));
+            end
+        end else if (search_cycles != cycles_before) begin
+            fail("search_cycles changed by a search without a write-back");
         end
     endtask
 
@@ -462,8 +472,15 @@ module correlator_tb;
         srst = 1'b0;
         @(negedge clk);
         if (lanes_busy || search_active || wb_req || sample_read_enable) fail("busy after srst");
+        if (search_cycles != 12'd0) fail("search_cycles not cleared by srst");
         checking = 1'b1;
         start_search();
+        finish_search(1'b0);
+
+        // a write-back grant held past the top of the cycle count
+        load_inputs();
+        start_search();
+        grant_delay = 4200;
         finish_search(1'b0);
 
         if (errors != 0) begin

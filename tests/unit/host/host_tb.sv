@@ -16,6 +16,10 @@ module host_tb;
     logic mbist_active = 1'b0;
     logic mbist_done = 1'b0;
     logic [1:0] bank_ready = 2'b00;
+    logic overflow_event = 1'b0;
+    logic search_done = 1'b0;
+    logic [8:0] search_result = '0;
+    logic [11:0] search_cycles = '0;
     logic srst;
 
     always #(CLK_HALF) clk = ~clk;
@@ -68,8 +72,9 @@ module host_tb;
         .soft_shift (soft_shift), .uw (uw), .bank_release (bank_release), .checker_clear (checker_clear),
         .mbist_active (mbist_active), .mbist_done (mbist_done), .init_busy (init_busy), .hopping (hopping),
         .pattern_error (pattern_error), .state_error (state_error), .slot_number (slot_number),
-        .checker_status (checker_status), .bank_ready (bank_ready), .overflow_event (1'b0),
-        .symbol_fill_bank (1'b0), .symbol_overflow (1'b0), .last_result (9'h1a5),
+        .checker_status (checker_status), .bank_ready (bank_ready), .overflow_event (overflow_event),
+        .symbol_fill_bank (1'b0), .search_done (search_done), .search_result (search_result),
+        .search_cycles (search_cycles),
         .slip_drop (1'b0), .slip_repeat (1'b0),
         .host_pattern_req (host_pattern_req), .host_pattern_we (host_pattern_we),
         .host_pattern_addr (host_pattern_addr), .host_pattern_wdata (host_pattern_wdata),
@@ -387,6 +392,45 @@ module host_tb;
             $display("FAIL irq not cleared");
             failures++;
         end
+
+        // SEARCH RESULT AND LENGTH
+        // The result is taken at search_done only, and later changes of the inputs do not show.
+        expect_read("LAST_RESULT before a search", 16'h000f, 16'h0000);
+        @(posedge clk);
+        search_result <= 9'h1a5;
+        search_cycles <= 12'd1745;
+        search_done <= 1'b1;
+        @(posedge clk);
+        search_result <= 9'h0c3;
+        search_done <= 1'b0;
+        expect_read("LAST_RESULT latched at search_done", 16'h000f, 16'h01a5);
+        expect_read("SEARCH_CYCLES", 16'h0011, 16'd1745);
+
+        // OVERFLOW LEVEL
+        // Set by the event, held until a SYMBOL_ACK write, and kept by an event in the write's own cycle.
+        @(posedge clk);
+        overflow_event <= 1'b1;
+        @(posedge clk);
+        overflow_event <= 1'b0;
+        repeat (20) @(posedge clk);
+        expect_read("STATUS overflow held", 16'h0002, 16'h0024);
+        expect_read("STATUS overflow still held", 16'h0002, 16'h0024);
+        write_one(16'h000a, 16'h0001);
+        expect_read("STATUS overflow cleared by SYMBOL_ACK", 16'h0002, 16'h0004);
+        fork
+            begin
+                @(negedge clk iff u_host.u_host_registers.symbol_ack_write);
+                overflow_event = 1'b1;
+                @(negedge clk);
+                overflow_event = 1'b0;
+            end
+            write_one(16'h000a, 16'h0000);
+        join
+        expect_read("STATUS overflow set in the SYMBOL_ACK cycle", 16'h0002, 16'h0024);
+        write_one(16'h000a, 16'h0000);
+        expect_read("STATUS overflow cleared again", 16'h0002, 16'h0004);
+        expect_read("IRQ_STATUS overflow", 16'h0008, 16'h0004);
+        write_one(16'h0008, 16'h0004);
 
         // BUSY REFUSAL DURING MBIST
         write_one(16'h0001, 16'h0001);
