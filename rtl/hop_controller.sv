@@ -310,7 +310,7 @@ module hop_controller (
 
             if (slot_begins) begin
                 first_slot <= 1'b0;
-                slot_number <= first_slot ? 16'd1 : slot_number + 16'd1;
+                slot_number <= first_slot ? 16'd0 : slot_number + 16'd1;
                 slot_active <= next_good;
                 slot_void <= ~next_good;
                 slot_rx <= next_good;

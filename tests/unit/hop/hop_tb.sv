@@ -320,15 +320,15 @@ module hop_tb;
         enable = 1'b1;
         wait_slot_start();
 
-        // slots 1 to 6 use entries 0, 1, 2 (void), 3 (bad state), 0, 1
+        // slots numbered 0 to 5 use entries 0, 1, 2 (void), 3 (bad state), 0, 1
         for (int n = 1; n <= 6; n++) begin
             int k;
             k = (n - 1) % 4;
             if (k != 2)
                 expected_frames.push_back({syn_high, INDEX[k]});
             repeat (40) @(posedge clk);
-            if (slot_number != 16'(n))
-                fail($sformatf("slot number %0d, expected %0d", slot_number, n));
+            if (slot_number != 16'(n - 1))
+                fail($sformatf("slot number %0d, expected %0d", slot_number, n - 1));
             if (slot_void !== (k == 2) || slot_active !== (k != 2))
                 fail($sformatf("slot %0d active %b void %b", n, slot_active, slot_void));
             if (k != 2 && slot_index !== INDEX[k])
@@ -374,19 +374,19 @@ module hop_tb;
 
         // WRITE-BACK PARITY AND THE DROPPED ONE
         stored = u_carrier_ram.memory[17];
-        if (stored !== pack_state({16'd0, 16'd1, 24'h111111}))
+        if (stored !== pack_state({16'd0, 16'd0, 24'h111111}))
             fail($sformatf("carrier write-back 0x%016h", stored));
         stored = u_timing_ram.memory[17];
-        if (stored !== pack_state({24'd0, 8'sd2, 16'd1, 8'h44}))
+        if (stored !== pack_state({24'd0, 8'sd2, 16'd0, 8'h44}))
             fail($sformatf("timing write-back 0x%016h", stored));
         if (u_carrier_ram.memory[5] !== pack_state({32'd0, 24'h555555}))
             fail("write-back in the void slot reached the RAM");
 
         // ERROR FLAGS
-        if (pattern_error_slots.size() != 1 || pattern_error_slots[0] != 3)
-            fail("pattern error not flagged once with slot 3");
-        if (state_error_slots.size() != 1 || state_error_slots[0] != 4)
-            fail("state error not flagged once with slot 4");
+        if (pattern_error_slots.size() != 1 || pattern_error_slots[0] != 2)
+            fail("pattern error not flagged once with slot 2");
+        if (state_error_slots.size() != 1 || state_error_slots[0] != 3)
+            fail("state error not flagged once with slot 3");
         if (checker_status[9:6] !== 4'b1111 || checker_status[11:10] !== 2'b11)
             fail($sformatf("checker history 0x%03h", checker_status));
 
