@@ -89,7 +89,21 @@
       "tests/cases/top"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_each_cycle",
+      "+test=miso_phase",
+      "+test=random_phase",
+      "+test=mbist_resets",
+      "+test=init_busy",
+      "+test=pattern_parity",
+      "+test=drift",
+      "+test=mbist_host",
+      "+test=scan_en_func",
+      "+test=spi_reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pager_model/chip.py",

@@ -1,0 +1,1282 @@
+module pager_chip_tb;
+  import pager_tb_pkg::*;
+
+  // PORTS
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic [2:0] scan_in = 3'b000;
+  wire        adc_clk;
+  wire  [7:0] adc_i;
+  wire  [7:0] adc_q;
+  wire        tck;
+  wire        tms;
+  wire        tdi;
+  wire        trst_n;
+  wire        tdo;
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        irq;
+  wire        syn_clk;
+  wire        syn_data;
+  wire        syn_le;
+  wire        fe_rx_en;
+  wire        fe_hop;
+  wire  [1:0] fe_gain;
+  wire  [2:0] scan_out;
+
+  pager_chip dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .adc_clk  (adc_clk),
+    .adc_i    (adc_i),
+    .adc_q    (adc_q),
+    .tck      (tck),
+    .tms      (tms),
+    .tdi      (tdi),
+    .trst_n   (trst_n),
+    .tdo      (tdo),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .irq      (irq),
+    .syn_clk  (syn_clk),
+    .syn_data (syn_data),
+    .syn_le   (syn_le),
+    .fe_rx_en (fe_rx_en),
+    .fe_hop   (fe_hop),
+    .fe_gain  (fe_gain),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // MODELS
+  adc_source adc (
+    .rst_n  (rst_n),
+    .adc_clk(adc_clk),
+    .adc_i  (adc_i),
+    .adc_q  (adc_q)
+  );
+
+  spi_host spi (
+    .spi_sck (spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  jtag_host jtag (
+    .tck   (tck),
+    .tms   (tms),
+    .tdi   (tdi),
+    .trst_n(trst_n),
+    .tdo   (tdo)
+  );
+
+  port_monitor monitor (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .syn_clk         (syn_clk),
+    .syn_data        (syn_data),
+    .syn_le          (syn_le),
+    .fe_rx_en        (fe_rx_en),
+    .fe_hop          (fe_hop),
+    .fe_gain         (fe_gain),
+    .spi_cs_n        (spi_cs_n),
+    .spi_miso        (spi_miso),
+    .irq             (irq),
+    .scan_out        (scan_out),
+    .tx_slot         (adc.tx_slot),
+    .tx_j            (adc.tx_j),
+    .spi_last_fall_ns(spi.last_fall_ns)
+  );
+
+  // TDO CHANGES ON THE FALLING TCK EDGE
+  real tck_fall_ns = -1.0;
+
+  always @(negedge tck) tck_fall_ns = $realtime;
+
+  always @(tdo) begin
+    if (monitor.enabled && trst_n && $realtime - tck_fall_ns > 0.001)
+      fail($sformatf("tdo changed %.1f ns after the falling TCK edge", $realtime - tck_fall_ns));
+  end
+
+  // CORE CLOCK
+  real clk_period_ns = 8.5106;
+  real clk_phase_ns  = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    #(2.0 + clk_phase_ns);
+    forever begin
+      clk = 1'b1;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      #(clk_period_ns / 2.0);
+    end
+  end
+
+  longint clk_cycles = 0;
+
+  always @(posedge clk) clk_cycles++;
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int    seed = 1;
+  real   watchdog_us = 4000.0;
+
+  initial begin
+    $timeformat(-9, 0, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s did not finish within %.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  always @(error_count) begin
+    if (error_count >= error_limit) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (search_cycles > 0) $display("FIGURE search_cycles %0d", search_cycles);
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // RESETS
+  // epoch counts chip resets, so that slot services started before one stop acting.
+  int epoch = 0;
+  int symbol_count = 0;
+  int slot_number_base;
+  bit slot_number_known = 1'b0;
+  bit channel_visited [256];
+  int slips_expected = 0;
+  bit slips_known = 1'b1;
+
+  always @(negedge rst_n) begin
+    epoch++;
+    clear_plan();
+    symbol_count = 0;
+    slot_number_known = 1'b0;
+    slips_expected = 0;
+    slips_known = 1'b1;
+    for (int c = 0; c < 256; c++) channel_visited[c] = 1'b0;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      frame_seen[s] = 0;
+      hop_seen[s] = 0;
+      hop_time_ns[s] = 0.0;
+    end
+    monitor.clear_queues();
+  end
+
+  localparam real RST_MIN_NS  = 200.0;
+  localparam real TRST_MIN_NS = 100.0;
+
+  task automatic pulse_rst(input real length_ns);
+    // The delay lets other branches of the caller's fork arm their event controls first,
+    // since the simulator otherwise drops this edge for them.
+    #0;
+    $display("%t rst_n low for %.0f ns", $realtime, length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_trst(input real length_ns);
+    #0;
+    $display("%t trst_n low for %.0f ns", $realtime, length_ns);
+    jtag.trst_n = 1'b0;
+    #(length_ns);
+    jtag.trst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    logic [7:0] status;
+    rst_n = 1'b0;
+    jtag.trst_n = 1'b0;
+    #(500.0);
+    monitor.enabled = 1'b1;
+    fork
+      pulse_rst(RST_MIN_NS);
+      pulse_trst(TRST_MIN_NS);
+      first_cycle_frame("power-up", status);
+    join
+  endtask
+
+  // HOST ACCESS
+  task automatic host_write(input logic [15:0] address, input logic [15:0] data);
+    logic [7:0] status;
+    spi.write_word(address, data, status);
+    if (status[SB_BUSY]) fail($sformatf("write %h to %h refused with status %h", data, address, status));
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [15:0] data);
+    logic [7:0] status;
+    spi.read_word(address, data, status);
+    if (status[SB_BUSY]) fail($sformatf("read of %h refused with status %h", address, status));
+  endtask
+
+  task automatic host_expect(input logic [15:0] address, input logic [15:0] expected, input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    host_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_init(input string what);
+    logic [15:0] value;
+    logic [7:0]  status;
+    int tries;
+    tries = 0;
+    do begin
+      spi.read_word(REG_STATUS, value, status);
+      tries++;
+    end while ((status[SB_BUSY] || value[ST_INIT_BUSY]) && tries < 20);
+    if (tries >= 20) fail($sformatf("%s: the state RAM initialization did not end", what));
+  endtask
+
+  // A frame whose chip select falls in the first clk cycle after rst_n rises. It must be
+  // refused (busy, init) or dropped, and its write must not land.
+  task automatic first_cycle_frame(input string what, output logic [7:0] status);
+    @(posedge rst_n);
+    @(posedge clk);
+    #1;
+    if (spi.in_use) fail($sformatf("%s: bench error, SPI busy at the reset release", what));
+    spi.write_word(REG_PATTERN_LEN, 16'd5, status);
+    if (status !== 8'h00 && !(status[SB_BUSY] && status[SB_INIT]))
+      fail($sformatf("%s: frame in the first cycle after reset got status %h", what, status));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [7:0] status;
+    spi.read_frame(REG_ID, 8, status);
+    if (status[SB_BUSY]) fail($sformatf("%s: register read refused, status %h", what, status));
+    if (spi.words[0] !== CHIP_ID) fail($sformatf("%s: ID %h", what, spi.words[0]));
+    if (spi.words[1][1:0] !== 2'b00) fail($sformatf("%s: CTRL %h after reset", what, spi.words[1]));
+    if (spi.words[2][ST_PATTERN_OK] || spi.words[2][ST_HOPPING] || spi.words[2][ST_MBIST])
+      fail($sformatf("%s: STATUS %h after reset", what, spi.words[2]));
+    if (spi.words[3] !== 16'h0000) fail($sformatf("%s: PATTERN_LEN %h after reset", what, spi.words[3]));
+    if (spi.words[4] !== 16'h0000) fail($sformatf("%s: SYN_HIGH %h after reset", what, spi.words[4]));
+    if (spi.words[5] !== BIN_STEP_DEFAULT) fail($sformatf("%s: BIN_STEP %h after reset", what, spi.words[5]));
+    if (spi.words[6] !== DETECT_DEFAULT) fail($sformatf("%s: DETECT_THRESHOLD %h after reset", what, spi.words[6]));
+    if (spi.words[7][11:0] !== LOOP_GAIN_DEFAULT[11:0]) fail($sformatf("%s: LOOP_GAIN %h after reset", what, spi.words[7]));
+  endtask
+
+  // CHANNELS AND PATTERN
+  // Carrier offsets are whole or quarter bins so that the refined state is exact.
+  task automatic set_channel(input int index, input real offset_bins, input real phase_deg);
+    channel_offset_bins[index] = offset_bins;
+    channel_phase_deg[index] = phase_deg;
+  endtask
+
+  task automatic set_pattern_entry(input int entry, input int index, input int gain, input bit bad);
+    pattern_index[entry] = index[7:0];
+    pattern_gain[entry] = gain[1:0];
+    pattern_bad[entry] = bad;
+  endtask
+
+  task automatic random_uw();
+    for (int k = 0; k < UW_SYMBOLS; k++) uw_symbol[k] = 2'($urandom_range(0, 3));
+  endtask
+
+  task automatic configure(input int length, input logic [15:0] irq_mask);
+    logic [7:0] status;
+    for (int w = 0; w < 8; w++) spi.words[w] = uw_register(w);
+    spi.write_frame(REG_UW, 8, status);
+    if (status[SB_BUSY]) fail($sformatf("UW write refused, status %h", status));
+    host_write(REG_SYN_HIGH, syn_high);
+
+    for (int e = 0; e < length; e++) spi.words[e] = pattern_word(pattern_index[e], pattern_gain[e], 1'b0);
+    spi.write_frame(PATTERN_BASE, length, status);
+    if (status[SB_BUSY]) fail($sformatf("pattern write refused, status %h", status));
+    for (int e = 0; e < length; e++) begin
+      if (pattern_bad[e]) begin
+        host_write(REG_CTRL, 16'h0002);
+        host_write(PATTERN_BASE + 16'(e), pattern_word(pattern_index[e], pattern_gain[e], 1'b0));
+        host_write(REG_CTRL, 16'h0000);
+      end
+    end
+    host_write(REG_PATTERN_LEN, 16'(length));
+    pattern_len = length;
+    host_write(REG_IRQ_MASK, irq_mask);
+
+    // read back
+    spi.read_frame(REG_UW, 8, status);
+    for (int w = 0; w < 8; w++)
+      if (spi.words[w] !== uw_register(w)) fail($sformatf("UW word %0d reads %h, wrote %h", w, spi.words[w], uw_register(w)));
+    spi.read_frame(PATTERN_BASE, length, status);
+    for (int e = 0; e < length; e++)
+      if (spi.words[e] !== pattern_word(pattern_index[e], pattern_gain[e], pattern_bad[e]))
+        fail($sformatf("pattern word %0d reads %h, expected %h", e, spi.words[e], pattern_word(pattern_index[e], pattern_gain[e], pattern_bad[e])));
+    host_expect(REG_SYN_HIGH, syn_high, 16'hFFFF, "SYN_HIGH");
+    host_expect(REG_STATUS, 16'h0004, 16'h0007, "STATUS after configuration");
+  endtask
+
+  // The enable is written early in a slot, so that the first hop is the next slot.
+  function automatic int enable_slot();
+    enable_slot = (adc.tx_slot < 0) ? 0 : ((adc.tx_j < 200) ? adc.tx_slot : adc.tx_slot + 1);
+  endfunction
+
+  task automatic start_hopping(input int slot);
+    adc.wait_sample(slot, 150);
+    host_write(REG_CTRL, 16'h0001);
+    slot_number_base = -(slot + 1);
+    slot_number_known = 1'b1;
+    for (int s = slot + 1; s < MAX_SLOTS; s++) begin
+      int entry;
+      entry = (s - slot - 1) % pattern_len;
+      plan_hop[s] = 1'b1;
+      plan_entry[s] = entry;
+      plan_void[s] = pattern_bad[entry];
+      plan_channel[s] = pattern_index[entry];
+      plan_gain[s] = pattern_gain[entry];
+      plan_burst[s] = 1'b1;
+      plan_offset[s] = channel_offset_bins[pattern_index[entry]];
+      plan_phase[s] = channel_phase_deg[pattern_index[entry]];
+      for (int k = 0; k < PAYLOAD_SYMBOLS; k++) plan_payload[s][k] = 2'($urandom_range(0, 3));
+      if (!plan_void[s]) begin
+        plan_position[s] = symbol_count;
+        symbol_count++;
+      end
+    end
+  endtask
+
+  // SLOT SERVICE
+  // At fixed samples of each transmitter slot the bench checks the front-end and synthesizer
+  // ports, reads the soft symbols of the slot before last and reads the search result.
+  bit service_enabled = 1'b0;
+  int frame_seen [MAX_SLOTS];
+  int hop_seen   [MAX_SLOTS];
+
+  // Two loops serve the slots, one for the symbol reads and one for the rest. They are not
+  // forked per slot, because the simulator lets overlapping calls from one fork share their
+  // arguments. A reset ends the slot in hand through the epoch.
+  task automatic wait_in_epoch(input int slot, input int j, input int start_epoch);
+    while (epoch == start_epoch && (adc.tx_slot < slot || (adc.tx_slot == slot && adc.tx_j < j))) @(adc.sample_tick);
+  endtask
+
+  initial begin : symbol_service
+    int slot;
+    int start_epoch;
+    forever begin
+      @(adc.slot_tick);
+      slot = adc.tx_slot;
+      start_epoch = epoch;
+      if (service_enabled && slot >= 2 && slot < MAX_SLOTS + 2) begin
+        wait_in_epoch(slot, 8, start_epoch);
+        if (epoch == start_epoch && plan_hop[slot - 2] && !plan_void[slot - 2] && plan_position[slot - 2] >= 0)
+          check_symbols(slot - 2, start_epoch);
+      end
+    end
+  end
+
+  initial begin : port_service
+    int slot;
+    int start_epoch;
+    forever begin
+      @(adc.slot_tick);
+      slot = adc.tx_slot;
+      start_epoch = epoch;
+      if (service_enabled && slot < MAX_SLOTS) begin
+        wait_in_epoch(slot, 40, start_epoch);
+        if (epoch == start_epoch) check_front_end(slot);
+        if (plan_hop[slot] && !plan_void[slot]) begin
+          wait_in_epoch(slot, 400, start_epoch);
+          if (epoch == start_epoch) check_result(slot, start_epoch);
+        end
+        wait_in_epoch(slot, 500, start_epoch);
+        if (epoch == start_epoch && fe_rx_en !== (plan_hop[slot] && !plan_void[slot]))
+          fail($sformatf("slot %0d: fe_rx_en %b at sample 500", slot, fe_rx_en));
+      end
+    end
+  end
+
+  function automatic int drift_samples(input int slot);
+    drift_samples = int'($ceil((adc.timing_drift < 0.0 ? -adc.timing_drift : adc.timing_drift) * real'(slot) / 4.0)) + 1;
+  endfunction
+
+  task automatic check_front_end(input int slot);
+    bit active;
+    active = plan_hop[slot] && !plan_void[slot];
+
+    while (monitor.frame_slot.size() > 0) begin
+      int          frame_slot;
+      int          frame_j;
+      logic [23:0] word;
+      int          target;
+      int          distance;
+      frame_slot = monitor.frame_slot.pop_front();
+      frame_j = monitor.frame_j.pop_front();
+      word = monitor.frame_word.pop_front();
+      target = frame_slot + 1;
+      distance = frame_j - SYN_START_J;
+      if (target < 0 || target >= MAX_SLOTS || !plan_hop[target] || plan_void[target]) begin
+        fail($sformatf("synthesizer frame %h in slot %0d at sample %0d, no hop planned for slot %0d", word, frame_slot, frame_j, target));
+      end else begin
+        frame_seen[target]++;
+        if (word !== {syn_high, plan_channel[target][7:0]})
+          fail($sformatf("synthesizer frame %h for slot %0d, expected %h", word, target, {syn_high, plan_channel[target][7:0]}));
+        if (distance < -3 || distance > 4 + drift_samples(target))
+          fail($sformatf("synthesizer frame for slot %0d started at sample %0d", target, frame_j));
+      end
+    end
+
+    while (monitor.hop_slot.size() > 0) begin
+      int         hop_slot;
+      int         hop_j;
+      logic [1:0] gain;
+      real        hop_ns;
+      int         target;
+      int         distance;
+      hop_slot = monitor.hop_slot.pop_front();
+      hop_j = monitor.hop_j.pop_front();
+      gain = monitor.hop_gain.pop_front();
+      hop_ns = monitor.hop_ns.pop_front();
+      target = (hop_j > SLOT_SAMPLES / 2) ? hop_slot + 1 : hop_slot;
+      distance = (hop_slot - target) * SLOT_SAMPLES + hop_j;
+      if (target < 0 || target >= MAX_SLOTS || !plan_hop[target] || plan_void[target]) begin
+        fail($sformatf("fe_hop pulse in slot %0d at sample %0d, no hop planned", hop_slot, hop_j));
+      end else begin
+        hop_seen[target]++;
+        hop_time_ns[target] = hop_ns;
+        if (gain !== plan_gain[target]) fail($sformatf("fe_gain %0d at the retune of slot %0d, expected %0d", gain, target, plan_gain[target]));
+        if (distance < -3 || distance > 4 + drift_samples(target))
+          fail($sformatf("fe_hop for slot %0d at sample %0d of the slot", target, distance));
+      end
+    end
+
+    if (active && frame_seen[slot] != 1) fail($sformatf("slot %0d: %0d synthesizer frames, expected one", slot, frame_seen[slot]));
+    if (active && hop_seen[slot] != 1) fail($sformatf("slot %0d: %0d fe_hop pulses, expected one", slot, hop_seen[slot]));
+    if (fe_rx_en !== active) fail($sformatf("slot %0d: fe_rx_en %b at sample 40", slot, fe_rx_en));
+    if (active && fe_gain !== plan_gain[slot]) fail($sformatf("slot %0d: fe_gain %0d, expected %0d", slot, fe_gain, plan_gain[slot]));
+  endtask
+
+  real hop_time_ns [MAX_SLOTS];
+
+  // LAST_RESULT: [3:0] b_best, [7:4] t_best + 4, bit 8 detected
+  // The search must end before the pattern read at j = 384, 92 samples after its start.
+  localparam int SEARCH_END_CYCLES = 2162;
+  int t_limit = 1;
+  int search_cycles = 0;
+
+  task automatic check_result(input int slot, input int start_epoch);
+    logic [7:0] status;
+    int         t_best;
+    int         b_best;
+    int         expected_bin;
+    int         channel;
+    int         pending;
+    spi.read_frame(REG_SLOT_COUNT, 4, status);
+    if (epoch != start_epoch) return;
+    if (int'(spi.words[0]) != slot_number_base + slot)
+      fail($sformatf("slot %0d: SLOT_COUNT %0d, expected %0d", slot, spi.words[0], slot_number_base + slot));
+    if (spi.words[1][8]) begin
+      search_cycles = int'(spi.words[3][11:0]);
+      if (search_cycles == 0 || search_cycles > SEARCH_END_CYCLES)
+        fail($sformatf("slot %0d: SEARCH_CYCLES %0d, the search must end before the pattern read", slot, search_cycles));
+    end
+    spi.words[0] = spi.words[1];
+    spi.words[1] = spi.words[2];
+    if (status[SB_BUSY]) begin
+      fail($sformatf("slot %0d: result read refused, status %h", slot, status));
+      return;
+    end
+    plan_result[slot] = spi.words[0];
+    t_best = int'(spi.words[0][7:4]) - 4;
+    b_best = int'(spi.words[0][3:0]);
+    channel = plan_channel[slot];
+    expected_bin = channel_visited[channel] ? 8 : 8 + $rtoi(plan_offset[slot] + (plan_offset[slot] < 0.0 ? -0.5 : 0.5));
+    channel_visited[channel] = 1'b1;
+    $display("%t slot %0d channel %h: b_best %0d t_best %0d detected %b slips %0d", $realtime, slot, channel,
+             b_best, t_best, spi.words[0][8], $signed(spi.words[1]));
+    if (plan_burst[slot]) begin
+      if (!spi.words[0][8]) fail($sformatf("slot %0d: burst not detected (LAST_RESULT %h)", slot, spi.words[0]));
+      if (b_best != expected_bin) fail($sformatf("slot %0d: b_best %0d, expected %0d", slot, b_best, expected_bin));
+      if (t_best > t_limit || t_best < -t_limit) fail($sformatf("slot %0d: t_best %0d, search offset off centre", slot, t_best));
+    end
+    // The count may take this slot's request now or when it is applied in the next slot.
+    pending = (spi.words[0][8] && t_best != 0) ? ((t_best > 0) ? 1 : -1) : 0;
+    if (slips_known && $signed(spi.words[1]) != slips_expected && $signed(spi.words[1]) != slips_expected + pending)
+      fail($sformatf("slot %0d: SLIP_COUNT %0d, expected %0d or %0d", slot, $signed(spi.words[1]), slips_expected, slips_expected + pending));
+    slips_expected += pending;
+  endtask
+
+  // SOFT SYMBOLS: header {slot number, frequency index, flags}, then 13 words of four symbols
+  task automatic check_symbols(input int slot, input int start_epoch);
+    logic [7:0]  status;
+    logic [15:0] address;
+    int          position;
+    int          wrong;
+    logic [7:0]  flags;
+    position = plan_position[slot];
+    address = SYMBOL_BASE + 16'(((position / SLOTS_PER_BANK) % 2) * 16'h0400) + 16'((position % SLOTS_PER_BANK) * 2 * WORDS_PER_SLOT);
+    spi.read_frame(address, 2 * WORDS_PER_SLOT, status);
+    if (epoch != start_epoch) return;
+    if (status[SB_BUSY]) begin
+      fail($sformatf("slot %0d: symbol read refused, status %h", slot, status));
+      return;
+    end
+
+    // header
+    flags = spi.words[1][7:0];
+    if (int'(spi.words[0]) != slot_number_base + slot)
+      fail($sformatf("slot %0d: header slot number %0d, expected %0d", slot, spi.words[0], slot_number_base + slot));
+    if (spi.words[1][15:8] !== plan_channel[slot][7:0])
+      fail($sformatf("slot %0d: header frequency index %h, expected %h", slot, spi.words[1][15:8], plan_channel[slot][7:0]));
+    if (flags[7:3] !== 5'b00000 || flags[1] !== 1'b0) fail($sformatf("slot %0d: header flags %b", slot, flags));
+    if (plan_burst[slot] && !flags[0]) fail($sformatf("slot %0d: header says not detected", slot));
+    if (slot >= 1 && plan_result[slot - 1] >= 0) begin
+      bit slip;
+      slip = plan_result[slot - 1][8] && plan_result[slot - 1][7:4] != 4'd4;
+      if (flags[2] !== slip) fail($sformatf("slot %0d: header slip flag %b, expected %b", slot, flags[2], slip));
+    end
+
+    // payload hard decisions
+    wrong = 0;
+    for (int k = 0; k < PAYLOAD_SYMBOLS; k++) begin
+      logic [31:0] word;
+      logic [7:0]  soft_pair;
+      logic [1:0]  decision;
+      word = {spi.words[2 + 2 * (k / 4)], spi.words[3 + 2 * (k / 4)]};
+      soft_pair = word[31 - 8 * (k % 4) -: 8];
+      decision = {soft_pair[7], soft_pair[3]};
+      if (decision !== plan_payload[slot][k]) wrong++;
+    end
+    $display("%t slot %0d symbols read: header %h %h, %0d of %0d hard decisions wrong (carrier phase %.0f deg)",
+             $realtime, slot, spi.words[0], spi.words[1], wrong, PAYLOAD_SYMBOLS, plan_phase[slot]);
+    if (wrong != 0) fail($sformatf("slot %0d: %0d payload hard decisions wrong", slot, wrong));
+  endtask
+
+  // STATE RAM CHECKS
+  task automatic read_state(input logic [15:0] base, input int entry, output logic [63:0] word);
+    logic [7:0] status;
+    spi.read_frame(base + 16'(entry * 4), 4, status);
+    if (status[SB_BUSY]) fail($sformatf("state read of entry %0d refused, status %h", entry, status));
+    word = {spi.words[0], spi.words[1], spi.words[2], spi.words[3]};
+  endtask
+
+  task automatic expect_reset_state(input int entry, input string what);
+    logic [63:0] word;
+    read_state(CARRIER_BASE, entry, word);
+    if (word !== 64'h8080808080808080) fail($sformatf("%s: carrier state %0d is %h, expected the reset state", what, entry, word));
+    read_state(TIMING_BASE, entry, word);
+    if (word !== 64'h8080808080808080) fail($sformatf("%s: timing state %0d is %h, expected the reset state", what, entry, word));
+  endtask
+
+  // Carrier state: d[23:0] frequency word, d[39:24] slot number of the last detection.
+  // The last detection is the channel's latest slot whose search has ended by now.
+  task automatic check_channel_state(input int channel);
+    int          last_slot;
+    logic [63:0] word;
+    logic [55:0] data;
+    logic [23:0] expected_freq;
+    last_slot = -1;
+    for (int s = 0; s < MAX_SLOTS; s++)
+      if (plan_hop[s] && !plan_void[s] && plan_channel[s] == channel && (s < adc.tx_slot || (s == adc.tx_slot && adc.tx_j > 360)))
+        last_slot = s;
+    expected_freq = 24'($rtoi(channel_offset_bins[channel] * 4.0 + (channel_offset_bins[channel] < 0.0 ? -0.5 : 0.5)) * int'(bin_step) * 4);
+    read_state(CARRIER_BASE, channel, word);
+    data = state_data(word);
+    if (!state_parity_ok(word)) fail($sformatf("carrier state %h has bad parity: %h", channel, word));
+    if (data[23:0] !== expected_freq) fail($sformatf("carrier state %h frequency %h, expected %h", channel, data[23:0], expected_freq));
+    if (slot_number_known && int'(data[39:24]) != slot_number_base + last_slot)
+      fail($sformatf("carrier state %h last detection %0d, expected %0d", channel, data[39:24], slot_number_base + last_slot));
+    if (data[55:40] !== 16'h0000) fail($sformatf("carrier state %h upper bits %h", channel, data[55:40]));
+    read_state(TIMING_BASE, channel, word);
+    data = state_data(word);
+    if (!state_parity_ok(word)) fail($sformatf("timing state %h has bad parity: %h", channel, word));
+    if ($signed(data[31:24]) > 1 || $signed(data[31:24]) < -1) fail($sformatf("timing state %h last t_best %0d", channel, $signed(data[31:24])));
+    if (data[55:32] !== 24'h000000) fail($sformatf("timing state %h upper bits %h", channel, data[55:32]));
+    $display("channel %h state: frequency %h mu %0d last slot %0d", channel, expected_freq, $signed(data[7:0]), data[23:8]);
+  endtask
+
+  task automatic check_end_status(input string what);
+    logic [15:0] value;
+    host_read(REG_STATUS, value);
+    if (value[ST_OVERFLOW]) fail($sformatf("%s: symbol buffer overflow", what));
+    host_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_OVERFLOW] || value[IRQ_PATTERN] || value[IRQ_STATE])
+      fail($sformatf("%s: IRQ_STATUS %h", what, value));
+    host_read(REG_CHECKER, value);
+    if (value[1] == value[0] || value[3] == value[2] || value[5] == value[4])
+      fail($sformatf("%s: checker rails not a code word, CHECKER %h", what, value));
+    if (irq !== 1'b0) fail($sformatf("%s: irq high", what));
+  endtask
+
+  // HOP RUN
+  // Hops start in the slot after the enable, and the symbols of the last active slot are
+  // read at the start of the slot after next.
+  task automatic standard_channels();
+    set_channel(8'h23, 1.25, 10.0);
+    set_channel(8'h9C, -2.0, -15.0);
+    set_channel(8'h5A, 0.75, 25.0);
+    set_channel(8'h47, -1.0, 5.0);
+    set_pattern_entry(0, 8'h23, 1, 1'b0);
+    set_pattern_entry(1, 8'h9C, 2, 1'b0);
+    set_pattern_entry(2, 8'h5A, 3, 1'b0);
+    set_pattern_entry(3, 8'h47, 0, 1'b0);
+  endtask
+
+  task automatic hop_session(input int length, input int active_slots, input string what, output int first);
+    int enable;
+    configure(length, 16'h001C);
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      frame_seen[s] = 0;
+      hop_seen[s] = 0;
+    end
+    monitor.clear_queues();
+    enable = enable_slot();
+    service_enabled = 1'b1;
+    start_hopping(enable);
+    first = enable + 1;
+    adc.wait_sample(first + active_slots + 1, 300);
+    service_enabled = 1'b0;
+    $display("%s: hops in slots %0d to %0d checked", what, first, first + active_slots - 1);
+  endtask
+
+  // SEARCH WINDOW FOR THE POWER FIGURES
+  // The slot starts at most one strobe before the retune pulse, and the search runs from
+  // sample 292 for SEARCH_CYCLES, so this window lies inside it.
+  task automatic print_search_window(input int slot);
+    real start_ns;
+    real end_ns;
+    if (search_cycles == 0) fail("no search length read, no search window");
+    start_ns = hop_time_ns[slot] + real'(SEARCH_START_J * ADC_PER_SAMPLE) * adc.period_ns / (1.0 + adc.ppm * 1.0e-6);
+    end_ns = start_ns + real'(search_cycles - 16) * clk_period_ns;
+    $display("FIGURE search_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE search_end_ns %0d", $rtoi(end_ns));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int first;
+    random_uw();
+    syn_high = 16'hA5C3;
+    standard_channels();
+    power_up();
+    wait_init("power-up");
+    hop_session(3, 4, "workload", first);
+    print_search_window(first + 2);
+    check_end_status("workload");
+    check_registers_while_hopping("workload");
+    check_channel_state(8'h23);
+    check_channel_state(8'h9C);
+    check_channel_state(8'h5A);
+    expect_reset_state(8'h00, "workload");
+  endtask
+
+  task automatic check_registers_while_hopping(input string what);
+    logic [7:0] status;
+    spi.read_frame(REG_ID, 8, status);
+    if (spi.words[0] !== CHIP_ID) fail($sformatf("%s: ID %h", what, spi.words[0]));
+    if (spi.words[1][1:0] !== 2'b01) fail($sformatf("%s: CTRL %h", what, spi.words[1]));
+    if (spi.words[2][3:0] !== 4'b1100) fail($sformatf("%s: STATUS %h", what, spi.words[2]));
+    if (spi.words[3] !== 16'(pattern_len)) fail($sformatf("%s: PATTERN_LEN %h", what, spi.words[3]));
+    if (spi.words[4] !== syn_high) fail($sformatf("%s: SYN_HIGH %h", what, spi.words[4]));
+  endtask
+
+  task automatic test_random_phase();
+    int first;
+    random_uw();
+    syn_high = 16'h3C01;
+    standard_channels();
+    power_up();
+    wait_init("power-up");
+    configure(4, 16'h001C);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    for (int s = first; s < MAX_SLOTS; s++)
+      plan_phase[s] = real'(((s - first) % 4) * 90) + real'($urandom_range(5, 85));
+    adc.wait_sample(first + 5, 300);
+    service_enabled = 1'b0;
+    check_end_status("random phase");
+  endtask
+
+  task automatic test_pattern_parity();
+    int first;
+    int last_void;
+    logic [15:0] value;
+    random_uw();
+    syn_high = 16'h0F0F;
+    standard_channels();
+    set_channel(8'h00, 0.0, 0.0);
+    set_pattern_entry(1, 8'h00, 2, 1'b1);
+    power_up();
+    wait_init("power-up");
+    configure(4, 16'h0008);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first + 1, 450);
+    host_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_PATTERN]) fail($sformatf("IRQ_STATUS %h without the pattern parity error", value));
+    if (irq !== 1'b1) fail("irq low with the pattern parity error unmasked");
+    adc.wait_sample(first + 5, 300);
+    service_enabled = 1'b0;
+    host_read(REG_PATTERN_ERR, value);
+    last_void = -1;
+    for (int s = 1; s < MAX_SLOTS; s++)
+      if (plan_hop[s] && plan_void[s] && (s - 1 < adc.tx_slot || (s - 1 == adc.tx_slot && adc.tx_j > SYN_START_J + 4))) last_void = s;
+    if (int'(value) != slot_number_base + last_void)
+      fail($sformatf("PATTERN_ERR_SLOT %0d, expected %0d (slot %0d)", value, slot_number_base + last_void, last_void));
+    expect_reset_state(8'h00, "void slot");
+    host_write(REG_IRQ_STATUS, 16'h0008);
+    host_expect(REG_IRQ_STATUS, 16'h0000, 16'h0008, "IRQ_STATUS after clearing");
+    #(20 * clk_period_ns);
+    if (irq !== 1'b0) fail("irq still high after clearing the pattern parity error");
+  endtask
+
+  task automatic test_drift();
+    int first;
+    real first_ns;
+    real expected_ns;
+    real measured_ns;
+    random_uw();
+    syn_high = 16'h1234;
+    standard_channels();
+    adc.ppm = 500.0;
+    adc.timing_drift = 2.0;
+    power_up();
+    wait_init("power-up");
+    configure(3, 16'h001C);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first + 8, 300);
+    service_enabled = 1'b0;
+    check_end_status("drift");
+    if (slips_expected < 1) fail($sformatf("no slip over the drift run (running count %0d)", slips_expected));
+
+    // Slot boundaries follow the sample count, so the retune pulses keep 2048 ADC periods
+    // per slot plus four for each slip, whatever the core clock.
+    expected_ns = 0.0;
+    for (int s = first + 1; s <= first + 6; s++) begin
+      int slip;
+      slip = 0;
+      if (plan_result[s - 2] >= 0 && plan_result[s - 2][8]) slip = int'(plan_result[s - 2][7:4]) - 4;
+      slip = slip > 0 ? 1 : (slip < 0 ? -1 : 0);
+      expected_ns += real'(ADC_PER_SLOT + ADC_PER_SAMPLE * slip) * adc.period_ns / (1.0 + adc.ppm * 1.0e-6);
+    end
+    measured_ns = hop_time_ns[first + 6] - hop_time_ns[first];
+    $display("retune pulses over six slots: %.1f ns measured, %.1f ns from the sample count, %.1f ns from 12032-cycle slots",
+             measured_ns, expected_ns, 6.0 * 12032.0 * clk_period_ns);
+    if (measured_ns - expected_ns > 12.0 * clk_period_ns || expected_ns - measured_ns > 12.0 * clk_period_ns)
+      fail("slot boundaries do not follow the sample count");
+  endtask
+
+  // Toggling scan_en and scan_in with test_mode low must change nothing at the outputs.
+  task automatic test_scan_en_func();
+    int first;
+    bit toggling;
+    random_uw();
+    syn_high = 16'h5A5A;
+    standard_channels();
+    toggling = 1'b1;
+    fork
+      while (toggling) begin
+        #($urandom_range(20, 400));
+        scan_en = $urandom_range(0, 1);
+        scan_in = 3'($urandom_range(0, 7));
+      end
+    join_none
+    power_up();
+    wait_init("power-up");
+    check_reset_values("scan_en toggling");
+    hop_session(3, 3, "scan_en toggling", first);
+    check_end_status("scan_en toggling");
+    toggling = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
+  // R1: MISO is sampled on the rising SCK edge at 10 MHz, with the SCK phase swept across clk.
+  task automatic test_miso_phase();
+    logic [7:0]  status;
+    logic [15:0] pattern [16];
+    random_uw();
+    power_up();
+    wait_init("power-up");
+    for (int e = 0; e < 16; e++) begin
+      pattern[e] = pattern_word(8'($urandom), 2'($urandom), 1'b0);
+      spi.words[e] = pattern[e];
+    end
+    spi.write_frame(PATTERN_BASE + 16'h0040, 16, status);
+    for (int w = 0; w < 8; w++) spi.words[w] = uw_register(w);
+    spi.write_frame(REG_UW, 8, status);
+    host_write(REG_SYN_HIGH, 16'hAAAA);
+    host_write(REG_DETECT, 16'h5555);
+
+    for (int step = 0; step < 12; step++) begin
+      #(clk_period_ns * real'(step) / 12.0 + 1.0);
+      spi.read_frame(REG_UW, 8, status);
+      if (status !== 8'h00) fail($sformatf("phase step %0d: status byte %h", step, status));
+      for (int w = 0; w < 8; w++)
+        if (spi.words[w] !== uw_register(w)) fail($sformatf("phase step %0d: UW word %0d reads %h, expected %h", step, w, spi.words[w], uw_register(w)));
+      spi.read_frame(REG_SYN_HIGH, 3, status);
+      if (spi.words[0] !== 16'hAAAA || spi.words[1] !== BIN_STEP_DEFAULT || spi.words[2] !== 16'h5555)
+        fail($sformatf("phase step %0d: registers read %h %h %h", step, spi.words[0], spi.words[1], spi.words[2]));
+    end
+
+    // the slowest useful clock ratio too: SCK at 8 MHz
+    spi.sck_period_ns = 125.0;
+    for (int step = 0; step < 4; step++) begin
+      #(clk_period_ns * real'(step) / 4.0 + 1.0);
+      spi.read_frame(PATTERN_BASE + 16'h0040, 16, status);
+      for (int e = 0; e < 16; e++)
+        if (spi.words[e] !== pattern[e]) fail($sformatf("8 MHz step %0d: pattern word %0d reads %h, expected %h", step, e, spi.words[e], pattern[e]));
+    end
+    spi.sck_period_ns = 100.0;
+  endtask
+
+  // R5: the state RAMs are written with the reset state after every rst_n, and accesses
+  // meanwhile are refused.
+  task automatic test_init_busy();
+    logic [7:0]  status;
+    logic [15:0] value;
+    int          first;
+    int offsets [8] = '{0, 20, 60, 120, 180, 260, 450, 700};
+    random_uw();
+    syn_high = 16'h7E01;
+    standard_channels();
+    power_up();
+    wait_init("power-up");
+
+    // a reset in the middle of a hop, with written state, leaves no hop and no state
+    configure(3, 16'h0000);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first, 200);
+    host_write(CARRIER_BASE + 16'h0011 * 4, 16'h1234);
+    fork
+      pulse_rst(RST_MIN_NS);
+      first_cycle_frame("reset in a hop", status);
+    join
+    service_enabled = 1'b1;
+    wait_init("reset in a hop");
+    host_expect(REG_STATUS, 16'h0000, 16'h000F, "STATUS after a reset in a hop");
+    expect_reset_state(8'h11, "reset in a hop");
+    expect_reset_state(8'h23, "reset in a hop");
+    adc.wait_sample(1, 450);
+    service_enabled = 1'b0;
+
+    // Even steps write a pattern word, odd steps a carrier state half, at the offset.
+    foreach (offsets[i]) begin
+      bit          refused;
+      bit          landed;
+      bit          pattern_step;
+      logic [15:0] address;
+      logic [15:0] written;
+      logic [15:0] readback;
+      pattern_step = (i % 2 == 0);
+      address = pattern_step ? PATTERN_BASE + 16'h0005 : CARRIER_BASE + 16'h0007 * 4 + 16'h0003;
+      written = pattern_step ? pattern_word(8'(16'h00A0 + i), 2'b01, 1'b0) : 16'hFFFF;
+      readback = pattern_step ? written : 16'h7F7F;
+      if (pattern_step) host_write(address, pattern_word(8'(16'h0010 + i), 2'b00, 1'b0));
+      rst_n = 1'b0;
+      #(RST_MIN_NS);
+      rst_n = 1'b1;
+      @(posedge clk);
+      repeat (offsets[i]) @(posedge clk);
+      #1;
+      spi.write_word(address, written, status);
+      refused = (status === 8'h00) || status[SB_BUSY];
+      if (offsets[i] < 200 && !refused) fail($sformatf("write %0d cycles after reset accepted during the initialization, status %h", offsets[i], status));
+      if (offsets[i] >= 450 && status[SB_BUSY]) fail($sformatf("write %0d cycles after reset refused, status %h", offsets[i], status));
+      if (status[SB_BUSY] && !status[SB_INIT]) fail($sformatf("busy without init_busy %0d cycles after reset, status %h", offsets[i], status));
+      wait_init("init sweep");
+      host_read(address, value);
+      landed = (value === readback);
+      if (refused && status !== 8'h00 && landed) fail($sformatf("refused write %0d cycles after reset landed at %h", offsets[i], address));
+      if (offsets[i] < 200 && landed) fail($sformatf("write %0d cycles after reset landed at %h during the initialization", offsets[i], address));
+      if (offsets[i] >= 450 && !landed) fail($sformatf("write %0d cycles after reset lost at %h: %h", offsets[i], address, value));
+      if (!pattern_step && !landed && value !== 16'h8080) fail($sformatf("carrier state half %h after the initialization", value));
+      host_expect(REG_STATUS, 16'h0000, 16'h000F, "STATUS after init");
+    end
+    expect_reset_state(8'h00, "after init");
+    expect_reset_state(8'hFF, "after init");
+  endtask
+
+  // M8: a frame cut by rst_n must not be taken up again by the slave, from any bit.
+  task automatic test_spi_reset();
+    int restart [8] = '{3, 8, 13, 16, 24, 29, 40, 47};
+    power_up();
+    wait_init("power-up");
+    foreach (restart[i]) begin
+      logic [255:0] bits;
+      int           count;
+      real          rise_ns;
+      // A valid write frame (BIN_STEP := 1234, DETECT := 5678) starts at the restart bit.
+      bits = '0;
+      bits[255 -: 24] = {8'h00, 16'h0004};
+      for (int b = 24; b < restart[i]; b++) bits[255 - b] = 1'(b % 3 == 0);
+      bits[255 - restart[i] -: 56] = {8'h00, 16'h0005, 16'h1234, 16'h5678};
+      count = restart[i] + 56;
+      fork
+        spi.raw_frame(bits, count);
+        begin
+          wait (spi.in_frame);
+          rise_ns = spi.frame_start_ns + spi.cs_lead_ns + real'(restart[i]) * spi.sck_period_ns;
+          #(rise_ns - $realtime - 30.0 - real'(i % 2) * 40.0 - RST_MIN_NS);
+          pulse_rst(RST_MIN_NS);
+          fork
+            begin
+              while (!spi_cs_n) begin
+                @(spi_miso or spi_cs_n);
+                if (!spi_cs_n && spi_miso !== 1'b0) fail($sformatf("restart %0d: MISO driven in a frame cut by reset", restart[i]));
+              end
+            end
+          join_none
+        end
+      join
+      wait_init("frame cut by reset");
+      check_reset_values($sformatf("frame cut by reset at bit %0d", restart[i]));
+      host_expect(REG_IRQ_MASK, 16'h0000, 16'hFFFF, "IRQ_MASK after a cut frame");
+      host_write(REG_SYN_HIGH, 16'h1000 + 16'(i));
+      host_expect(REG_SYN_HIGH, 16'h1000 + 16'(i), 16'hFFFF, "SYN_HIGH after a cut frame");
+    end
+
+    // a read frame cut by reset: MISO stays low for the rest of it
+    fork
+      begin
+        logic [7:0] status;
+        spi.read_frame(REG_UW, 8, status);
+      end
+      begin
+        wait (spi.in_frame);
+        #(spi.frame_start_ns + 3000.0 - $realtime);
+        pulse_rst(RST_MIN_NS);
+        #(100.0);
+        while (!spi_cs_n) begin
+          @(spi_miso or spi_cs_n);
+          if (!spi_cs_n && spi_miso !== 1'b0) fail("MISO driven in a read frame cut by reset");
+        end
+      end
+    join
+    wait_init("read cut by reset");
+    check_reset_values("read cut by reset");
+  endtask
+
+  // rst_n asserted in each clk cycle around the end of a register write, the SCK to clk crossing.
+  task automatic test_reset_each_cycle();
+    int first;
+    logic [7:0] status;
+    random_uw();
+    syn_high = 16'h2468;
+    standard_channels();
+    power_up();
+    wait_init("power-up");
+    for (int offset = -3; offset < 9; offset++) begin
+      fork
+        spi.write_word(REG_SYN_HIGH, 16'hC000 + 16'(offset + 3), status);
+        begin
+          wait (spi.in_frame);
+          #(spi.frame_start_ns + spi.cs_lead_ns + 39.0 * spi.sck_period_ns - 3.0 * clk_period_ns - $realtime);
+          @(posedge clk);
+          repeat (offset + 3) @(posedge clk);
+          #0.5;
+          pulse_rst(RST_MIN_NS);
+        end
+      join
+      wait_init($sformatf("reset at offset %0d", offset));
+      check_reset_values($sformatf("reset at offset %0d", offset));
+    end
+    hop_session(3, 2, "after the reset sweep", first);
+    check_end_status("after the reset sweep");
+  endtask
+
+  // Each reset alone in mid-traffic and both together, at their minimum lengths.
+  bit jtag_traffic = 1'b0;
+  bit jtag_traffic_running = 1'b0;
+
+  task automatic jtag_traffic_loop();
+    jtag_traffic_running = 1'b1;
+    while (jtag_traffic) begin
+      jtag.check_bypass("background BYPASS");
+      if (jtag_traffic) jtag.check_idcode("background IDCODE");
+    end
+    jtag_traffic_running = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [7:0]  status;
+    logic [15:0] value;
+    int          first;
+    random_uw();
+    syn_high = 16'h0C0C;
+    standard_channels();
+
+    // both together at power-up, with an access in the first cycle after each
+    rst_n = 1'b0;
+    jtag.trst_n = 1'b0;
+    #(300.0);
+    monitor.enabled = 1'b1;
+    fork
+      pulse_rst(RST_MIN_NS);
+      pulse_trst(TRST_MIN_NS);
+      first_cycle_frame("both resets", status);
+      begin
+        @(posedge jtag.trst_n);
+        jtag.check_idcode_after_reset("first TCK after trst_n");
+      end
+    join
+    wait_init("both resets");
+    check_reset_values("both resets");
+
+    // rst_n alone during a hop and a JTAG scan, between SPI frames: the TAP goes on
+    jtag_traffic = 1'b1;
+    fork
+      jtag_traffic_loop();
+    join_none
+    configure(3, 16'h001C);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first + 2, 300);
+    fork
+      pulse_rst(RST_MIN_NS);
+      first_cycle_frame("rst_n alone", status);
+    join
+    #(1000.0);
+    if (fe_rx_en !== 1'b0) fail("fe_rx_en high after rst_n");
+    wait_init("rst_n alone");
+    check_reset_values("rst_n alone");
+
+    // trst_n alone during a hop, a symbol read and a JTAG scan: the core goes on
+    configure(3, 16'h001C);
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first + 2, 100);
+    jtag_traffic = 1'b0;
+    fork
+      pulse_trst(TRST_MIN_NS);
+      begin
+        jtag.abort = 1'b1;
+        wait (!jtag_traffic_running);
+        #1;
+        jtag.abort = 1'b0;
+        @(posedge jtag.trst_n);
+        jtag.check_idcode_after_reset("first TCK after trst_n alone");
+      end
+    join
+    host_expect(REG_STATUS, 16'h000C, 16'h000F, "STATUS after trst_n alone");
+    adc.wait_sample(first + 3, 300);
+
+    // both together in mid-traffic
+    fork
+      pulse_rst(RST_MIN_NS);
+      pulse_trst(TRST_MIN_NS);
+      first_cycle_frame("both resets in traffic", status);
+      begin
+        @(posedge jtag.trst_n);
+        jtag.check_idcode_after_reset("first TCK after both resets");
+      end
+    join
+    service_enabled = 1'b0;
+    wait_init("both resets in traffic");
+    check_reset_values("both resets in traffic");
+    host_read(REG_IRQ_STATUS, value);
+    if (value !== 16'h0000) fail($sformatf("IRQ_STATUS %h after both resets", value));
+  endtask
+
+  // MBIST through the TAP, with host accesses during the run.
+  task automatic mbist_wait_done(input string what, output logic [7:0] tap_status, output int polls);
+    logic [7:0]  status;
+    logic [15:0] value;
+    polls = 0;
+    do begin
+      #(20000.0);
+      jtag.mbist_scan(1'b1, tap_status);
+      polls++;
+      if (!tap_status[1] && polls % 4 == 1) begin
+        spi.read_word(REG_SYN_HIGH, value, status);
+        if (!status[SB_BUSY] || !status[SB_MBIST]) fail($sformatf("%s: status byte %h during the run", what, status));
+        if (value !== 16'h0000) fail($sformatf("%s: read during the run returned %h", what, value));
+        spi.write_word(REG_SYN_HIGH, 16'hDEAD, status);
+        if (!status[SB_BUSY]) fail($sformatf("%s: write during the run not refused, status %h", what, status));
+        if (fe_rx_en !== 1'b0 || fe_hop !== 1'b0) fail($sformatf("%s: front end active during the run", what));
+      end
+    end while (!tap_status[1] && polls < 150);
+    $display("%t %s: MBIST status %b after %0d polls", $realtime, what, tap_status, polls);
+    if (!tap_status[1]) fail($sformatf("%s: MBIST did not finish", what));
+    if (tap_status[2]) fail($sformatf("%s: MBIST reports a failure", what));
+  endtask
+
+  task automatic expect_no_mbist(input string what, input real observe_ns);
+    logic [7:0]  status;
+    logic [15:0] value;
+    #(observe_ns);
+    spi.read_word(REG_STATUS, value, status);
+    if (status[SB_MBIST] || value[ST_MBIST]) fail($sformatf("%s: MBIST running (status %h, STATUS %h)", what, status, value));
+  endtask
+
+  task automatic check_ram_access(input int tag, input string what);
+    logic [15:0] word;
+    word = pattern_word(8'(tag * 7 + 3), 2'(tag), 1'b0);
+    host_write(PATTERN_BASE + 16'h0100 + 16'(tag % 64), word);
+    host_write(TIMING_BASE + 16'(((tag % 200) + 20) * 4 + 3), 16'h8000 + 16'(tag % 128));
+    host_expect(PATTERN_BASE + 16'h0100 + 16'(tag % 64), word, 16'hFFFF, $sformatf("%s: pattern word", what));
+    host_expect(TIMING_BASE + 16'(((tag % 200) + 20) * 4 + 3), {odd_byte(7'h00, 1'b0), odd_byte(7'(tag % 128), 1'b0)}, 16'hFFFF,
+                $sformatf("%s: timing state half", what));
+  endtask
+
+  task automatic test_mbist_host();
+    int          first;
+    logic [3:0]  captured;
+    logic [7:0]  tap_status;
+    logic [15:0] value;
+    int          polls;
+    random_uw();
+    syn_high = 16'h6A6A;
+    standard_channels();
+    power_up();
+    wait_init("power-up");
+    configure(3, 16'h0020);
+    host_write(REG_CTRL, 16'h0001);
+
+    jtag.idle(2);
+    jtag.shift_ir(IR_MBIST, captured);
+    if (captured !== 4'b0001) fail($sformatf("IR capture %b", captured));
+    jtag.mbist_scan(1'b1, tap_status);
+    mbist_wait_done("MBIST run", tap_status, polls);
+    if (tap_status[3]) fail("MBIST still running after done");
+
+    // after the run: hopping off, pattern invalid, state RAMs back in the reset state
+    wait_init("after MBIST");
+    host_expect(REG_STATUS, 16'h0000, 16'h000F, "STATUS after MBIST");
+    host_expect(REG_CTRL, 16'h0000, 16'h0001, "CTRL after MBIST");
+    host_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_MBIST]) fail($sformatf("IRQ_STATUS %h without MBIST done", value));
+    if (irq !== 1'b1) fail("irq low with MBIST done unmasked");
+    host_read(REG_SYN_HIGH, value);
+    if (value === 16'hDEAD) fail("a write during MBIST landed");
+    if (value !== syn_high) fail($sformatf("SYN_HIGH %h after MBIST, expected %h kept", value, syn_high));
+    host_expect(REG_SLOT_COUNT, 16'h0000, 16'hFFFF, "SLOT_COUNT after MBIST");
+    host_expect(REG_SEARCH_CYCLES, 16'h0000, 16'hFFFF, "SEARCH_CYCLES after MBIST");
+    expect_reset_state(8'h23, "after MBIST");
+
+    // the level is still high: rst_n alone and then trst_n alone must not start a run
+    pulse_rst(RST_MIN_NS);
+    wait_init("rst_n after MBIST");
+    expect_no_mbist("rst_n alone after a run", 5000.0);
+    jtag.mbist_scan(1'b1, tap_status);
+    if (tap_status[3]) fail("MBIST restarted after rst_n alone");
+    check_ram_access(1, "rst_n alone after a run");
+    pulse_trst(TRST_MIN_NS);
+    expect_no_mbist("trst_n alone after a run", 5000.0);
+    check_ram_access(2, "trst_n alone after a run");
+
+    // enable alone does not hop, the pattern has to be loaded again
+    host_write(REG_CTRL, 16'h0001);
+    #(2000.0);
+    host_expect(REG_STATUS, 16'h0000, 16'h0008, "hopping without a pattern");
+    host_write(REG_CTRL, 16'h0000);
+    hop_session(3, 2, "after MBIST", first);
+  endtask
+
+  // R4: rst_n alone and trst_n alone in each cycle of the run-level handshake.
+  task automatic test_mbist_resets();
+    logic [3:0] captured;
+    logic [7:0] tap_status;
+    logic [63:0] value;
+    power_up();
+    wait_init("power-up");
+    jtag.idle(2);
+    jtag.shift_ir(IR_MBIST, captured);
+
+    // rst_n from 8 cycles before to 16 cycles after the update that raises the level
+    for (int offset = -8; offset <= 16; offset += 2) begin
+      jtag.mbist_scan(1'b0, tap_status);
+      #(1000.0);
+      fork
+        jtag.mbist_scan(1'b1, tap_status);
+        begin
+          repeat (12) @(jtag.tck_fall);
+          #(jtag.period_ns + real'(offset) * clk_period_ns);
+          pulse_rst(RST_MIN_NS);
+        end
+      join
+      wait_init($sformatf("rst_n at update %0d", offset));
+      expect_no_mbist($sformatf("rst_n at update %0d", offset), 2000.0);
+      jtag.mbist_scan(1'b1, tap_status);
+      if (tap_status[3]) fail($sformatf("rst_n at update %0d: the TAP sees a run", offset));
+      check_ram_access(offset + 10, $sformatf("rst_n at update %0d", offset));
+    end
+
+    // the level is high and the core has not seen it low: trst_n alone
+    configure_pattern_only();
+    pulse_trst(TRST_MIN_NS);
+    expect_no_mbist("trst_n with the level high", 3000.0);
+    host_expect(REG_STATUS, 16'h0004, 16'h0006, "STATUS after trst_n with the level high");
+    check_ram_access(40, "trst_n with the level high");
+
+    // trst_n in each TCK cycle of a scan that would raise the level
+    for (int position = 2; position <= 12; position++) begin
+      jtag.reset_by_tms();
+      jtag.shift_ir(IR_MBIST, captured);
+      fork
+        begin
+          jtag.mbist_scan(1'b1, tap_status);
+        end
+        begin
+          repeat (position) @(jtag.tck_fall);
+          #(0.25 * jtag.period_ns);
+          jtag.abort = 1'b1;
+          pulse_trst(TRST_MIN_NS);
+        end
+      join
+      jtag.abort = 1'b0;
+      jtag.tms = 1'b1;
+      expect_no_mbist($sformatf("trst_n at TCK %0d of the scan", position), 3000.0);
+      host_expect(REG_STATUS, 16'h0004, 16'h0006, $sformatf("STATUS after trst_n at TCK %0d", position));
+      check_ram_access(50 + position, $sformatf("trst_n at TCK %0d", position));
+    end
+  endtask
+
+  task automatic configure_pattern_only();
+    set_pattern_entry(0, 8'h23, 1, 1'b0);
+    host_write(PATTERN_BASE, pattern_word(8'h23, 2'd1, 1'b0));
+    host_write(REG_PATTERN_LEN, 16'd1);
+    pattern_len = 1;
+  endtask
+
+  // MAIN
+  initial begin
+    #1;
+    case (test_name)
+      "workload":         test_workload();
+      "resets":           test_resets();
+      "reset_each_cycle": test_reset_each_cycle();
+      "miso_phase":       test_miso_phase();
+      "random_phase":     test_random_phase();
+      "mbist_resets":     test_mbist_resets();
+      "init_busy":        test_init_busy();
+      "pattern_parity":   test_pattern_parity();
+      "drift":            test_drift();
+      "mbist_host":       test_mbist_host();
+      "scan_en_func":     test_scan_en_func();
+      "spi_reset":        test_spi_reset();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
