@@ -1,0 +1,2 @@
+set mode func
+source constraints/pager_chip.common.sdc

@@ -1,0 +1,2 @@
+set mode impl
+source constraints/pager_chip.common.sdc

@@ -1,0 +1,2 @@
+set mode mbist
+source constraints/pager_chip.common.sdc

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/pager_chip.common.sdc
