@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT := $(CURDIR)
+BUILD := build
+SIGNOFF_CONFIG := signoff/pager_chip.toml
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include tools/reset_sim.mk
+include checks/scan.mk
+include checks/power.mk
+
+UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
+
+.PHONY: ci unit model-test bench bench-mutants early cell-count signoff signoff-own clean $(UNIT_TESTS:%=unit-%)
+
+# UNIT TESTS
+unit: $(UNIT_TESTS:%=unit-%) model-test
+
+$(UNIT_TESTS:%=unit-%): unit-%:
+	tests/unit/$*/run.sh
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/unit/model
+
+# SIGN-OFF GROUPS
+# Each partial run has its own folder, since a run empties the folder it writes.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/mutants
+
+early: flow-global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+cell-count: $(SYNTH_DIR)/pager_chip.v
+	python3 checks/cell_count.py $(SYNTH_DIR)/pager_chip.v --report $(BUILD)/cell_count/report.txt
+	python3 checks/cell_count.py --selftest $(BUILD)/cell_count/selftest
+
+# LANDING CHECKS
+# Source checks first, then the layout through global placement and the checks that read it.
+ci: unit bench-mutants cell-count floorplan-check floorplan-check-selftest equiv equiv-selftest early
+
+# FULL SIGN-OFF
+# The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
+signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest em-check tm2-check power-unit
+
+signoff: flow-final signoff-own
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*

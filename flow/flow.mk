@@ -1,0 +1,91 @@
+FLOW_WORK ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pager_chip/base
+FLOW_GENERATED = $(FLOW_WORK)/generated
+
+# The synthesized netlist stands in for the flow's own synthesis. Its copies are
+# marked old (-o), or the flow would synthesize again at every call; a new netlist
+# removes the first database instead, so that every later stage is remade.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+    SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) \
+    FLOW_GENERATED=$(CURDIR)/$(FLOW_GENERATED) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    NUM_CORES=$(FLOW_THREADS) \
+    -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
+    -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_GENERATED)/pads.tcl $(FLOW_GENERATED)/macros.tcl &: flow/floorplan.py
+	python3 flow/floorplan.py --out $(FLOW_GENERATED)
+
+$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(SYNTH_DIR)/pager_chip.v $(SYNTH_DIR)/pager_chip.sdc
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/pager_chip.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/pager_chip.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_GENERATED)/pads.tcl $(FLOW_GENERATED)/macros.tcl
+
+# STAGES
+.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final
+flow-floorplan: $(FLOW_INPUTS)
+	$(FLOW_MAKE) floorplan
+
+# Global placement ends with the checks of constraints, macros and supplies, and
+# leaves the placed layout as DEF for the other tools.
+PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+
+flow-global-place: $(FLOW_INPUTS)
+	$(FLOW_MAKE) 3_3_place_gp
+
+$(PLACED_DEF): $(FLOW_INPUTS)
+	$(FLOW_MAKE) 3_3_place_gp
+
+.PHONY: place
+place: flow-global-place
+
+flow-place: $(FLOW_INPUTS)
+	$(FLOW_MAKE) place
+
+flow-cts: $(FLOW_INPUTS)
+	$(FLOW_MAKE) cts
+
+flow-route: $(FLOW_INPUTS)
+	$(FLOW_MAKE) route
+
+flow-final: $(FLOW_INPUTS)
+	$(FLOW_MAKE) finish
+
+# CHECKS
+FLOW_SETTINGS = CORE_AREA DIE_AREA CORE_SIDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO
+.PHONY: floorplan-check
+floorplan-check: flow-global-place
+	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
+	python3 checks/floorplan_check.py --def $(PLACED_DEF) \
+	    --settings $(FLOW_WORK)/settings.txt --chains $(FLOW_RESULTS)/scan_chains.txt
+
+# The same on the legalized placement, where no cell may stand in a keep-out.
+.PHONY: floorplan-check-placed
+floorplan-check-placed: flow-place
+	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
+	python3 checks/floorplan_check.py --def $(FLOW_RESULTS)/3_5_place_dp.def --legal \
+	    --settings $(FLOW_WORK)/settings.txt --chains $(FLOW_RESULTS)/scan_chains.txt
+
+# The check must fail on layouts that each break one target.
+.PHONY: floorplan-check-selftest
+floorplan-check-selftest: flow-place
+	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
+	tests/cases/floorplan_bad/run.sh $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_WORK)/settings.txt \
+	    $(FLOW_RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_bad
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# TIMING OF A STAGE
+TIMING_STAGE ?= 3_place
+.PHONY: flow-timing
+flow-timing:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	    TIMING_STAGE=$(TIMING_STAGE)

@@ -1,0 +1,1 @@
+pdn_connect_turned_macros
