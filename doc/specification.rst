@@ -551,6 +551,11 @@ BYPASS        1111      bypass, also for every other code
 ``syn_clk``, ``syn_data``, ``syn_le``, ``fe_rx_en``, ``fe_hop`` and ``fe_gain[1:0]``. Clocks, JTAG and test
 pins are not in the chain.
 
+The observe cells of the ADC bus read the ADC capture register, not the pins. The pins carry a 22.5 ns
+input delay against ``adc_clk``, which no TCK path could meet inside the 8.5 ns bound on a crossing, while
+the capture register follows the pins at every ``adc_clk`` edge and reaches TCK as an ordinary bounded
+crossing. A board test of the ADC bus therefore needs ``adc_clk`` running.
+
 Full scan covers every ``clk`` and ``adc_clk`` register in three chains of one clock domain each. Chain 0
 holds the ``adc_clk`` domain, and chains 1 and 2 the ``clk`` domain. TAP registers are not scanned, and no
 chain ends on a synchronizer's first stage. The internal scan enable is ``scan_en & test_mode`` through an

@@ -37,7 +37,10 @@ module input_stage (
     output logic              write_bank,
     output logic              write_strobe,
     output logic              slot_start,
-    output logic              slip_applied
+    output logic              slip_applied,
+
+    // ADC CAPTURE REGISTER FOR THE BOUNDARY SCAN
+    output logic [15:0]       adc_captured
 );
 
     logic              capture_valid;
@@ -67,6 +70,8 @@ module input_stage (
         .capture_valid (capture_valid),
         .capture_data  (capture_data)
     );
+
+    assign adc_captured = capture_data;
 
     async_fifo #(
         .WIDTH     (16),

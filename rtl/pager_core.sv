@@ -100,6 +100,7 @@ module pager_core #(
     logic        write_strobe;
     logic        slot_start;
     logic        slip_applied;
+    logic [15:0] adc_captured;     // ADC pins one adc_clk edge later, for the observe cells
 
     // HOP CONTROLLER
     logic        hopping;
@@ -282,8 +283,8 @@ module pager_core #(
         .extest       (extest),
         .tdi          (tdi),
         .tdo          (bsr_tdo),
-        .adc_i        (adc_i),
-        .adc_q        (adc_q),
+        .adc_i        (adc_captured[15:8]),
+        .adc_q        (adc_captured[7:0]),
         .rst_n        (rst_n),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
@@ -374,7 +375,8 @@ module pager_core #(
         .write_bank  (write_bank),
         .write_strobe(write_strobe),
         .slot_start  (slot_start),
-        .slip_applied(slip_applied)
+        .slip_applied(slip_applied),
+        .adc_captured(adc_captured)
     );
 
     // HOP CONTROLLER

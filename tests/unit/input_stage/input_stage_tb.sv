@@ -45,6 +45,7 @@ module input_stage_tb;
     logic              write_strobe;
     logic              slot_start;
     logic              slip_applied;
+    logic [15:0]       adc_captured;
 
     input_stage dut (.*);
 
