@@ -3,6 +3,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := build
 SIGNOFF_CONFIG := signoff/pager_chip.toml
+SIGNOFF_THREADS ?= 12
 
 .PHONY: all
 all: place
@@ -33,7 +34,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mutants
 
 early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
