@@ -12,50 +12,53 @@ def plain(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a netlist with one AND gate turned into an OR gate.")
+    parser = argparse.ArgumentParser(description="Copy a netlist with the data inputs of one output mux swapped.")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--unit", default="core.u_host_interface.u_spi_slave",
-                        help="the gate drives the data pin of a flip-flop of this unit")
-    parser.add_argument("--instance", help="the gate to change, in place of a search by unit")
+    parser.add_argument("--pad", default="pad_irq", help="the output pad whose driving mux is changed")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as stream:
         text = stream.read()
     instances = list(INSTANCE.finditer(text))
 
-    # The SPI slave is reached from the ports within a few cycles of reset, so a fault
-    # there ends as a difference with a trace. A gate deep behind the hop and search
-    # logic can end as no answer instead, which proves less about the check.
-    flop_data = set()
+    # PAD INPUT
+    # The net into the pad is followed back through buffers to the cell that drives it.
+    drivers = {}
     for match in instances:
-        if "df" in match.group(2) and plain(match.group(4)).startswith(arguments.unit + "."):
-            pins = dict(PIN.findall(match.group(6)))
-            if "D" in pins:
-                flop_data.add(plain(pins["D"]))
+        pins = dict(PIN.findall(match.group(6)))
+        for pin in ("X", "Y"):
+            if pin in pins:
+                drivers[plain(pins[pin])] = match
+    pad_net = None
+    for match in instances:
+        if plain(match.group(4)) == arguments.pad:
+            pad_net = plain(dict(PIN.findall(match.group(6))).get("c2p", ""))
+    if not pad_net:
+        sys.exit(f"equiv: no output pad {arguments.pad} in {arguments.netlist}")
+    driver = drivers.get(pad_net)
+    while driver is not None and driver.group(2).startswith("sg13g2_buf_"):
+        driver = drivers.get(plain(dict(PIN.findall(driver.group(6))).get("A", "")))
+    if driver is None or not driver.group(2).startswith("sg13g2_mux2_"):
+        sys.exit(f"equiv: {arguments.pad} is not driven by a mux in {arguments.netlist}")
 
-    for match in instances:
-        if not match.group(2).startswith("sg13g2_and2_"):
-            continue
-        name = plain(match.group(4))
-        if arguments.instance:
-            if name != plain(arguments.instance):
-                continue
-        else:
-            # With scan_en and test_mode held low an OR in a scan gate gives the same zero.
-            if "scan" in name:
-                continue
-            output = dict(PIN.findall(match.group(6))).get("X", "")
-            if plain(output) not in flop_data:
-                continue
-        cell = match.group(2).replace("and2", "or2")
-        changed = match.group(1) + cell + match.group(3) + match.group(4) + match.group(5)
-        text = text[:match.start()] + changed + text[match.end(5):]
-        with open(arguments.output, "w") as stream:
-            stream.write(text)
-        print(f"equiv: {name} turned from {match.group(2)} into {cell}")
-        return
-    sys.exit(f"equiv: no AND gate to change in {arguments.netlist}")
+    # SWAP
+    # The boundary-scan mux then passes its update register in functional mode, which the
+    # pad shows at once, so the checker has a short trace to find.
+    connections = driver.group(6)
+    first = re.search(r"\.A0\(\s*([^)]*?)\s*\)", connections)
+    second = re.search(r"\.A1\(\s*([^)]*?)\s*\)", connections)
+    if not first or not second:
+        sys.exit(f"equiv: {plain(driver.group(4))} has no A0 and A1 pins")
+    swapped = {first.span(): f".A0({second.group(1)} )", second.span(): f".A1({first.group(1)} )"}
+    changed = connections
+    for (begin, end), pin in sorted(swapped.items(), reverse=True):
+        changed = changed[:begin] + pin + changed[end:]
+    start = driver.start(6)
+    text = text[:start] + changed + text[driver.end(6):]
+    with open(arguments.output, "w") as stream:
+        stream.write(text)
+    print(f"equiv: {plain(driver.group(4))} in front of {arguments.pad} has its data inputs swapped")
 
 
 if __name__ == "__main__":

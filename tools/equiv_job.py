@@ -72,9 +72,14 @@ def drop_ports(module, ports):
     return header + body
 
 
+# Bond pads are metal alone, with no function and no Liberty, so the checker gets them out of the way.
+BOND_PAD = re.compile(r"^[ \t]*bondpad_\w+\s+\S+\s*\([^;]*\);[ \t]*\n", re.MULTILINE)
+
+
 def copy_netlist(source, target, top, ports):
     with open(source) as stream:
         text = stream.read()
+    text = BOND_PAD.sub("", text)
     if ports:
         start, end = top_module_span(text, top)
         text = text[:start] + drop_ports(text[start:end], ports) + text[end:]
