@@ -6,7 +6,8 @@ The architecture was reviewed against the requirements before design work began,
 for faults in ordinary operation, in limits, errors and mode changes, and in the budgets. Each finding came
 with a concrete failing case. A second review later worked four cases through the refined design. The
 table keeps each finding, its fix and the test or run that covers it. R marks a serious finding, M a
-moderate one and S a case of the second review.
+moderate one and S a case of the second review. D marks a fault found later, while the design was built, that
+changed the plan. Those changes were worked through the same way, each with its failing case.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -166,3 +167,40 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - Such a hop is written back if its burst is detected, so one upset costs at most the stored state.
        The sticky flags and slot number remain.
      - ``+test=pattern_parity``, with a state word written with inverted parity
+   * - D1
+     - The carrier loop's error, shifted right, moved the phase about 0.2 degrees a symbol, so it could not
+       pull in a random phase during the 64 unique-word symbols. The timing loop's sign moved mu away from
+       the right timing.
+     - serious
+     - The error is scaled by 256 before the loop shifts (defaults 3 and 9), and mu steps against the sign
+       of the Gardner error.
+     - The model's phase sweep over 24 phases, the demodulator unit test over every 30-degree sector, and
+       ``+test=random_phase``
+   * - D2
+     - The NCO took a new word at whatever input sample followed the load, which moved by one sample with
+       the phase between ``clk`` and ``adc_clk`` and shifted the whole slot's phase.
+     - moderate
+     - The word waits in a load register and applies at the next input whose number is a multiple of 4,
+       ADC sample 4(m+2).
+     - The input-stage unit test, with loads at the first, last and random cycles of the window
+   * - D3
+     - With the checker tree as planned, reads of constant bytes (zero fields of the state words, pattern
+       indices below 128) left 101 of 480 stuck-at faults of the trees unseen until a real parity error,
+       which they would then mask.
+     - serious
+     - Successive checks XOR the word with one of four masks that keep each byte's parity, and two extra
+       leaves check the mask registers, so every node toggles on constant data.
+     - ``tests/unit/checkers``: 504 of 504 faults detected
+   * - D4
+     - The boundary-scan observe cells took the ADC pins directly, a path from a 22.5 ns input delay into a
+       TCK register that the 8.5 ns bound on crossings cannot meet (placed WNS -15.79 ns).
+     - moderate
+     - The observe cells read the ADC capture register, so a board test of the ADC bus needs ``adc_clk``.
+     - Placement run ``place-2``, WNS +1.014 ns
+   * - D5
+     - At 8 lanes the first synthesis gave 44,425 cells against the planned 31,000.
+     - moderate
+     - ``LANES`` is 6, which comes nearest the plan at 37,689 cells. The search then takes 27 passes and
+       1,745 cycles, over the 1,200 that the plan set for 8 lanes, and still ends at sample 366 of the
+       slot. The goal stays open.
+     - ``+test=workload`` (``FIGURE search_cycles``)
