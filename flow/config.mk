@@ -80,6 +80,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+# The TDO branch and the SRAM clock advance change the tree, so the hook repairs
+# timing after them instead of the tree step.
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # TIMING REPAIR
 # Hold into the SRAM inputs needs 0.1 ns beyond the flow's own estimate.
@@ -89,3 +92,4 @@ export SETUP_SLACK_MARGIN = 0.0
 # ROUTING AND FILL
 # Decap cells break the kit's Metal1 spacing next to some cells, so fill has none.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_route.tcl

@@ -89,3 +89,20 @@ TIMING_STAGE ?= 3_place
 flow-timing:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
 	    TIMING_STAGE=$(TIMING_STAGE)
+
+# GDS
+# The kit's generator draws the seal ring to the die's size, and the ring joins the
+# layout when it is streamed from the final DEF.
+SEAL_RING_GDS = $(FLOW_WORK)/objects/sealring.gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(SEAL_RING_GDS): flow/config.mk
+	mkdir -p $(dir $@)
+	side=$$($(FLOW_MAKE) print-DIE_AREA | awk '/DIE_AREA/ {print $$NF}'); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
+	    -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$side -rd height=$$side -rd output=$(CURDIR)/$@
+
+.PHONY: flow-gds
+flow-gds: $(SEAL_RING_GDS)
+	$(FLOW_MAKE) do-gds SEAL_GDS=$(CURDIR)/$(SEAL_RING_GDS)

@@ -1,1 +1,2 @@
 pdn_connect_turned_macros
+pdn_connect_supply_pads
