@@ -71,3 +71,40 @@ name = [
     "pad_tdo/pad",
 ]
 reason = "The board loads every output with 10 pF, above the output pads' own 2.1 pF limit, which no pad of the kit meets; the pads' Liberty tables reach 10 to 30 pF, so the pin is held to their range."
+
+# CROSSINGS
+# The boundary-scan capture takes pins and core outputs at a TCK edge for board test.
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "spi_mosi", "spi_sck", "rst_n",
+        "core.u_hop_controller.fe_gain", "core.u_hop_controller.fe_hop", "core.u_hop_controller.fe_rx_en",
+        "core.u_hop_controller.u_synth_serial.syn_clk", "core.u_hop_controller.u_synth_serial.syn_data",
+        "core.u_hop_controller.u_synth_serial.syn_le", "core.u_host_interface.u_host_registers.irq",
+        "core.u_host_interface.u_spi_slave.transmit", "core.u_input_stage.u_adc_capture.capture_data"]
+to = ["core.u_boundary_scan.shift_register"]
+reason = "SAMPLE/PRELOAD and EXTEST capture each pin or core output once at a TCK edge while the board test holds it; a value that changes at that edge may be captured either way, as IEEE 1149.1 allows."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core.u_input_stage.u_async_fifo.rd_gray", "core.u_input_stage.u_async_fifo.wr_gray",
+        "core.u_jtag_tap.mbist_run", "core.u_mbist_controller.status_done",
+        "core.u_mbist_controller.status_fail", "core.u_mbist_controller.status_running",
+        "spi_cs_n", "spi_mosi", "spi_sck"]
+reason = "Gray pointers of the ADC FIFO in both directions, the MBIST run level into clk and its status back into tck, and the SPI pins, each through sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["core.u_input_stage.u_async_fifo.storage"]
+to = ["core.u_input_stage.u_async_fifo.rd_data"]
+reason = "A FIFO word is read only after the synchronized write pointer shows it written, and it is held until the read pointer passes it."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "The chip reset asserts asynchronously and is released through reset_sync in clk and in adc_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST* clears the TAP asynchronously as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on TMS low at a TCK edge, so the release needs no synchronizer."
