@@ -92,7 +92,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_each_cycle",
+      "+test=banks",
       "+test=miso_phase",
       "+test=random_phase",
       "+test=mbist_resets",

@@ -13,6 +13,7 @@ module adc_source (
   real chip_delay     = 2.0;      // adc_clk edges from reset release to the chip's first sample
   real timing_drift   = 0.0;      // ADC samples per slot
   int  edge_count     = -1;       // rising edges since the last rst_n release
+  int  grid_shift     = 0;        // ADC samples by which an MBIST run moved the chip's slot grid
   int  tx_slot        = -1;
   int  tx_j           = 0;
   event sample_tick;
@@ -30,16 +31,38 @@ module adc_source (
     end
   end
 
+  // MODEL STREAM
+  // In stream mode the ADC bus carries the model's samples, numbered from the first sample that the
+  // chip captures after its adc_clk reset ends.
+  localparam int STREAM_SIZE = 65536;
+  bit          stream_mode   = 1'b0;
+  int          stream_length = 0;
+  logic [15:0] stream [STREAM_SIZE];
+
+  task automatic load_stream(input string file, input int length);
+    $readmemh(file, stream);
+    stream_length = length;
+    if (length > STREAM_SIZE || $isunknown(stream[0]) || $isunknown(stream[length - 1]))
+      fail($sformatf("ADC stream %s: %0d samples not read", file, length));
+  endtask
+
   // SAMPLE INDEX ALIGNED TO THE CHIP RESET
+  // The reset synchronizer releases the capture registers at the second rising edge after rst_n rises,
+  // so the chip's first sample is taken at the third (edge_count 2, the chip delay). One block counts
+  // the edges and drives the bus, so the drive always sees this edge's count.
   bit counting = 1'b0;
 
   always @(negedge rst_n) begin
     counting = 1'b0;
     edge_count = -1;
+    grid_shift = 0;
     tx_slot = -1;
   end
 
   always @(posedge adc_clk) begin
+    int value_i;
+    int value_q;
+    int next_index;
     if (rst_n && !counting) begin
       counting = 1'b1;
       edge_count = -1;
@@ -47,7 +70,7 @@ module adc_source (
     if (counting) begin
       int position;
       edge_count++;
-      position = edge_count - 3 - int'(chip_delay);
+      position = edge_count - 3 - int'(chip_delay) - grid_shift;
       if (position >= 0) begin
         tx_slot = position / ADC_PER_SLOT;
         tx_j = (position % ADC_PER_SLOT) / ADC_PER_SAMPLE;
@@ -55,15 +78,21 @@ module adc_source (
         if (position % ADC_PER_SLOT == 0) ->slot_tick;
       end
     end
-  end
 
-  // SAMPLE DRIVE, 5 ns after the edge for the next edge
-  always @(posedge adc_clk) begin
-    int value_i;
-    int value_q;
-    int next_index;
+    // SAMPLE DRIVE, 5 ns after the edge for the next edge
     next_index = counting ? edge_count + 1 : -1000000;
-    sample_value(next_index, value_i, value_q);
+    if (stream_mode) begin
+      int sample;
+      sample = next_index - int'(chip_delay);
+      value_i = 0;
+      value_q = 0;
+      if (sample >= 0 && sample < stream_length) begin
+        value_i = int'(stream[sample][15:8]);
+        value_q = int'(stream[sample][7:0]);
+      end
+    end else begin
+      sample_value(next_index - grid_shift, value_i, value_q);
+    end
     #5;
     adc_i = value_i[7:0];
     adc_q = value_q[7:0];

@@ -141,6 +141,7 @@ module pager_chip_tb;
 
   initial begin
     #1;
+    if (test_name == "banks") watchdog_us = 10000.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s did not finish within %.0f us", test_name, watchdog_us));
     finish_run();
@@ -171,7 +172,10 @@ module pager_chip_tb;
   int slips_expected = 0;
   bit slips_known = 1'b1;
 
-  always @(negedge rst_n) begin
+  // An MBIST run also ends every hop, without rst_n.
+  always @(negedge rst_n) forget_hops();
+
+  function automatic void forget_hops();
     epoch++;
     clear_plan();
     symbol_count = 0;
@@ -185,7 +189,7 @@ module pager_chip_tb;
       hop_time_ns[s] = 0.0;
     end
     monitor.clear_queues();
-  end
+  endfunction
 
   localparam real RST_MIN_NS  = 200.0;
   localparam real TRST_MIN_NS = 100.0;
@@ -338,6 +342,11 @@ module pager_chip_tb;
   task automatic start_hopping(input int slot);
     adc.wait_sample(slot, 150);
     host_write(REG_CTRL, 16'h0001);
+    plan_hops(slot);
+  endtask
+
+  // Hops in every slot after the given one, from pattern entry 0.
+  function automatic void plan_hops(input int slot);
     slot_number_base = -(slot + 1);
     slot_number_known = 1'b1;
     for (int s = slot + 1; s < MAX_SLOTS; s++) begin
@@ -357,12 +366,13 @@ module pager_chip_tb;
         symbol_count++;
       end
     end
-  endtask
+  endfunction
 
   // SLOT SERVICE
   // At fixed samples of each transmitter slot the bench checks the front-end and synthesizer
   // ports, reads the soft symbols of the slot before last and reads the search result.
   bit service_enabled = 1'b0;
+  bit symbol_checks = 1'b1;
   int frame_seen [MAX_SLOTS];
   int hop_seen   [MAX_SLOTS];
 
@@ -380,7 +390,7 @@ module pager_chip_tb;
       @(adc.slot_tick);
       slot = adc.tx_slot;
       start_epoch = epoch;
-      if (service_enabled && slot >= 2 && slot < MAX_SLOTS + 2) begin
+      if (service_enabled && symbol_checks && slot >= 2 && slot < MAX_SLOTS + 2) begin
         wait_in_epoch(slot, 8, start_epoch);
         if (epoch == start_epoch && plan_hop[slot - 2] && !plan_void[slot - 2] && plan_position[slot - 2] >= 0)
           check_symbols(slot - 2, start_epoch);
@@ -665,22 +675,252 @@ module pager_chip_tb;
     $display("FIGURE search_end_ns %0d", $rtoi(end_ns));
   endtask
 
+  // MODEL CASE
+  // The workload replays the reference model's scenario bit for bit: its ADC stream, its register
+  // writes, and per hop the search result, the state words left at the hop's index and the soft
+  // symbols. Files are hex, written by the model's top-level generator.
+  localparam string CASE_DIR    = "tests/cases/top/";
+  localparam int    CASE_HOPS   = 40;
+  localparam int    CASE_WRITES = 128;
+  localparam int    ROW_FIELDS  = 12;
+  localparam int    SYMBOL_FIELDS = 4 + 13;
+  localparam int    CLEAR_AFTER_HOP = 6;        // statistics cleared after this hop's result read
+
+  // settings.txt: first hop slot, hops, symbol rows, ADC samples, register writes, search cycles, BIN_STEP
+  logic [31:0] case_settings [8];
+  logic [15:0] case_writes   [2 * CASE_WRITES];
+  // search.txt, per hop: writer slot, slot number, freq index, gain, void, synthesizer word, LAST_RESULT,
+  // state error, running SLIP_COUNT, carrier and timing words at the index after the search, header
+  logic [63:0] case_search   [ROW_FIELDS * CASE_HOPS];
+  // symbols.txt, per producing slot: slot number, bank, first word, header, 13 payload words
+  logic [31:0] case_symbols  [SYMBOL_FIELDS * CASE_HOPS];
+  int          case_hops;
+  int          case_first;
+
+  function automatic logic [63:0] row(input int hop, input int field);
+    row = case_search[ROW_FIELDS * hop + field];
+  endfunction
+
+  function automatic bit case_void(input int hop);
+    case_void = (hop >= 0 && hop < case_hops) ? row(hop, 4)[0] : 1'b0;
+  endfunction
+
+  task automatic load_case();
+    $readmemh({CASE_DIR, "settings.txt"}, case_settings);
+    if ($isunknown(case_settings[6])) begin
+      fail("model case: settings.txt not read");
+      return;
+    end
+    case_first = int'(case_settings[0]);
+    case_hops = int'(case_settings[1]);
+    if (case_hops > CASE_HOPS || int'(case_settings[2]) > CASE_HOPS || int'(case_settings[4]) > CASE_WRITES)
+      fail("model case: more rows than the bench holds");
+    $readmemh({CASE_DIR, "registers.txt"}, case_writes);
+    $readmemh({CASE_DIR, "search.txt"}, case_search);
+    $readmemh({CASE_DIR, "symbols.txt"}, case_symbols);
+    if ($isunknown(case_writes[2 * int'(case_settings[4]) - 1]) || $isunknown(case_search[ROW_FIELDS * case_hops - 1])
+        || $isunknown(case_symbols[SYMBOL_FIELDS * int'(case_settings[2]) - 1]))
+      fail("model case: a file is shorter than settings.txt says");
+    adc.load_stream({CASE_DIR, "adc.txt"}, int'(case_settings[3]));
+    bin_step = case_settings[6][15:0];
+    syn_high = 16'h0000;
+  endtask
+
+  // Register writes in order, consecutive addresses in one frame. The last write, the enable, is left
+  // for the slot before the first hop.
+  task automatic apply_case_writes();
+    logic [7:0] status;
+    int         count;
+    int         w;
+    count = int'(case_settings[4]) - 1;
+    w = 0;
+    while (w < count) begin
+      logic [15:0] address;
+      int          length;
+      address = case_writes[2 * w];
+      length = 0;
+      while (w + length < count && case_writes[2 * (w + length)] == address + 16'(length)) begin
+        spi.words[length] = case_writes[2 * (w + length) + 1];
+        length++;
+      end
+      spi.write_frame(address, length, status);
+      if (status[SB_BUSY]) fail($sformatf("model case: write to %h refused, status %h", address, status));
+      for (int i = 0; i < length; i++) begin
+        if (address + 16'(i) == REG_SYN_HIGH) syn_high = spi.words[i];
+        if (address + 16'(i) == REG_PATTERN_LEN) pattern_len = int'(spi.words[i]);
+      end
+      w += length;
+    end
+  endtask
+
+  // State words at the hop's index after its search, read at the start of the next slot. The timing
+  // word is read last, so it is in the state RAM's read register when that slot's search starts.
+  task automatic check_case_state(input int hop);
+    logic [63:0] word;
+    int          index;
+    index = int'(row(hop, 2));
+    read_state(CARRIER_BASE, index, word);
+    if (word !== row(hop, 9)) fail($sformatf("hop %0d: carrier state %0d is %h, model %h", hop, index, word, row(hop, 9)));
+    read_state(TIMING_BASE, index, word);
+    if (word !== row(hop, 10)) fail($sformatf("hop %0d: timing state %0d is %h, model %h", hop, index, word, row(hop, 10)));
+  endtask
+
+  task automatic check_case_symbols(input int hop);
+    logic [7:0]  status;
+    logic [15:0] address;
+    int          r;
+    int          wrong;
+    r = -1;
+    for (int i = 0; i < int'(case_settings[2]); i++)
+      if (case_symbols[SYMBOL_FIELDS * i] == row(hop, 1)) r = i;
+    if (r < 0) begin
+      fail($sformatf("hop %0d: no symbol row in the model case", hop));
+      return;
+    end
+    address = SYMBOL_BASE + 16'(case_symbols[SYMBOL_FIELDS * r + 1] * 32'h400) + 16'(case_symbols[SYMBOL_FIELDS * r + 2] * 2);
+    spi.read_frame(address, 2 * WORDS_PER_SLOT, status);
+    if (status[SB_BUSY]) fail($sformatf("hop %0d: symbol read refused, status %h", hop, status));
+    wrong = 0;
+    for (int w = 0; w < WORDS_PER_SLOT; w++) begin
+      logic [31:0] word;
+      logic [31:0] expected;
+      word = {spi.words[2 * w], spi.words[2 * w + 1]};
+      expected = case_symbols[SYMBOL_FIELDS * r + 3 + w];
+      if (word !== expected) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("hop %0d: symbol word %0d at %h is %h, model %h", hop, w, address + 16'(2 * w), word, expected));
+      end
+    end
+    if (wrong > 4) fail($sformatf("hop %0d: %0d of %0d symbol words differ from the model", hop, wrong, WORDS_PER_SLOT));
+    $display("%t hop %0d symbols: header %h, %0d of %0d words differ from the model", $realtime, hop,
+             case_symbols[SYMBOL_FIELDS * r + 3], wrong, WORDS_PER_SLOT);
+  endtask
+
+  // Registers 0x08 to 0x11 after the hop's search. Error slots and flags count from the last clear.
+  int          cleared_slips = 0;
+  int          errors_from = 0;
+  logic [15:0] last_result_seen = 16'h0000;
+  logic [15:0] search_cycles_seen = 16'h0000;
+  logic [15:0] case_irq_mask = 16'h0018;
+
+  task automatic check_case_result(input int hop);
+    logic [7:0]  status;
+    logic [15:0] irq_status;
+    logic [15:0] expected_irq;
+    logic [15:0] expected_result;
+    logic [15:0] expected_cycles;
+    int          pattern_slot;
+    int          state_slot;
+    bit          wrote_back;
+    spi.read_frame(REG_IRQ_STATUS, 10, status);
+    if (status[SB_BUSY]) fail($sformatf("hop %0d: register read refused, status %h", hop, status));
+
+    // Both errors are flagged at the start of the hop's slot. The pattern rails already show the next
+    // hop's word, read at j = 384.
+    pattern_slot = 0;
+    state_slot = 0;
+    expected_irq = 16'h0000;
+    for (int h = 0; h <= hop; h++) begin
+      if (h >= errors_from && case_void(h)) begin
+        pattern_slot = int'(row(h, 1));
+        expected_irq[IRQ_PATTERN] = 1'b1;
+      end
+      if (h >= errors_from && row(h, 7)[0]) begin
+        state_slot = int'(row(h, 1));
+        expected_irq[IRQ_STATE] = 1'b1;
+      end
+    end
+    wrote_back = !case_void(hop) && row(hop, 6)[8];
+    expected_result = case_void(hop) ? last_result_seen : 16'(row(hop, 6));
+    expected_cycles = wrote_back ? 16'(case_settings[5]) : search_cycles_seen;
+    irq_status = spi.words[0];
+    if (irq_status !== expected_irq) fail($sformatf("hop %0d: IRQ_STATUS %h, expected %h", hop, irq_status, expected_irq));
+    if (spi.words[1] !== case_irq_mask) fail($sformatf("hop %0d: IRQ_MASK %h", hop, spi.words[1]));
+    if (int'(spi.words[3]) != pattern_slot) fail($sformatf("hop %0d: PATTERN_ERR_SLOT %0d, expected %0d", hop, spi.words[3], pattern_slot));
+    if (int'(spi.words[4]) != state_slot) fail($sformatf("hop %0d: STATE_ERR_SLOT %0d, expected %0d", hop, spi.words[4], state_slot));
+    if (hop + 1 < case_hops && (spi.words[5][0] != spi.words[5][1]) == case_void(hop + 1))
+      fail($sformatf("hop %0d: pattern rails %b for the next hop's %s word", hop, spi.words[5][1:0], case_void(hop + 1) ? "bad" : "good"));
+    if (!case_void(hop) && ((spi.words[5][2] != spi.words[5][3]) && (spi.words[5][4] != spi.words[5][5])) == row(hop, 7)[0])
+      fail($sformatf("hop %0d: state rails %b %b with state error %b", hop, spi.words[5][5:4], spi.words[5][3:2], row(hop, 7)[0]));
+    if (int'(spi.words[6]) != int'(row(hop, 1))) fail($sformatf("hop %0d: SLOT_COUNT %0d, expected %0d", hop, spi.words[6], row(hop, 1)));
+    if (spi.words[7] !== expected_result) fail($sformatf("hop %0d: LAST_RESULT %h, model %h", hop, spi.words[7], expected_result));
+    if (spi.words[8] !== 16'(int'(row(hop, 8)) - cleared_slips))
+      fail($sformatf("hop %0d: SLIP_COUNT %0d, model %0d", hop, $signed(spi.words[8]), int'(row(hop, 8)) - cleared_slips));
+    if (spi.words[9] !== expected_cycles) fail($sformatf("hop %0d: SEARCH_CYCLES %0d, expected %0d", hop, spi.words[9], expected_cycles));
+    if (irq !== |(irq_status & case_irq_mask)) fail($sformatf("hop %0d: irq %b with IRQ_STATUS %h", hop, irq, irq_status));
+    last_result_seen = spi.words[7];
+    search_cycles_seen = spi.words[9];
+    if (spi.words[9] != 0) search_cycles = int'(spi.words[9]);
+    $display("%t hop %0d slot %0d index %0d: LAST_RESULT %h SLIP_COUNT %0d SEARCH_CYCLES %0d%s", $realtime, hop,
+             row(hop, 1), row(hop, 2), spi.words[7], $signed(spi.words[8]), spi.words[9], case_void(hop) ? " (void)" : "");
+  endtask
+
+  // CTRL bit 2 clears SLIP_COUNT and both error slots and leaves the rest.
+  task automatic check_statistics_clear(input int hop);
+    logic [7:0] status;
+    logic [15:0] previous [6];
+    spi.read_frame(REG_PATTERN_ERR, 6, status);
+    for (int i = 0; i < 6; i++) previous[i] = spi.words[i];
+    if (previous[0] == 16'h0000 || previous[1] == 16'h0000 || previous[5] == 16'h0000)
+      fail($sformatf("statistics clear: nothing to clear (%h %h %h)", previous[0], previous[1], previous[5]));
+    host_write(REG_CTRL, 16'h0005);
+    spi.read_frame(REG_PATTERN_ERR, 6, status);
+    if (spi.words[0] !== 16'h0000 || spi.words[1] !== 16'h0000 || spi.words[5] !== 16'h0000)
+      fail($sformatf("statistics clear: PATTERN_ERR_SLOT %h STATE_ERR_SLOT %h SLIP_COUNT %h", spi.words[0], spi.words[1], spi.words[5]));
+    if (spi.words[3] !== previous[3] || spi.words[4] !== previous[4])
+      fail($sformatf("statistics clear: SLOT_COUNT %h LAST_RESULT %h changed", spi.words[3], spi.words[4]));
+    host_expect(REG_CTRL, 16'h0001, 16'hFFFF, "CTRL after the statistics clear");
+    cleared_slips = int'(row(hop, 8));
+    errors_from = hop + 1;
+    host_write(REG_IRQ_STATUS, 16'h0018);
+    host_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "IRQ_STATUS after clearing the error flags");
+  endtask
+
   // TESTS
   task automatic test_workload();
-    int first;
-    random_uw();
-    syn_high = 16'hA5C3;
-    standard_channels();
+    int last_slot;
+    load_case();
+    adc.stream_mode = 1'b1;
     power_up();
     wait_init("power-up");
-    hop_session(3, 4, "workload", first);
-    print_search_window(first + 2);
+    apply_case_writes();
+    host_write(REG_IRQ_MASK, case_irq_mask);
+
+    // front-end plan from the model's hops
+    for (int h = 0; h < case_hops; h++) begin
+      int slot;
+      slot = int'(row(h, 0));
+      plan_hop[slot] = 1'b1;
+      plan_void[slot] = row(h, 4)[0];
+      plan_channel[slot] = int'(row(h, 2));
+      plan_gain[slot] = row(h, 3)[1:0];
+      if (!plan_void[slot] && row(h, 5)[23:8] !== syn_high) fail($sformatf("model case: synthesizer word %h with SYN_HIGH %h", row(h, 5), syn_high));
+    end
+    if (adc.tx_slot > case_first - 2) fail($sformatf("model case: configuration ended in slot %0d", adc.tx_slot));
+    adc.wait_sample(case_first - 1, 150);
+    host_write(REG_CTRL, case_writes[2 * int'(case_settings[4]) - 1]);
+    if (adc.tx_slot != case_first - 1 || adc.tx_j > 300) fail($sformatf("model case: enable written at slot %0d sample %0d", adc.tx_slot, adc.tx_j));
+    monitor.clear_queues();
+
+    // Per slot: the previous hop's state words, the front end, the symbols of the hop before that, and
+    // after the search this hop's registers.
+    last_slot = case_first + case_hops + 1;
+    for (int slot = case_first; slot <= last_slot; slot++) begin
+      int hop;
+      hop = slot - case_first;
+      adc.wait_sample(slot, 8);
+      if (hop >= 1 && hop - 1 < case_hops && !case_void(hop - 1)) check_case_state(hop - 1);
+      if (hop < case_hops) check_front_end(slot);
+      if (hop >= 2 && hop - 2 < case_hops && !case_void(hop - 2)) check_case_symbols(hop - 2);
+      if (hop < case_hops) begin
+        adc.wait_sample(slot, 400);
+        check_case_result(hop);
+        if (hop == CLEAR_AFTER_HOP) check_statistics_clear(hop);
+      end
+    end
+    print_search_window(case_first + 2);
     check_end_status("workload");
     check_registers_while_hopping("workload");
-    check_channel_state(8'h23);
-    check_channel_state(8'h9C);
-    check_channel_state(8'h5A);
-    expect_reset_state(8'h00, "workload");
   endtask
 
   task automatic check_registers_while_hopping(input string what);
@@ -709,6 +949,100 @@ module pager_chip_tb;
     adc.wait_sample(first + 5, 300);
     service_enabled = 1'b0;
     check_end_status("random phase");
+  endtask
+
+  // SYMBOL BANK HAND-OFF
+  // With a silent input every active slot still gives a header and 13 zero payload words. Bank 0 fills
+  // with hops 0 to 35 and bank 1 with hops 36 to 71. Bank 0 is released only after hop 72 has been
+  // dropped, so hop 73 starts bank 0 again.
+  task automatic read_symbol_words(input int bank, input int word, input int count, output logic [31:0] words [WORDS_PER_SLOT]);
+    logic [7:0] status;
+    spi.read_frame(SYMBOL_BASE + 16'(bank * 16'h0400) + 16'(2 * word), 2 * count, status);
+    if (status[SB_BUSY]) fail($sformatf("symbol read at bank %0d word %0d refused, status %h", bank, word, status));
+    for (int w = 0; w < count; w++) words[w] = {spi.words[2 * w], spi.words[2 * w + 1]};
+  endtask
+
+  task automatic expect_slot_words(input int bank, input int word, input int slot, input bit whole, input string what);
+    logic [31:0] words [WORDS_PER_SLOT];
+    logic [31:0] header;
+    header = {16'(slot_number_base + slot), 8'(plan_channel[slot]), 8'h00};
+    read_symbol_words(bank, word, whole ? WORDS_PER_SLOT : 1, words);
+    if (words[0] !== header) fail($sformatf("%s: bank %0d word %0d holds %h, expected the header %h of slot %0d", what, bank, word, words[0], header, slot));
+    if (whole)
+      for (int w = 1; w < WORDS_PER_SLOT; w++)
+        if (words[w] !== 32'h0) fail($sformatf("%s: payload word %0d of slot %0d is %h with a silent input", what, w, slot, words[w]));
+  endtask
+
+  // -1 leaves a STATUS bit unchecked, for a read that can cross the slot boundary
+  task automatic expect_bank_flags(input logic [15:0] irq_bits, input int filling, input int overflow, input string what);
+    logic [15:0] value;
+    host_expect(REG_IRQ_STATUS, irq_bits, 16'h003F, what);
+    host_read(REG_STATUS, value);
+    if ((filling >= 0 && value[ST_FILLING] !== filling[0]) || (overflow >= 0 && value[ST_OVERFLOW] !== overflow[0]))
+      fail($sformatf("%s: STATUS %h, expected filling bank %0d and overflow %b", what, value, filling, overflow));
+    #(20 * clk_period_ns);
+    if (irq !== |irq_bits[2:0]) fail($sformatf("%s: irq %b with IRQ_STATUS %h", what, irq, irq_bits));
+  endtask
+
+  task automatic test_banks();
+    int first;
+    int refill;
+    random_uw();
+    syn_high = 16'h3355;
+    adc.noise_sigma = 0.0;
+    set_pattern_entry(0, 8'h11, 1, 1'b0);
+    set_pattern_entry(1, 8'h6E, 2, 1'b0);
+    set_pattern_entry(2, 8'hD4, 3, 1'b0);
+    power_up();
+    wait_init("power-up");
+    configure(3, 16'h0007);
+    symbol_checks = 1'b0;
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    for (int s = 0; s < MAX_SLOTS; s++) plan_burst[s] = 1'b0;
+
+    // first slot of bank 0
+    adc.wait_sample(first + 2, 100);
+    expect_slot_words(0, 0, first, 1'b1, "first slot");
+    expect_bank_flags(16'h0000, 0, 0, "bank 0 filling");
+
+    // bank 0 full after the demodulation of hop 35, which ends by sample 495
+    adc.wait_sample(first + SLOTS_PER_BANK, 300);
+    expect_bank_flags(16'h0000, 0, 0, "bank 0 before its last slot");
+    adc.wait_sample(first + SLOTS_PER_BANK, 497);
+    expect_bank_flags(16'h0001, -1, 0, "bank 0 ready");
+    adc.wait_sample(first + SLOTS_PER_BANK + 1, 100);
+    expect_bank_flags(16'h0001, 1, 0, "bank 1 filling");
+    expect_slot_words(0, WORDS_PER_SLOT * (SLOTS_PER_BANK - 1), first + SLOTS_PER_BANK - 1, 1'b1, "last slot of bank 0");
+    expect_slot_words(1, 0, first + SLOTS_PER_BANK, 1'b0, "first slot of bank 1");
+    host_write(REG_IRQ_STATUS, 16'h0001);
+    expect_bank_flags(16'h0000, 1, 0, "bank 0 ready cleared");
+
+    // bank 1 full and bank 0 not released, so hop 72 is dropped
+    adc.wait_sample(first + 2 * SLOTS_PER_BANK, 300);
+    expect_bank_flags(16'h0000, 1, 0, "bank 1 before its last slot");
+    adc.wait_sample(first + 2 * SLOTS_PER_BANK, 497);
+    expect_bank_flags(16'h0002, -1, -1, "bank 1 ready");
+    adc.wait_sample(first + 2 * SLOTS_PER_BANK + 1, 100);
+    expect_bank_flags(16'h0006, 1, 1, "overflow");
+    expect_slot_words(0, 0, first, 1'b0, "bank 0 after the overflow");
+    expect_slot_words(1, 0, first + SLOTS_PER_BANK, 1'b0, "bank 1 after the overflow");
+
+    // Releasing bank 0 clears the overflow level, and hop 73 starts bank 0 again.
+    host_write(REG_SYMBOL_ACK, 16'h0000);
+    expect_bank_flags(16'h0006, 1, 0, "bank 0 released");
+    refill = first + 2 * SLOTS_PER_BANK + 1;
+    adc.wait_sample(refill + 1, 100);
+    expect_bank_flags(16'h0006, 0, 0, "bank 0 filling again");
+    expect_slot_words(1, WORDS_PER_SLOT * (SLOTS_PER_BANK - 1), first + 2 * SLOTS_PER_BANK - 1, 1'b1, "last slot of bank 1");
+    adc.wait_sample(refill + 2, 100);
+    expect_slot_words(0, 0, refill, 1'b1, "first slot after the release");
+    expect_slot_words(0, WORDS_PER_SLOT, refill + 1, 1'b0, "second slot after the release");
+    host_write(REG_IRQ_STATUS, 16'h0006);
+    expect_bank_flags(16'h0000, 0, 0, "flags cleared");
+    service_enabled = 1'b0;
+    symbol_checks = 1'b1;
   endtask
 
   task automatic test_pattern_parity();
@@ -1138,8 +1472,35 @@ module pager_chip_tb;
                 $sformatf("%s: timing state half", what));
   endtask
 
+  // Pulses on the synthesizer and front-end pins, to show that a run leaves no frame behind.
+  int syn_clk_rises = 0;
+  int syn_le_rises = 0;
+  int fe_hop_rises = 0;
+
+  always @(posedge syn_clk) syn_clk_rises++;
+  always @(posedge syn_le) syn_le_rises++;
+  always @(posedge fe_hop) fe_hop_rises++;
+
+  // ADC edges since the reset at the last retune pulse
+  int hop_position = 0;
+
+  always @(posedge fe_hop) hop_position = adc.edge_count;
+
+  task automatic expect_port_quiet(input int clk_rises, input int le_rises, input int hop_rises, input string what);
+    if (syn_clk_rises != clk_rises || syn_le_rises != le_rises || fe_hop_rises != hop_rises)
+      fail($sformatf("%s: %0d syn_clk, %0d syn_le and %0d fe_hop pulses", what, syn_clk_rises - clk_rises,
+                     syn_le_rises - le_rises, fe_hop_rises - hop_rises));
+    if (monitor.frame_slot.size() != 0 || syn_clk !== 1'b0 || syn_data !== 1'b0 || syn_le !== 1'b0 || fe_rx_en !== 1'b0)
+      fail($sformatf("%s: synthesizer or front end active", what));
+  endtask
+
   task automatic test_mbist_host();
     int          first;
+    int          slot;
+    int          aligned_hop;
+    int          clk_rises;
+    int          le_rises;
+    int          hop_rises;
     logic [3:0]  captured;
     logic [7:0]  tap_status;
     logic [15:0] value;
@@ -1149,15 +1510,28 @@ module pager_chip_tb;
     standard_channels();
     power_up();
     wait_init("power-up");
-    configure(3, 16'h0020);
-    host_write(REG_CTRL, 16'h0001);
-
     jtag.idle(2);
     jtag.shift_ir(IR_MBIST, captured);
     if (captured !== 4'b0001) fail($sformatf("IR capture %b", captured));
+
+    // A run that starts in the search of the second hop and completes. The units are held in reset
+    // from the start, so no synthesizer frame follows.
+    configure(3, 16'h0020);
+    service_enabled = 1'b1;
+    first = enable_slot() + 1;
+    start_hopping(first - 1);
+    adc.wait_sample(first + 1, 320);
+    service_enabled = 1'b0;
+    forget_hops();
+    clk_rises = syn_clk_rises;
+    le_rises = syn_le_rises;
+    hop_rises = fe_hop_rises;
     jtag.mbist_scan(1'b1, tap_status);
+    if (adc.tx_j < 300 || adc.tx_j > 360) fail($sformatf("bench timing: MBIST started at sample %0d, not in the search", adc.tx_j));
     mbist_wait_done("MBIST run", tap_status, polls);
     if (tap_status[3]) fail("MBIST still running after done");
+    #(5000.0);
+    expect_port_quiet(clk_rises, le_rises, hop_rises, "after the MBIST run");
 
     // after the run: hopping off, pattern invalid, state RAMs back in the reset state
     wait_init("after MBIST");
@@ -1190,6 +1564,72 @@ module pager_chip_tb;
     host_expect(REG_STATUS, 16'h0000, 16'h0008, "hopping without a pattern");
     host_write(REG_CTRL, 16'h0000);
     hop_session(3, 2, "after MBIST", first);
+    adc.wait_sample(adc.tx_slot, 450);
+    check_channel_state(8'h23);
+    check_channel_state(8'h9C);
+
+    // A run that starts in a synthesizer frame and is aborted. The cut frame is not finished or
+    // repeated, and the next hops run as before.
+    aligned_hop = hop_position;
+    host_write(REG_IRQ_STATUS, 16'h0020);
+    jtag.shift_ir(IR_MBIST, captured);
+    slot = adc.tx_slot + 1;
+    adc.wait_sample(slot, SYN_START_J + 1);
+    forget_hops();
+    clk_rises = syn_clk_rises;
+    le_rises = syn_le_rises;
+    jtag.mbist_scan(1'b1, tap_status);
+    if (syn_clk_rises == clk_rises || syn_le_rises != le_rises)
+      fail($sformatf("bench timing: MBIST started at sample %0d, not in a synthesizer frame", adc.tx_j));
+    #(30000.0);
+    jtag.mbist_scan(1'b0, tap_status);
+    if (!tap_status[3]) fail($sformatf("MBIST status %b before the abort, not running", tap_status));
+    monitor.shift_count = 0;
+    monitor.clear_queues();
+    clk_rises = syn_clk_rises;
+    le_rises = syn_le_rises;
+    hop_rises = fe_hop_rises;
+    #(10000.0);
+    expect_port_quiet(clk_rises, le_rises, hop_rises, "after the aborted run");
+    jtag.mbist_scan(1'b0, tap_status);
+    if (tap_status[3]) fail($sformatf("MBIST status %b after the abort", tap_status));
+    wait_init("after the aborted MBIST");
+    host_expect(REG_STATUS, 16'h0000, 16'h000F, "STATUS after the aborted MBIST");
+    host_expect(REG_CTRL, 16'h0000, 16'h0001, "CTRL after the aborted MBIST");
+    host_expect(REG_IRQ_STATUS, 16'h0020, 16'h0020, "IRQ_STATUS after the aborted MBIST");
+    host_expect(REG_SLOT_COUNT, 16'h0000, 16'hFFFF, "SLOT_COUNT after the aborted MBIST");
+
+    // The run restarted the sample writer, so the slot grid has moved by whole samples. The first
+    // retune pulse shows where it is, the transmitter follows it, and that slot is the first hop.
+    configure(3, 16'h001C);
+    forget_hops();
+    hop_rises = fe_hop_rises;
+    le_rises = syn_le_rises;
+    host_write(REG_CTRL, 16'h0001);
+    for (int steps = 0; steps < 3000 && fe_hop_rises == hop_rises; steps++) #(100.0);
+    if (fe_hop_rises != hop_rises + 1 || syn_le_rises != le_rises + 1) fail("no single hop after the aborted MBIST");
+    begin
+      int moved;
+      moved = ((hop_position - aligned_hop) % ADC_PER_SLOT + ADC_PER_SLOT) % ADC_PER_SLOT;
+      adc.grid_shift = ((moved + ADC_PER_SAMPLE / 2) / ADC_PER_SAMPLE * ADC_PER_SAMPLE) % ADC_PER_SLOT;
+      $display("%t slot grid moved by %0d ADC samples after the aborted MBIST", $realtime, adc.grid_shift);
+    end
+    @(adc.sample_tick);
+    first = adc.tx_slot;
+    if (adc.tx_j > 3) fail($sformatf("bench timing: the first hop after the aborted MBIST found at sample %0d", adc.tx_j));
+    monitor.clear_queues();
+    plan_hops(first - 1);
+    frame_seen[first] = 1;
+    hop_seen[first] = 1;
+    hop_time_ns[first] = $realtime;
+    channel_visited[plan_channel[first]] = 1'b1;
+    service_enabled = 1'b1;
+    adc.wait_sample(first + 3, 300);
+    service_enabled = 1'b0;
+    $display("after the aborted MBIST: hops in slots %0d to %0d checked", first, first + 1);
+    adc.wait_sample(adc.tx_slot, 450);
+    check_channel_state(8'h23);
+    check_channel_state(8'h9C);
   endtask
 
   // R4: rst_n alone and trst_n alone in each cycle of the run-level handshake.
@@ -1263,8 +1703,11 @@ module pager_chip_tb;
     #1;
     case (test_name)
       "workload":         test_workload();
-      "resets":           test_resets();
-      "reset_each_cycle": test_reset_each_cycle();
+      "resets": begin
+        test_resets();
+        test_reset_each_cycle();
+      end
+      "banks":            test_banks();
       "miso_phase":       test_miso_phase();
       "random_phase":     test_random_phase();
       "mbist_resets":     test_mbist_resets();

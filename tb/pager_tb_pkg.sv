@@ -12,7 +12,7 @@ package pager_tb_pkg;
   localparam int SYN_START_J     = 384;
   localparam int WORDS_PER_SLOT  = 14;
   localparam int SLOTS_PER_BANK  = 36;
-  localparam int MAX_SLOTS       = 64;
+  localparam int MAX_SLOTS       = 96;
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -54,6 +54,7 @@ package pager_tb_pkg;
   localparam int ST_MBIST      = 1;
   localparam int ST_PATTERN_OK = 2;
   localparam int ST_HOPPING    = 3;
+  localparam int ST_FILLING    = 4;
   localparam int ST_OVERFLOW   = 5;
 
   // IRQ_STATUS BITS
