@@ -111,7 +111,9 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "sg13g2_IOPadIn",
+    "bondpad_70x70"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -38,6 +38,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "sg13g2_IOPadIn"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/sg13g2_iopadin_model.sv"]
 
 [[macro]]
 name = "bondpad_70x70"

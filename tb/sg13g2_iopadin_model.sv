@@ -1,0 +1,9 @@
+// Signal-level model of the kit's input pad, for the bench and the mutant runs.
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+
+    assign p2c = pad;
+
+endmodule
