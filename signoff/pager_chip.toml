@@ -2,10 +2,13 @@ include = "signoff/pager_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/pager_chip/base"
+
 [files]
 synth = "build/synth/pager_chip.v"
-def = "build/flow/results/ihp-sg13g2/pager_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pager_chip/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -109,3 +112,12 @@ reason = "The chip reset asserts asynchronously and is released through reset_sy
 scheme = "other"
 from = ["trst_n"]
 reason = "TRST* clears the TAP asynchronously as IEEE 1149.1 defines it; the TAP leaves Test-Logic-Reset only on TMS low at a TCK edge, so the release needs no synchronizer."
+
+# POWER
+# The grid is judged at the peak workload: the search of one slot while the previous slot
+# replays, a window that the workload run prints.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
