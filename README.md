@@ -13,14 +13,17 @@ The picture is the detailed placement of run `place-2`, drawn by `flow/picture.t
 the south edge, symbol and hop-pattern RAMs on the north, the turned state RAMs on the west and east,
 and the TopMetal power mesh over the logic.
 
-**Status: not signed off.** The design is at full size and placed with timing met; routing does not
-close yet and no whole sign-off run has been made. Open items stand in `signoff/pending`.
+**Status: not signed off.** The design is at full size and routed with timing met in every mode; the
+grid's electromigration check fails and the first whole sign-off run is under way. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +1.014 ns setup, placed, ideal clocks | `place-2` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +1.114 ns setup, routed and extracted, every mode | `route-2` sign-off slack |
+| Hold, fast corner, 50 ps uncertainty | WNS >= 0 | +0.051 ns, every mode | `route-2` sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | `route-2` sign-off electrical |
 | Cells | about 31,000 (lock: 62,000) | 37,691 standard cells at `LANES` = 6 | `place-2` synthesis |
 | Utilization at placement | 56% | 55.7% (57.1% with repair buffers) | `place-2` floorplan check |
 | Core and die | square core, ring fits | core 1,550 um, die 2,270 um | `place-2` |
@@ -32,7 +35,10 @@ close yet and no whole sign-off run has been made. Open items stand in `signoff/
 | Mutants | 85% of 30, 70% of 20 control | 63% of 30 (pending), control passes | sign-off `mutants` |
 | Equivalence, placed netlist against RTL | proved | equivalent in 9 s | `make equiv` |
 | Four-state reset | no control output unknown | none unknown, RTL and netlist | `make reset-sim` |
-| Routing, IR drop, EM, TM2.bR, DRC, LVS | sign-off clean | not yet measured on a routed layout | |
+| Router DRC and antennas | none | 0 and 0 | `route-2` |
+| Static IR drop at peak | 1.6% a rail | 0.79% VDD, 0.61% VSS (own estimate, fallback activity) | `route-2` |
+| EM at 1.25 times peak | under 70% of the LEF limit | 204.5% of the limit, fails (pending) | `route-2` |
+| DRC, LVS, density | sign-off clean | not yet run | |
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
