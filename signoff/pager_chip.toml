@@ -121,3 +121,10 @@ workload = "test=workload"
 mode = "func"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every clk and adc_clk flop for its scan twin after the floorplan and stitches three chains after global placement; the RTL has the scan ports with the chains' ends tied low."
