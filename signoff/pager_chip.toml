@@ -47,6 +47,12 @@ model = ["tb/sg13g2_iopadin_model.sv"]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 
+# DECKS
+# The kit's extra rules run on one core and take over an hour on this die; a release of
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 # CORNERS
 # The pad cells' timing comes from the I/O library at the matching core corner.
 [[corner]]

@@ -1,0 +1,42 @@
+=========================
+First whole sign-off run
+=========================
+
+Run ``signoff-1`` is the first whole sign-off run, on the routed layout of ``route-2`` (DEF, SPEF and a
+GDS with the seal ring but no metal fill yet), frozen in a copy so that later flow runs could not change
+it underneath.
+
+Passed: lock, design, size, structure, placement, antenna, electrical, slack (63 of 63 items, every mode
+and corner), corners, lvs (27 of 27), bench, grid, clocks, constrained, sdc, exceptions, coverage, power,
+gatesim (24 of 24), ir and mutants (28 of 30 and 19 of 20).
+
+Failed, each with its cause:
+
+.. code-block:: text
+
+   FAIL  equiv        fail registers: 5682 of 5792 registers' next states differ from the synthesised netlist
+                      note: scan that the synthesised netlist lacks goes in [[inserted]]
+   FAIL  rtl          fail outputs: 4 of 13 outputs differ from the RTL: fe_gain[0], fe_gain[1], scan_out[1], scan_out[2]
+   FAIL  crossings    fail reset/rst_n: rst_n to core.carrier_state_ram.dout[0]: stage 1 of 2 ...
+   FAIL  parasitics   44 of 42926 loaded nets have no or partial parasitics: adc_clk, adc_i[0], ...
+   FAIL  routing      fail top_layer: 44 nets above Metal5: adc_clk on TopMetal2 at 140.000 704.000 um, ...
+   ERROR macros       error liberty/sg13g2_IOPadIn: its [[macro]] needs a lib
+                      error model/bondpad_70x70: macro bondpad_70x70 has no behavioural model
+
+- ``equiv`` and ``rtl``: the configuration did not yet declare the scan that the layout inserts, so the
+  scan flops' next states counted as differences. The ``[[inserted]]`` entry now holds ``scan_en`` and
+  ``test_mode`` low and leaves the scan outputs out. Not rerun; the 933 RTL registers without a partner
+  and the two ``fe_gain`` outputs need that rerun to tell whether anything is left.
+- ``parasitics`` and ``routing``: the 44 chip port nets each carry a short TopMetal2 wire across the joint
+  of pad pin and bond pad, which the flow added so that extraction would join them. Sign-off counts that
+  wire as signal routing above Metal5 and extracts the nets only in part. The bond pads should overlap
+  their pads' pins instead, so that no net wire is needed.
+- ``crossings``: every entry passes but the chip reset's. The check reports ``rst_n`` reaching the
+  registers of the ``clk`` domain past ``reset_sync``, whose test-mode bypass ``func`` holds off by case
+  analysis. Not diagnosed yet.
+- ``macros``: the pad ring's LEF is named under the input pad's ``[[macro]]`` entry, which then wants a
+  Liberty view, and the bond pad's entry wants a Liberty view and a model.
+
+``drc`` was still running the kit's extra rules after 30 minutes when this record was written; the
+configuration now leaves them out, as a release of over 10,000 cells does. Metal fill to the density
+rules is not in this GDS.
