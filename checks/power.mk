@@ -29,7 +29,7 @@ EM_CURRENT_DIR ?= $(POWER_DIR)
 # LIBRARIES
 POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+POWER_MACROS := $(filter RM_IHPSG13_%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null))
 POWER_LIMITS_LEF = $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 POWER_LEFS = \
     $(POWER_PLATFORM)/lef/sg13g2_tech.lef \

@@ -37,6 +37,39 @@ Failed, each with its cause:
 - ``macros``: the pad ring's LEF is named under the input pad's ``[[macro]]`` entry, which then wants a
   Liberty view, and the bond pad's entry wants a Liberty view and a model.
 
+Power, IR drop and electromigration
+===================================
+
+The power check took the activity of the workload run between its ``search_start_ns`` and
+``search_end_ns`` figures (571.8 to 586.6 us of the run), the search of one slot while the previous slot
+replays, on the final netlist with extracted parasitics. It gives 53.5 mW at the typical corner. The ir
+check fed each rail at its six supply pads only:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 3.67e-03 V   Percentage drop  : 0.31 %
+   VSS  Worstcase IR drop: 3.04e-03 V   Percentage drop  : 0.25 %
+
+The project's EM check (``make em-check EM_CURRENT_DIR=build/signoff/full/ir``) read the same run's
+currents for every ring, strap, via and pad connection, at 1.25 times that power:
+
+.. code-block:: text
+
+   layer        items   worst     current        density        limit
+   Via1          6391   51.3%       0.074 mA    0.0074 mA/cut   0.0144 mA/cut
+   Via4          9475   51.3%       0.074 mA    0.0074 mA/cut   0.0144 mA/cut
+   TopVia1       7349   31.8%       0.315 mA    0.0786 mA/cut   0.2470 mA/cut
+   TopMetal1     7805    3.1%       1.874 mA     0.4684 mA/um   15.000 mA/um
+   TopMetal2     7994    4.4%       2.790 mA     0.6975 mA/um   16.000 mA/um
+   EM PASS: 461880 items, worst 51.3% of the limit (VSS Via1)
+
+Every item lies under 70% of the technology LEF's limit. The failure of ``route-2``'s check came from its
+fallback activity, which put about 5 mW in each SRAM; the workload puts far less there, and the worst Via4
+array on a turned state RAM carries 0.324 mA (46.7%).
+
+Design rules
+============
+
 ``drc`` was still running the kit's extra rules after 30 minutes when this record was written; the
 configuration now leaves them out, as a release of over 10,000 cells does. Metal fill to the density
 rules is not in this GDS.

@@ -13,9 +13,10 @@ The picture is the detailed placement of run `place-2`, drawn by `flow/picture.t
 the south edge, symbol and hop-pattern RAMs on the north, the turned state RAMs on the west and east,
 and the TopMetal power mesh over the logic.
 
-**Status: not signed off.** The design is at full size and routed with timing met in every mode; the
-grid's electromigration check fails and the first whole sign-off run is under way. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The design is at full size, routed with timing met in every mode, and
+passes LVS, IR drop and EM at its peak workload. The first whole sign-off run left the misses listed in
+`signoff/pending` (port-net joints to the bond pads, the scan declaration for equivalence, the chip
+reset's crossing entry, the pad macro views, DRC with metal fill).
 
 ## Targets and measured results
 
@@ -36,9 +37,11 @@ grid's electromigration check fails and the first whole sign-off run is under wa
 | Equivalence, placed netlist against RTL | proved | equivalent in 9 s | `make equiv` |
 | Four-state reset | no control output unknown | none unknown, RTL and netlist | `make reset-sim` |
 | Router DRC and antennas | none | 0 and 0 | `route-2` |
-| Static IR drop at peak | 1.6% a rail | 0.79% VDD, 0.61% VSS (own estimate, fallback activity) | `route-2` |
-| EM at 1.25 times peak | under 70% of the LEF limit | 204.5% of the limit, fails (pending) | `route-2` |
-| DRC, LVS, density | sign-off clean | not yet run | |
+| Power at the peak workload (search window) | about 60 mW planned | 53.5 mW, typical corner | `signoff-1` power |
+| Static IR drop at peak | 1.6% a rail | 0.31% VDD, 0.25% VSS, fed at the six supply pads of each rail | `signoff-1` ir |
+| EM at 1.25 times peak | under 70% of the LEF limit | 51.3% worst (Via1 to Via4), TopMetal under 5% | `signoff-1` currents, `make em-check` |
+| LVS | clean | 27 of 27 items pass | `signoff-1` lvs |
+| DRC and density | clean | not finished; no metal fill yet (pending) | `signoff-1` |
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
