@@ -12,8 +12,17 @@ read_def $::env(PICTURE_DEF)
 
 # PICTURE
 # Fill and the signal wiring hide the floorplan at this size, so only cells, macros, pads
-# and the supply grid are drawn.
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# and the supply grid are drawn. The display controls need the viewer, which then runs
+# without a window.
+set picture_commands {
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+if {[gui::enabled]} {
+    eval $picture_commands
+} else {
+    gui::show $picture_commands false
+}

@@ -7,11 +7,11 @@ terminals, in IHP SG13G2 with its own 60-pad ring. It takes I/Q samples from an 
 keeps soft symbols for a host that reads them over SPI. The core runs at 117.5 MHz with seven SRAMs,
 full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-<img src="doc/images/layout.png" alt="Placed layout" width="360">
+<img src="doc/images/layout.png" alt="Routed layout" width="360">
 
-The picture is the detailed placement of run `place-2`, drawn by `flow/picture.tcl`: sample RAMs on
-the south edge, symbol and hop-pattern RAMs on the north, the turned state RAMs on the west and east,
-and the TopMetal power mesh over the logic.
+The picture is the routed layout of run `route-2`, the input of the first whole sign-off run, drawn by
+`flow/picture.tcl` without signal wiring: sample RAMs on the south edge, symbol and hop-pattern RAMs on
+the north, the turned state RAMs on the west and east, and the TopMetal power mesh over the logic.
 
 **Status: not signed off.** The design is at full size, routed with timing met in every mode, and
 passes LVS, IR drop and EM at its peak workload. The first whole sign-off run left the misses listed in
