@@ -203,7 +203,9 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    ======= ============== ======== ======= ==========================================================
    Bits    Name           Access   Reset   Description
    ======= ============== ======== ======= ==========================================================
-   15:0    slot           R        0       slot number of the last pattern or state parity error
+   15:0    slot           R        0       slot number of the last pattern or state parity error,
+                                           set at the start of the slot that the error voids or
+                                           runs from the reset state
    ======= ============== ======== ======= ==========================================================
 
 0x0D ``CHECKER``
@@ -282,9 +284,9 @@ Memory map
 Word address      Contents         Access   Format
 ================= ================ ======== ==================================================================
 0x0000-0x003F     registers        as above see Register map
-0x0800-0x09FF     hop pattern      RW       write: bits 13:0 are the data (index in 7:0, gain in 9:8),
-                                            packed seven bits a byte with parity generated. Read: the
-                                            stored 16-bit word with its parity bits.
+0x0800-0x09FF     hop pattern      RW       write: the stored layout, data bits 14:8 and 6:0 (index bits
+                                            6:0 in 6:0, index bit 7 in 8, gain in 10:9); bits 15 and 7 are
+                                            replaced by the generated parity. Read: the stored word raw.
 0x1000-0x13FF     carrier state    RW       ``entry * 4 + half``, half 0 is bits 63:48 and half 3 bits 15:0.
                                             A write replaces the 16 bits through the macro's bit mask, with
                                             the parity of its two bytes generated. A read returns them raw.
