@@ -70,6 +70,19 @@ array on a turned state RAM carries 0.324 mA (46.7%).
 Design rules
 ============
 
-``drc`` was still running the kit's extra rules after 30 minutes when this record was written; the
-configuration now leaves them out, as a release of over 10,000 cells does. Metal fill to the density
-rules is not in this GDS.
+``drc`` had not ended when this record was written: one of the kit's six extra-rule decks was still
+running after 75 minutes, and the configuration now leaves them out, as a release of over 10,000 cells
+does. The decks that had ended, read from their marker databases:
+
+============== ======== =====================================================================
+Deck           Markers  Rules
+============== ======== =====================================================================
+front end      0
+wells          0
+back end       722      Pad.fR on Metal2 to TopMetal2, the kit's bond pad against its I/O cell,
+                        which sign-off notes and does not count
+density        58       M2Fil.h to M5Fil.h, AFil.g, GFil.g, M1.j, M2.j: the GDS had no fill
+extra 1 to 5   0
+============== ======== =====================================================================
+
+Metal fill was added to the streamed GDS after this run (``flow-gds``) and has not been checked yet.
