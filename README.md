@@ -41,7 +41,7 @@ reset's crossing entry, the pad macro views, DRC of the filled GDS).
 | Static IR drop at peak | 1.6% a rail | 0.31% VDD, 0.25% VSS, fed at the six supply pads of each rail | `signoff-1` ir |
 | EM at 1.25 times peak | under 70% of the LEF limit | 51.3% worst (Via1 to Via4), TopMetal under 5% | `signoff-1` currents, `make em-check` |
 | LVS | clean | 27 of 27 items pass | `signoff-1` lvs |
-| DRC and density | clean | not finished in `signoff-1`; fill added since, not yet checked (pending) | `signoff-1` |
+| DRC and density | clean | front end, wells and back end clean (bond-pad Pad.fR not counted); density 58 markers on the unfilled GDS; fill added since, not yet checked (pending) | `signoff-1` |
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
