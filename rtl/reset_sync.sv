@@ -19,7 +19,16 @@ module reset_sync (
         end
     end
 
-    // Scan needs the pin reset directly, so test_mode bypasses both stages.
-    assign rst_n_out = test_mode ? rst_n_in : stable;
+    // Scan needs the pin reset directly, so test_mode bypasses both stages. The
+    // bypass is a library multiplexer kept as drawn: with test_mode held low, the pin
+    // reset then reaches the registers only through the two stages, and synthesis
+    // cannot merge the pin into the logic behind the multiplexer.
+    (* keep *)
+    sg13g2_mux2_1 bypass_mux (
+        .X (rst_n_out),
+        .A0(stable),
+        .A1(rst_n_in),
+        .S (test_mode)
+    );
 
 endmodule

@@ -28,7 +28,10 @@ mkdir -p "$BUILD"
 
 # LINT
 verilator --lint-only -Wall --top-module input_stage "${RTL[@]}"
-verilator --lint-only -Wall "$ROOT/rtl/reset_sync.sv"
+KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL "$ROOT/tests/unit/test_logic/waivers.vlt" \
+    --top-module reset_sync "$ROOT/rtl/reset_sync.sv" \
+    -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -v "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
 # HALFBAND DECIMATOR ALONE
 verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j 4 --top-module halfband_decimator_tb \
