@@ -67,9 +67,10 @@ read_sdc -read_dir [file dirname $flow_sdc] $flow_sdc
 set_timing_derate -late 1.10 -cell_delay
 
 # The scan gates stay even where nothing reads them yet: the chains are stitched to them
-# in the layout.
+# in the layout. The reset synchronizers' bypass multiplexers stay as drawn.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_and2_*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 
