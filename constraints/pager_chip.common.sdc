@@ -67,7 +67,14 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     # Scan shift: every scan flop takes its scan input.
     set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "impl"} {
+    # Scan shift: the chip reset is held released, since a chain in reset cannot shift.
+    set_case_analysis 1 [get_ports rst_n]
+} elseif {$mode eq "impl"} {
+    # Layout: test mode stays free, so the pin reset would reach every register through
+    # the reset synchronizers' bypass, a path that only a capture in test mode uses and
+    # no sign-off mode times. Holding the reset released keeps timing repair off it.
+    set_case_analysis 1 [get_ports rst_n]
+} else {
     # Functional and MBIST operation: test mode off.
     set_case_analysis 0 [get_ports test_mode]
     # Functional and MBIST operation: scan enable off.
