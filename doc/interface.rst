@@ -258,7 +258,7 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    ======= ============== ======== ======= ==========================================================
    11:0    cycles         R        0       length of the last search that wrote back, in core cycles
                                            from its first sample read (cycle 0) to the write-back
-                                           grant, 1,745 at 6 lanes. It stops at 4095.
+                                           grant, 1,173 at 8 lanes. It stops at 4095.
    15:12   reserved       R        0
    ======= ============== ======== ======= ==========================================================
 

@@ -28,7 +28,7 @@ The core has seven units:
   into one bank of the ping-pong sample buffer.
 - The hop controller walks the hop pattern, programs the synthesizer over its 3-wire port, drives the front
   end and, at each slot start, loads the carrier and timing state saved for the slot's frequency.
-- The correlator bank has ``LANES`` lanes (6, see Lane count and search budget). Each lane correlates the
+- The correlator bank has ``LANES`` lanes (8, see Lane count and search budget). Each lane correlates the
   buffered unique word against one frequency and timing hypothesis.
 - The peak search picks the best hypothesis, refines it with its neighbours and writes the new state back.
 - The demodulator replays the previous slot with a timing interpolator, a Gardner timing loop, a fine
@@ -106,7 +106,7 @@ j      Core cycle   Event
 287    6,745        last unique-word sample
 288    6,768        first payload sample, last sample that the correlator can read
 292    6,862        search starts in the current bank
-366    8,607        end of the search and state write-back, 1,745 cycles after its start
+342    8,035        end of the search and state write-back, 1,173 cycles after its start
 384    9,024        pattern word of the next slot read and checked, synthesizer frame starts
 495    11,633       last payload sample
 500    11,750       last demodulator read of the previous slot
@@ -121,7 +121,7 @@ demodulator latches slot n's search result at slot n+1's start, before slot n+1'
 Port B of a bank therefore belongs to the correlator in the slot in which the bank is written and to the
 demodulator in the next.
 
-The peak workload window is ``j = 292`` to ``j = 366`` of every slot after the first. In it all lanes run
+The peak workload window is ``j = 292`` to ``j = 342`` of every slot after the first. In it all lanes run
 while the demodulator replays the previous slot. Power, IR drop and electromigration are taken over this
 window only, because the lanes, the largest part of the logic, are busy for about 15% of a slot and an
 average over a whole run would size the grid for a fraction of the real peak current. The workload bench
@@ -246,8 +246,8 @@ and the pattern word good). A hypothesis is a timing offset ``t`` (-4 to +4 samp
 ``GROUPS - 1`` with ``GROUPS = ceil(16 / LANES)``. Lane ``l`` takes bin ``b = g * LANES + l``, and a lane
 whose bin is 16 or more is idle with a magnitude of 0. Every lane of a pass sees the same broadcast sample,
 so a pass covers one timing offset. Each pass streams exactly 64 cycles, and passes follow back to back.
-With 6 lanes there are ``9 x 3 = 27`` passes and 1,728 streaming cycles. In the third group of each
-timing offset lanes 0 to 3 take bins 12 to 15 and lanes 4 and 5 are idle.
+With 8 lanes there are ``9 x 2 = 18`` passes and 1,152 streaming cycles, and every lane is busy in
+every pass.
 
 In a pass each lane starts with ``theta = 0`` (16 bit) and adds ``step_b = ((b - 8) * BIN_STEP) mod 2^16``
 after each symbol. ``BIN_STEP`` is unsigned 16 bit, 0x0200 after reset, which puts the bins 9.77 kHz apart.
@@ -350,9 +350,11 @@ after SCK falls and changes at most once in 8 cycles. Frames, registers and arbi
 Lane count and search budget
 ============================
 
-We set ``LANES`` to 6 after the first synthesis of the whole chip. It gave 44,425 cells with 8 lanes and
-37,689 with 6, both counted with the pads and macros, against the 31,000 of the plan. The lanes are the
-only unit whose size moves that much, and 6 is the count nearest the plan within the accepted 6 to 10.
+``LANES`` is 8, as the plan has it. The first synthesis of the whole chip gave 44,425 cells with 8 lanes and
+37,689 with 6, both counted with the pads and macros, against the 31,000 of the plan. A lane came out at
+about 2,850 cells against the plan's 2,400. The first layouts used 6 lanes, the count nearest the plan,
+but the search then took 1,745 cycles against the specification's limit of 1,200. With 8 lanes the search
+meets the limit, and the cell count stays well under the specification's ceiling of 62,000.
 
 The search is counted in core cycles from the first sample read (port B address with read enable), which
 is cycle 0, to the cycle in which the hop controller grants the state write-back. The state RAMs see the
@@ -360,8 +362,8 @@ write enable in the cycle after the grant and take both words at its end. The pe
 of the last search that wrote back, and the host reads it as ``SEARCH_CYCLES``. The top-level bench reads
 that register and prints it as ``FIGURE search_cycles N``.
 
-The number of passes is ``9 x ceil(16 / LANES)``. Six lanes take 27 passes and stream
-``27 x 64 = 1,728`` cycles. The pipeline fills once, because the lanes take the next pass while the
+The number of passes is ``9 x ceil(16 / LANES)``. Eight lanes take 18 passes and stream
+``18 x 64 = 1,152`` cycles. The pipeline fills once, because the lanes take the next pass while the
 previous pass's magnitudes are compared, and after the last read only its own length is added. The table
 gives the cycle in which each step ends, from a simulation of the correlator bank and peak search with an
 immediate grant.
@@ -379,14 +381,9 @@ Refinement decided                                              1,172     1,744
 State RAM write enable                                          1,174     1,746
 =============================================================== ========= =========
 
-At 6 lanes the last pass has only 4 busy lanes, and its compare takes 4 cycles instead of 8. The unit test
-measures 1,745 to 1,747 cycles at 6 lanes, because its bench holds the grant for up to 2 cycles. In the
-chip the grant is immediate, since only the hop load at ``slot_start`` has a higher claim on the state
-RAMs.
-
-The plan's 1,200 cycles hold for 8 to 10 lanes (18 passes, 1,171 to 1,175 cycles measured). At 6 lanes the
-search takes 1,745 cycles and ends at ``j = 366``. That is still before the pattern read at ``j = 384``
-and well inside the slot, and the rest of the schedule is unchanged.
+The unit test measures 1,171 to 1,175 cycles for 8 to 10 lanes, because its bench holds the grant for up to
+2 cycles. In the chip the grant is immediate, since only the hop load at ``slot_start`` has a higher claim
+on the state RAMs. The search ends at ``j = 342``, well before the pattern read at ``j = 384``.
 
 Architectural latencies
 =======================

@@ -13,7 +13,7 @@ CARRIER_BASE = 0x1000
 TIMING_BASE = 0x1400
 BIN_STEP = 0x02C0         # not the reset value, so the lanes' step words use their low bits too
 LOOP_GAIN = 0x0493        # soft shift 4
-SEARCH_CYCLES = 1745      # the search budget at 6 lanes
+SEARCH_CYCLES = 1173      # the search length at 8 lanes
 
 # Hop pattern as (frequency index, gain). Entry 5 is written with inverted parity, so its slot is void, and
 # the carrier state of index 45 is written with inverted parity before hopping starts.

@@ -1,6 +1,6 @@
 // Receiver core: the units, their RAMs, boundary scan and the test logic.
 module pager_core #(
-    parameter int LANES = 6
+    parameter int LANES = 8
 ) (
     input  logic       adc_clk,
     input  logic [7:0] adc_i,

@@ -30,3 +30,22 @@ open in the pending list.
 
 Not tried: a three-multiplier rotation in the lanes, and dropping the synchronous clear from lane
 registers that every pass reloads. Either would lower the count without changing the function.
+
+Back to 8 lanes
+===============
+
+The whole sign-off run ``signoff-1`` at 6 lanes left the search goal as its only functional miss, and the
+specification's ceiling on cells is 62,000, twice the plan. ``LANES`` went back to 8 before RTL freeze.
+The vectors of the top-level bench changed only in the expected ``SEARCH_CYCLES``.
+
+=================================== ============ ============
+Figure                              6 lanes      8 lanes
+=================================== ============ ============
+cells after synthesis, with pads    37,743       43,717
+  and macros
+search, first read to write-back    1,745        1,173
+core side at 56% utilization        1,550 um     1,610 um
+=================================== ============ ============
+
+The 8-lane synthesis count comes from run ``synth-lanes8b``; the search figure from the workload run of
+the top-level bench.
