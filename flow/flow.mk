@@ -4,8 +4,10 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pager_chip/base
 FLOW_GENERATED = $(FLOW_WORK)/generated
 
 # The synthesized netlist stands in for the flow's own synthesis. Its copies are
-# marked old (-o), or the flow would synthesize again at every call; a new netlist
-# removes the first database instead, so that every later stage is remade.
+# marked old (-o), or the flow would synthesize again at every call. The flow's rules
+# follow file dates only, so before every call flow/stages.py compares the content of
+# each stage's inputs with what the saved databases were made from, and removes the
+# databases from the first changed stage on; the call then redoes only those.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -23,13 +25,15 @@ $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(SYNTH_DIR)/pager_
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/pager_chip.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/pager_chip.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+FLOW_STAGES = python3 flow/stages.py $(FLOW_RESULTS)
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_GENERATED)/pads.tcl $(FLOW_GENERATED)/macros.tcl
 
 # STAGES
 .PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final
 flow-floorplan: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) floorplan
 
 # Global placement ends with the checks of constraints, macros and supplies, and
@@ -37,24 +41,30 @@ flow-floorplan: $(FLOW_INPUTS)
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 
 flow-global-place: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) 3_3_place_gp
 
 $(PLACED_DEF): $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) 3_3_place_gp
 
 .PHONY: place
 place: flow-global-place
 
 flow-place: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) place
 
 flow-cts: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) cts
 
 flow-route: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) route
 
 flow-final: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
 	$(FLOW_MAKE) finish
 
 # CHECKS
