@@ -1,56 +1,66 @@
 # BOND PAD JOINTS
-# A bond pad only abuts the outer pin of its pad cell, and extraction does not join
-# shapes that merely touch. A short TopMetal2 wire across the shared edge, inside the
-# pin and the bond pad, joins them on the port's net and carries the port's pin.
+# A bond pad only abuts the outer pin of its pad cell, and extraction joins no shapes
+# that merely touch. A short Metal5 wire joins them on the port's net: from inside the
+# pin, across the shared edge into the bond pad, and sideways out past the bond pad's
+# corner into the gap between bond pads, where the port's pin sits. Each of its three
+# points meets one pin only, as the wire ordering of extraction demands, and the wire
+# stays short, since extraction counts the bond pad's obstructions around it.
 proc join_bond_pad {bond} {
-    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set layer [[ord::get_db_tech] findLayer Metal5]
     set half [expr {[$layer getWidth] / 2}]
+    set step [expr {4 * [$layer getWidth]}]
     set box [$bond getBBox]
-    set net [[lindex [$bond getITerms] 0] getNet]
+    set bond_iterm [lindex [$bond getITerms] 0]
+    set net [$bond_iterm getNet]
     if {$net eq "NULL"} { error "bond pad [$bond getName] is on no net" }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { error "net [$net getName] has [llength $bterms] ports" }
+    set bterm [lindex $bterms 0]
     foreach iterm [$net getITerms] {
         if {![[$iterm getInst] isPad]} continue
         foreach pair [$iterm getGeometries] {
             lassign $pair pin_layer rect
             if {$pin_layer ne $layer} continue
-            set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
-            set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            # inward: the direction from the bond pad across the shared edge into the pin
             if {[$rect yMin] == [$box yMax] || [$rect yMax] == [$box yMin]} {
-                set edge [expr {[$rect yMin] == [$box yMax] ? [$rect yMin] : [$rect yMax]}]
-                set points [list $x [expr {$edge - $half}] $x [expr {$edge + $half}]]
+                set inward [expr {[$rect yMin] == [$box yMax] ? 1 : -1}]
+                set edge [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
+                set start [expr {max([$rect xMin], [$box xMin])}]
+                set outside [expr {min([$rect xMin], [$box xMin]) - $step}]
+                set along [expr {$start + $step}]
+                set points [list $along [expr {$edge + $inward * $step}] \
+                    $along [expr {$edge - $inward * $step}] $outside [expr {$edge - $inward * $step}]]
             } elseif {[$rect xMin] == [$box xMax] || [$rect xMax] == [$box xMin]} {
-                set edge [expr {[$rect xMin] == [$box xMax] ? [$rect xMin] : [$rect xMax]}]
-                set points [list [expr {$edge - $half}] $y [expr {$edge + $half}] $y]
+                set inward [expr {[$rect xMin] == [$box xMax] ? 1 : -1}]
+                set edge [expr {$inward > 0 ? [$box xMax] : [$box xMin]}]
+                set start [expr {max([$rect yMin], [$box yMin])}]
+                set outside [expr {min([$rect yMin], [$box yMin]) - $step}]
+                set along [expr {$start + $step}]
+                set points [list [expr {$edge + $inward * $step}] $along \
+                    [expr {$edge - $inward * $step}] $along [expr {$edge - $inward * $step}] $outside]
             } else {
                 continue
             }
             set wire [$net getWire]
-            if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            set wire [odb::dbWire_create $net]
             set encoder [odb::dbWireEncoder]
-            $encoder append $wire
+            $encoder begin $wire
             $encoder newPath $layer ROUTED
             $encoder addPoint {*}[lrange $points 0 1]
-            $encoder addITerm [lindex [$bond getITerms] 0]
-            $encoder addPoint {*}[lrange $points 2 3]
             $encoder addITerm $iterm
-            foreach bterm [$net getBTerms] { $encoder addBTerm $bterm }
+            $encoder addPoint {*}[lrange $points 2 3]
+            $encoder addITerm $bond_iterm
+            $encoder addPoint {*}[lrange $points 4 5]
+            $encoder addBTerm $bterm
             $encoder end
 
-            # The port's pin straddles the shared edge between the wire's ends, since
-            # extraction refuses a port pin wholly inside the pin of an instance, and a
-            # wire end that meets two pins.
-            lassign $points x1 y1 x2 y2
-            set middle_x [expr {($x1 + $x2) / 2}]
-            set middle_y [expr {($y1 + $y2) / 2}]
-            set reach_x [expr {$x1 == $x2 ? $half : $half / 2}]
-            set reach_y [expr {$y1 == $y2 ? $half : $half / 2}]
-            foreach bterm [$net getBTerms] {
-                foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin $layer [expr {$middle_x - $reach_x}] [expr {$middle_y - $reach_y}] \
-                    [expr {$middle_x + $reach_x}] [expr {$middle_y + $reach_y}]
-                $bpin setPlacementStatus FIRM
-            }
+            foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+            set bpin [odb::dbBPin_create $bterm]
+            lassign [lrange $points 4 5] pin_x pin_y
+            odb::dbBox_create $bpin $layer [expr {$pin_x - $half}] [expr {$pin_y - $half}] \
+                [expr {$pin_x + $half}] [expr {$pin_y + $half}]
+            $bpin setPlacementStatus FIRM
             return 1
         }
     }
