@@ -42,7 +42,7 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gd
 # flops counted as scan flops, and the macros over the core. The margin to the die edge
 # holds the core ring (40 um), the pad row (180 um), the bond pads (70 um) and the seal
 # ring offset (70 um).
-export CORE_SIDE := 1550
+export CORE_SIDE := 1610
 DIE_MARGIN := 360
 DIE_SIDE := $(shell echo "$(CORE_SIDE) + 2 * $(DIE_MARGIN)" | bc)
 CORE_END := $(shell echo "$(DIE_MARGIN) + $(CORE_SIDE)" | bc)
@@ -79,6 +79,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
 # The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
 # The TDO branch and the SRAM clock advance change the tree, so the hook repairs
 # timing after them instead of the tree step.
@@ -90,6 +91,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING AND FILL
-# Decap cells break the kit's Metal1 spacing next to some cells, so fill has none.
+# Decap cells go into the gaps before detailed routing (the hook before it); placed after
+# routing they break the kit's Metal1 spacing, so the fill after routing has none.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_route.tcl
