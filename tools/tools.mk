@@ -18,5 +18,10 @@ synth: $(SYNTH_DIR)/pager_chip.v
 # The flow's OPENROAD_EXE: it takes OpenROAD's commands and the flow's scripts.
 PNR_EXE ?= $(shell command -v laypnr)
 
+# The tree builder spends skew on timing unless -max_skew bounds it; unbounded, the clk
+# flops spread over 0.71 ns at the slow corner, and bounded at 0.3 ns over 0.27 ns with
+# the same slack. The options replace the flow's cluster settings, so they are repeated.
+PNR_CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
