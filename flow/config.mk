@@ -76,7 +76,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
 
 # CLOCK TREE
-# The kit's Liberty allows a fanout of 8, on clock nets too.
+# The kit's Liberty allows a fanout of 8, on clock nets too. The tree builder's own
+# options, which repeat these, come from the tools' make include as CTS_ARGS.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl

@@ -14,6 +14,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) \
     FLOW_GENERATED=$(CURDIR)/$(FLOW_GENERATED) \
     OPENROAD_EXE=$(PNR_EXE) \
+    CTS_ARGS="$(PNR_CTS_ARGS)" \
     NUM_CORES=$(FLOW_THREADS) \
     -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
     -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc

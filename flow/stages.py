@@ -33,7 +33,7 @@ STAGES = [
         "flow/hooks/post_detail_place.tcl",
     ]),
     ("cts", ["4_"], [
-        "flow/hooks/pre_cts.tcl", "flow/clock_root.tcl", "flow/hooks/post_cts.tcl", "flow/tdo_branch.tcl",
+        "tools/tools.mk", "flow/hooks/pre_cts.tcl", "flow/clock_root.tcl", "flow/hooks/post_cts.tcl", "flow/tdo_branch.tcl",
         "flow/sram_clock.tcl",
     ]),
     ("global_route", ["5_1_", "route.guide"], ["flow/fastroute.tcl"]),
