@@ -23,6 +23,7 @@ proc join_bond_pad {bond} {
             if {$pin_layer ne $layer} continue
             # inward: the direction from the bond pad across the shared edge into the pin
             if {[$rect yMin] == [$box yMax] || [$rect yMax] == [$box yMin]} {
+                set horizontal 1
                 set inward [expr {[$rect yMin] == [$box yMax] ? 1 : -1}]
                 set edge [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
                 set start [expr {max([$rect xMin], [$box xMin])}]
@@ -31,6 +32,7 @@ proc join_bond_pad {bond} {
                 set points [list $along [expr {$edge + $inward * $step}] \
                     $along [expr {$edge - $inward * $step}] $outside [expr {$edge - $inward * $step}]]
             } elseif {[$rect xMin] == [$box xMax] || [$rect xMax] == [$box xMin]} {
+                set horizontal 0
                 set inward [expr {[$rect xMin] == [$box xMax] ? 1 : -1}]
                 set edge [expr {$inward > 0 ? [$box xMax] : [$box xMin]}]
                 set start [expr {max([$rect yMin], [$box yMin])}]
@@ -55,11 +57,19 @@ proc join_bond_pad {bond} {
             $encoder addBTerm $bterm
             $encoder end
 
+            # The port's pin covers the stub and reaches just into the bond pad, short of
+            # the wire's middle point, so that the pin itself touches the bond pad too.
             foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
             set bpin [odb::dbBPin_create $bterm]
-            lassign [lrange $points 4 5] pin_x pin_y
-            odb::dbBox_create $bpin $layer [expr {$pin_x - $half}] [expr {$pin_y - $half}] \
-                [expr {$pin_x + $half}] [expr {$pin_y + $half}]
+            set across [list [expr {$edge - $inward * ($step + $half)}] [expr {$edge - $inward * ($step - $half)}]]
+            set along [list [expr {$outside - $half}] [expr {$start + 3 * $step / 8}]]
+            if {$horizontal} {
+                odb::dbBox_create $bpin $layer [tcl::mathfunc::min {*}$along] [tcl::mathfunc::min {*}$across] \
+                    [tcl::mathfunc::max {*}$along] [tcl::mathfunc::max {*}$across]
+            } else {
+                odb::dbBox_create $bpin $layer [tcl::mathfunc::min {*}$across] [tcl::mathfunc::min {*}$along] \
+                    [tcl::mathfunc::max {*}$across] [tcl::mathfunc::max {*}$along]
+            }
             $bpin setPlacementStatus FIRM
             return 1
         }

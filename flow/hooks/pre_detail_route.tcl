@@ -12,4 +12,4 @@ set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $decap_masters} { incr decaps }
 }
-utl::info FLW 950 "Placed $decaps decap cells in the gaps before detailed routing."
+utl::info FLW 970 "Placed $decaps decap cells in the gaps before detailed routing."
