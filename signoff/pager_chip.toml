@@ -8,7 +8,7 @@ layout = "build/flow/results/ihp-sg13g2/pager_chip/base"
 [files]
 synth = "build/synth/pager_chip.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "$layout/6_filled.gds"
 
 # MODES
 [[mode]]
@@ -41,11 +41,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "sg13g2_IOPadIn"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/sg13g2_iopadin_model.sv"]
 
+# The bond pad has no view in the kit: its Liberty view and model are the project's,
+# a pin with no timing and no logic.
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["tb/bondpad_70x70_model.sv"]
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour on this die; a release of
