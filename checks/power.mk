@@ -1,7 +1,7 @@
 # LAYOUT UNDER CHECK
 POWER_RESULTS ?= build/flow/results/ihp-sg13g2/pager_chip/base
 POWER_DEF ?= $(POWER_RESULTS)/6_final.def
-POWER_GDS ?= $(POWER_RESULTS)/6_final.gds
+POWER_GDS ?= $(POWER_RESULTS)/6_filled.gds
 POWER_SPEF ?= $(wildcard $(POWER_RESULTS)/6_final.spef)
 POWER_DIR ?= build/power
 

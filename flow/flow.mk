@@ -116,15 +116,24 @@ $(SEAL_RING_GDS): flow/config.mk
 
 # The fill of each layer is drawn in a process of its own and then merged into the
 # top cell, together with the seal ring. Activ and GatPoly fill stay off every cell.
+# The sealed and filled stream is 6_filled.gds; the flow's own 6_final.gds has neither.
 FILL_LAYERS = devices 8 10 30 50 67 126 134
 FILL_DIR = $(FLOW_WORK)/objects/fill
+FILLED_GDS = $(FLOW_RESULTS)/6_filled.gds
 
-.PHONY: flow-gds
-flow-gds: $(SEAL_RING_GDS)
+$(FILLED_GDS): $(FLOW_RESULTS)/6_final.def $(SEAL_RING_GDS) flow/gds_fill.py
 	$(FLOW_MAKE) do-gds SEAL_GDS=$(CURDIR)/$(SEAL_RING_GDS)
 	mkdir -p $(FILL_DIR)
 	printf '%s\n' $(FILL_LAYERS) | xargs -P $(FLOW_THREADS) -I LAYER \
 	    python3 flow/gds_fill.py --input $(FLOW_RESULTS)/6_1_merged.gds --layer LAYER \
 	    --output $(FILL_DIR)/LAYER.gds
 	python3 flow/gds_fill.py --input $(FLOW_RESULTS)/6_1_merged.gds --layer none \
-	    --parts $(FILL_LAYERS:%=$(FILL_DIR)/%.gds) --output $(FLOW_RESULTS)/6_final.gds
+	    --parts $(FILL_LAYERS:%=$(FILL_DIR)/%.gds) --output $@.part
+	mv $@.part $@
+
+.PHONY: flow-gds
+flow-gds: $(FILLED_GDS)
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_INPUTS)
+	$(FLOW_STAGES)
+	$(FLOW_MAKE) finish
