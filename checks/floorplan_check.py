@@ -221,11 +221,8 @@ class Netlist:
 
 
 # CHECKS
-def check_utilization(layout, masters, failures):
-    """Synthesized cells (scan flops included) and macros over the core; cells that the
-    flow's repairs added count only in the second figure."""
-    core = core_box(layout)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def cell_areas(layout, masters, failures):
+    """Areas of the synthesized cells, of the cells that the flow added and of the macros."""
     cells = added = macros = 0.0
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
@@ -241,6 +238,15 @@ def check_utilization(layout, masters, failures):
             added += area
         else:
             cells += area
+    return cells, added, macros
+
+
+def check_utilization(layout, masters, failures):
+    """Synthesized cells (scan flops included) and macros over the core; cells that the
+    flow's repairs added count only in the second figure."""
+    core = core_box(layout)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, added, macros = cell_areas(layout, masters, failures)
     utilization = 100.0 * (cells + macros) / core_area
     with_repairs = 100.0 * (cells + added + macros) / core_area
     print(f"utilization {utilization:.1f}% (cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2, "
