@@ -640,6 +640,23 @@ The south and north pads face the backs of macros, so their signals enter throug
 end, the middle and the east end, and the pad order is chosen for that. The clock pad faces the 60 um gap
 between the two sample RAMs, so the clock reaches the centre without crossing a macro.
 
+Clock trees
+-----------
+
+Each clock pad drives a single root buffer, and the tree is built from that buffer with at most 8 loads
+on any clock net, the kit's fanout limit. The ``clk`` root is at the core centre, since ``clk`` clocks
+registers all over the core. The ``adc_clk`` and ``tck`` roots are at the centre of their own registers,
+which lie near the ADC pins and the test logic. Clock gates are balanced with the free branches by the
+tree builder. Two branches leave the balanced tree on purpose:
+
+- The SRAM clock pins are clocked about 0.7 ns ahead of their registers, because address and data into
+  the macros need 0.85 to 1.03 ns of hold at the slow corner (review item M9).
+- The TDO flop takes its own inverter off the ``tck`` pad, beside the ``tdo`` pad (review item R7).
+
+Our target for the ``clk`` tree is a skew of at most 0.5 ns over its flip-flops at the slow corner, about
+6% of the period. A project script reads the arrival at every clock pin of the routed layout and reports
+insertion delay and skew for each clock, corner and mode.
+
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the grid and the pad connections.
 
 Power grid
