@@ -602,10 +602,15 @@ the synthesized netlist with scan flops plus the macros, over the core area.
   236.8 x 191.3 um pattern RAM and two 416.6 x 191.3 um symbol RAMs).
 - The core is ``(0.66 + 0.69) / 0.56 = 2.41 mm2``, about 1,550 um on a side.
 
+The RTL was frozen at commit ``1fcead0``, which set ``LANES`` to 8. Its synthesized netlist with scan
+flops and the macros comes to 1.446 mm2, so 56% gives a square core of 1,610 um and, with the 360 um
+margin for the core ring, pad row, bond pads and seal ring, a die of 2,330 um. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 The clock tree and repairs add 15 to 20% of cell area, so the routed layout sits near 60%. Both figures are
-recorded. With the 180 um pad cells, bond pads and seal ring the die is about 2,270 um on a side, which
-leaves about 1,630 um for pads between the corner cells. The south side is the fullest, with 17 pads of
-80 um (1,360 um), so the ring fits without growing the core.
+recorded. With the 180 um pad cells the 2,330 um die leaves about 1,690 um for pads between the corner
+cells. The south side is the fullest, with 17 pads of 80 um (1,360 um), so the ring fits without growing
+the core.
 
 All macros sit on the core's edges with their pin edges facing inwards, so that neither the sample
 broadcast nor the convergence of the lanes' magnitudes crosses a macro. Only the two thin state RAMs are
