@@ -128,8 +128,8 @@ $(FILLED_GDS): $(FLOW_RESULTS)/6_final.def $(SEAL_RING_GDS) flow/gds_fill.py
 	    python3 flow/gds_fill.py --input $(FLOW_RESULTS)/6_1_merged.gds --layer LAYER \
 	    --output $(FILL_DIR)/LAYER.gds
 	python3 flow/gds_fill.py --input $(FLOW_RESULTS)/6_1_merged.gds --layer none \
-	    --parts $(FILL_LAYERS:%=$(FILL_DIR)/%.gds) --output $@.part
-	mv $@.part $@
+	    --parts $(FILL_LAYERS:%=$(FILL_DIR)/%.gds) --output $(FILL_DIR)/filled.gds
+	mv $(FILL_DIR)/filled.gds $@
 
 .PHONY: flow-gds
 flow-gds: $(FILLED_GDS)

@@ -19,6 +19,9 @@ METAL_FILL = [
     (134, 5.0, 10.0, 8.05, 13.05, 3.0),
 ]
 
+# Last pass on Metal1 to Metal5: the minimum fill width at the minimum fill space
+SMALL_METAL_FILL = 1.42
+
 # The SRAMs block Metal1 to Metal4, so no fill goes into them there.
 SRAM_BLOCKED = {8, 10, 30, 50}
 
@@ -27,7 +30,7 @@ def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--activ-share", type=float, default=0.55)
+    parser.add_argument("--activ-share", type=float, default=0.4)
     parser.add_argument("--layer", default="all", help="devices, a metal layer number, all or none")
     parser.add_argument("--parts", nargs="*", default=[], help="fill files to merge into the input")
     return parser.parse_args()
@@ -155,6 +158,24 @@ def fill_devices(args, layout, top, inside, outlines, fill_layout, fill_top, die
 
 
 
+def tile_passes(fill_layout, fill_top, region, layer, sizes, name, dbu):
+    # Each size tiles what the sizes before it left, twice, and keeps its own spacing
+    # to the tiles already placed. The tiler places whole tiles only, each polygon of
+    # the region with the origin that fits most.
+    for index, (width, height, pitch_x, pitch_y, space) in enumerate(sizes):
+        cell = fill_layout.create_cell(f"{name}_{index}")
+        tile = db.Box(0, 0, micron(width, dbu), micron(height, dbu))
+        cell.shapes(fill_layout.layer(layer, FILL_DATATYPE)).insert(tile)
+        for _ in range(2):
+            remaining = db.Region()
+            fill_top.fill_region(region, cell.cell_index(), tile, db.Vector(micron(pitch_x, dbu), 0),
+                                 db.Vector(0, micron(pitch_y, dbu)), None, remaining,
+                                 db.Vector(micron(space, dbu), micron(space, dbu)), None)
+            region = remaining
+    placed = db.Region(fill_top.begin_shapes_rec(fill_layout.layer(layer, FILL_DATATYPE)))
+    return placed.area() * dbu * dbu
+
+
 def fill_metal(layout, top, inside, srams, fill_layout, fill_top, die_area, start,
                layer, width, height, pitch_x, pitch_y, space):
     dbu = layout.dbu
@@ -164,13 +185,15 @@ def fill_metal(layout, top, inside, srams, fill_layout, fill_top, die_area, star
         keepout += flat_region(layout, top, layer, datatype)
     if layer in SRAM_BLOCKED:
         keepout += srams.sized(micron(space, dbu))
-    half_x = pitch_x / 2
-    half_y = pitch_y / 2
-    offsets = [(0, 0), (half_x, half_y), (0, half_y), (half_x, 0)]
-    boxes = fill_passes(inside, keepout, width, height, pitch_x, pitch_y, 0.6 if layer < 126 else 3.05, offsets, dbu)
-    fill_top.shapes(fill_layout.layer(layer, FILL_DATATYPE)).insert(boxes)
-    print(f"layer {layer}: fill {boxes.area() * dbu * dbu / die_area:.2%} of the die, "
-          f"{time.time() - start:.0f} s")
+    free = inside - keepout
+
+    # Between dense routing the large tiles find few slots, and the kit wants 25% in
+    # every 800 um window: the smallest legal tile takes what they leave.
+    sizes = [(width, height, pitch_x, pitch_y, 0.6 if layer < 126 else 3.05)]
+    if layer < 126:
+        sizes.append((1.0, 1.0, SMALL_METAL_FILL, SMALL_METAL_FILL, 0.42))
+    area = tile_passes(fill_layout, fill_top, free, layer, sizes, f"FILL_{layer}", dbu)
+    print(f"layer {layer}: fill {area / die_area:.2%} of the die, {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":
