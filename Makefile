@@ -13,7 +13,9 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/reset_sim.mk
 include checks/scan.mk
+include checks/netlist_sim.mk
 include checks/power.mk
+include checks/clock.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -49,7 +51,9 @@ ci: unit bench-mutants cell-count floorplan-check floorplan-check-selftest equiv
 
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
-signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest em-check tm2-check power-unit
+signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap-sim-selftest mbist-sim mbist-sim-selftest \
+    em-check tm2-check power-unit \
+    clock-report clock-report-selftest utilization utilization-selftest
 
 signoff: flow-final signoff-own
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
