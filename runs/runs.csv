@@ -6,3 +6,8 @@ place-2,detailed placement,1.014,0.000,-0.675,,,0.643,"observe cells on the ADC 
 route-1,detailed route,,,,3,17952,,"grid via arrays below the minimum cut count; chip port nets open in extraction"
 route-2,routed and extracted,1.114,0.000,0.051,1,0,0.643,"sign-off slack and electrical pass in every mode; grid EM 204.5% of its limit"
 signoff-1,whole sign-off,1.114,0.000,0.051,,,0.643,"53.5 mW at peak; IR 0.31%; EM 51.3% of limit; LVS pass; equiv, rtl, crossings, parasitics, routing, macros fail"
+route-3a,routed and extracted,,,,,,,"6 lanes; kept reset bypass: crossings pass; Metal5 bond pad joints: parasitics pass, 44 routing opens"
+synth-lanes8b,synthesis,,,,,,,"43,717 cells with pads and macros at LANES = 8; core 1,610 um at 56%"
+route-3b,routed,1.43,0.000,0.02,,0,,"first 8-lane layout at 1,610 um, clock roots, decap fill; flow report figures"
+route-3c,routed,,,,,,,"8 lanes, clock roots, decap fill; port pin into the bond pad: routing and macros pass; clk flop skew 0.712 ns slow"
+route-3d,routed,1.38,0.000,0.03,,0,,"tree skew bounded at 0.3 ns: clk flop skew 0.274 ns slow; flow report figures; density passes on the filled stream"
