@@ -35,8 +35,10 @@ def clock_root(nets, port):
     raise SystemExit(f"make_cases: the pad of {port} drives nothing")
 
 
-def leaves(nets, root):
-    pattern = re.compile(rf"clknet_leaf_\d+_{re.escape(root)}$")
+def leaves(nets, root, port="clk"):
+    # The tree hangs off the pad's net, or off the root buffer's net where the layout has one.
+    roots = "|".join(re.escape(name) for name in (root, f"{port}_root"))
+    pattern = re.compile(rf"clknet_leaf_\d+_({roots})$")
     found = [(name, connections) for name, (connections, _) in nets.items() if pattern.match(name)]
     found.sort(key=lambda entry: -len(entry[1]))
     if len(found) < 2:
