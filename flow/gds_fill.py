@@ -19,6 +19,13 @@ METAL_FILL = [
     (134, 5.0, 10.0, 8.05, 13.05, 3.0),
 ]
 
+# Drawing grid of every shape (um)
+DRAWING_GRID = 0.005
+
+# Extra keep-out beyond each fill space, since sizing cuts the corners of the corner
+# cells' slanted shapes a little short of the full distance (um)
+SLANT_MARGIN = 0.1
+
 # Last pass on Metal1 to Metal5: the minimum fill width at the minimum fill space
 SMALL_METAL_FILL = 1.42
 
@@ -38,6 +45,11 @@ def parse_args():
 
 def micron(value, dbu):
     return int(round(value / dbu))
+
+
+def on_grid(value, dbu):
+    grid = micron(DRAWING_GRID, dbu)
+    return int(round(value / grid)) * grid
 
 
 def flat_region(layout, cell, layer, datatype=0):
@@ -159,18 +171,21 @@ def fill_devices(args, layout, top, inside, outlines, fill_layout, fill_top, die
 
 
 def tile_passes(fill_layout, fill_top, region, layer, sizes, name, dbu):
-    # Each size tiles what the sizes before it left, twice, and keeps its own spacing
-    # to the tiles already placed. The tiler places whole tiles only, each polygon of
-    # the region with the origin that fits most.
+    # Each size tiles what the sizes before it left, in four rasters shifted by half a
+    # pitch, and keeps its own spacing to the tiles already placed. Every raster starts
+    # on the 5 nm drawing grid, since the tiler would otherwise shift each polygon's
+    # tiles off it.
     for index, (width, height, pitch_x, pitch_y, space) in enumerate(sizes):
         cell = fill_layout.create_cell(f"{name}_{index}")
         tile = db.Box(0, 0, micron(width, dbu), micron(height, dbu))
         cell.shapes(fill_layout.layer(layer, FILL_DATATYPE)).insert(tile)
-        for _ in range(2):
+        step_x = micron(pitch_x, dbu)
+        step_y = micron(pitch_y, dbu)
+        for shift_x, shift_y in ((0, 0), (1, 1), (0, 1), (1, 0)):
+            origin = db.Point(on_grid(shift_x * step_x / 2, dbu), on_grid(shift_y * step_y / 2, dbu))
             remaining = db.Region()
-            fill_top.fill_region(region, cell.cell_index(), tile, db.Vector(micron(pitch_x, dbu), 0),
-                                 db.Vector(0, micron(pitch_y, dbu)), None, remaining,
-                                 db.Vector(micron(space, dbu), micron(space, dbu)), None)
+            fill_top.fill_region(region, cell.cell_index(), tile, db.Vector(step_x, 0), db.Vector(0, step_y),
+                                 origin, remaining, db.Vector(micron(space, dbu), micron(space, dbu)), None)
             region = remaining
     placed = db.Region(fill_top.begin_shapes_rec(fill_layout.layer(layer, FILL_DATATYPE)))
     return placed.area() * dbu * dbu
@@ -180,7 +195,7 @@ def fill_metal(layout, top, inside, srams, fill_layout, fill_top, die_area, star
                layer, width, height, pitch_x, pitch_y, space):
     dbu = layout.dbu
     drawn = flat_region(layout, top, layer)
-    keepout = drawn.sized(micron(space, dbu))
+    keepout = drawn.sized(micron(space + SLANT_MARGIN, dbu))
     for datatype in (23, 24):
         keepout += flat_region(layout, top, layer, datatype)
     if layer in SRAM_BLOCKED:
