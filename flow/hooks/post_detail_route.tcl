@@ -3,12 +3,14 @@
 # that merely touch. A short Metal5 wire joins them on the port's net: from inside the
 # pin, across the shared edge into the bond pad, and sideways out past the bond pad's
 # corner into the gap between bond pads, where the port's pin sits. Each of its three
-# points meets one pin only, as the wire ordering of extraction demands, and the wire
-# stays short, since extraction counts the bond pad's obstructions around it.
+# points meets one pin only, as the wire ordering of extraction demands. The stub leaves
+# the pad opening by 7.5 um, since the kit's Pad.fR wants 7 um of metal wherever metal
+# exits a pad, and the rest of the wire stays short.
 proc join_bond_pad {bond} {
     set layer [[ord::get_db_tech] findLayer Metal5]
     set half [expr {[$layer getWidth] / 2}]
     set step [expr {4 * [$layer getWidth]}]
+    set exit [ord::microns_to_dbu 7.5]
     set box [$bond getBBox]
     set bond_iterm [lindex [$bond getITerms] 0]
     set net [$bond_iterm getNet]
@@ -27,7 +29,7 @@ proc join_bond_pad {bond} {
                 set inward [expr {[$rect yMin] == [$box yMax] ? 1 : -1}]
                 set edge [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
                 set start [expr {max([$rect xMin], [$box xMin])}]
-                set outside [expr {min([$rect xMin], [$box xMin]) - $step}]
+                set outside [expr {min([$rect xMin], [$box xMin]) - $exit}]
                 set along [expr {$start + $step}]
                 set points [list $along [expr {$edge + $inward * $step}] \
                     $along [expr {$edge - $inward * $step}] $outside [expr {$edge - $inward * $step}]]
@@ -36,7 +38,7 @@ proc join_bond_pad {bond} {
                 set inward [expr {[$rect xMin] == [$box xMax] ? 1 : -1}]
                 set edge [expr {$inward > 0 ? [$box xMax] : [$box xMin]}]
                 set start [expr {max([$rect yMin], [$box yMin])}]
-                set outside [expr {min([$rect yMin], [$box yMin]) - $step}]
+                set outside [expr {min([$rect yMin], [$box yMin]) - $exit}]
                 set along [expr {$start + $step}]
                 set points [list [expr {$edge + $inward * $step}] $along \
                     [expr {$edge - $inward * $step}] $along [expr {$edge - $inward * $step}] $outside]
