@@ -15,6 +15,7 @@ include tools/reset_sim.mk
 include checks/scan.mk
 include checks/netlist_sim.mk
 include checks/power.mk
+include checks/power_mbist.mk
 include checks/clock.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
@@ -52,11 +53,22 @@ ci: unit bench-mutants cell-count floorplan-check floorplan-check-selftest equiv
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
 signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap-sim-selftest mbist-sim mbist-sim-selftest \
-    em-check tm2-check power-unit \
+    em-check tm2-check power-unit power-mbist \
     clock-report clock-report-selftest utilization utilization-selftest
 
-signoff: flow-final signoff-own
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# The own checks read the layout under OWN_RESULTS, and the EM check the currents that
+# the sign-off run's IR analysis wrote. Every step runs even after a failure.
+OWN_RESULTS ?= $(FLOW_RESULTS)
+OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULTS) LAYOUT_RESULTS=$(OWN_RESULTS) \
+    POWER_RESULTS=$(OWN_RESULTS) RESET_NETLIST=$(OWN_RESULTS)/6_final.v EM_CURRENT_DIR=$(BUILD)/signoff/full/ir
+
+signoff:
+	$(MAKE) flow-final
+	$(MAKE) flow-gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k signoff-own $(OWN_SETTINGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
