@@ -109,7 +109,8 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - March C- at speed on all seven macros at once draws about 34 mW in the SRAMs.
      - moderate
      - One macro at a time.
-     - Power of the MBIST workload against the search window (not yet run)
+     - ``make power-mbist``: 50.6 mW in the busiest MBIST window against 63.3 mW in the search window
+       (ratio 0.80), both from the routed netlist by the same method
    * - M6
      - A glitch on ``scan_en`` in functional mode would switch every scan flop and open every clock gate.
      - moderate

@@ -669,7 +669,10 @@ Power grid
 
 The grid is sized for the peak workload, estimated at 60 mW at the typical corner, which is about 50 mA a
 rail at 1.2 V. The first measured figure from the search window of the workload bench replaces the
-estimate. MBIST tests one macro at a time, so its power stays below that peak.
+estimate. MBIST tests one macro at a time, so its power stays below that peak. On the routed netlist the
+busiest MBIST window draws 50.6 mW against 63.3 mW in the search window, both computed by the project's
+own method. Most of the MBIST figure is the clock tree and the flip-flops, which keep running while the
+units are held in synchronous reset; the SRAMs draw about 5.7 mW.
 
 The specification's limits are a static drop of 2% a rail at 1.25 times peak power and a DC current
 density under 70% of the technology LEF's limit at 1.25 times peak, in the ring, straps, vias and pad
