@@ -137,3 +137,15 @@ flow-gds: $(FILLED_GDS)
 $(FLOW_RESULTS)/6_final.def: $(FLOW_INPUTS)
 	$(FLOW_STAGES)
 	$(FLOW_MAKE) finish
+
+# PICTURE
+# The README's layout picture, from the final DEF.
+PICTURE_PNG ?= doc/images/layout.png
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+.PHONY: picture
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: no layout $(PICTURE_DEF)"; exit 1; }
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
+	    || { tail -5 $(FLOW_WORK)/picture.log; exit 1; }
