@@ -65,6 +65,12 @@ def main():
     parser.add_argument("--dry-run", action="store_true")
     args = parser.parse_args()
 
+    # Only a flow's own results folder is ever cleared, never a frozen copy of a layout.
+    parts = os.path.normpath(os.path.abspath(args.results)).split(os.sep)
+    if len(parts) < 4 or parts[-4] != "results":
+        print(f"stages: {args.results} is not a flow results folder (results/PLATFORM/DESIGN/VARIANT)")
+        return 1
+
     stamp_path = os.path.join(args.results, STAMP_FILE)
     try:
         with open(stamp_path) as handle:
