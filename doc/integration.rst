@@ -53,7 +53,7 @@ North  VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, IOVD
        ``test_mode``, ``scan_en``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, VSS
 ====== ======================================================================================================
 
-The die is about 2,270 um on a side with 60 pads. ``clk`` sits in the middle of the south side, and ``tck``
+The die is 2,330 um on a side with 60 pads. ``clk`` sits in the middle of the south side, and ``tck``
 and ``tdo`` are neighbours.
 
 SPI host

@@ -614,7 +614,8 @@ the core.
 
 All macros sit on the core's edges with their pin edges facing inwards, so that neither the sample
 broadcast nor the convergence of the lanes' magnitudes crosses a macro. Only the two thin state RAMs are
-turned. Coordinates are from the core's lower-left corner for a 1,550 um core.
+turned. Coordinates are from the core's lower-left corner for a 1,550 um core, the plan's first estimate;
+the floorplan script scales the places along each edge to the frozen 1,610 um core.
 
 ===================================== ================================ ================================
 Macro                                 Place                            Orientation
