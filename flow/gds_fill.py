@@ -8,11 +8,12 @@ EDGE_SEAL = (39, 0)
 ACTIV = 1
 GATPOLY = 5
 
-# Metal fill: layer, box side, pitch and space to drawn metal (um)
+# Metal fill: layer, box side, pitch and space to drawn metal (um). Metal2 and Metal3,
+# the densest routing layers, take the tightest pitch that the fill spacing allows.
 METAL_FILL = [
     (8, 1.6, 1.6, 2.2, 2.2, 0.42),
-    (10, 1.6, 1.6, 2.2, 2.2, 0.42),
-    (30, 1.6, 1.6, 2.2, 2.2, 0.42),
+    (10, 1.6, 1.6, 2.02, 2.02, 0.42),
+    (30, 1.6, 1.6, 2.02, 2.02, 0.42),
     (50, 1.6, 1.6, 2.2, 2.2, 0.42),
     (67, 1.6, 1.6, 2.2, 2.2, 0.42),
     (126, 5.0, 10.0, 8.05, 13.05, 3.0),
@@ -22,8 +23,8 @@ METAL_FILL = [
 # Drawing grid of every shape (um)
 DRAWING_GRID = 0.005
 
-# Extra keep-out beyond each fill space, since sizing cuts the corners of the corner
-# cells' slanted shapes a little short of the full distance (um)
+# Extra keep-out beyond the TopMetal fill space, since sizing cuts the corners of the
+# corner cells' slanted shapes a little short of the full distance (um)
 SLANT_MARGIN = 0.1
 
 # Last pass on Metal1 to Metal5: the minimum fill width at the minimum fill space
@@ -171,18 +172,20 @@ def fill_devices(args, layout, top, inside, outlines, fill_layout, fill_top, die
 
 
 def tile_passes(fill_layout, fill_top, region, layer, sizes, name, dbu):
-    # Each size tiles what the sizes before it left, in four rasters shifted by half a
-    # pitch, and keeps its own spacing to the tiles already placed. Every raster starts
+    # Each size tiles what the sizes before it left, in rasters shifted by a fraction of
+    # a pitch, and keeps its own spacing to the tiles already placed. Every raster starts
     # on the 5 nm drawing grid, since the tiler would otherwise shift each polygon's
     # tiles off it.
-    for index, (width, height, pitch_x, pitch_y, space) in enumerate(sizes):
+    for index, (width, height, pitch_x, pitch_y, space, parts) in enumerate(sizes):
         cell = fill_layout.create_cell(f"{name}_{index}")
         tile = db.Box(0, 0, micron(width, dbu), micron(height, dbu))
         cell.shapes(fill_layout.layer(layer, FILL_DATATYPE)).insert(tile)
         step_x = micron(pitch_x, dbu)
         step_y = micron(pitch_y, dbu)
-        for shift_x, shift_y in ((0, 0), (1, 1), (0, 1), (1, 0)):
-            origin = db.Point(on_grid(shift_x * step_x / 2, dbu), on_grid(shift_y * step_y / 2, dbu))
+        shifts = [(shift_x, shift_y) for shift_x in range(parts) for shift_y in range(parts)]
+        shifts.sort(key=lambda shift: (shift[0] + shift[1]) % parts)
+        for shift_x, shift_y in shifts:
+            origin = db.Point(on_grid(shift_x * step_x / parts, dbu), on_grid(shift_y * step_y / parts, dbu))
             remaining = db.Region()
             fill_top.fill_region(region, cell.cell_index(), tile, db.Vector(step_x, 0), db.Vector(0, step_y),
                                  origin, remaining, db.Vector(micron(space, dbu), micron(space, dbu)), None)
@@ -195,7 +198,7 @@ def fill_metal(layout, top, inside, srams, fill_layout, fill_top, die_area, star
                layer, width, height, pitch_x, pitch_y, space):
     dbu = layout.dbu
     drawn = flat_region(layout, top, layer)
-    keepout = drawn.sized(micron(space + SLANT_MARGIN, dbu))
+    keepout = drawn.sized(micron(space + (SLANT_MARGIN if layer >= 126 else 0.0), dbu))
     for datatype in (23, 24):
         keepout += flat_region(layout, top, layer, datatype)
     if layer in SRAM_BLOCKED:
@@ -204,9 +207,11 @@ def fill_metal(layout, top, inside, srams, fill_layout, fill_top, die_area, star
 
     # Between dense routing the large tiles find few slots, and the kit wants 25% in
     # every 800 um window: the smallest legal tile takes what they leave.
-    sizes = [(width, height, pitch_x, pitch_y, 0.6 if layer < 126 else 3.05)]
+    # The small tile's rasters step by a quarter pitch, so that any free slot of its size
+    # lines up with one of them within 0.36 um.
+    sizes = [(width, height, pitch_x, pitch_y, 0.42 if layer < 126 else 3.05, 2)]
     if layer < 126:
-        sizes.append((1.0, 1.0, SMALL_METAL_FILL, SMALL_METAL_FILL, 0.42))
+        sizes.append((1.0, 1.0, SMALL_METAL_FILL, SMALL_METAL_FILL, 0.42, 4))
     area = tile_passes(fill_layout, fill_top, free, layer, sizes, f"FILL_{layer}", dbu)
     print(f"layer {layer}: fill {area / die_area:.2%} of the die, {time.time() - start:.0f} s")
 
