@@ -190,6 +190,9 @@ def tile_passes(fill_layout, fill_top, region, layer, sizes, name, dbu):
             fill_top.fill_region(region, cell.cell_index(), tile, db.Vector(step_x, 0), db.Vector(0, step_y),
                                  origin, remaining, db.Vector(micron(space, dbu), micron(space, dbu)), None)
             region = remaining
+        # A tile that found no slot leaves its cell unplaced, which would be a second top cell.
+        if cell.parent_cells() == 0:
+            fill_layout.delete_cell(cell.cell_index())
     placed = db.Region(fill_top.begin_shapes_rec(fill_layout.layer(layer, FILL_DATATYPE)))
     return placed.area() * dbu * dbu
 
