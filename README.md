@@ -9,39 +9,48 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="360">
 
-The picture is the routed layout of run `route-2`, the input of the first whole sign-off run, drawn by
-`flow/picture.tcl` without signal wiring: sample RAMs on the south edge, symbol and hop-pattern RAMs on
-the north, the turned state RAMs on the west and east, and the TopMetal power mesh over the logic.
+The picture is the routed layout of the whole sign-off run `signoff-3`, drawn by `make picture` without
+signal wiring and fill: sample RAMs on the south edge, symbol and hop-pattern RAMs on the north, the
+turned state RAMs on the west and east, the decap-filled core and the TopMetal power mesh.
 
-**Status: not signed off.** The design is at full size, routed with timing met in every mode, and
-passes LVS, IR drop and EM at its peak workload. The first whole sign-off run left the misses listed in
-`signoff/pending` (port-net joints to the bond pads, the scan declaration for equivalence, the chip
-reset's crossing entry, the pad macro views, DRC of the filled GDS).
+**Status: SIGNOFF PASS** in the whole sign-off run `signoff-3`, in the `func`, `shift` and `mbist` modes at
+the slow, typical and fast corners, on the routed, sealed and filled layout, and the project's own checks
+below pass on the same layout. RTL freeze is at commit `1fcead0` (8 lanes); the core is 1,610 um and the
+die 2,330 um on a side. `signoff/pending` is empty. That run judged a frozen copy of the layout that
+`make flow-final flow-gds` built; the record of the run is `runs/signoff-3.rst`. The kit's extra DRC rules were not run, as for any
+design of over 10,000 cells.
 
 ## Targets and measured results
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +1.114 ns setup, routed and extracted, every mode | `route-2` sign-off slack |
-| Hold, fast corner, 50 ps uncertainty | WNS >= 0 | +0.051 ns, every mode | `route-2` sign-off slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | `route-2` sign-off electrical |
-| Cells | about 31,000 (lock: 62,000) | 37,691 standard cells at `LANES` = 6 | `place-2` synthesis |
-| Utilization at placement | 56% | 55.7% (57.1% with repair buffers) | `place-2` floorplan check |
-| Core and die | square core, ring fits | core 1,550 um, die 2,270 um | `place-2` |
-| Search, first read to write-back | 1,200 cycles (8 lanes) | 1,745 cycles at 6 lanes (pending) | bench `+test=workload` |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +1.096 ns slow, +3.330 ns typical, +4.418 ns fast, every mode | `signoff-3` slack |
+| Hold, 50 ps uncertainty | WNS >= 0 | +0.046 ns fast, +0.089 ns typical, +0.158 ns slow, every mode | `signoff-3` slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff-3` electrical |
+| Cells | about 31,000 (lock: 62,000) | 43,663 after synthesis (1.41 times the plan), 49,351 placed | `signoff-3` size, placement |
+| Utilization | 56% at placement | 55.2% placed, 57.8% routed | `make utilization` |
+| Core and die | square core from 56% at RTL freeze | core 1,610 um, die 2,330 um | `synth-lanes8b` |
+| Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | `signoff-3` goals |
 | Hop-state load, SRAM address to NCO | <= 4 cycles | 3 cycles (assertion `hop_state_load`) | bench, all runs |
 | Carrier loop, de-rotator to NCO update | <= 6 cycles | 3 cycles (assertion `carrier_loop_latency`) | bench, all runs |
-| Bench | every run passes | 12 of 12 runs pass, 3.6 s | sign-off `bench` |
-| Coverage | 90% lines and branches | passes | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 control | 63% of 30 (pending), control passes | sign-off `mutants` |
-| Equivalence, placed netlist against RTL | proved | equivalent in 9 s | `make equiv` |
-| Four-state reset | no control output unknown | none unknown, RTL and netlist | `make reset-sim` |
-| Router DRC and antennas | none | 0 and 0 | `route-2` |
-| Power at the peak workload (search window) | about 60 mW planned | 53.5 mW, typical corner | `signoff-1` power |
-| Static IR drop at peak | 1.6% a rail | 0.31% VDD, 0.25% VSS, fed at the six supply pads of each rail | `signoff-1` ir |
-| EM at 1.25 times peak | under 70% of the LEF limit | 51.3% worst (Via1 to Via4), TopMetal under 5% | `signoff-1` currents, `make em-check` |
-| LVS | clean | 27 of 27 items pass | `signoff-1` lvs |
-| DRC and density | clean | front end, wells and back end clean (bond-pad Pad.fR not counted); density 58 markers on the unfilled GDS; fill added since, not yet checked (pending) | `signoff-1` |
+| Bench | every run passes | 12 of 12 runs, on RTL and on the routed netlist | `signoff-3` bench, gatesim |
+| Coverage | 90% lines and branches | 98.4% lines, 95.7% branches | `signoff-3` coverage |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% and 95% | `signoff-3` mutants |
+| Equivalence with the synthesized netlist and the RTL | proved | pass, scan held off | `signoff-3` equiv, rtl |
+| Crossings | every crossing by its scheme | pass in every mode | `signoff-3` crossings |
+| Four-state reset | no control output unknown | none unknown, RTL and routed netlist | `make reset-sim` |
+| Scan shift | every chain shifts | 3 chains (163, 3,094 and 3,094 flops) in two and four states | `make scan-sim` |
+| TAP and MBIST on the routed netlist | pass | pass; MBIST done and pass over all seven SRAMs | `make tap-sim`, `make mbist-sim` |
+| Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.274 ns slow, 0.123 ns fast; SRAM pins 0.50 to 0.73 ns early | `make clock-report` |
+| Router DRC, antennas | none | 0 and 0 | `signoff-3` routing, antenna |
+| Power at the peak workload (search window) | about 60 mW planned | 61.97 mW, typical corner | `signoff-3` power |
+| MBIST power | below the functional peak | 50.6 mW against 63.3 mW by the project's own method | `make power-mbist` |
+| Static IR drop at peak | 1.6% a rail | 0.34% VDD, 0.29% VSS, fed at the six supply pads of each rail | `signoff-3` ir |
+| EM at 1.25 times peak | under 70% of the LEF limit | 58.0% worst (Via1 to Via4 under a VSS strap) | `make em-check` on `signoff-3` currents |
+| TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
+| LVS | clean | pass | `signoff-3` lvs |
+| Density | the kit's rules | pass: GatPoly 17.0%, Metal1 to Metal5 47.6% to 54.9% | kit density check on `signoff-3`'s stream |
+| DRC | clean | 0 markers over 591 rules with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `signoff-3` drc |
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -65,9 +74,16 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | later stages of the flow in `build/flow` |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make equiv` | the flow's netlist against the RTL |
+| `make flow-gds` | the sealed and filled stream, `6_filled.gds` |
+| `make picture` | the layout picture of this README |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, shift through every scan chain |
+| `make tap-sim`, `make mbist-sim` | TAP, boundary scan and MBIST on the routed netlist |
+| `make clock-report`, `make utilization` | insertion delay and skew of every clock; utilization and pads |
 | `make em-check`, `make tm2-check` | grid current density and TopMetal2 spacing on a layout |
-| `make signoff` | the whole flow, the project's own checks and a full sign-off run |
+| `make power-mbist` | power of an MBIST run against the functional peak |
+| `make signoff` | the whole flow, the filled stream, a full sign-off run and every own check |
+
+Each own check has a `-selftest` target that feeds it a broken input and expects it to fail.
 
 `build/` may be a link to a folder elsewhere, since results are large; make rebuilds all of them from the
 committed files.
@@ -90,7 +106,7 @@ run, in `tools/README.rst`.
 | `tests/` | unit tests (`tests/unit`), vectors (`tests/cases`), reset and scan benches |
 | `constraints/` | SDC of the `func`, `shift` and `mbist` modes and of the flow |
 | `flow/` | floorplan, pad ring, power grid, scan insertion and flow settings |
-| `checks/` | the project's own checks: floorplan, scan chains, cell count, EM, TM2.bR |
+| `checks/` | the project's own checks: floorplan, scan chains, clock trees, utilization, netlist simulations, cell count, EM, TM2.bR, power |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and a record of each run that decided something |
