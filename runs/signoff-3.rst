@@ -2,9 +2,9 @@
 Third whole sign-off run: SIGNOFF PASS
 ==============================================
 
-Run ``signoff-3`` judged the layout of commit ``615b99d`` and its fill fix (tiles on grid rasters, Metal2
-and Metal3 at the 0.42 um fill spacing, the 7.5 um joint stub), frozen as a copy, in all three modes and
-all three corners, with ``--record``. It took 24 minutes on 12 jobs and ended:
+Run ``signoff-3`` judged the layout of commit ``a2a74ab`` (fill tiles on grid rasters, Metal2 and Metal3
+at the 0.42 um fill spacing, the 7.5 um joint stub), frozen as a copy, in all three modes and all three
+corners, with ``--record``. It took 24 minutes on 12 jobs and ended:
 
 ::
 
