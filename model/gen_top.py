@@ -151,13 +151,16 @@ def main(folder):
 
     # FILES
     # All files are hex for the bench's $readmemh. adc.txt holds {I, Q} as two bytes a sample, counted from
-    # the first sample captured after the adc_clk reset ends.
+    # the first sample captured after the adc_clk reset ends. magnitudes.txt holds the best magnitude of each
+    # hop's search, 0 for a void hop, so that the bench can place DETECT_THRESHOLD at its bits 16:1.
     write_hex(folder / "adc.txt", [[(int(i) & 0xFF) << 8 | (int(q) & 0xFF)] for i, q in adc], 4)
     write_hex(folder / "registers.txt", writes, 4)
     write_hex(folder / "settings.txt", [[FIRST_HOP_SLOT], [len(rows)], [len(words)], [len(adc)], [len(writes)],
                                          [SEARCH_CYCLES], [config.bin_step]], 8)
     write_hex(folder / "search.txt", rows, 16)
     write_hex(folder / "symbols.txt", words, 8)
+    magnitudes = [[record.result.magnitude if record.result else 0] for record in records]
+    write_hex(folder / "magnitudes.txt", magnitudes, 8)
 
 
 if __name__ == "__main__":

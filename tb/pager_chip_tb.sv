@@ -694,6 +694,8 @@ module pager_chip_tb;
   logic [63:0] case_search   [ROW_FIELDS * CASE_HOPS];
   // symbols.txt, per producing slot: slot number, bank, first word, header, 13 payload words
   logic [31:0] case_symbols  [SYMBOL_FIELDS * CASE_HOPS];
+  // magnitudes.txt, per hop: best magnitude of the search, 0 for a void hop
+  logic [31:0] case_magnitudes [CASE_HOPS];
   int          case_hops;
   int          case_first;
 
@@ -718,8 +720,9 @@ module pager_chip_tb;
     $readmemh({CASE_DIR, "registers.txt"}, case_writes);
     $readmemh({CASE_DIR, "search.txt"}, case_search);
     $readmemh({CASE_DIR, "symbols.txt"}, case_symbols);
+    $readmemh({CASE_DIR, "magnitudes.txt"}, case_magnitudes);
     if ($isunknown(case_writes[2 * int'(case_settings[4]) - 1]) || $isunknown(case_search[ROW_FIELDS * case_hops - 1])
-        || $isunknown(case_symbols[SYMBOL_FIELDS * int'(case_settings[2]) - 1]))
+        || $isunknown(case_symbols[SYMBOL_FIELDS * int'(case_settings[2]) - 1]) || $isunknown(case_magnitudes[case_hops - 1]))
       fail("model case: a file is shorter than settings.txt says");
     adc.load_stream({CASE_DIR, "adc.txt"}, int'(case_settings[3]));
     bin_step = case_settings[6][15:0];
@@ -794,6 +797,17 @@ module pager_chip_tb;
     if (wrong > 4) fail($sformatf("hop %0d: %0d of %0d symbol words differ from the model", hop, wrong, WORDS_PER_SLOT));
     $display("%t hop %0d symbols: header %h, %0d of %0d words differ from the model", $realtime, hop,
              case_symbols[SYMBOL_FIELDS * r + 3], wrong, WORDS_PER_SLOT);
+  endtask
+
+  // DETECT_THRESHOLD for the hop's search, written once the previous hop's result has been read. A detected
+  // burst gets bits 16:1 of the model's best magnitude, and a search without one gets those bits plus one.
+  // The model's outcome stays the same, so a best magnitude below the model's (or above it, for a search
+  // without a burst) shows in LAST_RESULT.
+  task automatic set_case_threshold(input int hop);
+    logic [15:0] threshold;
+    if (hop >= case_hops || case_void(hop)) return;
+    threshold = case_magnitudes[hop][16:1] + (row(hop, 6)[8] ? 16'd0 : 16'd1);
+    host_write(REG_DETECT, threshold);
   endtask
 
   // Registers 0x08 to 0x11 after the hop's search. Error slots and flags count from the last clear.
@@ -885,6 +899,7 @@ module pager_chip_tb;
     wait_init("power-up");
     apply_case_writes();
     host_write(REG_IRQ_MASK, case_irq_mask);
+    set_case_threshold(0);
 
     // front-end plan from the model's hops
     for (int h = 0; h < case_hops; h++) begin
@@ -916,6 +931,7 @@ module pager_chip_tb;
         adc.wait_sample(slot, 400);
         check_case_result(hop);
         if (hop == CLEAR_AFTER_HOP) check_statistics_clear(hop);
+        set_case_threshold(hop + 1);
       end
     end
     print_search_window(case_first + 2);
