@@ -35,7 +35,7 @@ design of over 10,000 cells.
 | Carrier loop, de-rotator to NCO update | <= 6 cycles | 3 cycles (assertion `carrier_loop_latency`) | bench, all runs |
 | Bench | every run passes | 12 of 12 runs, on RTL and on the routed netlist | `signoff-3` bench, gatesim |
 | Coverage | 90% lines and branches | 98.4% lines, 95.7% branches | `signoff-3` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% and 95% | `signoff-3` mutants |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% and 95%; 90.0% and 95% after the magnitude check was added to the bench | `signoff-3` mutants; `make bench-mutants` |
 | Equivalence with the synthesized netlist and the RTL | proved | pass, scan held off | `signoff-3` equiv, rtl |
 | Crossings | every crossing by its scheme | pass in every mode | `signoff-3` crossings |
 | Four-state reset | no control output unknown | none unknown, RTL and routed netlist | `make reset-sim` |
@@ -51,6 +51,22 @@ design of over 10,000 cells.
 | LVS | clean | pass | `signoff-3` lvs |
 | Density | the kit's rules | pass: GatPoly 17.0%, Metal1 to Metal5 47.6% to 54.9% | kit density check on `signoff-3`'s stream |
 | DRC | clean | 0 markers over 591 rules with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `signoff-3` drc |
+
+## Known weaknesses
+
+- Four mutants survive the bench. Two change no value that anything reads: bit 7 of the timing
+  interpolator's `symbol_i` flipped on all four multiplier steps, which restores it before any read, and
+  `!replay_start` dropped from `soft_valid`, which the training state masks at every replay start. Two
+  invert test-mode pins that functional runs hold low: the select of a reset synchronizer's bypass, which
+  then releases the reset one or two cycles early, and the scan enable of a clock gate, which then stays
+  open. No port shows either.
+- MBIST on the routed netlist runs in two states only, since the four-state simulator crashes on its
+  bench. The TAP, MBIST and scan simulations of the netlist have no delays.
+- The kit's extra DRC rules were not run, as the sign-off configuration leaves them out for a design of
+  over 10,000 cells.
+- The flow's own final report shows the TDO output 2.12 ns short, because its extraction counts the bond
+  pads' plates (1.6 pF on each port net), which the sign-off extraction leaves out. Sign-off timing has the
+  TDO output at +1.096 ns.
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
