@@ -17,7 +17,9 @@ turned state RAMs on the west and east, the decap-filled core and the TopMetal p
 the slow, typical and fast corners, on the routed, sealed and filled layout, and the project's own checks
 below pass on the same layout. RTL freeze is at commit `1fcead0` (8 lanes); the core is 1,610 um and the
 die 2,330 um on a side. `signoff/pending` is empty. That run judged a frozen copy of the layout that
-`make flow-final flow-gds` built; the record of the run is `runs/signoff-3.rst`. The kit's extra DRC rules were not run, as for any
+`make flow-final flow-gds` built; the record of the run is `runs/signoff-3.rst`. `make signoff` from a clean
+clone of commit `5a1e76b` (run `signoff-4`, 88 minutes) rebuilt the layout, gave SIGNOFF PASS again and
+passed every own check. The kit's extra DRC rules were not run, as for any
 design of over 10,000 cells.
 
 ## Targets and measured results
