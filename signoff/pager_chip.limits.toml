@@ -116,3 +116,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_search_cycles"
 max = 1200
+
+# Die outline fixed at RTL freeze: a 1,610 um square core at 56% utilization with the
+# 60-pad ring, bond pads and seal ring around it, 2,330 um on a side
+[[goal]]
+figure = "die_area_um2"
+max = 5428900
