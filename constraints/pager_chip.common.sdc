@@ -82,8 +82,16 @@ if {$mode eq "shift"} {
 }
 
 # BOARD DRIVERS AND LOADS
+# Every port's net also carries its bond pad. The bond pad is a cover cell with a pin only,
+# so the extraction leaves its plates out; its capacitance to the substrate is at most
+# 0.16 pF (bottom plate over the Metal1 fill, its fringe and a bound on the upper plates'
+# fringe, from the kit's layer capacitance figures; see the specification's section on
+# pads and board loads). It adds to the board's 10 pF on outputs and loads the board's
+# driver on inputs.
+set bondpad_cap 0.16
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load [expr {10.0 + $bondpad_cap}] [all_outputs]
+set_load $bondpad_cap [all_inputs]
 set_max_fanout 8 [current_design]
 
 # ADC INTERFACE
