@@ -39,6 +39,24 @@ module port_monitor (
 
   always @(negedge rst_n) strobe_phase = -1;
 
+  // STROBE PHASE FROM THE RESET RELEASE
+  // With test_mode low the clk reset is released at the second rising edge after rst_n rises, and the
+  // free-running strobe then loads the strobed pad registers at the edges numbered 11 + 8k, counting the
+  // first edge after the rise as 1 (specification, Output timing). The edge count here is 'cycle', so
+  // edge 11 after a rise with 'cycle' at c is cycle c + 11. In test mode the phase is learned instead.
+  real rst_rise_ns = -1.0;
+
+  always @(posedge rst_n) begin
+    rst_rise_ns = $realtime;
+    if (test_mode === 1'b0) strobe_phase = int'((cycle + 11) % 8);
+    else strobe_phase = -1;
+  end
+
+  // A release in the time step of a clk edge would leave the count one edge uncertain.
+  always @(posedge clk) begin
+    if (enabled && $realtime - rst_rise_ns < 0.001) fail("rst_n rose in the time step of a clk edge");
+  end
+
   // ONCE IN 8 CYCLES, ON A CLK EDGE
   // Each pad-registered output may change only at a clk edge and at most once in 8 cycles.
   // The strobed ones (syn_*, fe_*, irq) must also keep one phase of the 8-cycle strobe.
@@ -56,7 +74,8 @@ module port_monitor (
     if (strobed) begin
       if (strobe_phase < 0) strobe_phase = int'(cycle % 8);
       else if (int'(cycle % 8) != strobe_phase)
-        fail($sformatf("%s changed off the 8-cycle strobe (phase %0d, expected %0d)", name, cycle % 8, strobe_phase));
+        fail($sformatf("%s changed off the 8-cycle strobe that the clk reset release sets (phase %0d, expected %0d)",
+                       name, cycle % 8, strobe_phase));
     end
   endfunction
 
