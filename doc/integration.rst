@@ -37,24 +37,11 @@ changes on the falling TCK.
 Pinout
 ======
 
-Pads are listed along each side: the west side from south to north, the south side from west to east, the
-east side from south to north and the north side from west to east.
+The die is 2,330 um on a side with 60 pads. ``clk`` sits in the middle of the south side, and ``tck`` and
+``tdo`` are neighbours. The table below is generated from the final layout by ``make pinout``, and
+``make pinout-check`` compares it with the pad order of the floorplan script.
 
-====== ======================================================================================================
-Side   Pads in order
-====== ======================================================================================================
-West   ``adc_clk``, VDD, ``adc_i[0]``, ``adc_i[1]``, ``adc_i[2]``, ``adc_i[3]``, VSS, ``adc_i[4]``,
-       ``adc_i[5]``, ``adc_i[6]``, ``adc_i[7]``, ``adc_q[7]``, ``adc_q[6]``, ``adc_q[5]``, VDD
-South  ``adc_q[4]``, ``adc_q[3]``, ``adc_q[2]``, ``adc_q[1]``, ``adc_q[0]``, VSS, IOVDD, ``rst_n``, ``clk``,
-       IOVSS, VDD, ``trst_n``, ``tms``, ``tdi``, ``tck``, ``tdo``, VSS
-East   VDD, ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``fe_rx_en``, ``fe_hop``, VSS, ``fe_gain[0]``,
-       ``fe_gain[1]``, ``syn_le``, ``syn_data``, ``syn_clk``, VDD
-North  VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, IOVDD, VDD, IOVSS,
-       ``test_mode``, ``scan_en``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, VSS
-====== ======================================================================================================
-
-The die is 2,330 um on a side with 60 pads. ``clk`` sits in the middle of the south side, and ``tck``
-and ``tdo`` are neighbours.
+.. include:: pinout.rst
 
 SPI host
 ========

@@ -138,10 +138,14 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_INPUTS)
 	$(FLOW_STAGES)
 	$(FLOW_MAKE) finish
 
-# PICTURE
-# The README's layout picture, from the final DEF.
+# PICTURES
+# The README's layout picture and the specification's floorplan by unit, both from the
+# final DEF. The second is drawn from the DEF's coordinates, so that each unit gets its
+# own colour and a line in the legend.
 PICTURE_PNG ?= doc/images/layout.png
+PICTURE_UNITS_PNG ?= doc/images/floorplan_units.png
 PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+PICTURE_RUN ?=
 
 .PHONY: picture
 picture:
@@ -149,3 +153,4 @@ picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
 	    || { tail -5 $(FLOW_WORK)/picture.log; exit 1; }
+	python3 flow/picture_units.py --def $(PICTURE_DEF) --out $(PICTURE_UNITS_PNG) $(if $(PICTURE_RUN),--run $(PICTURE_RUN))
