@@ -25,3 +25,23 @@ PNR_CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_sk
 
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
+
+# SIMULATION WITH DELAYS
+# The simulator runs the routed netlist with one corner's SDF: negative check limits act, a
+# violated check makes its register unknown, and every violation is written to a file.
+TIMED_SIM_EXE ?= poppy
+# $(1) argument file, $(2) top, $(3) min or max, $(4) scope of the SDF, $(5) SDF, $(6) violation file
+TIMED_SIM_RUN = $(TIMED_SIM_EXE) sim -f $(1) --top $(2) --threads 4 +neg_tchk -tchk_xgen \
+    -sdf $(3):$(4)=$(5) -tchk_report $(6)
+# How the simulator reports, for checks/timed_sim.py: its annotation summary and the counts
+# in it (the coverage counts only where an instance or path is left at its default), its
+# violation summary, and the columns of its violation file (times in ps).
+TIMED_SIM_ANNOTATION_LINE := ^\[sdf\] 
+TIMED_SIM_ANNOTATION_COUNTS := matched \((?P<not_found>[0-9]+) not found, (?P<mismatch>[0-9]+) CELLTYPE mismatch\); \
+    IOPATH (?P<iopath>[0-9]+) \((?P<iopath_applied>[0-9]+) applied\); \
+    INTERCONNECT/PORT (?P<wires>[0-9]+) \((?P<wires_applied>[0-9]+) applied, (?P<unresolved>[0-9]+) unresolved\); \
+    TIMINGCHECK (?P<checks>[0-9]+) \((?P<checks_applied>[0-9]+) applied\);.* parse errors (?P<parse_errors>[0-9]+); \
+    [^;]*(; coverage: [^(]*\((?P<partial>[0-9]+) partial, (?P<not_annotated>[0-9]+) not, (?P<default_rows>[0-9]+) path rows at default\))?$$
+TIMED_SIM_VIOLATION_LINE := ^\[tchk\] .* (?P<violations>[0-9]+) violation
+TIMED_SIM_VIOLATION_COLUMNS := t instance cell check t_ref t_event limit short_by
+TIMED_SIM_WARNING_LINE := ^[a-z]+: (warning|error):
