@@ -10,6 +10,24 @@ module mbist_netlist_tb;
   localparam int  MARCH_ACCESSES = 10;   // per word: w0, r0 w1, r1 w0, r0 w1, r1 w0, r0
   localparam logic [63:0] RESET_STATE = 64'h8080808080808080;
 
+  // TIMED RUNS
+  // With the sign-off delays the clocks start after the netlist has settled from its unknown
+  // start under reset, and +clk_period_ns=P may set another clk period, which the self-test
+  // uses to see a violated check fail the run.
+`ifdef TIMED_SIM
+  localparam real CLOCK_START_NS = 100.0;
+`else
+  localparam real CLOCK_START_NS = 0.0;
+`endif
+  real clk_period_ns = CLK_PERIOD_NS;
+
+  initial begin
+`ifdef TIMED_SIM
+    if ($value$plusargs("clk_period_ns=%f", clk_period_ns))
+      $display("clk period %.4f ns from the command line", clk_period_ns);
+`endif
+  end
+
   // PORTS
   logic       clk = 1'b0;
   logic       adc_clk = 1'b0;
@@ -82,17 +100,17 @@ module mbist_netlist_tb;
 
   // CLOCKS AND ADC
   initial begin
-    #2.0;
+    #(CLOCK_START_NS + 2.0);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
       clk = 1'b0;
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
     end
   end
 
   initial begin
-    #11.0;
+    #(CLOCK_START_NS + 11.0);
     forever begin
       adc_clk = 1'b1;
       #25.0;
@@ -410,7 +428,7 @@ module mbist_netlist_tb;
     // RESULT
     march_words = 0;
     for (int port = 0; port < PORTS; port++) march_words += port_words[port];
-    minimum_ns = real'(MARCH_ACCESSES * march_words) * CLK_PERIOD_NS;
+    minimum_ns = real'(MARCH_ACCESSES * march_words) * clk_period_ns;
     if (!tap_status[1]) fail($sformatf("the run did not finish within %0d polls", POLL_LIMIT));
     if (tap_status[2]) fail("the MBIST status reports fail");
     if (tap_status[3]) fail("the MBIST status still reports running after done");

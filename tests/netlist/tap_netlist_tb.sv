@@ -9,6 +9,21 @@ module tap_netlist_tb;
   localparam int  MARK_BITS      = 16;   // shifted through behind a register to measure its length
   localparam real RESET_NS       = 500.0;
 
+  // TIMED RUNS
+  // With the sign-off delays the clocks start after the netlist has settled from its unknown
+  // start under reset, TDO may change up to the specification's TAP output budget after the
+  // falling TCK edge (a TCK half period less its 40% output delay), and the pins follow
+  // trst_n after the pad and mux delays.
+`ifdef TIMED_SIM
+  localparam real CLOCK_START_NS = 100.0;
+  localparam real TDO_WINDOW_NS  = 100.0 / 2.0 - 0.40 * 100.0;
+  localparam real TRST_SETTLE_NS = 20.0;
+`else
+  localparam real CLOCK_START_NS = 0.0;
+  localparam real TDO_WINDOW_NS  = 0.001;
+  localparam real TRST_SETTLE_NS = 1.0;
+`endif
+
   // PORTS
   logic       clk = 1'b0;
   logic       adc_clk = 1'b0;
@@ -74,7 +89,7 @@ module tap_netlist_tb;
 
   // CLOCKS
   initial begin
-    #2.0;
+    #(CLOCK_START_NS + 2.0);
     forever begin
       clk = 1'b1;
       #4.2553;
@@ -84,7 +99,7 @@ module tap_netlist_tb;
   end
 
   initial begin
-    #11.0;
+    #(CLOCK_START_NS + 11.0);
     forever begin
       adc_clk = 1'b1;
       #25.0;
@@ -99,7 +114,7 @@ module tap_netlist_tb;
   always @(negedge tck) tck_fall_ns = $realtime;
 
   always @(tdo) begin
-    if (trst_n === 1'b1 && $realtime - tck_fall_ns > 0.001)
+    if (trst_n === 1'b1 && $realtime - tck_fall_ns > TDO_WINDOW_NS)
       fail($sformatf("tdo changed %.1f ns after the falling TCK edge", $realtime - tck_fall_ns));
   end
 
@@ -357,7 +372,7 @@ module tap_netlist_tb;
     @(negedge tck);
     #(20.0);
     jtag.trst_n = 1'b0;
-    #(1.0);
+    #(TRST_SETTLE_NS);
     expect_outputs(idle_outputs, "outputs in trst_n");
     #(100.0);
     jtag.trst_n = 1'b1;
