@@ -121,7 +121,7 @@ def read_shapes(path):
                         "cut_area": float(row["cut_width"]) * float(row["cut_height"]), "box": box}
                 vias.add(row["layer"], box, info)
             else:
-                wires.add(row["layer"], box, {"kind": row["kind"], "owner": row["owner"]})
+                wires.add(row["layer"], box, {"kind": row["kind"], "owner": row["owner"], "box": box})
     except (KeyError, ValueError) as error:
         raise CheckError(f"{path} is not a shapes file of the grid ({error})")
     if not rows:
@@ -216,7 +216,7 @@ def judge_net(net, segments, wires, vias, order, layers, scale):
             limit = limit_at(layers[lower], width)
             items.append({"net": net, "layer": lower, "current": milliamps,
                           "size": width, "density": milliamps / width, "limit": limit,
-                          "place": ((x0 + x1) / 2, (y0 + y1) / 2)})
+                          "place": ((x0 + x1) / 2, (y0 + y1) / 2), "shape": info})
             continue
         cut = cut_between(order, layers, lower, upper)
         via = nearest_via(vias, cut, ((x0, y0), (x1, y1))) if cut else None
