@@ -7,7 +7,8 @@ for faults in ordinary operation, in limits, errors and mode changes, and in the
 with a concrete failing case. A second review later worked four cases through the refined design. The
 table keeps each finding, its fix and the test or run that covers it. R marks a serious finding, M a
 moderate one and S a case of the second review. D marks a fault found later, while the design was built, that
-changed the plan. Those changes were worked through the same way, each with its failing case.
+changed the plan. Those changes were worked through the same way, each with its failing case. C marks a
+finding of the review of the routed chip's constraints, run records and pinout after the first sign-off.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -205,3 +206,39 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        limit of 1,200. ``LANES`` is back at 8: the search takes 1,173 cycles, and the cell count stays
        under the specification's ceiling of 62,000.
      - ``+test=workload`` (``FIGURE search_cycles``)
+   * - C1
+     - The bond pads were missing from the port loads. The flow's extraction counted each of the six
+       plates of the bond pad's abstract as if it faced the substrate, 1.6 pF on every port net, and showed
+       the TDO output 2.12 ns short; the sign-off extraction left the bond pad out and gave TDO +1.096 ns.
+       Neither is the silicon.
+     - moderate
+     - The bond pad's capacitance to the substrate is derived from the kit's layer capacitance figures
+       and the shapes its layout holds: at most 158 fF (bottom plate over the Metal1 fill, its fringe and a
+       bound on the upper plates' fringe; *Pager chip specification*, I/O and board loads). The SDC of
+       every mode loads every output with 10.16 pF and every input with 0.16 pF.
+     - Sign-off slack in every mode at every corner (run ``signoff-5``). TDO at the slow corner: +1.096 ns
+       before and +0.795 ns after on the same layout, +0.763 ns on the final layout.
+   * - C2
+     - Two mutants in test-mode logic survived the bench: the inverted select of the ``clk`` reset
+       synchronizer's bypass releases the core reset as soon as ``rst_n`` rises, and the inverted scan
+       enable of the peak search's clock gate leaves it open while the search is idle. Both break
+       statements of the specification, and the sign-off bench may not look inside the design.
+     - moderate
+     - The specification now states the release latency (the second edge of each domain's clock) and the
+       strobe phase that follows from it at the pins, and the bench's port monitor expects that phase from
+       every ``rst_n`` release. An open gate shows at no pin, so the project's gate check reads the reset
+       synchronizers' outputs and every gated clock on the RTL and on the routed netlist.
+     - Mutant run: 28 of 30 (93.3%) and 19 of 20 (95%), up from 27 and 19; the bypass mutant is caught by
+       ``+test=scan_en_func``. The gate mutant survives the sign-off draw and is caught by ``make
+       gate-check``, whose self-test applies both mutants.
+   * - C3
+     - Antennas into the pad cells: the I/O library's LEF has no antenna figures, so neither the router's
+       check nor sign-off's sees a long core net into an output pad's input.
+     - moderate
+     - The kit's antenna deck runs on the final stream in its strict form, in which only diffusion that
+       joins a net at the layer checked protects it. No net is over the kit's ratio, so no diode was
+       added. Each output pad's input carries diffusion of its own inside the pad cell, which the deck
+       counts as protection.
+     - ``make antenna-check`` on the final stream: 0 markers in 31 rule categories. Its self-test: a
+       400 um2 plate on an inverter input fails, and a probe copy of the deck that counts no diffusion
+       reaches the six gates behind an output pad's input.

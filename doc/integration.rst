@@ -5,34 +5,60 @@ Integration notes
 These notes are for the board and the host software. The pins, registers and protocol are in
 *Pager chip interface*, and the design in *Pager chip specification*.
 
-Supplies
-========
+Supplies and bonding
+====================
 
-The core runs at 1.2 V on six VDD and six VSS pads, three core supply pads on each side. The I/O ring has
-two IOVDD and two IOVSS pads on the south and north sides, at the voltage that the I/O cells require. Every
-supply pad must be bonded, because the grid was sized with the current shared over all twelve core pads.
-Peak core power is estimated at 60 mW at the typical corner (about 50 mA a rail), during the unique-word
-search while the previous slot is demodulated.
+The core runs at 1.2 V (1.08 to 1.32 V over the corners) on six VDD and six VSS pads: two VDD and one VSS
+on the west and east sides, one VDD and two VSS on the south and north sides. The I/O ring runs at 3.3 V
+(3.0 to 3.6 V) on one IOVDD and one IOVSS pad on each of the south and north sides. Every pad has a
+70 um bond pad outside its pad cell, at the centre that the pinout below gives. Bond every supply pad:
+the grid was sized, and its drop and current density were judged, with the current shared over all six
+pads of each rail. Core power at the peak workload is given under Power below.
 
 Power-up and reset
 ==================
 
 - Hold ``rst_n`` and ``trst_n`` low together at power-up, with ``clk`` and ``adc_clk`` running, for at
-  least 200 ns after the supplies are stable. ``trst_n`` must not be left to follow TCK, because the TAP
-  has no power-on reset of its own.
+  least 200 ns (four ``adc_clk`` periods) after the supplies are stable. ``trst_n`` must not be left to
+  follow TCK, because the TAP has no power-on reset of its own.
+- ``rst_n`` is asynchronous. Inside, each clock domain leaves reset at the second rising edge of its own
+  clock after ``rst_n`` rises. A later ``rst_n`` pulse must also last at least 200 ns; ``trst_n`` at least
+  100 ns, or five TCK cycles with TMS high.
 - After ``rst_n`` rises the chip clears both state RAMs (about 2.2 us). The status byte shows busy until
   then, and RAM accesses are refused.
 - ``rst_n`` alone resets the core and leaves the TAP. ``trst_n`` alone resets the TAP and aborts an MBIST
   run, if one is active.
-- Tie ``test_mode`` and ``scan_en`` low in functional use.
+- Tie ``test_mode`` and ``scan_en`` low in functional use, and ``scan_in[2:0]`` to either level.
+
+Clocks
+======
+
+=========== ================ ================================================================
+Clock       Frequency        Notes
+=========== ================ ================================================================
+``clk``     117.5 MHz        8.5106 ns, the core; the timing allows 3% of the period for jitter
+``adc_clk`` 20 MHz           50 ns, the ADC capture; the ADC's own sample clock
+``tck``     at most 10 MHz   100 ns, the TAP; may stop when the TAP is not used
+=========== ================ ================================================================
+
+The three clocks are asynchronous to each other, and each may start in any phase. The timing assumes a
+50% duty cycle on each. SPI SCK is not a clock inside the chip: it is sampled by ``clk``.
 
 Board loads and timing
 ======================
 
-Every output is specified for a 10 pF load. The ADC must present data within 22.5 ns of the rising
-``adc_clk`` at the pin and hold it 2 ns. ``syn_*``, ``fe_*`` and ``irq`` change at most once in 68 ns, so
-the synthesizer and the front end can sample them on their own clocks. ``tdo`` is driven by a 30 mA pad and
-changes on the falling TCK.
+Every output is specified for a 10 pF board load. The chip's own timing adds the bond pad's capacitance to
+the substrate, 0.16 pF on every port (*Pager chip specification*, I/O and board loads), so every output is
+timed into 10.16 pF and every input's driver, taken as a ``sg13g2_buf_4``, into 0.16 pF.
+
+- The ADC must present data within 22.5 ns of the rising ``adc_clk`` at the pin and hold it 2 ns.
+- ``syn_*``, ``fe_*`` and ``irq`` change at most once in 68 ns (8 ``clk`` cycles), so the synthesizer and
+  the front end can sample them on their own clocks.
+- ``spi_miso`` is valid under 40 ns after SCK falls.
+- ``tms`` and ``tdi`` must be valid 40 ns before the rising TCK. ``tdo`` is driven by a 30 mA pad, changes
+  on the falling TCK and is valid within 40 ns of it, with 0.76 ns to spare at the slow corner.
+- In shift mode ``scan_in[2:0]`` are sampled and ``scan_out[2:0]`` change within 22.5 ns of the rising
+  ``clk`` at the pins.
 
 Pinout
 ======
@@ -67,3 +93,89 @@ Every MBIST run, completed or aborted, overwrites the pattern and state RAMs. Wh
 ``CTRL.enable`` and ``pattern_valid`` and re-initializes the state RAMs. The host must then reload the hop
 pattern, write ``PATTERN_LEN`` and set ``CTRL.enable`` again. The saved carrier and timing state of every
 frequency is lost, so the first visit to each frequency after a run searches from the reset state.
+
+Test access
+===========
+
+Scan
+   ``test_mode`` high selects test mode, in which the reset synchronizers are bypassed, so ``rst_n``
+   resets the core directly, and the clock gates follow the scan enable. ``scan_en`` high, with
+   ``test_mode`` high, shifts. There are three chains: chain 0 holds the 163 ``adc_clk`` registers and is
+   clocked by ``adc_clk``, chains 1 and 2 hold 3,094 ``clk`` registers each and are clocked by ``clk``.
+   Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift and capture with both clocks at 20 MHz
+   (50 ns), the frequency at which the shift mode is timed. Outside test mode ``scan_out`` is held low and
+   ``scan_in`` is ignored. SRAMs, TAP registers and the boundary-scan register are not on the chains.
+
+TAP
+   IEEE 1149.1 with a 4-bit instruction register, TCK at most 10 MHz:
+
+   ============= ========= ==========================================================
+   Instruction   Code      Register
+   ============= ========= ==========================================================
+   EXTEST        0000      boundary scan, outputs driven from the update register
+   IDCODE        0001      32'h15047001, selected after every TAP reset
+   SAMPLE        0010      boundary scan (SAMPLE/PRELOAD)
+   MBIST         1000      8-bit MBIST register
+   BYPASS        1111      bypass, also for every other code
+   ============= ========= ==========================================================
+
+   The boundary-scan register's order is given in *Pager chip specification*, TAP, scan and modes. A
+   board test of the ADC bus needs ``adc_clk`` running.
+
+MBIST
+   With ``rst_n`` high and the init sweep ended:
+
+   1. Load instruction ``1000``.
+   2. Shift the 8-bit MBIST register with bit 0 (run) set, and pass Update-DR. The run starts; the core
+      starts a run only on a run bit that it has seen low since its own reset ended.
+   3. Poll: each Capture-DR loads bit 0 run, bit 1 done, bit 2 fail and bit 3 running. Shift bit 0 as 1
+      again on every poll, since the value shifted in is taken at Update-DR and a 0 aborts the run, as does
+      any other instruction or ``trst_n``.
+   4. When done is set, fail set means that at least one of the seven SRAMs failed March C-. A full run
+      took 357.1 us at the 8.5106 ns clock in the timed netlist simulation.
+   5. Load another instruction to end. The SPI status shows ``mbist_active`` and busy during the run, and
+      ``IRQ_STATUS.mbist_done`` is set when it ends. Then follow *After MBIST* above.
+
+Power
+=====
+
+============================================ ================= ==========================================
+Workload                                     Core power        Source
+============================================ ================= ==========================================
+Peak: search while the previous slot replays 61.97 mW typical  sign-off power of the workload bench's
+                                                               search window, run ``signoff-3``
+MBIST, busiest window                        50.6 mW typical   the project's own method, 63.3 mW at the
+                                                               search window by the same method
+============================================ ================= ==========================================
+
+At the peak each rail carries about 52 mA. The static drop is 4.0 mV on VDD and 3.4 mV on VSS, against a
+limit of 19.2 mV, with the current shared over the six pads of each rail (*Power report of run
+signoff-3*).
+
+Hand-off views
+==============
+
+``make views`` writes these from the signed-off layout into ``build/views/``, and ``make views-check``
+reads each one with the tool an integrator would use:
+
+========================================= ====================================================================
+View                                      Contents
+========================================= ====================================================================
+``pager_chip.gds``                        the sealed, filled stream, top cell ``pager_chip``, 2,330 um square
+``pager_chip.lef``                        abstract: die outline, one pin on each bond pad (signals by port,
+                                          supplies as VDD, VSS, IOVDD, IOVSS), obstructions on Metal1 to
+                                          TopMetal2
+``pager_chip_slow_1p08V_125C.lib``        timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+``pager_chip_typ_1p20V_25C.lib``          written with one corner loaded and without the board driver; they
+``pager_chip_fast_1p32V_m40C.lib``        carry no path exceptions, so apply the 8-cycle window of the
+                                          strobed outputs in the board's own constraints
+``pager_chip.v``                          the routed netlist with the logic cells only
+``pager_chip_physical.v``                 the routed netlist with fill, decap, antenna diode, I/O filler,
+                                          corner and bond pad cells and the supply connections
+``pager_chip_{slow,typ,fast}_*.spef``     the sign-off extraction at each corner; it names the antenna
+                                          diodes' pins, so read it with the physical netlist
+``pager_chip_{func,shift,mbist}.sdc``     the constraints of each mode, each standing alone
+========================================= ====================================================================
+
+``make pinout`` writes the pinout table above from the final layout.
+
