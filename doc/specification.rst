@@ -59,12 +59,18 @@ two-flop synchronizers (``sync_2ff``), and the MBIST status back into ``tck`` th
 crossing is bounded by a maximum delay of 8.5 ns.
 
 Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) stop each lane, the peak search and the demodulator
-when they are idle. The gates' scan enable is the internal scan enable.
+when they are idle. The gates' scan enable is the internal scan enable. The gate's latch takes the enable
+and the scan enable while ``clk`` is low, so a gated clock has no rising edge at a ``clk`` edge before
+which both were low. The registers behind a gate hold their values while it is closed, so no pin shows a
+gate that stays open; the project's gate check reads the gated clock pins on the RTL and on the routed
+netlist (*Design review*, closure findings).
 
 Each reset acts alone, and neither reset clears the other's logic.
 
 ``rst_n`` (chip reset)
-   Asserted asynchronously and released through ``reset_sync`` in ``clk`` and in ``adc_clk``. It must be
+   Asserted asynchronously and released through ``reset_sync`` in ``clk`` and in ``adc_clk``. With
+   ``test_mode`` low, each domain's internal reset is released at the second rising edge of its own clock
+   after ``rst_n`` rises (the first edge sets the first stage, the second the stage behind it). It must be
    held low for at least 200 ns (4 ``adc_clk`` periods) with ``clk`` and ``adc_clk`` running. That covers
    the two synchronizer stages of each clock, the FIFO pointers and the ADC capture. It clears every
    register of the ``clk`` and ``adc_clk`` domains, including the MBIST controller, and leaves the TAP
@@ -576,7 +582,11 @@ Output timing
 Every output driven by ``clk`` (``syn_*``, ``fe_*``, ``spi_miso``, ``irq``) comes from a pad register that
 changes at most once in 8 core cycles. ``syn_*``, ``fe_*`` and ``irq`` update on a strobe every 8 cycles,
 and ``spi_miso`` loads in the cycle after the synchronized SCK fall, which at 10 MHz SCK is at least 11.75
-cycles after the previous load. We time these outputs over the 8-cycle window (a multicycle of 8 for setup
+cycles after the previous load. The strobe counter runs freely from the release of the ``clk`` reset, so
+with ``test_mode`` low the strobed pad registers load only at the rising ``clk`` edges numbered ``11 + 8k``
+after ``rst_n`` rises, counting the first edge after the rise as 1: the release takes two edges, and the
+counter's eighth edge raises the strobe for the ninth. The phase of the strobed outputs at the pins
+therefore shows the release latency of the ``clk`` reset. We time these outputs over the 8-cycle window (a multicycle of 8 for setup
 and 7 for hold) with an output delay of 45% of it, 30.64 ns. The reason is that the external parts sample
 them at the SPI or synthesizer rate, far below the core clock, and a bench assertion checks that none of
 them changes twice within 8 cycles.
@@ -590,6 +600,44 @@ TDO budget
    both pads. That flop is listed as an offset register, because its clock is deliberately not balanced
    with the rest of the TCK tree. Sign-off timing of ``tdo`` in every mode at the slow corner gives the
    figure.
+
+I/O and board loads
+===================
+
+Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``tdo`` ``sg13g2_IOPadOut30mA``, each with
+a 70 um bond pad (``bondpad_70x70``) outside it. The board drives every input from the equivalent of a
+``sg13g2_buf_4`` and loads every output with 10 pF. The SDC of every mode adds the bond pad's capacitance
+to the substrate to each port: 10.16 pF on every output and 0.16 pF on every input.
+
+Bond pad capacitance
+   The bond pad is a cover cell with one pin, so the sign-off extraction leaves its plates out, while the
+   flow's own extraction reads each of the six plates of its abstract as a wire over the substrate and
+   puts 1.6 pF on each port net (run ``route-3``). Neither is the silicon. The layout of the bond pad holds
+   a 70 x 70 um plate on each of Metal2, Metal3, Metal4, Metal5, TopMetal1 and TopMetal2, joined by via
+   arrays, with nothing on Metal1 or below. Only the bottom plate faces the substrate: the upper plates
+   lie over the Metal2 plate of the same net. The chip's Metal1 fill lies under the plate, up to
+   2,611 um2 of its 4,900 um2 under any of the 60 bond pads in the filled stream of run ``signoff-3``.
+
+   The figures are the kit's own layer capacitances to the substrate (its extraction rules for Magic,
+   in aF/um2 of area and aF/um of edge; the technology LEF gives the same Metal2 area figure, 18.1
+   aF/um2, and a larger edge figure, 44.7 aF/um, which is taken here):
+
+   ============================================= ================================== ==========
+   Part                                          Figure                             Capacitance
+   ============================================= ================================== ==========
+   Plate over the substrate, 2,289 um2           Metal2 area, 18.180 aF/um2         41.6 fF
+   Plate over floating Metal1 fill, 2,611 um2    67.225 (Metal2 to Metal1) in       60.1 fF
+                                                 series with 35.015 (Metal1 area),
+                                                 23.02 aF/um2
+   Fringe of the bottom plate, 280 um of edge    44.7 aF/um                         12.5 fF
+   Fringe of the five upper plates, at most      31.352 + 29.083 + 27.527 +         43.8 fF
+                                                 37.383 + 31.175 aF/um of edge
+   Total                                                                            158 fF
+   ============================================= ================================== ==========
+
+   The last row counts each upper plate's edge as if it faced the substrate, which the plates below
+   mostly screen, so the total is an upper bound; without it the bond pad comes to 114 fF. The SDC takes
+   0.16 pF. The specification's 10 pF board load is a floor, so the larger load meets it.
 
 Floorplan
 =========
@@ -642,6 +690,20 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
+The picture below is drawn by ``make picture`` from the routed layout, with the standard cells coloured by
+unit. It shows the plan's data flow: the ADC pins on the west and south-west, the input stage above
+``sample_ram_0``, the sample RAMs on the south edge, the correlator bank over most of the centre and the
+east, the demodulator west of centre between the sample RAMs' read registers and the symbol RAMs, and the
+host interface in the north under the symbol RAMs, near the SPI pins. The placer departed from the plan
+in three places: the peak search sits north of the lanes, between the host interface and the pattern RAM,
+rather than on their east side; the hop controller lies in two strips along the carrier and timing state
+RAMs, whose pins it drives, rather than in the east alone; and the TAP and MBIST cells spread along the
+middle of the core, between the units whose RAMs and registers they reach, rather than in the
+south-east. None of these costs timing at sign-off.
+
+.. image:: images/floorplan_units.png
+   :width: 100%
+
 The south and north pads face the backs of macros, so their signals enter through the gaps at the west
 end, the middle and the east end, and the pad order is chosen for that. The clock pad faces the 60 um gap
 between the two sample RAMs, so the clock reaches the centre without crossing a macro.
@@ -669,11 +731,12 @@ Power grid
 ==========
 
 The grid is sized for the peak workload, estimated at 60 mW at the typical corner, which is about 50 mA a
-rail at 1.2 V. The first measured figure from the search window of the workload bench replaces the
-estimate. MBIST tests one macro at a time, so its power stays below that peak. On the routed netlist the
-busiest MBIST window draws 50.6 mW against 63.3 mW in the search window, both computed by the project's
-own method. Most of the MBIST figure is the clock tree and the flip-flops, which keep running while the
-units are held in synchronous reset; the SRAMs draw about 5.7 mW.
+rail at 1.2 V. Run ``signoff-3`` measured 61.97 mW in the search window of the workload bench, 3% above the
+estimate. The estimates below keep the 60 mW basis, and at the measured power each of them grows by 3%.
+MBIST tests one macro at a time, so its power stays below that peak. On the routed netlist of run
+``signoff-4`` the busiest MBIST window draws 50.6 mW against 63.3 mW in the search window, both computed by
+the project's own method. Most of the MBIST figure is the clock tree and the flip-flops, which keep running
+while the units are held in synchronous reset; the SRAMs draw about 5.7 mW.
 
 The specification's limits are a static drop of 2% a rail at 1.25 times peak power and a DC current
 density under 70% of the technology LEF's limit at 1.25 times peak, in the ring, straps, vias and pad
@@ -696,54 +759,129 @@ TopVia2     2.2 ohm/cut     10 mA/um2       5.7 mA/cut      TopMetal1 to TopMeta
 TopMetal2   0.0145 ohm/sq   16 mA/um        11.2 mA/um      horizontal straps, ring sides
 =========== =============== =============== =============== ===============================
 
+The sizes below are those of the power grid script and of the routed layout of run ``signoff-3``. The
+current final layout has the same grid.
+
 Pads and ring
-   Each rail has six pads spread over the four sides. If the worst pad takes 1.5 times its share, it
-   carries ``1.5 x 62.5 / 6 = 15.6 mA``, which needs 1.5 um of TopMetal1. The pad connections are 20 um
-   wide, about 0.1 ohm over their length, and each joint between TopMetal1 and TopMetal2 has at least 4
-   TopVia2 cuts (3 are needed). The ring is 20 um wide on each rail, on TopMetal1 along the west and east
-   sides and on TopMetal2 along the south and north sides. Pads of one rail are about 1,070 um apart along
-   the ring, and at peak power about 4.2 mA flows each way from a pad. The drop along half a segment of
-   the TopMetal1 sides is then about ``4.2 mA x 0.56 ohm / 2 = 1.2 mV``.
+   Each rail has six pads spread over the four sides. If the worst pad takes twice its share, it carries
+   ``2 x 62.5 / 6 = 20.8 mA``, which the flow rounds up to 21 mA and which needs 2.0 um of TopMetal1 or
+   1.9 um of TopMetal2. Each pad is joined to the ring of its net by straps of its own, 5 um wide and at least
+   5 um apart, from the pad's rail on the core side to the far edge of the ring. They are on TopMetal2, or on
+   TopMetal1 where the VDD ring's TopMetal2 lies across the path (the south and north VSS pads). A pad has
+   one to five such straps. The weakest connection, at the east VSS pad, is a single TopMetal2 strap,
+   56 um long. It carries 56 mA at 70% of the limit and has 0.16 ohm, so it drops 1.3 mV at the pad's
+   peak share of 8.3 mA. Each joint between a strap and a rail or ring on the other top layer has at least
+   10 TopVia2 cuts, where 4 are needed for 21 mA. On the west and east sides the grid generator also joins
+   the ring to the supply rails of every pad cell, with TopMetal2 straps 3.3 to 20 um wide, which add paths
+   beside these.
+
+   The ring is 10 um wide on each rail, on TopMetal1 along the west and east sides and on TopMetal2 along
+   the south and north sides. The two rings are 5 um apart, the inner one 4.5 um outside the core, and each
+   corner has 25 TopVia2 cuts. Along the ring the pads of one rail are 1,105 um (VDD) and 1,085 um (VSS)
+   apart on average, and at peak power about 4.2 mA flows each way from a pad. At 1.25 times peak that is
+   5.2 mA, or 0.52 mA/um, 3.5% of the TopMetal1 limit. The drop along half a segment of the TopMetal1 sides
+   is about ``4.2 mA x 1.16 ohm / 2 = 2.4 mV``. The longest gap, 1,740 um between the west and the south
+   VSS pads, gives 6.1 mV by the same rule if all the current between them runs in the ring.
 
 TM2.bR
    TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for more than 50 um.
-   The VDD and VSS rings on TopMetal2 are therefore 5 um apart, and the TopMetal2 straps stay 5 um from the
-   ring. The straps themselves are 4 um wide, below the rule's width, so they keep the normal 2 um spacing.
-   A project script measures the rule on the final layout.
+   The VDD and VSS rings on TopMetal2 are therefore 5 um apart, and the nearest TopMetal2 strap lies 22.5 um
+   inside the inner ring. The mesh straps (4 um) and the pad straps (5 um) are not wider than 5 um, and the
+   pad straps keep 5 um to every other TopMetal2 line all the same. The grid generator's straps to the pad
+   cells are up to 20 um wide but only 55 to 61 um long, and in the layout of run ``signoff-3`` none of them
+   runs beside another TopMetal2 line of the grid for over 50 um at less than 17 um. A project script
+   measures the rule on the final layout.
 
 Core mesh
-   TopMetal1 straps run north-south, 6 um wide, one VDD and one VSS in every 100 um (50 um apart).
-   TopMetal2 straps run east-west, 4 um wide, with the same pitch. Each set conducts in its own direction
-   only, with ``0.021 x 100 / 6 = 0.35 ohm/sq`` north-south and ``0.0145 x 100 / 4 = 0.36 ohm/sq``
-   east-west, so the mesh acts as a sheet of about 0.35 ohm/sq. For a square sheet fed on all four sides
-   with uniform current ``I``, the drop at the centre is about ``0.074 x I x R_sheet``, here
-   ``0.074 x 50 mA x 0.35 ohm = 1.3 mV``. We allow a factor of two for the current that concentrates in
-   the lanes, which gives 2.6 mV. The largest strap current, at the ends of a TopMetal1 strap, is about
-   4 mA at 1.25 times peak with the same factor, far below the 63 mA that 6 um carries.
+   TopMetal1 straps run north-south, 4 um wide, one VDD and one VSS in every 75.6 um (37.8 um apart), the
+   first centred 20 um inside the west edge of the core, with 21 VDD and 22 VSS straps. TopMetal2 straps
+   run east-west with the same width and pitch, the first centred 20 um inside the south edge, 21 on each
+   rail. Each set conducts in its own direction only, with ``0.021 x 75.6 / 4 = 0.40 ohm/sq`` north-south
+   and ``0.0145 x 75.6 / 4 = 0.27 ohm/sq`` east-west. We take 0.40 ohm/sq both ways. For a square sheet fed
+   on all four sides with uniform current ``I``, the drop at the centre is about ``0.074 x I x R_sheet``,
+   here ``0.074 x 50 mA x 0.40 ohm = 1.5 mV``. We allow a factor of two for the current that concentrates
+   in the lanes, which gives 2.9 mV. Every TopMetal1 strap reaches the ring at both ends, but of the 42
+   TopMetal2 strap ends of a rail only 14 (VDD) and 23 (VSS) reach it. The others stop short of the ring,
+   most of them 2 um from one of the grid generator's straps to the pad cells. Fed from the north and south
+   sides alone, the sheet's centre drop would be ``I x R_sheet / 8 = 2.5 mV``, or 5.0 mV with the factor
+   of two. The largest strap current, at the ends of a TopMetal1 strap, is about 3 mA at 1.25 times peak
+   with the same factor, against the 42 mA that 4 um carries at 70% of the limit. Each crossing of two
+   straps of one rail has 4 TopVia2 cuts (22.7 mA at 70%), and each strap end on the ring has 10.
 
 Vias to the rails
-   Each TopMetal1 strap drops a via stack onto every Metal1 rail that it crosses. A stack feeds 100 um of a
-   rail that serves 7.56 um of rows, which at the design current and the factor of two for the lanes is
-   about 0.04 mA. With the cut limit of 0.010 mA, each Via1 to Via4 level has at least 4 cuts, laid
-   along the rail under the strap, and TopVia1 has at least 2. The stack's resistance is then about
-   ``4 x 5 + 2 = 22 ohm`` and its drop under 1 mV.
+   Each TopMetal1 strap drops a via stack onto every Metal1 rail of its net that it crosses outside the
+   macros. A stack feeds 75.6 um of a 0.44 um rail that serves 7.56 um of rows, the two rows beside it. With
+   the design current spread over the 1.89 mm2 of the core outside the macros and the factor of two for the
+   lanes, that is ``62.5 mA x 2 x 75.6 um x 7.56 um / 1.89 mm2 = 0.038 mA`` a stack. With the cut limit of
+   0.010 mA, each of Via1 to Via4 needs 4 cuts and TopVia1 needs 1. The stacks under the straps have 10
+   cuts on each of Via1 to Via4, in a row along the rail, and 4 TopVia1 cuts. Under the ring they have 24
+   and 11, and where a rail ends under a strap beside a macro 7 or 8 and 2 or 3. The stack's resistance is
+   about ``4 x 20 / 10 + 4.0 / 4 = 9 ohm`` and its drop at peak 0.3 mV. Run ``signoff-3`` measured the
+   stacks at up to 58.0% of the limit, 0.201 mA at 1.25 times peak in a 24-cut stack from a Metal1 rail
+   into the east side of the VSS ring. That is five times the estimate, which spreads the current evenly
+   over the stacks under the straps and does not cover the stacks under the ring.
 
 Rails
-   A Metal1 rail fed every 100 um carries about 0.16 uA a micron, which drops
-   ``i r P^2 / 8 = 0.16 uA/um x 0.31 ohm/um x 100^2 / 8``, under 0.1 mV.
+   A Metal1 rail fed every 75.6 um carries 0.20 uA a micron at peak, 0.40 uA with the factor of two for the
+   lanes, which drops ``i r P^2 / 8 = 0.40 uA/um x 0.31 ohm/um x 75.6^2 / 8 = 0.09 mV``. Between two stacks
+   the rail carries at most 19 uA at 1.25 times peak, against the 0.31 mA that 0.44 um carries at 70% of
+   the limit. In run ``signoff-3`` the worst rail, at 45.7% of the limit, is the rail end at the ring stack
+   above.
 
 SRAMs
-   An SRAM's VDD!, VSS! and VDDARRAY! pins are Metal4 stripes. Over the unturned macros they run
-   north-south and are crossed by horizontal Metal5 straps, 2 um wide (2.8 mA each), joined up to the
-   TopMetal1 straps. Over the two turned state RAMs the stripes run east-west, parallel to Metal5, so the
-   vertical TopMetal1 straps cross them with stacked vias from Metal4. Via4 cut counts at each crossing
-   follow the per-cut limit above and the macro's current.
+   An SRAM's VDD!, VSS! and VDDARRAY! pins are Metal4 stripes. Over the five unturned macros they run
+   north-south and are crossed by horizontal Metal5 straps, 2 um wide, 25 um apart on each rail and 12.5 um
+   from a strap of the other rail, joined up to the TopMetal1 straps. A strap carries 2.8 mA at 70% of the
+   limit. Each crossing with a Metal4 stripe has 24 Via4 cuts (36 on the wider stripes of the sample RAMs),
+   and each joint to a TopMetal1 strap has 4 TopVia1 cuts. Over the two turned state RAMs the stripes run
+   east-west, parallel to Metal5, so the vertical TopMetal1 straps cross them instead. Each such crossing
+   has a Metal5 pad with 48 Via4 and 8 TopVia1 cuts, 68 to 136 of them for each macro and rail. The busiest
+   macro in the search window, ``sample_ram_1``, draws 4.17 mW in run ``signoff-3``, or 4.3 mA a rail at
+   1.25 times, and its 81 TopVia1 joints on each rail carry 56 mA at 70%. The largest TopVia1 current in
+   run ``signoff-3``, 34.2% of the limit, is in one of these 4-cut joints over ``sample_ram_0`` at
+   (1,098, 580) um. That macro draws 14 uW in the window, so the SRAM straps also carry current of the
+   mesh.
 
-The estimate totals about 6 mV a rail (pad connection 0.8 mV, ring 1.2 mV, mesh 2.6 mV, vias and rails
-1 mV) against the 19.2 mV limit. The margin covers a less even current than assumed and the areas over the
-SRAMs, where the mesh has no vias to Metal1. A project script reads the current of
-every ring segment, strap, via and pad connection on the final layout and checks the electromigration
-limit, and the sign-off grid check reports the static drop at the measured peak power.
+The estimate totals about 7 mV a rail (pad connection 1.3 mV, ring 2.4 mV, mesh 2.9 mV, vias and rails
+0.4 mV) against the 19.2 mV limit. With the longest ring gap and the mesh fed from the north and south
+alone it comes to 12.8 mV. The margin covers a less even current than assumed and the areas over the
+SRAMs, where the mesh has no vias to Metal1. In run ``signoff-3`` the ring, the straps, TopVia2 and the
+pad connections stay under 5% of the electromigration limit. A project script reads the current of every
+ring segment, strap, via and pad connection on the final layout and checks the electromigration limit,
+and the sign-off grid check reports the static drop at the measured peak power.
+
+The measured figures are in the *Power report of run signoff-3*, which ``make power-report`` writes from
+the files of that whole sign-off run, with a drop map of each rail. The activity is that of the workload
+bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at 8.5106 ns), and all
+180,896 cell pins carry it. Run ``signoff-3`` gives 61.97 mW at the typical corner. The flip-flops take
+35.52 mW of it, the clock tree 11.89 mW, the combinational logic 9.85 mW, the SRAMs 4.18 mW and the pads
+0.53 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+With each rail fed at its six supply pads, the static drop in run ``signoff-3`` is 4.03 mV on VDD and
+3.43 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
+(1,827, 1,364) um, beside the timing state RAM, and the worst VSS node at (1,112, 1,050) um, among the
+registers of lane 4. The drop maps of run ``signoff-3`` show the drop rising from the pads towards the
+middle of the core.
+
+At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-3``:
+
+=========================== =============== ===================================================
+Structure                   Worst, % of     Worst item
+                            LEF limit
+=========================== =============== ===================================================
+Core ring                   3.3             TopMetal2, south side, beside a VDD pad
+TopMetal1 mesh straps       3.0
+TopMetal2 mesh straps       4.5
+Metal5 SRAM straps          4.7
+Via1 to Via4 stacks         58.0            24-cut stack from a Metal1 rail into the VSS ring
+TopVia1                     34.2            4 cuts under a TopMetal1 strap
+TopVia2                     3.6
+Pad connections             3.0             5 um TopMetal2 strap of a south VDD pad
+Metal1 rails                45.7            the rail end at the same stack as Via1 to Via4
+=========================== =============== ===================================================
+
+The smallest margin is therefore in the stacks that join the Metal1 rails to the east side of the VSS
+ring.
 
 Design refinements
 ==================
