@@ -17,6 +17,11 @@ include checks/netlist_sim.mk
 include checks/power.mk
 include checks/power_mbist.mk
 include checks/clock.mk
+include checks/timed_sim.mk
+include checks/power_report.mk
+include flow/views.mk
+include checks/antenna.mk
+include checks/gate_check.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -53,20 +58,35 @@ ci: unit bench-mutants cell-count floorplan-check floorplan-check-selftest equiv
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
 signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap-sim-selftest mbist-sim mbist-sim-selftest \
-    em-check tm2-check power-unit power-mbist \
-    clock-report clock-report-selftest utilization utilization-selftest
+    tap-sim-timed tap-sim-timed-selftest mbist-sim-timed mbist-sim-timed-selftest gate-check gate-check-selftest \
+    em-check tm2-check power-unit power-mbist power-report power-report-selftest \
+    clock-report clock-report-selftest utilization utilization-selftest antenna-check-selftest \
+    views-check views-check-selftest pinout-check pinout-check-selftest
 
 # The own checks read the layout under OWN_RESULTS, and the EM check the currents that
 # the sign-off run's IR analysis wrote. Every step runs even after a failure.
 OWN_RESULTS ?= $(FLOW_RESULTS)
+SIGNOFF_FULL ?= $(BUILD)/signoff/full
 OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULTS) LAYOUT_RESULTS=$(OWN_RESULTS) \
-    POWER_RESULTS=$(OWN_RESULTS) RESET_NETLIST=$(OWN_RESULTS)/6_final.v EM_CURRENT_DIR=$(BUILD)/signoff/full/ir
+    POWER_RESULTS=$(OWN_RESULTS) RESET_NETLIST=$(OWN_RESULTS)/6_final.v EM_CURRENT_DIR=$(SIGNOFF_FULL)/ir \
+    TIMED_SIM_RESULTS=$(OWN_RESULTS) TIMED_SIM_SPEF_DIR=$(SIGNOFF_FULL)/parasitics \
+    GATE_CHECK_NETLIST=$(OWN_RESULTS)/6_final.v POWER_REPORT_RUN=$(SIGNOFF_FULL) \
+    VIEWS_RESULTS=$(OWN_RESULTS) VIEWS_SPEF=$(SIGNOFF_FULL)/parasitics
 
+# Extra flags of the whole sign-off run, such as --record or --release.
+SIGNOFF_FLAGS ?=
+
+# The strict antenna deck needs only the stream and runs on one core beside the sign-off run.
 signoff:
 	$(MAKE) flow-final
 	$(MAKE) flow-gds
+	mkdir -p $(ANTENNA_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(OWN_RESULTS)/6_filled.gds > $(ANTENNA_DIR)/run.log 2>&1 & \
+	antenna=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_DIR)/run.log; \
 	$(MAKE) -k signoff-own $(OWN_SETTINGS) || status=1; \
 	exit $$status
 
