@@ -87,8 +87,14 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
-	$(MAKE) -k signoff-own $(OWN_SETTINGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Every own check on the layout under OWN_RESULTS and the whole run in SIGNOFF_FULL, for
+# instance on a frozen copy: make own-checks OWN_RESULTS=build/copy SIGNOFF_FULL=build/signoff/run
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k signoff-own $(OWN_SETTINGS)
 
 clean:
 	rm -rf $(BUILD)/*
