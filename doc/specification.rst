@@ -690,16 +690,18 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
-The picture below is drawn by ``make picture`` from the routed layout, with the standard cells coloured by
-unit. It shows the plan's data flow: the ADC pins on the west and south-west, the input stage above
-``sample_ram_0``, the sample RAMs on the south edge, the correlator bank over most of the centre and the
-east, the demodulator west of centre between the sample RAMs' read registers and the symbol RAMs, and the
-host interface in the north under the symbol RAMs, near the SPI pins. The placer departed from the plan
-in three places: the peak search sits north of the lanes, between the host interface and the pattern RAM,
-rather than on their east side; the hop controller lies in two strips along the carrier and timing state
-RAMs, whose pins it drives, rather than in the east alone; and the TAP and MBIST cells spread along the
-middle of the core, between the units whose RAMs and registers they reach, rather than in the
-south-east. None of these costs timing at sign-off.
+The picture below is drawn by ``make picture`` from the routed layout of run ``signoff-6``, with the
+standard cells coloured by unit. The ADC pins arrive on the west and south-west, the input stage lies along
+the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit on the south edge, the correlator bank
+fills the centre and the east above them, and the host interface lies in the north under the symbol RAMs,
+near the SPI pins. The placer departed from the plan in four places. The peak search sits west of the lanes,
+between them and the input stage, rather than on their east side. The demodulator lies in the north-east,
+between the host interface, the pattern RAM and the timing state RAM, rather than west of centre: it reads
+the sample RAMs through their registers at the south edge and writes the symbol RAMs in the north, and the
+placer put it near the latter. The hop controller lies in strips along both state RAMs, whose pins it
+drives, rather than in the east alone. The TAP and MBIST cells spread along the middle of the core, between
+the units whose RAMs and registers they reach, rather than in the south-east. None of these costs timing
+at sign-off.
 
 .. image:: images/floorplan_units.png
    :width: 100%
