@@ -32,6 +32,7 @@ proc sram_clock_advance {advance} {
     set db [ord::get_db]
     estimate_parasitics -placement
     set moved 0
+    set fed [dict create]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -88,6 +89,7 @@ proc sram_clock_advance {advance} {
             set branch [odb::dbNet_create $block $name]
             $branch setSigType CLOCK
             [$buffer findITerm A] connect $best
+            dict set fed [$best getName] 1
             [$buffer findITerm X] connect $branch
             # The macros are held against the repairs; the hold is lifted for the move.
             set held [$inst isDoNotTouch]
@@ -106,6 +108,20 @@ proc sram_clock_advance {advance} {
                 odb::dbInst_destroy $leaf_driver
                 odb::dbNet_destroy $leaf
             }
+        }
+    }
+    # A branch that now also feeds SRAM buffers carries their wire, often hundreds of um
+    # to the macro's edge, which the tree builder did not size its driver for: one such
+    # sg13g2_buf_1 had 0.12 pF on its output, and the registers below it came 0.6 ns
+    # late. Such a driver takes the strength of a trunk buffer.
+    set trunk [[ord::get_db] findMaster sg13g2_buf_8]
+    set resized 0
+    foreach name [dict keys $fed] {
+        set driver [[sram_clock_driver [$block findNet $name]] getInst]
+        if {[regexp {^sg13g2_buf_(1|2|4)$} [[$driver getMaster] getName]]} {
+            utl::info FLW 953 "[$driver getName]: [[$driver getMaster] getName] to sg13g2_buf_8, it feeds SRAM clock buffers."
+            $driver swapMaster $trunk
+            incr resized
         }
     }
     detailed_placement

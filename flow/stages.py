@@ -34,7 +34,7 @@ STAGES = [
     ]),
     ("cts", ["4_"], [
         "tools/tools.mk", "flow/hooks/pre_cts.tcl", "flow/clock_root.tcl", "flow/hooks/post_cts.tcl", "flow/tdo_branch.tcl",
-        "flow/sram_clock.tcl",
+        "flow/sram_clock.tcl", "flow/clock_keep.tcl",
     ]),
     ("global_route", ["5_1_", "route.guide"], ["flow/fastroute.tcl"]),
     ("detail_route", ["5_2_", "5_3_", "5_route"], [
