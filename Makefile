@@ -22,6 +22,7 @@ include checks/power_report.mk
 include flow/views.mk
 include checks/antenna.mk
 include checks/gate_check.mk
+include checks/drc_extra.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
