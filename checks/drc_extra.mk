@@ -1,11 +1,12 @@
 # THE KIT'S EXTRA DRC RULES
 # The sign-off run leaves the kit's extra rules (its sg13g2_maximal deck) out for a design of
-# over 10,000 cells. This runs them once on the filled stream, on one core for over an hour.
+# over 10,000 cells. This runs them once on the filled stream; they take hours.
 DRC_EXTRA_GDS ?= $(FLOW_RESULTS)/6_filled.gds
 DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
 DRC_EXTRA_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DRC_EXTRA_TIMEOUT ?= 14400
-DRC_EXTRA_RUN = klayout -b -r $(DRC_EXTRA_KIT)/tech/drc/rule_decks/sg13g2_maximal.drc -rd threads=1 \
+DRC_EXTRA_THREADS ?= 4
+DRC_EXTRA_RUN = klayout -b -r $(DRC_EXTRA_KIT)/tech/drc/rule_decks/sg13g2_maximal.drc -rd threads=$(DRC_EXTRA_THREADS) \
     -rd drc_json_default=$(DRC_EXTRA_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
     -rd drc_json=$(DRC_EXTRA_KIT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json -rd run_mode=deep \
     -rd precheck_drc=false -rd disable_extra_rules=false -rd no_offgrid=false -rd no_angle=false \

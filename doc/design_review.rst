@@ -242,3 +242,14 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - ``make antenna-check`` on the final stream: 0 markers in 31 rule categories. Its self-test: a
        400 um2 plate on an inverter input fails, and a probe copy of the deck that counts no diffusion
        reaches the six gates behind an output pad's input.
+   * - C4
+     - The layout that synthesis gave after the bond pad loads were added had 0.831 ns of ``clk`` flop skew
+       at the slow corner, against the specification's target of 0.5 ns: the SRAM clock advance hung the
+       clock buffers of three SRAMs on a branch driven by an ``sg13g2_buf_1``, whose output then carried
+       0.12 pF, and the sample RAM registers below it came 0.6 ns late.
+     - moderate
+     - A tree branch that feeds SRAM clock buffers gets an ``sg13g2_buf_8`` driver, and every clock buffer
+       keeps its size through the later repairs.
+     - ``make clock-report``: 0.163 ns slow and 0.069 ns fast (run ``signoff-6``; 0.831 ns in
+       ``signoff-5``).
+
