@@ -818,17 +818,18 @@ Vias to the rails
    0.010 mA, each of Via1 to Via4 needs 4 cuts and TopVia1 needs 1. The stacks under the straps have 10
    cuts on each of Via1 to Via4, in a row along the rail, and 4 TopVia1 cuts. Under the ring they have 24
    and 11, and where a rail ends under a strap beside a macro 7 or 8 and 2 or 3. The stack's resistance is
-   about ``4 x 20 / 10 + 4.0 / 4 = 9 ohm`` and its drop at peak 0.3 mV. Run ``signoff-3`` measured the
-   stacks at up to 58.0% of the limit, 0.201 mA at 1.25 times peak in a 24-cut stack from a Metal1 rail
-   into the east side of the VSS ring. That is five times the estimate, which spreads the current evenly
-   over the stacks under the straps and does not cover the stacks under the ring.
+   about ``4 x 20 / 10 + 4.0 / 4 = 9 ohm`` and its drop at peak 0.3 mV. Run ``signoff-6`` measured the
+   stacks at up to 52.3% of the limit, 0.076 mA at 1.25 times peak in a 10-cut stack under a VDD strap at
+   (1,552, 1,357) um, among the lanes. That is twice the estimate, which spreads the current evenly over
+   the core. In run ``signoff-3``, with an earlier netlist, the worst was a 24-cut stack from a Metal1 rail
+   into the east side of the VSS ring, at 58.0%, which the estimate does not cover.
 
 Rails
    A Metal1 rail fed every 75.6 um carries 0.20 uA a micron at peak, 0.40 uA with the factor of two for the
    lanes, which drops ``i r P^2 / 8 = 0.40 uA/um x 0.31 ohm/um x 75.6^2 / 8 = 0.09 mV``. Between two stacks
    the rail carries at most 19 uA at 1.25 times peak, against the 0.31 mA that 0.44 um carries at 70% of
-   the limit. In run ``signoff-3`` the worst rail, at 45.7% of the limit, is the rail end at the ring stack
-   above.
+   the limit. In run ``signoff-6`` the worst rail, at 40.7% of the limit, is a rail end at the east edge of the
+   core, where it meets the VSS ring (45.7% in run ``signoff-3``).
 
 SRAMs
    An SRAM's VDD!, VSS! and VDDARRAY! pins are Metal4 stripes. Over the five unturned macros they run
@@ -852,38 +853,38 @@ pad connections stay under 5% of the electromigration limit. A project script re
 ring segment, strap, via and pad connection on the final layout and checks the electromigration limit,
 and the sign-off grid check reports the static drop at the measured peak power.
 
-The measured figures are in the *Power report of run signoff-3*, which ``make power-report`` writes from
-the files of that whole sign-off run, with a drop map of each rail. The activity is that of the workload
-bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at 8.5106 ns), and all
-180,896 cell pins carry it. Run ``signoff-3`` gives 61.97 mW at the typical corner. The flip-flops take
-35.52 mW of it, the clock tree 11.89 mW, the combinational logic 9.85 mW, the SRAMs 4.18 mW and the pads
-0.53 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
+The measured figures are in the *Power report of run signoff-6*, which ``make power-report`` writes from
+the files of that whole sign-off run, the release run, with a drop map of each rail. The activity is that
+of the workload bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at
+8.5106 ns), and all 180,550 cell pins carry it. Run ``signoff-6`` gives 62.96 mW at the typical corner. The
+flip-flops take 35.51 mW of it, the clock tree 13.15 mW, the combinational logic 9.58 mW, the SRAMs
+4.18 mW and the pads 0.54 mW. Glitch power is left out, because the activity comes from a simulation
+without cell delays.
 
-With each rail fed at its six supply pads, the static drop in run ``signoff-3`` is 4.03 mV on VDD and
-3.43 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
-(1,827, 1,364) um, beside the timing state RAM, and the worst VSS node at (1,112, 1,050) um, among the
-registers of lane 4. The drop maps of run ``signoff-3`` show the drop rising from the pads towards the
+With each rail fed at its six supply pads, the static drop in run ``signoff-6`` is 4.00 mV on VDD and
+3.53 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
+(1,821, 1,455) um, beside the timing state RAM, and the worst VSS node at (1,033, 1,059) um, among the
+registers of lane 4. The drop maps of run ``signoff-6`` show the drop rising from the pads towards the
 middle of the core.
 
-At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-3``:
+At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-6``:
 
 =========================== =============== ===================================================
 Structure                   Worst, % of     Worst item
                             LEF limit
 =========================== =============== ===================================================
-Core ring                   3.3             TopMetal2, south side, beside a VDD pad
-TopMetal1 mesh straps       3.0
+Core ring                   3.4             TopMetal2, south side, beside a VDD pad
+TopMetal1 mesh straps       3.1
 TopMetal2 mesh straps       4.5
-Metal5 SRAM straps          4.7
-Via1 to Via4 stacks         58.0            24-cut stack from a Metal1 rail into the VSS ring
-TopVia1                     34.2            4 cuts under a TopMetal1 strap
-TopVia2                     3.6
-Pad connections             3.0             5 um TopMetal2 strap of a south VDD pad
-Metal1 rails                45.7            the rail end at the same stack as Via1 to Via4
+Metal5 SRAM straps          4.8
+Via1 to Via4 stacks         52.3            10-cut stack under a VDD TopMetal1 strap
+TopVia1                     34.3            4 cuts over ``sample_ram_0``, under a TopMetal1 strap
+TopVia2                     3.5
+Pad connections             3.1             5 um TopMetal2 strap of a south VDD pad
+Metal1 rails                40.7            a rail end at the east edge of the core
 =========================== =============== ===================================================
 
-The smallest margin is therefore in the stacks that join the Metal1 rails to the east side of the VSS
-ring.
+The smallest margin is therefore in the via stacks from the Metal1 rails to the straps over the lanes.
 
 Design refinements
 ==================

@@ -14,3 +14,4 @@ route-3d,routed,1.38,0.000,0.03,,0,,"tree skew bounded at 0.3 ns: clk flop skew 
 signoff-2,whole sign-off,1.121,0.000,0.046,,0,0.802,"61.97 mW at peak; IR 0.34%; EM 58.0% of limit; 28 checks pass; drc fails on off-grid fill, TM2Fil.c and Pad.fR_M5; record missing"
 signoff-3,whole sign-off,1.096,0.000,0.046,,0,0.802,"SIGNOFF PASS in func, shift and mbist at every corner; 61.97 mW at peak; IR 0.34%; EM 58.0% of limit; DRC 0"
 signoff-4,make signoff from a clean clone,1.096,0.000,0.046,,0,0.802,"SIGNOFF PASS with record; every own check passes; MBIST 50.58 mW against 63.26 mW own peak; 88 minutes"
+signoff-5,whole sign-off with --release,0.660,0.000,0.017,,0,0.812,"bond pad loads in every mode; every check but record passes; 62.99 mW at peak; IR 0.33%; mutants 93.3%; own clock report fails: clk flop skew 0.831 ns"
