@@ -68,7 +68,7 @@ def top_groups(text):
 
 
 def port_event(text):
-    """(condition, edge, pin) of a check's port; a bare pin has no edge."""
+    """(condition, edge, pin) of a check's port; a bare pin, or a conditioned one, may have no edge."""
     text = text.strip()
     match = PORT_EVENT.match(text)
     if match:
@@ -76,6 +76,11 @@ def port_event(text):
     match = re.match(r"^\((posedge|negedge)\s+(\S+?)\)$", text)
     if match:
         return None, match.group(1), match.group(2)
+    # A conditioned port without an edge: static timing writes it so where the rise and fall
+    # limits of a check are equal.
+    match = re.match(r"^\(COND\s+(.+?)\s+([^()\s]+)\)$", text)
+    if match:
+        return match.group(1), None, match.group(2)
     if re.fullmatch(r"[^()\s]+", text):
         return None, None, text
     return None
