@@ -142,15 +142,15 @@ Power
 ============================================ ================= ==========================================
 Workload                                     Core power        Source
 ============================================ ================= ==========================================
-Peak: search while the previous slot replays 61.97 mW typical  sign-off power of the workload bench's
-                                                               search window, run ``signoff-3``
-MBIST, busiest window                        50.6 mW typical   the project's own method, 63.3 mW at the
+Peak: search while the previous slot replays 62.96 mW typical  sign-off power of the workload bench's
+                                                               search window, run ``signoff-6``
+MBIST, busiest window                        51.7 mW typical   the project's own method, 64.1 mW at the
                                                                search window by the same method
 ============================================ ================= ==========================================
 
-At the peak each rail carries about 52 mA. The static drop is 4.0 mV on VDD and 3.4 mV on VSS, against a
+At the peak each rail carries about 52 mA. The static drop is 4.0 mV on VDD and 3.5 mV on VSS, against a
 limit of 19.2 mV, with the current shared over the six pads of each rail (*Power report of run
-signoff-3*).
+signoff-6*).
 
 Hand-off views
 ==============
