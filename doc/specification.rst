@@ -733,10 +733,10 @@ Power grid
 ==========
 
 The grid is sized for the peak workload, estimated at 60 mW at the typical corner, which is about 50 mA a
-rail at 1.2 V. Run ``signoff-3`` measured 61.97 mW in the search window of the workload bench, 3% above the
-estimate. The estimates below keep the 60 mW basis, and at the measured power each of them grows by 3%.
+rail at 1.2 V. Run ``signoff-6`` measured 62.96 mW in the search window of the workload bench, 5% above the
+estimate. The estimates below keep the 60 mW basis, and at the measured power each of them grows by 5%.
 MBIST tests one macro at a time, so its power stays below that peak. On the routed netlist of run
-``signoff-4`` the busiest MBIST window draws 50.6 mW against 63.3 mW in the search window, both computed by
+``signoff-6`` the busiest MBIST window draws 51.7 mW against 64.1 mW in the search window, both computed by
 the project's own method. Most of the MBIST figure is the clock tree and the flip-flops, which keep running
 while the units are held in synchronous reset; the SRAMs draw about 5.7 mW.
 
