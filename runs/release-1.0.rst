@@ -128,7 +128,18 @@ Not run, or not run to the end
 ==============================
 
 - The kit's extra DRC rules: the sign-off run leaves them out for a design of over 10,000 cells.
-  ``make drc-extra`` runs them on the release stream; its result is below.
+  ``make drc-extra`` ran them once to the end on the release stream (``signoff-6``'s layout, sha256
+  ``004a3dd3``), in 7,476 s on four threads: 856 rules, **584 markers**, all of two recommended rules and
+  all in the platform's bond pad cells. They are not fixed, and stand open:
+
+  - ``Pad.kR`` (TopVia2 under the pad opening, not recommended since packaging may damage it), 576
+    markers: the 144 TopVia2 cuts under the opening of the platform's ``bondpad_70x70`` layout, in each
+    of its four orientations on the ring. The fix is a bond pad of the project's own that joins TopMetal2
+    to the lower plates outside the opening.
+  - ``Pad.d1R`` (pad opening to Activ at least 11.2 um, recommended), 8 markers: the opening's edge lies
+    8.1 um from the Activ of the kit's I/O cell that the bond pad abuts, on one edge in each
+    orientation. The fix is the same own bond pad with its opening drawn 3.1 um further from the I/O
+    cell.
 - The kit's DRC main table on the same stream, with the front-end and back-end rules off, ran alongside
   an earlier trial of the extra rules and found 2,828 off-grid markers on the Metal1 pin layer, all in
   the kit's SRAM macros: 768 in the macros' own cells and 2,048 in the two turned state RAMs, whose pin

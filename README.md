@@ -54,7 +54,7 @@ the die 2,330 um on a side. `signoff/pending` is empty.
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | `signoff-6` lvs |
 | DRC and density | clean | 0 markers with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `signoff-6` drc |
-| The kit's extra DRC rules | clean | see `runs/release-1.0.rst` | the kit's deck on the release stream |
+| The kit's extra DRC rules | clean | 584 markers of two recommended rules, all in the platform's bond pad cells (TopVia2 under the opening, opening 8.1 um from the I/O cell's Activ); open | `make drc-extra` on the release stream |
 
 ## Known weaknesses
 
@@ -65,6 +65,10 @@ the die 2,330 um on a side. `signoff/pending` is empty.
   is idle; the registers behind it hold no value that any pin shows, and the sign-off bench may not look
   inside the design. `make gate-check` catches it on the RTL and on the routed netlist.
 - The hold margin at the fast corner is 45 ps, into the byte mask of the timing state RAM.
+- The kit's extra DRC rules, run once on the release stream, give 584 markers of two recommended pad
+  rules in the platform's bond pad: TopVia2 cuts under the pad opening (`Pad.kR`) and an opening 8.1 um
+  from the I/O cell's Activ against a recommended 11.2 um (`Pad.d1R`). A bond pad of the project's own
+  would remove both.
 - The timed netlist simulations take their delays from an SDF without the 5% derate and the clock
   uncertainty, leave the supply pads untimed and time the 44 port nets without their bond pad wire; each
   run lists these as misses.
