@@ -128,8 +128,8 @@ Not run, or not run to the end
 ==============================
 
 - The kit's extra DRC rules: the sign-off run leaves them out for a design of over 10,000 cells.
-  ``make drc-extra`` ran them once to the end on the release stream (``signoff-6``'s layout, sha256
-  ``004a3dd3``), in 7,476 s on four threads: 856 rules, **584 markers**, all of two recommended rules and
+  ``make drc-extra`` ran them once to the end on the release stream, streamed and filled in the working tree
+  from the routed DEF that ``signoff-6`` judged (sha256 ``004a3dd3``), in 7,476 s on four threads: 856 rules, **584 markers**, all of two recommended rules and
   all in the platform's bond pad cells. They are not fixed, and stand open:
 
   - ``Pad.kR`` (TopVia2 under the pad opening, not recommended since packaging may damage it), 576
