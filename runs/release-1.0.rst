@@ -2,12 +2,24 @@
 Release 1.0: sign-off runs and record
 =====================================
 
-Release 1.0 is commit ``cba8115``. Its layout is the one that ``make signoff`` built from a clean clone of
-commit ``d8eaec7`` in run ``signoff-6``; the commits between change only the extra DRC target, the timed
-simulations' SDF reader and documents, none of which the flow, the constraints or the sign-off run read.
+Release 1.0 is commit ``cba8115``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of it (run
+``release-1.0``) rebuilt the layout, whose routed DEF is byte for byte that of run ``signoff-6``, gave SIGNOFF PASS under the
+release bars and passed every own check and self-test on the same layout. Run ``signoff-6``, from a clean
+clone of ``d8eaec7``, wrote the figures that the release run compares with; the commits between change
+only the extra DRC target, the timed simulations' SDF reader and documents.
 
 Runs
 ====
+
+``release-1.0``: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``cba8115``, 103 minutes
+   ::
+
+       PASS  goals        2 of 2 items passed, 0 s
+       PASS  record       20 of 20 items passed, 0 s
+       SIGNOFF PASS pager_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   The strict antenna deck beside it found 0 markers, and every own check and self-test passed, the timed
+   TAP and MBIST simulations at both corners among them.
 
 ``signoff-6``: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``d8eaec7``, 96 minutes
    Synthesis, the flow, the sealed and filled stream, the whole sign-off run with ``--record``, the strict

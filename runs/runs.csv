@@ -16,3 +16,4 @@ signoff-3,whole sign-off,1.096,0.000,0.046,,0,0.802,"SIGNOFF PASS in func, shift
 signoff-4,make signoff from a clean clone,1.096,0.000,0.046,,0,0.802,"SIGNOFF PASS with record; every own check passes; MBIST 50.58 mW against 63.26 mW own peak; 88 minutes"
 signoff-5,whole sign-off with --release,0.660,0.000,0.017,,0,0.812,"bond pad loads in every mode; every check but record passes; 62.99 mW at peak; IR 0.33%; mutants 93.3%; own clock report fails: clk flop skew 0.831 ns"
 signoff-6,make signoff from a clean clone,0.763,0.000,0.045,,0,0.804,"SIGNOFF PASS with record, then --release PASS on the same layout; 62.96 mW at peak; IR 0.33%; EM 52.3% of limit; clk flop skew 0.163 ns slow"
+release-1.0,make signoff --release from a clean clone,0.763,0.000,0.045,,0,0.804,"SIGNOFF PASS under the release bars; every own check passes; layout identical to signoff-6; 103 minutes"

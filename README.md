@@ -14,12 +14,12 @@ fill: sample RAMs on the south edge, symbol and hop-pattern RAMs on the north, t
 west and east, the decap-filled core and the TopMetal power mesh. The specification's floorplan section
 shows the same layout coloured by unit.
 
-**Release 1.0: SIGNOFF PASS** at commit `cba8115`. `make signoff` from a clean clone (run `signoff-6`,
-with `--record`, 96 minutes) rebuilt the layout and gave SIGNOFF PASS in the `func`, `shift` and `mbist`
-modes at the slow, typical and fast corners, with the die-area goal in force; `signoff run
-signoff/pager_chip.toml --release` then passed on the same layout. Every own check passed on that layout;
-the timed simulations at the slow corner did so once `cba8115` had mended their SDF reader. The record of
-these runs is `runs/release-1.0.rst`. RTL freeze is at commit `1fcead0` (8 lanes); the core is 1,610 um and
+**Release 1.0: SIGNOFF PASS** at commit `cba8115`. `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of it (run `release-1.0`, 103 minutes) rebuilt the layout and gave SIGNOFF PASS under the release
+bars in the `func`, `shift` and `mbist` modes at the slow, typical and fast corners, with the die-area goal
+in force, and every own check passed on the same layout. The figures in the table come from run
+`signoff-6`, `make signoff` with `--record` from a clean clone of `d8eaec7`, whose routed DEF is byte for byte
+the same. The record of these runs is `runs/release-1.0.rst`. RTL freeze is at commit `1fcead0` (8 lanes); the core is 1,610 um and
 the die 2,330 um on a side. `signoff/pending` is empty.
 
 ## Targets and measured results
