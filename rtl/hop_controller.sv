@@ -2,6 +2,7 @@
 module hop_controller (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        srst,
     input  logic        strobe8,
     input  logic        mbist_done,

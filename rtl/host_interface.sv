@@ -2,6 +2,7 @@
 module host_interface (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
 
     // SPI AND INTERRUPT PINS
     input  logic         spi_sck,

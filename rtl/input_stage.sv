@@ -5,6 +5,7 @@ module input_stage (
     input  logic              adc_rst_n,
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_enable,
     input  logic              srst,
 
     // ADC PINS

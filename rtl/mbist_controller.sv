@@ -2,6 +2,7 @@
 module mbist_controller (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_enable,
     input  logic             run_level,          // tck domain
 
     // RUN CONTROL

@@ -311,6 +311,7 @@ module pager_core #(
     mbist_controller u_mbist_controller (
         .clk              (clk),
         .rst_n            (rst_n_clk),
+        .scan_enable      (scan_enable),
         .run_level        (mbist_run),
         .mbist_active     (mbist_active),
         .mbist_done       (mbist_done),
@@ -353,6 +354,7 @@ module pager_core #(
         .adc_rst_n   (rst_n_adc),
         .clk         (clk),
         .rst_n       (rst_n_clk),
+        .scan_enable (scan_enable),
         .srst        (mbist_active),
         .adc_i       (adc_i),
         .adc_q       (adc_q),
@@ -383,6 +385,7 @@ module pager_core #(
     hop_controller u_hop_controller (
         .clk               (clk),
         .rst_n             (rst_n_clk),
+        .scan_enable       (scan_enable),
         .srst              (mbist_active),
         .strobe8           (strobe8),
         .mbist_done        (mbist_done),
@@ -574,6 +577,7 @@ module pager_core #(
     host_interface u_host_interface (
         .clk               (clk),
         .rst_n             (rst_n_clk),
+        .scan_enable       (scan_enable),
         .spi_sck           (spi_sck),
         .spi_cs_n          (spi_cs_n),
         .spi_mosi          (spi_mosi),
@@ -675,6 +679,7 @@ module pager_core #(
     sram_2p_512x32 sample_ram_0 (
         .clk        (clk),
         .rst_n      (rst_n_clk),
+        .scan_enable (scan_enable),
         .a_men      (bank0_a_men),
         .a_wen      (bank0_a_wen),
         .a_ren      (1'b0),
@@ -704,6 +709,7 @@ module pager_core #(
     sram_2p_512x32 sample_ram_1 (
         .clk        (clk),
         .rst_n      (rst_n_clk),
+        .scan_enable (scan_enable),
         .a_men      (bank1_a_men),
         .a_wen      (bank1_a_wen),
         .a_ren      (1'b0),
@@ -734,6 +740,7 @@ module pager_core #(
     sram_1p_256x64 carrier_state_ram (
         .clk      (clk),
         .rst_n    (rst_n_clk),
+        .scan_enable (scan_enable),
         .men      (carrier_men),
         .wen      (carrier_wen),
         .ren      (carrier_ren),
@@ -753,6 +760,7 @@ module pager_core #(
     sram_1p_256x64 timing_state_ram (
         .clk      (clk),
         .rst_n    (rst_n_clk),
+        .scan_enable (scan_enable),
         .men      (timing_men),
         .wen      (timing_wen),
         .ren      (timing_ren),
@@ -773,6 +781,7 @@ module pager_core #(
     sram_1p_512x16 hop_pattern_ram (
         .clk      (clk),
         .rst_n    (rst_n_clk),
+        .scan_enable (scan_enable),
         .men      (pattern_men),
         .wen      (pattern_wen),
         .ren      (pattern_ren),
@@ -791,6 +800,7 @@ module pager_core #(
     sram_1p_512x32 symbol_ram_0 (
         .clk      (clk),
         .rst_n    (rst_n_clk),
+        .scan_enable (scan_enable),
         .men      (symbol0_men),
         .wen      (demod_symbol0_wen),
         .ren      (host_symbol_read[0]),
@@ -808,6 +818,7 @@ module pager_core #(
     sram_1p_512x32 symbol_ram_1 (
         .clk      (clk),
         .rst_n    (rst_n_clk),
+        .scan_enable (scan_enable),
         .men      (symbol1_men),
         .wen      (demod_symbol1_wen),
         .ren      (host_symbol_read[1]),

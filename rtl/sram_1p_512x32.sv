@@ -2,6 +2,7 @@
 module sram_1p_512x32 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
 
     // FUNCTIONAL PORT
     input  logic        men,

@@ -2,6 +2,7 @@
 module sram_2p_512x32 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
 
     // PORT A
     input  logic        a_men,
