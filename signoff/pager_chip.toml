@@ -23,6 +23,12 @@ sdc = ["constraints/pager_chip.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pager_chip.mbist.sdc"]
 
+# GOALS
+# Release 1.1 recovers a fifth of release 1.0's 62.96 mW at the same workload window.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
