@@ -21,7 +21,12 @@ PNR_EXE ?= $(shell command -v laypnr)
 # The tree builder spends skew on timing unless -max_skew bounds it; unbounded, the clk
 # flops spread over 0.71 ns at the slow corner, and bounded at 0.3 ns over 0.27 ns with
 # the same slack. The options replace the flow's cluster settings, so they are repeated.
-PNR_CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+#
+# Leaf buffers are sg13g2_buf_2 and clusters may span 100 um, so that most leaves fill up
+# to the fanout limit of 8. With 60 um clusters of buf_4 leaves (release 1.0) there were
+# 1,143 leaves at 5.9 sinks each, and the tree drew 13.15 mW; with these, 965 leaves at 6.8
+# and 9.76 mW, for the same skew and slack.
+PNR_CTS_ARGS ?= -sink_clustering_size 8 -sink_clustering_max_diameter 100 -sink_clustering_buffer sg13g2_buf_2 -max_skew 0.3
 
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
