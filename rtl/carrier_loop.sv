@@ -3,6 +3,7 @@ module carrier_loop (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               srst,
+    input  logic               scan_enable,
     input  logic               replay_start,
     input  logic [3:0]         b_best,
     input  logic signed [1:0]  dq,
@@ -62,6 +63,69 @@ module carrier_loop (
     logic signed [11:0] scaled_i;
     logic signed [11:0] scaled_q;
 
+    logic               operand_clk;
+    logic               product_clk;
+    logic               rotation_clk;
+    logic               error_clk;
+    logic               filter_enable;
+    logic               filter_clk;
+    logic               phase_enable;
+    logic               phase_clk;
+
+    // CLOCK GATES
+    // Each stage is clocked only while a symbol passes through it. The loop filter and
+    // the phase accumulator also load once at the replay start.
+    assign filter_enable = replay_start || error_valid;
+    assign phase_enable = replay_start || frequency_valid;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (select_active),
+        .scan_enable (scan_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (operand_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_rotation_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (product_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (rotation_clk)
+    );
+
+    clock_gate u_error_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (carrier_error_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (error_clk)
+    );
+
+    clock_gate u_filter_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (filter_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (filter_clk)
+    );
+
+    clock_gate u_phase_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (phase_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (phase_clk)
+    );
+
     // INITIAL FREQUENCY
     // (b_best - 8) as a 4-bit two's complement value is b_best with its top bit inverted.
     assign bin_offset = {~b_best[3], b_best[2:0]};
@@ -108,11 +172,17 @@ module carrier_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= select_active && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operand_step <= '0;
             multiplicand <= '0;
             multiplier <= '0;
         end else begin
-            operand_valid <= select_active && !srst && !replay_start;
             operand_step <= select_step;
             multiplicand <= (select_step[0] ^ select_step[1]) ? symbol_q : symbol_i;
             multiplier <= select_step[0] ? sin_value : cos_value;
@@ -123,10 +193,16 @@ module carrier_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else begin
+            product_valid <= operand_valid && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
             product_step <= '0;
             product <= '0;
         end else begin
-            product_valid <= operand_valid && !srst && !replay_start;
             product_step <= operand_step;
             product <= 19'(multiplicand) * 19'(multiplier);
         end
@@ -141,22 +217,26 @@ module carrier_loop (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge rotation_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
             z_i <= '0;
             z_q <= '0;
-            carrier_error_valid <= 1'b0;
         end else begin
-            if (product_valid) begin
-                accumulator <= sum;
-            end
-            if (product_valid && (product_step == 2'd1)) begin
+            accumulator <= sum;
+            if (product_step == 2'd1) begin
                 z_i <= 12'(sum >>> 7);
             end
-            if (product_valid && (product_step == 2'd3)) begin
+            if (product_step == 2'd3) begin
                 z_q <= 12'(sum >>> 7);
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_error_valid <= 1'b0;
+        end else begin
             carrier_error_valid <= product_valid && (product_step == 2'd3) && !srst && !replay_start;
         end
     end
@@ -167,14 +247,18 @@ module carrier_loop (
     assign term_q = negative_i ? -13'(z_q) : 13'(z_q);
     assign term_i = negative_q ? -13'(z_i) : 13'(z_i);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
             error <= '0;
+        end else begin
+            error <= term_q - term_i;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             error_valid <= 1'b0;
         end else begin
-            if (carrier_error_valid) begin
-                error <= term_q - term_i;
-            end
             error_valid <= carrier_error_valid && !srst && !replay_start;
         end
     end
@@ -183,16 +267,20 @@ module carrier_loop (
     assign scaled_i = z_i >>> soft_shift;
     assign scaled_q = z_q >>> soft_shift;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
             soft_i <= '0;
             soft_q <= '0;
+        end else begin
+            soft_i <= (scaled_i < -12'sd8) ? 4'b1000 : (scaled_i > 12'sd7) ? 4'b0111 : scaled_i[3:0];
+            soft_q <= (scaled_q < -12'sd8) ? 4'b1000 : (scaled_q > 12'sd7) ? 4'b0111 : scaled_q[3:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             soft_valid <= 1'b0;
         end else begin
-            if (carrier_error_valid) begin
-                soft_i <= (scaled_i < -12'sd8) ? 4'b1000 : (scaled_i > 12'sd7) ? 4'b0111 : scaled_i[3:0];
-                soft_q <= (scaled_q < -12'sd8) ? 4'b1000 : (scaled_q > 12'sd7) ? 4'b0111 : scaled_q[3:0];
-            end
             soft_valid <= carrier_error_valid && !training && !srst && !replay_start;
         end
     end
@@ -202,35 +290,45 @@ module carrier_loop (
     // above 8 lowers it.
     assign scaled_error = {error, 8'b0};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             frequency <= '0;
             proportional <= '0;
-            frequency_valid <= 1'b0;
         end else begin
             if (replay_start) begin
                 frequency <= initial_frequency;
-            end else if (error_valid) begin
+            end else begin
                 frequency <= frequency + 16'(scaled_error >>> ki_shift);
             end
             if (error_valid) begin
                 proportional <= 16'(scaled_error >>> kp_shift);
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frequency_valid <= 1'b0;
+        end else begin
             frequency_valid <= error_valid && !srst && !replay_start;
         end
     end
 
     // PHASE ACCUMULATOR
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge phase_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
+        end else if (replay_start) begin
+            phase <= '0;
+        end else begin
+            phase <= phase + frequency + proportional;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             carrier_phase_update <= 1'b0;
         end else begin
-            if (replay_start) begin
-                phase <= '0;
-            end else if (frequency_valid) begin
-                phase <= phase + frequency + proportional;
-            end
             carrier_phase_update <= frequency_valid && !srst && !replay_start;
         end
     end

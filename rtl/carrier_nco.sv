@@ -3,6 +3,7 @@ module carrier_nco (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              srst,
+    input  logic              scan_enable,
     input  logic              load,
     input  logic [23:0]       load_frequency,
     input  logic              in_valid,
@@ -20,6 +21,45 @@ module carrier_nco (
     logic        apply;
     logic [23:0] phase;
     logic [23:0] frequency;
+    logic        load_enable;
+    logic        load_clk;
+    logic        sample_enable;
+    logic        sample_clk;
+    logic        srst_held;
+    logic        clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // CLOCK GATES
+    assign load_enable = load | clear_start;
+    assign sample_enable = in_valid | clear_start;
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (load_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (load_clk)
+    );
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (sample_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (sample_clk)
+    );
 
     // INPUT NUMBERING
     // Inputs are counted from rst_n only, as the halfband stages count them, so a
@@ -41,21 +81,28 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_pending <= 1'b0;
-            pending_frequency <= '0;
         end else if (srst) begin
             load_pending <= 1'b0;
-            pending_frequency <= '0;
         end else if (load) begin
             load_pending <= 1'b1;
-            pending_frequency <= load_frequency;
         end else if (apply) begin
             load_pending <= 1'b0;
         end
     end
 
+    always_ff @(posedge load_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_frequency <= '0;
+        end else if (srst) begin
+            pending_frequency <= '0;
+        end else begin
+            pending_frequency <= load_frequency;
+        end
+    end
+
     // ACCUMULATOR WITH LOAD
     // The applying sample is rotated by phase 0 and the next one by the new word.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
             frequency <= '0;
@@ -65,7 +112,7 @@ module carrier_nco (
         end else if (apply) begin
             phase <= pending_frequency;
             frequency <= pending_frequency;
-        end else if (in_valid) begin
+        end else begin
             phase <= phase + frequency;
         end
     end
@@ -95,20 +142,24 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+        end else begin
+            out_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_index <= '0;
+            out_i <= '0;
+            out_q <= '0;
+        end else if (srst) begin
             out_index <= '0;
             out_i <= '0;
             out_q <= '0;
         end else begin
-            out_valid <= in_valid;
-            if (srst) begin
-                out_index <= '0;
-                out_i <= '0;
-                out_q <= '0;
-            end else if (in_valid) begin
-                out_index <= apply ? 8'd0 : phase[23:16];
-                out_i <= in_i;
-                out_q <= in_q;
-            end
+            out_index <= apply ? 8'd0 : phase[23:16];
+            out_i <= in_i;
+            out_q <= in_q;
         end
     end
 

@@ -35,6 +35,13 @@ module correlator_bank #(
     logic              clock_enable;
     logic [3:0]        drain_count;
 
+    logic              setup_enable;
+    logic              group_enable;
+    logic              step_enable;
+    logic              setup_clk;
+    logic              group_clk;
+    logic              step_clk;
+
     logic              pass_first;
     logic              pass_last;
     logic              search_last;
@@ -70,42 +77,80 @@ module correlator_bank #(
     logic              broadcast_search_last;
     logic              broadcast_symbol_i;
     logic              broadcast_symbol_q;
+    logic [3:0]        flag_count;
+    logic              flag_window;     // the lanes' pass flags may move
     logic [15:0]       lane_offset_step [LANES];    // l * BIN_STEP
     logic [15:0]       lane_step [LANES];
     logic [LANES-1:0]  lane_active;
 
     logic [LANES-1:0]  lane_valid;
     logic [LANES-1:0]  gated_clk;
+    logic              srst_held;
+    logic              clear_start;
 
     // SEARCH START
-    // A start is taken only when the lanes have drained. The bin step and its multiples are held for the
-    // whole search, which also keeps a single adder in front of each step register.
+    // A start is taken only when the lanes have drained.
     assign search_accept = search_start && !lanes_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lanes_busy <= 1'b0;
             drain_count <= '0;
-            sample_read_bank <= 1'b0;
-            search_bin_step <= '0;
-            lanes_step <= '0;
         end else if (srst) begin
             lanes_busy <= 1'b0;
             drain_count <= '0;
-            sample_read_bank <= 1'b0;
-            search_bin_step <= '0;
-            lanes_step <= '0;
         end else if (search_accept) begin
             lanes_busy <= 1'b1;
             drain_count <= '0;
-            sample_read_bank <= bank_select;
-            search_bin_step <= bin_step;
-            lanes_step <= 16'(LANES) * bin_step;
         end else if (broadcast_search_last) begin
             drain_count <= DRAIN_CYCLES;
         end else if (drain_count != 4'd0) begin
             lanes_busy <= (drain_count != 4'd1);
             drain_count <= drain_count - 4'd1;
+        end
+    end
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // SEARCH SETTINGS
+    // The bin step and its multiples are held for the whole search, which also keeps a single adder in front
+    // of each step register. They and the lane offsets load only on a start, which is taken only while the
+    // lanes are idle, so they are clocked only then. The load keeps its condition, because the gate stays
+    // open for the whole idle time.
+    assign setup_enable = search_accept || clear_start;
+
+    clock_gate u_setup_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (setup_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (setup_clk)
+    );
+
+    always_ff @(posedge setup_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_read_bank <= 1'b0;
+            search_bin_step <= '0;
+            lanes_step <= '0;
+        end else if (srst) begin
+            sample_read_bank <= 1'b0;
+            search_bin_step <= '0;
+            lanes_step <= '0;
+        end else if (search_accept) begin
+            sample_read_bank <= bank_select;
+            search_bin_step <= bin_step;
+            lanes_step <= 16'(LANES) * bin_step;
         end
     end
 
@@ -181,7 +226,29 @@ module correlator_bank #(
     // Bin b turns by (b - 8) * BIN_STEP a symbol, and bin 0 of group g is g * LANES.
     assign group_offset_step = group_1[1] ? (lanes_step << 1) : (group_1[0] ? lanes_step : 16'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The group step and the lane steps change only when a new pass reaches them, so they load with the
+    // pass's first flag, on first_1 and first_2. Between searches they keep the last pass's values, which no
+    // lane uses.
+    assign group_enable = first_1 || clear_start;
+    assign step_enable = first_2 || clear_start;
+
+    clock_gate u_group_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (group_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (group_clk)
+    );
+
+    clock_gate u_step_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (step_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (step_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_step <= '0;
         end else if (srst) begin
@@ -225,13 +292,34 @@ module correlator_bank #(
         end
     end
 
+    // LANE FLAG WINDOW
+    // A lane's pass flags move from the broadcast of a pass's first or last sample until its magnitude flag
+    // falls, DRAIN_CYCLES later, so the lanes clock them only in that window.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_count <= '0;
+            flag_window <= 1'b0;
+        end else if (srst) begin
+            flag_count <= '0;
+            flag_window <= 1'b0;
+        end else if (first_2 || last_2) begin
+            flag_count <= DRAIN_CYCLES;
+            flag_window <= 1'b1;
+        end else if (flag_count != 4'd0) begin
+            flag_count <= flag_count - 4'd1;
+            flag_window <= 1'b1;
+        end else begin
+            flag_window <= 1'b0;
+        end
+    end
+
     // LANES
     // Every lane keeps its clock from the search start until its last magnitude is out, and srst opens the
     // gates so that the synchronous reset reaches the lanes.
-    assign clock_enable = lanes_busy || srst;
+    assign clock_enable = lanes_busy || clear_start;
 
     for (genvar l = 0; l < LANES; l++) begin : lanes
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge setup_clk or negedge rst_n) begin
             if (!rst_n) begin
                 lane_offset_step[l] <= '0;
             end else if (srst) begin
@@ -241,7 +329,7 @@ module correlator_bank #(
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge step_clk or negedge rst_n) begin
             if (!rst_n) begin
                 lane_step[l] <= '0;
                 lane_active[l] <= 1'b0;
@@ -256,6 +344,7 @@ module correlator_bank #(
 
         clock_gate u_clock_gate (
             .clk        (clk),
+            .reset_n    (rst_n),
             .enable     (clock_enable),
             .scan_enable(scan_enable),
             .gated_clk  (gated_clk[l])
@@ -265,9 +354,11 @@ module correlator_bank #(
             .clk            (gated_clk[l]),
             .rst_n          (rst_n),
             .srst           (srst),
+            .scan_enable    (scan_enable),
             .valid          (broadcast_valid),
             .first          (broadcast_first),
             .last           (broadcast_last),
+            .flag_window    (flag_window),
             .active         (lane_active[l]),
             .sample_i       (broadcast_i),
             .sample_q       (broadcast_q),

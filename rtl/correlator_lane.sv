@@ -3,9 +3,11 @@ module correlator_lane (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              srst,
+    input  logic              scan_enable,
     input  logic              valid,
     input  logic              first,
     input  logic              last,
+    input  logic              flag_window,
     input  logic              active,
     input  logic signed [8:0] sample_i,
     input  logic signed [8:0] sample_q,
@@ -15,6 +17,15 @@ module correlator_lane (
     output logic [16:0]       magnitude,
     output logic              magnitude_valid
 );
+
+    logic               flag_enable;
+    logic               absolute_enable;
+    logic               order_enable;
+    logic               magnitude_enable;
+    logic               flag_clk;
+    logic               absolute_clk;
+    logic               order_clk;
+    logic               magnitude_clk;
 
     logic [15:0]        phase;
     logic signed [7:0]  table_cos;
@@ -62,6 +73,8 @@ module correlator_lane (
     logic signed [17:0] accumulator_q;
     logic               last_5;
 
+    logic signed [17:0] pass_sum_i;
+    logic signed [17:0] pass_sum_q;
     logic [16:0]        absolute_i;
     logic [16:0]        absolute_q;
     logic               last_6;
@@ -69,6 +82,46 @@ module correlator_lane (
     logic [16:0]        larger;
     logic [15:0]        smaller_half;
     logic               last_7;
+
+    // CLOCK GATES
+    // The pass flags move only in the window that the bank marks around each pass boundary, and each
+    // magnitude stage loads once a pass, on its own last flag.
+    assign flag_enable = flag_window || srst;
+    assign absolute_enable = last_5 || srst;
+    assign order_enable = last_6 || srst;
+    assign magnitude_enable = last_7 || srst;
+
+    clock_gate u_flag_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (flag_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (flag_clk)
+    );
+
+    clock_gate u_absolute_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (absolute_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (absolute_clk)
+    );
+
+    clock_gate u_order_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (order_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (order_clk)
+    );
+
+    clock_gate u_magnitude_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (magnitude_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (magnitude_clk)
+    );
 
     // PHASE AND TABLE
     // The phase returns to zero after the last symbol of a pass, so the next pass starts at theta = 0.
@@ -90,6 +143,50 @@ module correlator_lane (
         end
     end
 
+    // PASS FLAGS
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_1 <= 1'b0;
+            first_2 <= 1'b0;
+            first_3 <= 1'b0;
+            first_4 <= 1'b0;
+            last_1 <= 1'b0;
+            last_2 <= 1'b0;
+            last_3 <= 1'b0;
+            last_4 <= 1'b0;
+            last_5 <= 1'b0;
+            last_6 <= 1'b0;
+            last_7 <= 1'b0;
+            magnitude_valid <= 1'b0;
+        end else if (srst) begin
+            first_1 <= 1'b0;
+            first_2 <= 1'b0;
+            first_3 <= 1'b0;
+            first_4 <= 1'b0;
+            last_1 <= 1'b0;
+            last_2 <= 1'b0;
+            last_3 <= 1'b0;
+            last_4 <= 1'b0;
+            last_5 <= 1'b0;
+            last_6 <= 1'b0;
+            last_7 <= 1'b0;
+            magnitude_valid <= 1'b0;
+        end else begin
+            first_1 <= valid && first;
+            first_2 <= first_1;
+            first_3 <= first_2;
+            first_4 <= first_3;
+            last_1 <= valid && last;
+            last_2 <= last_1;
+            last_3 <= last_2;
+            last_4 <= last_3;
+            last_5 <= last_4;
+            last_6 <= last_5;
+            last_7 <= last_6;
+            magnitude_valid <= last_7;
+        end
+    end
+
     // LANE INPUT
     // An idle lane takes zero samples, so its sums and magnitude are zero.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -100,8 +197,6 @@ module correlator_lane (
             sine <= '0;
             symbol_i_1 <= 1'b0;
             symbol_q_1 <= 1'b0;
-            first_1 <= 1'b0;
-            last_1 <= 1'b0;
         end else if (srst) begin
             input_i <= '0;
             input_q <= '0;
@@ -109,8 +204,6 @@ module correlator_lane (
             sine <= '0;
             symbol_i_1 <= 1'b0;
             symbol_q_1 <= 1'b0;
-            first_1 <= 1'b0;
-            last_1 <= 1'b0;
         end else begin
             input_i <= active ? sample_i : '0;
             input_q <= active ? sample_q : '0;
@@ -118,8 +211,6 @@ module correlator_lane (
             sine <= table_sin;
             symbol_i_1 <= symbol_i;
             symbol_q_1 <= symbol_q;
-            first_1 <= valid && first;
-            last_1 <= valid && last;
         end
     end
 
@@ -132,8 +223,6 @@ module correlator_lane (
             product_is <= '0;
             symbol_i_2 <= 1'b0;
             symbol_q_2 <= 1'b0;
-            first_2 <= 1'b0;
-            last_2 <= 1'b0;
         end else if (srst) begin
             product_ic <= '0;
             product_qs <= '0;
@@ -141,8 +230,6 @@ module correlator_lane (
             product_is <= '0;
             symbol_i_2 <= 1'b0;
             symbol_q_2 <= 1'b0;
-            first_2 <= 1'b0;
-            last_2 <= 1'b0;
         end else begin
             product_ic <= input_i * cosine;
             product_qs <= input_q * sine;
@@ -150,8 +237,6 @@ module correlator_lane (
             product_is <= input_i * sine;
             symbol_i_2 <= symbol_i_1;
             symbol_q_2 <= symbol_q_1;
-            first_2 <= first_1;
-            last_2 <= last_1;
         end
     end
 
@@ -166,22 +251,16 @@ module correlator_lane (
             rotated_q <= '0;
             symbol_i_3 <= 1'b0;
             symbol_q_3 <= 1'b0;
-            first_3 <= 1'b0;
-            last_3 <= 1'b0;
         end else if (srst) begin
             rotated_i <= '0;
             rotated_q <= '0;
             symbol_i_3 <= 1'b0;
             symbol_q_3 <= 1'b0;
-            first_3 <= 1'b0;
-            last_3 <= 1'b0;
         end else begin
             rotated_i <= 10'(rotation_sum_i >>> 7);
             rotated_q <= 10'(rotation_sum_q >>> 7);
             symbol_i_3 <= symbol_i_2;
             symbol_q_3 <= symbol_q_2;
-            first_3 <= first_2;
-            last_3 <= last_2;
         end
     end
 
@@ -197,18 +276,12 @@ module correlator_lane (
         if (!rst_n) begin
             stripped_i <= '0;
             stripped_q <= '0;
-            first_4 <= 1'b0;
-            last_4 <= 1'b0;
         end else if (srst) begin
             stripped_i <= '0;
             stripped_q <= '0;
-            first_4 <= 1'b0;
-            last_4 <= 1'b0;
         end else begin
             stripped_i <= term_i + term_q;
             stripped_q <= cross_i - cross_q;
-            first_4 <= first_3;
-            last_4 <= last_3;
         end
     end
 
@@ -217,75 +290,63 @@ module correlator_lane (
         if (!rst_n) begin
             accumulator_i <= '0;
             accumulator_q <= '0;
-            last_5 <= 1'b0;
         end else if (srst) begin
             accumulator_i <= '0;
             accumulator_q <= '0;
-            last_5 <= 1'b0;
         end else if (first_4) begin
             accumulator_i <= 18'(stripped_i);
             accumulator_q <= 18'(stripped_q);
-            last_5 <= last_4;
         end else begin
             accumulator_i <= accumulator_i + 18'(stripped_i);
             accumulator_q <= accumulator_q + 18'(stripped_q);
-            last_5 <= last_4;
         end
     end
 
     // ABSOLUTE VALUES
-    // 64 symbols of at most 1016 keep each sum within 65,024, so 17 bits hold its size.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // 64 symbols of at most 1016 keep each sum within 65,024, so 17 bits hold its size. The sums reach the
+    // negation only with last_5, so that its logic holds still while they accumulate.
+    assign pass_sum_i = last_5 ? accumulator_i : '0;
+    assign pass_sum_q = last_5 ? accumulator_q : '0;
+
+    always_ff @(posedge absolute_clk or negedge rst_n) begin
         if (!rst_n) begin
             absolute_i <= '0;
             absolute_q <= '0;
-            last_6 <= 1'b0;
         end else if (srst) begin
             absolute_i <= '0;
             absolute_q <= '0;
-            last_6 <= 1'b0;
         end else begin
-            absolute_i <= accumulator_i[17] ? 17'(-accumulator_i) : 17'(accumulator_i);
-            absolute_q <= accumulator_q[17] ? 17'(-accumulator_q) : 17'(accumulator_q);
-            last_6 <= last_5;
+            absolute_i <= pass_sum_i[17] ? 17'(-pass_sum_i) : 17'(pass_sum_i);
+            absolute_q <= pass_sum_q[17] ? 17'(-pass_sum_q) : 17'(pass_sum_q);
         end
     end
 
     // ORDER
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge order_clk or negedge rst_n) begin
         if (!rst_n) begin
             larger <= '0;
             smaller_half <= '0;
-            last_7 <= 1'b0;
         end else if (srst) begin
             larger <= '0;
             smaller_half <= '0;
-            last_7 <= 1'b0;
         end else if (absolute_i > absolute_q) begin
             larger <= absolute_i;
             smaller_half <= absolute_q[16:1];
-            last_7 <= last_6;
         end else begin
             larger <= absolute_q;
             smaller_half <= absolute_i[16:1];
-            last_7 <= last_6;
         end
     end
 
     // MAGNITUDE
     // The largest result is 97,536, so max + min / 2 never needs the saturation of a 17-bit field.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
             magnitude <= '0;
-            magnitude_valid <= 1'b0;
         end else if (srst) begin
             magnitude <= '0;
-            magnitude_valid <= 1'b0;
-        end else if (last_7) begin
-            magnitude <= larger + 17'(smaller_half);
-            magnitude_valid <= 1'b1;
         end else begin
-            magnitude_valid <= 1'b0;
+            magnitude <= larger + 17'(smaller_half);
         end
     end
 

@@ -96,6 +96,9 @@ module demodulator (
     logic               read_trigger_3;
     logic [31:0]        sample_word;
 
+    logic               result_clk;
+    logic               read_position_enable;
+    logic               read_position_clk;
     logic               gated_clk;
     logic               interpolation_valid;
     logic signed [10:0] symbol_i;
@@ -106,6 +109,8 @@ module demodulator (
     logic               soft_valid;
     logic [3:0]         soft_i;
     logic [3:0]         soft_q;
+    logic               srst_held;
+    logic               clear_start;
 
     // RESULT CAPTURE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +125,15 @@ module demodulator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (result_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_b_best <= '0;
             held_t_best <= '0;
@@ -131,7 +144,7 @@ module demodulator (
             held_freq_index <= '0;
             held_state_reset <= 1'b0;
             held_void <= 1'b0;
-        end else if (result_valid) begin
+        end else begin
             held_b_best <= b_best;
             held_t_best <= t_best;
             held_dq <= dq;
@@ -169,34 +182,66 @@ module demodulator (
             replay_armed <= 1'b0;
             replay_start <= 1'b0;
             demod_active <= 1'b0;
-            trigger_index <= '0;
-            symbol_index <= '0;
         end else if (srst) begin
             replay_armed <= 1'b0;
             replay_start <= 1'b0;
             demod_active <= 1'b0;
-            trigger_index <= '0;
-            symbol_index <= '0;
         end else begin
             replay_start <= first_read;
             if (slot_start) begin
                 replay_armed <= slot_begin;
                 demod_active <= 1'b0;
-                trigger_index <= FIRST_TRIGGER + 9'($signed(held_t_best));
-                symbol_index <= '0;
-            end else begin
-                if (first_read) begin
-                    replay_armed <= 1'b0;
-                    demod_active <= 1'b1;
-                end else if (demod_active && symbols_done && !write_strobe && (write_index >= LAST_READ)) begin
-                    demod_active <= 1'b0;
-                end
-                if (symbol_trigger) begin
-                    trigger_index <= trigger_index + 9'd4;
-                end
-                if (carrier_phase_update) begin
-                    symbol_index <= symbol_index + 7'd1;
-                end
+            end else if (first_read) begin
+                replay_armed <= 1'b0;
+                demod_active <= 1'b1;
+            end else if (demod_active && symbols_done && !write_strobe && (write_index >= LAST_READ)) begin
+                demod_active <= 1'b0;
+            end
+        end
+    end
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // READ POSITION
+    // Reads and symbol triggers come only with a sample write, and symbol steps with a
+    // carrier phase update, so the read position is clocked only in those cycles.
+    assign read_position_enable = clear_start || slot_start || write_strobe || carrier_phase_update;
+
+    clock_gate u_read_position_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (read_position_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (read_position_clk)
+    );
+
+    always_ff @(posedge read_position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trigger_index <= '0;
+            symbol_index <= '0;
+        end else if (srst) begin
+            trigger_index <= '0;
+            symbol_index <= '0;
+        end else if (slot_start) begin
+            trigger_index <= FIRST_TRIGGER + 9'($signed(held_t_best));
+            symbol_index <= '0;
+        end else begin
+            if (symbol_trigger) begin
+                trigger_index <= trigger_index + 9'd4;
+            end
+            if (carrier_phase_update) begin
+                symbol_index <= symbol_index + 7'd1;
             end
         end
     end
@@ -205,8 +250,6 @@ module demodulator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_read_enable <= '0;
-            sample_read_address <= '0;
-            read_bank_1 <= 1'b0;
             read_trigger_1 <= 1'b0;
         end else if (srst) begin
             sample_read_enable <= '0;
@@ -214,9 +257,20 @@ module demodulator (
         end else begin
             sample_read_enable[0] <= read_request && write_bank;
             sample_read_enable[1] <= read_request && !write_bank;
+            read_trigger_1 <= symbol_trigger;
+        end
+    end
+
+    // The write position moves only at a write strobe, so the address and bank take the
+    // read position clock. Under srst they follow the cleared write position, which no
+    // read uses.
+    always_ff @(posedge read_position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_read_address <= '0;
+            read_bank_1 <= 1'b0;
+        end else begin
             sample_read_address <= write_index;
             read_bank_1 <= !write_bank;
-            read_trigger_1 <= symbol_trigger;
         end
     end
 
@@ -249,7 +303,8 @@ module demodulator (
     // CLOCK GATE
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (demod_active || srst),
+        .reset_n     (rst_n),
+        .enable      (demod_active || clear_start),
         .scan_enable (scan_enable),
         .gated_clk   (gated_clk)
     );
@@ -259,6 +314,7 @@ module demodulator (
         .clk                 (gated_clk),
         .rst_n               (rst_n),
         .srst                (srst),
+        .scan_enable         (scan_enable),
         .replay_start        (replay_start),
         .sample_valid        (read_valid_3),
         .symbol_trigger      (read_trigger_3),
@@ -276,6 +332,7 @@ module demodulator (
         .clk                 (gated_clk),
         .rst_n               (rst_n),
         .srst                (srst),
+        .scan_enable         (scan_enable),
         .replay_start        (replay_start),
         .mu_initial          (held_mu),
         .interpolation_valid (interpolation_valid),
@@ -291,6 +348,7 @@ module demodulator (
         .clk                  (gated_clk),
         .rst_n                (rst_n),
         .srst                 (srst),
+        .scan_enable          (scan_enable),
         .replay_start         (replay_start),
         .b_best               (held_b_best),
         .dq                   (held_dq),
@@ -315,6 +373,7 @@ module demodulator (
         .clk              (clk),
         .rst_n            (rst_n),
         .srst             (srst),
+        .scan_enable      (scan_enable),
         .slot_begin       (slot_begin),
         .header_word      (header_word),
         .soft_valid       (soft_valid),

@@ -3,6 +3,7 @@ module derotator (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              srst,
+    input  logic              scan_enable,
     input  logic              in_valid,     // at most every second cycle, inputs held in between
     input  logic [7:0]        phase_index,
     input  logic signed [7:0] in_i,
@@ -24,12 +25,53 @@ module derotator (
     logic signed [7:0]  correction;
     logic signed [8:0]  rotated;
     logic [6:0]         unused_fraction;
+    logic               operand_enable;
+    logic               operand_clk;
+    logic               out_enable;
+    logic               out_clk;
+    logic               srst_held;
+    logic               clear_start;
 
     // TABLE LOOKUP
     sincos_table u_sincos_table (
         .phase_index (phase_index),
         .cos_value   (table_cos),
         .sin_value   (table_sin)
+    );
+
+    // CLOCK GATES
+    // The operands load only for the two passes of a sample and then hold, so the
+    // multiply-add does not switch between samples.
+    assign operand_enable = in_valid | second_pass;
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    assign out_enable = clear_start | operand_valid;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (operand_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (out_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (out_clk)
     );
 
     // OPERANDS FOR THE I AND Q PASSES
@@ -40,14 +82,20 @@ module derotator (
             second_pass <= 1'b0;
             operand_valid <= 1'b0;
             operand_q <= 1'b0;
+        end else begin
+            second_pass <= in_valid;
+            operand_valid <= in_valid | second_pass;
+            operand_q <= second_pass;
+        end
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operand_cos <= '0;
             operand_sin <= '0;
             operand_cos_factor <= '0;
             operand_sin_factor <= '0;
         end else begin
-            second_pass <= in_valid;
-            operand_valid <= in_valid | second_pass;
-            operand_q <= second_pass;
             operand_cos <= table_cos;
             operand_sin <= table_sin;
             operand_cos_factor <= second_pass ? in_q : in_i;
@@ -64,20 +112,22 @@ module derotator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_i <= '0;
-            out_q <= '0;
         end else begin
             out_valid <= operand_valid & operand_q;
-            if (srst) begin
-                out_i <= '0;
-                out_q <= '0;
-            end else if (operand_valid) begin
-                if (operand_q) begin
-                    out_q <= rotated;
-                end else begin
-                    out_i <= rotated;
-                end
-            end
+        end
+    end
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (srst) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (operand_q) begin
+            out_q <= rotated;
+        end else begin
+            out_i <= rotated;
         end
     end
 

@@ -3,6 +3,7 @@ module halfband_decimator (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              srst,
+    input  logic              scan_enable,
     input  logic              in_valid,     // at most every second cycle
     input  logic signed [8:0] in_i,
     input  logic signed [8:0] in_q,
@@ -43,6 +44,80 @@ module halfband_decimator (
     logic [8:0]          unused_fraction;
     logic signed [8:0]   clamped;
 
+    logic                odd_enable;
+    logic                odd_clk;
+    logic                even_enable;
+    logic                even_clk;
+    logic                fold_enable;
+    logic                fold_clk;
+    logic                partial_clk;
+    logic                out_enable;
+    logic                out_clk;
+    logic                srst_held;
+    logic                clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // CLOCK GATES
+    // Each register bank is clocked only in the cycles that load it. The fold and
+    // partial registers then hold between passes, so the shift-add tree and the
+    // rounding do not switch while no pass runs.
+    assign odd_enable = clear_start | (in_valid & input_odd);
+    assign even_enable = clear_start | (in_valid & ~input_odd);
+    assign fold_enable = pass_i | pass_q;
+    assign out_enable = clear_start | partial_valid;
+
+    clock_gate u_odd_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (odd_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (odd_clk)
+    );
+
+    clock_gate u_even_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (even_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (even_clk)
+    );
+
+    clock_gate u_fold_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (fold_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (fold_clk)
+    );
+
+    clock_gate u_partial_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (folded_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (out_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (out_clk)
+    );
+
     // INPUT PARITY
     // Input counting runs from rst_n only, so srst leaves the output phase alone.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -54,40 +129,44 @@ module halfband_decimator (
     end
 
     // POLYPHASE DELAY LINES
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge odd_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < ODD_TAPS; k++) begin
                 odd_i[k] <= '0;
                 odd_q[k] <= '0;
-            end
-            for (int k = 0; k < EVEN_TAPS; k++) begin
-                even_i[k] <= '0;
-                even_q[k] <= '0;
             end
         end else if (srst) begin
             for (int k = 0; k < ODD_TAPS; k++) begin
                 odd_i[k] <= '0;
                 odd_q[k] <= '0;
             end
+        end else begin
+            odd_i[0] <= in_i;
+            odd_q[0] <= in_q;
+            for (int k = 1; k < ODD_TAPS; k++) begin
+                odd_i[k] <= odd_i[k-1];
+                odd_q[k] <= odd_q[k-1];
+            end
+        end
+    end
+
+    always_ff @(posedge even_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < EVEN_TAPS; k++) begin
                 even_i[k] <= '0;
                 even_q[k] <= '0;
             end
-        end else if (in_valid) begin
-            if (input_odd) begin
-                odd_i[0] <= in_i;
-                odd_q[0] <= in_q;
-                for (int k = 1; k < ODD_TAPS; k++) begin
-                    odd_i[k] <= odd_i[k-1];
-                    odd_q[k] <= odd_q[k-1];
-                end
-            end else begin
-                even_i[0] <= in_i;
-                even_q[0] <= in_q;
-                for (int k = 1; k < EVEN_TAPS; k++) begin
-                    even_i[k] <= even_i[k-1];
-                    even_q[k] <= even_q[k-1];
-                end
+        end else if (srst) begin
+            for (int k = 0; k < EVEN_TAPS; k++) begin
+                even_i[k] <= '0;
+                even_q[k] <= '0;
+            end
+        end else begin
+            even_i[0] <= in_i;
+            even_q[0] <= in_q;
+            for (int k = 1; k < EVEN_TAPS; k++) begin
+                even_i[k] <= even_i[k-1];
+                even_q[k] <= even_q[k-1];
             end
         end
     end
@@ -112,19 +191,25 @@ module halfband_decimator (
     end
 
     // FOLD SYMMETRIC TAPS
-    // The fold and product registers reload every cycle and carry no srst,
-    // since they refill from the cleared delay lines within two cycles.
+    // The fold and product registers carry no srst, since each pass loads them from
+    // the cleared delay lines before its result is taken.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             folded_valid <= 1'b0;
             folded_q <= 1'b0;
+        end else begin
+            folded_valid <= pass_i | pass_q;
+            folded_q <= pass_q;
+        end
+    end
+
+    always_ff @(posedge fold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             outer_pair <= '0;
             middle_pair <= '0;
             inner_pair <= '0;
             centre <= '0;
         end else begin
-            folded_valid <= pass_i | pass_q;
-            folded_q <= pass_q;
             outer_pair <= 10'(tap[0]) + 10'(tap[5]);
             middle_pair <= 10'(tap[1]) + 10'(tap[4]);
             inner_pair <= 10'(tap[2]) + 10'(tap[3]);
@@ -141,11 +226,17 @@ module halfband_decimator (
         if (!rst_n) begin
             partial_valid <= 1'b0;
             partial_q <= 1'b0;
-            partial_outer <= '0;
-            partial_inner <= '0;
         end else begin
             partial_valid <= folded_valid;
             partial_q <= folded_q;
+        end
+    end
+
+    always_ff @(posedge partial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_outer <= '0;
+            partial_inner <= '0;
+        end else begin
             partial_outer <= outer_terms;
             partial_inner <= inner_terms;
         end
@@ -158,20 +249,22 @@ module halfband_decimator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_i <= '0;
-            out_q <= '0;
         end else begin
             out_valid <= partial_valid & partial_q;
-            if (srst) begin
-                out_i <= '0;
-                out_q <= '0;
-            end else if (partial_valid) begin
-                if (partial_q) begin
-                    out_q <= clamped;
-                end else begin
-                    out_i <= clamped;
-                end
-            end
+        end
+    end
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (srst) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (partial_q) begin
+            out_q <= clamped;
+        end else begin
+            out_i <= clamped;
         end
     end
 

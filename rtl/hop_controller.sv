@@ -111,6 +111,21 @@ module hop_controller (
 
     // ENABLE
     logic hopping_now;
+    logic srst_held;
+    logic clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
 
     assign hopping_now = enable & pattern_valid & ~init_busy;
     assign hopping = hopping_now;
@@ -126,25 +141,43 @@ module hop_controller (
     logic        pattern_good;
     logic        pattern_seen01;
     logic        pattern_seen10;
+    logic        pattern_data_enable;
+    logic        pattern_data_clk;
 
     assign pattern_trigger = write_strobe & (write_index == PATTERN_READ_INDEX) & hopping_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_index <= '0;
-            pattern_data <= '0;
         end else if (srst || !hopping_now) begin
             pattern_index <= '0;
+        end else if (pattern_trigger) begin
+            if ({1'b0, pattern_index} + 10'd1 >= pattern_len)
+                pattern_index <= '0;
+            else
+                pattern_index <= pattern_index + 9'd1;
+        end
+    end
+
+    // pattern_data keeps its last word when hopping stops instead of being cleared. It is
+    // read only in the cycle after a load, so the old word is never used.
+    assign pattern_data_enable = pattern_stage[2] | clear_start;
+
+    clock_gate u_pattern_data_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (pattern_data_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (pattern_data_clk)
+    );
+
+    always_ff @(posedge pattern_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pattern_data <= '0;
+        end else if (srst || !hopping_now) begin
             pattern_data <= '0;
         end else begin
-            if (pattern_trigger) begin
-                if ({1'b0, pattern_index} + 10'd1 >= pattern_len)
-                    pattern_index <= '0;
-                else
-                    pattern_index <= pattern_index + 9'd1;
-            end
-            if (pattern_stage[2])
-                pattern_data <= {pattern_dout[10:8], pattern_dout[6:0]};
+            pattern_data <= {pattern_dout[10:8], pattern_dout[6:0]};
         end
     end
 
@@ -179,16 +212,42 @@ module hop_controller (
     logic       host_pattern_busy;
     logic       host_pattern_write_q;
     logic [2:0] host_pattern_stage;
+    logic       pattern_port_enable;
+    logic       pattern_port_clk;
 
     assign host_pattern_grant = host_pattern_req & ~host_pattern_busy & ~pattern_trigger;
+
+    // The hop read comes only with write_strobe and the host access only with its request.
+    assign pattern_port_enable = write_strobe | host_pattern_req | clear_start;
+
+    clock_gate u_pattern_port_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (pattern_port_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (pattern_port_clk)
+    );
+
+    always_ff @(posedge pattern_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pattern_addr <= '0;
+            pattern_din <= '0;
+        end else if (srst) begin
+            pattern_addr <= '0;
+            pattern_din <= '0;
+        end else if (pattern_trigger) begin
+            pattern_addr <= pattern_index;
+        end else if (host_pattern_grant) begin
+            pattern_addr <= host_pattern_addr;
+            pattern_din <= pack_host_half(host_pattern_wdata, parity_invert);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_men <= 1'b0;
             pattern_wen <= 1'b0;
             pattern_ren <= 1'b0;
-            pattern_addr <= '0;
-            pattern_din <= '0;
             pattern_stage <= '0;
             host_pattern_busy <= 1'b0;
             host_pattern_write_q <= 1'b0;
@@ -197,8 +256,6 @@ module hop_controller (
             pattern_men <= 1'b0;
             pattern_wen <= 1'b0;
             pattern_ren <= 1'b0;
-            pattern_addr <= '0;
-            pattern_din <= '0;
             pattern_stage <= '0;
             host_pattern_busy <= 1'b0;
             host_pattern_write_q <= 1'b0;
@@ -207,13 +264,6 @@ module hop_controller (
             pattern_men <= pattern_trigger | host_pattern_grant;
             pattern_wen <= host_pattern_grant & host_pattern_we;
             pattern_ren <= pattern_trigger | (host_pattern_grant & ~host_pattern_we);
-            if (pattern_trigger) begin
-                pattern_addr <= pattern_index;
-            end else if (host_pattern_grant) begin
-                pattern_addr <= host_pattern_addr;
-                pattern_din <= pack_host_half(host_pattern_wdata, parity_invert);
-            end
-
             pattern_stage <= {pattern_stage[1:0], pattern_trigger};
             host_pattern_stage <= {host_pattern_stage[1:0], host_pattern_grant};
             if (host_pattern_grant) begin
@@ -234,6 +284,8 @@ module hop_controller (
     logic       next_good;
     logic [7:0] next_index;
     logic [1:0] next_gain;
+    logic       next_enable;
+    logic       next_clk;
     logic       synth_start;
 
     assign synth_start = pattern_checked & pattern_good & hopping_now;
@@ -242,33 +294,54 @@ module hop_controller (
         if (!rst_n) begin
             next_planned <= 1'b0;
             next_good <= 1'b0;
-            next_index <= '0;
-            next_gain <= '0;
         end else if (srst || !hopping_now) begin
             next_planned <= 1'b0;
             next_good <= 1'b0;
-            next_index <= '0;
-            next_gain <= '0;
         end else if (pattern_checked) begin
             next_planned <= 1'b1;
             next_good <= pattern_good;
-            next_index <= pattern_data[7:0];
-            next_gain <= pattern_data[9:8];
         end else if (slot_start) begin
             next_planned <= 1'b0;
         end
     end
 
+    // next_index and next_gain keep their values when hopping stops instead of being
+    // cleared. They are read only while next_planned is set, and are loaded with it.
+    assign next_enable = pattern_checked | clear_start;
+
+    clock_gate u_next_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (next_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_index <= '0;
+            next_gain <= '0;
+        end else if (srst || !hopping_now) begin
+            next_index <= '0;
+            next_gain <= '0;
+        end else begin
+            next_index <= pattern_data[7:0];
+            next_gain <= pattern_data[9:8];
+        end
+    end
+
     synth_serial u_synth_serial (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .srst     (srst),
-        .strobe8  (strobe8),
-        .start    (synth_start),
-        .word     ({syn_high, pattern_data[7:0]}),
-        .syn_clk  (syn_clk),
-        .syn_data (syn_data),
-        .syn_le   (syn_le)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .srst         (srst),
+        .strobe8      (strobe8),
+        .start        (synth_start),
+        .start_window (pattern_checked),
+        .word         ({syn_high, pattern_data[7:0]}),
+        .syn_clk      (syn_clk),
+        .syn_data     (syn_data),
+        .syn_le       (syn_le)
     );
 
     // SLOT BOUNDARY
@@ -278,29 +351,54 @@ module hop_controller (
     logic slot_rx;
     logic retune_pending;
     logic [1:0] slot_gain;
+    logic slot_enable;
+    logic slot_clk;
 
     assign slot_begins = slot_start & next_planned & hopping_now;
     assign load_request = slot_begins & next_good;
+
+    // SLOT NUMBER AND INDEX
+    assign slot_enable = slot_start | clear_start;
+
+    clock_gate u_slot_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (slot_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_index <= '0;
+            slot_number <= '0;
+            slot_gain <= '0;
+        end else if (srst) begin
+            slot_index <= '0;
+            slot_number <= '0;
+            slot_gain <= '0;
+        end else if (slot_begins) begin
+            slot_number <= first_slot ? 16'd0 : slot_number + 16'd1;
+            if (next_good) begin
+                slot_index <= next_index;
+                slot_gain <= next_gain;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_active <= 1'b0;
             slot_void <= 1'b0;
-            slot_index <= '0;
-            slot_number <= '0;
             first_slot <= 1'b1;
             slot_rx <= 1'b0;
-            slot_gain <= '0;
             retune_pending <= 1'b0;
             pattern_error <= 1'b0;
         end else if (srst) begin
             slot_active <= 1'b0;
             slot_void <= 1'b0;
-            slot_index <= '0;
-            slot_number <= '0;
             first_slot <= 1'b1;
             slot_rx <= 1'b0;
-            slot_gain <= '0;
             retune_pending <= 1'b0;
             pattern_error <= 1'b0;
         end else begin
@@ -311,14 +409,9 @@ module hop_controller (
 
             if (slot_begins) begin
                 first_slot <= 1'b0;
-                slot_number <= first_slot ? 16'd0 : slot_number + 16'd1;
                 slot_active <= next_good;
                 slot_void <= ~next_good;
                 slot_rx <= next_good;
-                if (next_good) begin
-                    slot_index <= next_index;
-                    slot_gain <= next_gain;
-                end
             end else if (slot_start) begin
                 slot_active <= 1'b0;
                 slot_void <= 1'b0;
@@ -371,15 +464,27 @@ module hop_controller (
     logic        timing_seen01;
     logic        timing_seen10;
     logic        state_good;
+    logic        load_enable;
+    logic        load_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign load_enable = load_data_valid | clear_start;
+
+    clock_gate u_load_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (load_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (load_clk)
+    );
+
+    always_ff @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
             load_freq <= '0;
             load_mu <= '0;
         end else if (srst) begin
             load_freq <= '0;
             load_mu <= '0;
-        end else if (load_data_valid) begin
+        end else begin
             load_freq <= {carrier_dout[26:24], carrier_dout[22:16], carrier_dout[14:8], carrier_dout[6:0]};
             load_mu <= {timing_dout[8], timing_dout[6:0]};
         end
@@ -455,27 +560,35 @@ module hop_controller (
     logic        init_grant;
     logic [7:0]  init_index;
     logic [63:0] init_word;
+    logic        state_port_enable;
 
     // A write-back in a void slot is acknowledged and dropped.
     assign writeback_request = wb_req & ~slot_void;
     assign wb_done = writeback_grant | (wb_req & slot_void);
 
+    // A hop load comes only with slot_start, and every other request is a flop held until
+    // it is served.
+    assign state_port_enable = slot_start | wb_req | init_request | host_state_req | clear_start;
+
     state_init u_state_init (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .srst    (srst),
-        .restart (mbist_done),
-        .grant   (init_grant),
-        .request (init_request),
-        .index   (init_index),
-        .word    (init_word),
-        .busy    (init_busy)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_enable (scan_enable),
+        .srst        (srst),
+        .restart     (mbist_done),
+        .grant       (init_grant),
+        .request     (init_request),
+        .index       (init_index),
+        .word        (init_word),
+        .busy        (init_busy)
     );
 
     state_arbiter u_state_arbiter (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_enable       (scan_enable),
         .srst              (srst),
+        .port_enable       (state_port_enable),
         .load_request      (load_request),
         .load_index        (next_index),
         .state_read_strobe (state_read_strobe),

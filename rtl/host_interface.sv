@@ -97,6 +97,7 @@ module host_interface (
     spi_slave u_spi_slave (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
         .spi_mosi     (spi_mosi),
@@ -115,6 +116,7 @@ module host_interface (
     host_registers u_host_registers (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_enable        (scan_enable),
         .strobe8            (strobe8),
         .access_req         (access_req),
         .access_write       (access_write),

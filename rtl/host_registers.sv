@@ -2,6 +2,7 @@
 module host_registers (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     input  logic         strobe8,
 
     // SPI ACCESS
@@ -128,6 +129,7 @@ module host_registers (
     logic [15:0] register_value;
     logic        symbol_half;
     logic        ram_wait;
+    logic        access_clk;
 
     assign start = access_req & ~serving;
     assign region_register = access_addr[15:6] == 10'h000;
@@ -165,7 +167,17 @@ module host_registers (
     // ACCESS SEQUENCE
     // A RAM access waits for its port; busy rising meanwhile (MBIST or the init sweep)
     // ends it with read data 0, since the port behind it is then held or taken.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // access_req is held until the cycle of access_ack, so it covers every change here,
+    // the fall of access_ack included.
+    clock_gate u_access_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (access_req),
+        .scan_enable(scan_enable),
+        .gated_clk  (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             serving <= 1'b0;
             ram_wait <= 1'b0;
@@ -246,6 +258,10 @@ module host_registers (
     // CONTROL REGISTERS
     // The end of an MBIST run wins over a host write in the same cycle.
     logic statistics_clear;
+    logic write_enable;
+    logic config_enable;
+    logic config_clk;
+    logic uw_clk;
 
     assign statistics_clear = register_write & (register_index == REG_CTRL) & access_wdata[2];
 
@@ -254,18 +270,8 @@ module host_registers (
             enable <= 1'b0;
             parity_invert <= 1'b0;
             pattern_valid <= 1'b0;
-            pattern_len <= '0;
-            syn_high <= '0;
-            bin_step <= 16'h0200;
-            detect_threshold <= 16'h0400;
-            kp_shift <= 4'd3;
-            ki_shift <= 4'd9;
-            soft_shift <= 4'd5;
-            irq_mask <= '0;
             bank_release <= '0;
             checker_clear <= '0;
-            for (int w = 0; w < 8; w++)
-                uw_word[w] <= '0;
         end else begin
             bank_release <= '0;
             checker_clear <= '0;
@@ -276,22 +282,9 @@ module host_registers (
                         enable <= access_wdata[0];
                         parity_invert <= access_wdata[1];
                     end
-                    REG_PATTERN_LEN: begin
-                        pattern_len <= access_wdata[9:0];
-                        pattern_valid <= access_wdata != 16'd0 && access_wdata <= 16'd512;
-                    end
-                    REG_SYN_HIGH: syn_high <= access_wdata;
-                    REG_BIN_STEP: bin_step <= access_wdata;
-                    REG_DETECT_THRESHOLD: detect_threshold <= access_wdata;
-                    REG_LOOP_GAIN: begin
-                        kp_shift <= access_wdata[3:0];
-                        ki_shift <= access_wdata[7:4];
-                        soft_shift <= access_wdata[11:8];
-                    end
-                    REG_IRQ_MASK: irq_mask <= access_wdata[5:0];
+                    REG_PATTERN_LEN: pattern_valid <= access_wdata != 16'd0 && access_wdata <= 16'd512;
                     REG_SYMBOL_ACK: bank_release <= access_wdata[0] ? 2'b10 : 2'b01;
                     REG_CHECKER: checker_clear <= access_wdata[11:6];
-                    6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27: uw_word[register_index[2:0]] <= access_wdata;
                     default: begin
                     end
                 endcase
@@ -304,11 +297,76 @@ module host_registers (
         end
     end
 
+    // CONFIGURATION AND UNIQUE WORD
+    // These are written only by the host, so their clocks run only during an SPI access.
+    // The configuration gate also opens while init_busy is high, which it is through every
+    // reset. Its reset values are not all zero, and a simulation that starts with rst_n low
+    // gives no reset edge, so they are loaded by these clock edges instead.
+    assign write_enable = access_req & access_write;
+    assign config_enable = access_req | init_busy;
+
+    clock_gate u_config_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (config_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (config_clk)
+    );
+
+    clock_gate u_uw_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (write_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (uw_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pattern_len <= '0;
+            syn_high <= '0;
+            bin_step <= 16'h0200;
+            detect_threshold <= 16'h0400;
+            kp_shift <= 4'd3;
+            ki_shift <= 4'd9;
+            soft_shift <= 4'd5;
+            irq_mask <= '0;
+        end else if (register_write) begin
+            case (register_index)
+                REG_PATTERN_LEN: pattern_len <= access_wdata[9:0];
+                REG_SYN_HIGH: syn_high <= access_wdata;
+                REG_BIN_STEP: bin_step <= access_wdata;
+                REG_DETECT_THRESHOLD: detect_threshold <= access_wdata;
+                REG_LOOP_GAIN: begin
+                    kp_shift <= access_wdata[3:0];
+                    ki_shift <= access_wdata[7:4];
+                    soft_shift <= access_wdata[11:8];
+                end
+                REG_IRQ_MASK: irq_mask <= access_wdata[5:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge uw_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int w = 0; w < 8; w++)
+                uw_word[w] <= '0;
+        end else if (register_write && register_index[5:3] == 3'b100) begin
+            uw_word[register_index[2:0]] <= access_wdata;
+        end
+    end
+
     // INTERRUPT SOURCES AND STATISTICS
     // A source event wins over a write-one-to-clear of its bit in the same cycle. Error
     // events are masked while MBIST holds the units in reset.
     logic [5:0] irq_events;
     logic [5:0] irq_clear;
+    logic       pattern_error_enable;
+    logic       pattern_error_clk;
+    logic       slip_enable;
+    logic       slip_clk;
 
     assign irq_events = {mbist_done, state_error & ~mbist_active, pattern_error & ~mbist_active,
                          overflow_event, bank_ready};
@@ -317,46 +375,89 @@ module host_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_status <= '0;
-            pattern_error_slot <= '0;
             state_error_slot <= '0;
-            slip_count <= '0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_events;
 
-            if (statistics_clear) begin
-                pattern_error_slot <= '0;
+            if (statistics_clear)
                 state_error_slot <= '0;
-                slip_count <= '0;
-            end else begin
-                if (pattern_error && !mbist_active)
-                    pattern_error_slot <= slot_number;
-                if (state_error && !mbist_active)
-                    state_error_slot <= slot_number;
-                if (slip_drop && !slip_repeat)
-                    slip_count <= slip_count + 16'd1;
-                else if (slip_repeat && !slip_drop)
-                    slip_count <= slip_count - 16'd1;
-            end
+            else if (state_error && !mbist_active)
+                state_error_slot <= slot_number;
+        end
+    end
+
+    assign pattern_error_enable = write_enable | pattern_error;
+
+    clock_gate u_pattern_error_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (pattern_error_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (pattern_error_clk)
+    );
+
+    always_ff @(posedge pattern_error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pattern_error_slot <= '0;
+        end else if (statistics_clear) begin
+            pattern_error_slot <= '0;
+        end else if (pattern_error && !mbist_active) begin
+            pattern_error_slot <= slot_number;
+        end
+    end
+
+    assign slip_enable = write_enable | slip_drop | slip_repeat;
+
+    clock_gate u_slip_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (slip_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (slip_clk)
+    );
+
+    always_ff @(posedge slip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slip_count <= '0;
+        end else if (statistics_clear) begin
+            slip_count <= '0;
+        end else if (slip_drop && !slip_repeat) begin
+            slip_count <= slip_count + 16'd1;
+        end else if (slip_repeat && !slip_drop) begin
+            slip_count <= slip_count - 16'd1;
         end
     end
 
     // OVERFLOW LEVEL AND SEARCH RESULT
     // An overflow in the cycle of a SYMBOL_ACK write leaves the level set.
     logic symbol_ack_write;
+    logic result_clk;
 
     assign symbol_ack_write = register_write & (register_index == REG_SYMBOL_ACK);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow <= 1'b0;
+        end else if (overflow_event) begin
+            overflow <= 1'b1;
+        end else if (symbol_ack_write) begin
+            overflow <= 1'b0;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (search_done),
+        .scan_enable(scan_enable),
+        .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             last_result <= '0;
         end else begin
-            if (overflow_event)
-                overflow <= 1'b1;
-            else if (symbol_ack_write)
-                overflow <= 1'b0;
-            if (search_done)
-                last_result <= search_result;
+            last_result <= search_result;
         end
     end
 

@@ -93,6 +93,7 @@ module input_stage (
         .clk            (clk),
         .rst_n          (rst_n),
         .srst           (srst),
+        .scan_enable    (scan_enable),
         .load           (nco_load),
         .load_frequency (nco_freq),
         .in_valid       (fifo_valid),
@@ -108,6 +109,7 @@ module input_stage (
         .clk         (clk),
         .rst_n       (rst_n),
         .srst        (srst),
+        .scan_enable (scan_enable),
         .in_valid    (tagged_valid),
         .phase_index (tagged_index),
         .in_i        (tagged_i),
@@ -119,27 +121,29 @@ module input_stage (
 
     // DECIMATION 20 TO 10 TO 5 MSPS
     halfband_decimator u_halfband_first (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .srst      (srst),
-        .in_valid  (rotated_valid),
-        .in_i      (rotated_i),
-        .in_q      (rotated_q),
-        .out_valid (half_valid),
-        .out_i     (half_i),
-        .out_q     (half_q)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .srst        (srst),
+        .scan_enable (scan_enable),
+        .in_valid    (rotated_valid),
+        .in_i        (rotated_i),
+        .in_q        (rotated_q),
+        .out_valid   (half_valid),
+        .out_i       (half_i),
+        .out_q       (half_q)
     );
 
     halfband_decimator u_halfband_second (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .srst      (srst),
-        .in_valid  (half_valid),
-        .in_i      (half_i),
-        .in_q      (half_q),
-        .out_valid (sample_valid),
-        .out_i     (sample_i),
-        .out_q     (sample_q)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .srst        (srst),
+        .scan_enable (scan_enable),
+        .in_valid    (half_valid),
+        .in_i        (half_i),
+        .in_q        (half_q),
+        .out_valid   (sample_valid),
+        .out_i       (sample_i),
+        .out_q       (sample_q)
     );
 
     // SAMPLE BANK WRITES
@@ -147,6 +151,7 @@ module input_stage (
         .clk          (clk),
         .rst_n        (rst_n),
         .srst         (srst),
+        .scan_enable  (scan_enable),
         .sample_valid (sample_valid),
         .sample_i     (sample_i),
         .sample_q     (sample_q),

@@ -96,6 +96,8 @@ module mbist_controller (
 
     logic [2:0]       check_pipe;
     logic [2:0]       expect_pipe;
+    logic             controller_enable;
+    logic             controller_clk;
     logic [PORTS-1:0] read_ones;
     logic [PORTS-1:0] read_zeros;
     logic             selected_ones;
@@ -132,6 +134,21 @@ module mbist_controller (
         end
     end
 
+    // CLOCK GATE
+    // The synchronizer, flush and armed stay on clk, so that a run request is seen while
+    // the gate is closed. The run starts from run_synced, mbist_active covers PREPARE to
+    // FINISH, and mbist_done the IDLE cycle after FINISH that clears aborting, wait_count
+    // and the port strobes. By then check_pipe has emptied and expect_pipe has settled.
+    assign controller_enable = run_synced | mbist_active | mbist_done;
+
+    clock_gate u_controller_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (controller_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (controller_clk)
+    );
+
     // MARCH ELEMENTS
     // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
     assign last_address = (|port_select[5:4]) ? LAST_ADDRESS_256 : LAST_ADDRESS_512;
@@ -149,7 +166,7 @@ module mbist_controller (
     assign bist_enable = (state == ENABLE) || (state == MARCH) || (state == DISABLE && wait_count == 2'd0);
 
     // SEQUENCER
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             aborting <= 1'b0;
@@ -241,7 +258,7 @@ module mbist_controller (
     end
 
     // RUN STATUS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             mbist_active <= 1'b0;
             mbist_done <= 1'b0;
@@ -263,7 +280,7 @@ module mbist_controller (
 
     // PORT REGISTERS
     // Each macro port has its own output registers so they can be placed beside the macro.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             port_en <= '0;
             port_men <= '0;
@@ -283,7 +300,7 @@ module mbist_controller (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_bist_addr <= '0;
             state_bist_addr <= '0;
@@ -334,7 +351,7 @@ module mbist_controller (
 
     // READ CHECK
     // A read issued by the sequencer reaches the wrapper's read register three cycles later.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             check_pipe <= 3'b000;
             expect_pipe <= 3'b000;
@@ -365,7 +382,7 @@ module mbist_controller (
     assign selected_zeros = |(port_select & read_zeros);
     assign mismatch = check_pipe[2] && (expect_pipe[2] ? !selected_ones : !selected_zeros);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_fail <= 1'b0;
         end else if (state == IDLE && armed && run_synced) begin

@@ -52,6 +52,20 @@ module peak_search #(
 
     logic               gated_clk;
     logic               clock_enable;
+    logic               slot_enable;
+    logic               visit_enable;
+    logic               row_enable;
+    logic               best_enable;
+    logic               decision_enable;
+    logic               result_enable;
+    logic               length_enable;
+    logic               slot_clk;
+    logic               visit_clk;
+    logic               row_clk;
+    logic               best_clk;
+    logic               decision_clk;
+    logic               result_clk;
+    logic               length_clk;
     logic               active;
     logic [11:0]        search_count;   // cycles since the first read
 
@@ -108,16 +122,97 @@ module peak_search #(
     logic signed [7:0]  mu_limited;
     logic               write_back;
     logic [23:0]        new_freq;
+    logic               srst_held;
+    logic               clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
 
     // CLOCK GATE
-    // srst keeps the gate open so that the synchronous reset reaches every register.
-    assign clock_enable = srst || search_begin || active;
+    assign clock_enable = clear_start || search_begin || active;
 
     clock_gate u_clock_gate (
         .clk        (clk),
+        .reset_n    (rst_n),
         .enable     (clock_enable),
         .scan_enable(scan_enable),
         .gated_clk  (gated_clk)
+    );
+
+    // BANK GATES
+    // Each bank loads only on its own event, so it is clocked only then. The gates sit behind the unit gate.
+    assign slot_enable = search_begin || srst;
+    assign visit_enable = search_begin || scan_go || srst;
+    assign row_enable = visit_valid || srst;
+    assign best_enable = search_begin || visit_valid || srst;
+    assign decision_enable = settled || srst;
+    assign result_enable = decided || srst;
+    assign length_enable = wb_req || srst;
+
+    clock_gate u_slot_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (slot_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (slot_clk)
+    );
+
+    clock_gate u_visit_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (visit_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (visit_clk)
+    );
+
+    clock_gate u_row_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (row_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (row_clk)
+    );
+
+    clock_gate u_best_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (best_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (best_clk)
+    );
+
+    clock_gate u_decision_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (decision_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (decision_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (result_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (result_clk)
+    );
+
+    clock_gate u_length_gate (
+        .clk        (gated_clk),
+        .reset_n    (rst_n),
+        .enable     (length_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (length_clk)
     );
 
     // SEARCH STATE
@@ -142,26 +237,30 @@ module peak_search #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_count <= '0;
-            search_cycles <= '0;
         end else if (srst) begin
             search_count <= '0;
+        end else if (search_begin) begin
+            search_count <= 12'd1;
+        end else if (search_count != 12'hfff) begin
+            search_count <= search_count + 12'd1;
+        end
+    end
+
+    // The write-back may wait for its grant with wb_req high, so the load keeps its condition.
+    always_ff @(posedge length_clk or negedge rst_n) begin
+        if (!rst_n) begin
             search_cycles <= '0;
-        end else begin
-            if (search_begin) begin
-                search_count <= 12'd1;
-            end else if (search_count != 12'hfff) begin
-                search_count <= search_count + 12'd1;
-            end
-            if (search_writeback) begin
-                search_cycles <= search_count;
-            end
+        end else if (srst) begin
+            search_cycles <= '0;
+        end else if (search_writeback) begin
+            search_cycles <= search_count;
         end
     end
 
     // SLOT STATE
     // The slot's state is held from the first read, because the hop controller loads the next slot's state
     // before the demodulator takes this result.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             old_freq <= '0;
             old_mu <= '0;
@@ -176,7 +275,7 @@ module peak_search #(
             result_index <= '0;
             result_slot_number <= '0;
             result_state_reset <= 1'b0;
-        end else if (search_begin) begin
+        end else begin
             old_freq <= state_freq;
             old_mu <= state_mu;
             void_slot <= slot_void;
@@ -200,7 +299,7 @@ module peak_search #(
         end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge visit_clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_run <= 1'b0;
             scan_lane <= '0;
@@ -216,7 +315,7 @@ module peak_search #(
             scan_lane <= '0;
             scan_bin <= '0;
             scan_offset <= '0;
-        end else if (scan_go) begin
+        end else begin
             scan_run <= !scan_end;
             scan_lane <= scan_end ? 4'd0 : scan_lane + 4'd1;
             scan_bin <= scan_bin + 4'd1;
@@ -229,18 +328,26 @@ module peak_search #(
         if (!rst_n) begin
             visit_valid <= 1'b0;
             visit_last <= 1'b0;
+        end else if (srst) begin
+            visit_valid <= 1'b0;
+            visit_last <= 1'b0;
+        end else begin
+            visit_valid <= scan_go;
+            visit_last <= scan_go && (scan_bin == 4'd15) && (scan_offset == 4'd8);
+        end
+    end
+
+    // The visit is read only with visit_valid, so between scans it holds a stale position and magnitude.
+    always_ff @(posedge visit_clk or negedge rst_n) begin
+        if (!rst_n) begin
             visit_magnitude <= '0;
             visit_bin <= '0;
             visit_offset <= '0;
         end else if (srst) begin
-            visit_valid <= 1'b0;
-            visit_last <= 1'b0;
             visit_magnitude <= '0;
             visit_bin <= '0;
             visit_offset <= '0;
         end else begin
-            visit_valid <= scan_go;
-            visit_last <= scan_go && (scan_bin == 4'd15) && (scan_offset == 4'd8);
             visit_magnitude <= scan_magnitude;
             visit_bin <= scan_bin;
             visit_offset <= scan_offset;
@@ -248,7 +355,7 @@ module peak_search #(
     end
 
     // ROW OF MAGNITUDES
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 row[i] <= '0;
@@ -257,7 +364,7 @@ module peak_search #(
             for (int i = 0; i < 16; i++) begin
                 row[i] <= '0;
             end
-        end else if (visit_valid) begin
+        end else begin
             row[0] <= visit_magnitude;
             for (int i = 1; i < 16; i++) begin
                 row[i] <= row[i-1];
@@ -272,7 +379,9 @@ module peak_search #(
     assign right_match = visit_valid && (visit_offset == best_offset) && (visit_bin == best_bin + 4'd1);
     assign down_match = visit_valid && (visit_offset == best_offset + 4'd1) && (visit_bin == best_bin);
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // The best and its neighbours change only on a search start or a visit, but not on every visit, so the
+    // loads keep their conditions.
+    always_ff @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_magnitude <= '0;
             best_bin <= '0;
@@ -332,6 +441,20 @@ module peak_search #(
         if (!rst_n) begin
             settled <= 1'b0;
             decided <= 1'b0;
+        end else if (srst) begin
+            settled <= 1'b0;
+            decided <= 1'b0;
+        end else if (settled) begin
+            settled <= 1'b0;
+            decided <= 1'b1;
+        end else begin
+            settled <= visit_last;
+            decided <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge decision_clk or negedge rst_n) begin
+        if (!rst_n) begin
             mu_increase <= 1'b0;
             mu_decrease <= 1'b0;
             dq_plus <= 1'b0;
@@ -339,26 +462,19 @@ module peak_search #(
             result_detected <= 1'b0;
             bin_product <= '0;
         end else if (srst) begin
-            settled <= 1'b0;
-            decided <= 1'b0;
             mu_increase <= 1'b0;
             mu_decrease <= 1'b0;
             dq_plus <= 1'b0;
             dq_minus <= 1'b0;
             result_detected <= 1'b0;
             bin_product <= '0;
-        end else if (settled) begin
-            settled <= 1'b0;
-            decided <= 1'b1;
+        end else begin
             mu_increase <= (down_wide - up_wide) > quarter_wide;
             mu_decrease <= (up_wide - down_wide) > quarter_wide;
             dq_plus <= (right_wide - left_wide) > quarter_wide;
             dq_minus <= (left_wide - right_wide) > quarter_wide;
             result_detected <= best_magnitude[16:1] >= detect_threshold;
             bin_product <= frequency_product;
-        end else begin
-            settled <= visit_last;
-            decided <= 1'b0;
         end
     end
 
@@ -371,24 +487,31 @@ module peak_search #(
     assign mu_limited = (mu_sum > 9'sd127) ? 8'sd127 : ((mu_sum < -9'sd128) ? -8'sd128 : 8'(mu_sum));
     assign write_back = result_detected && !void_slot;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             new_freq <= '0;
             result_mu_new <= '0;
+        end else if (srst) begin
+            new_freq <= '0;
+            result_mu_new <= '0;
+        end else begin
+            new_freq <= old_freq + {frequency_offset, 4'b0000};
+            result_mu_new <= mu_limited;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
             wb_req <= 1'b0;
             search_done <= 1'b0;
             slip_drop <= 1'b0;
             slip_repeat <= 1'b0;
         end else if (srst) begin
-            new_freq <= '0;
-            result_mu_new <= '0;
             wb_req <= 1'b0;
             search_done <= 1'b0;
             slip_drop <= 1'b0;
             slip_repeat <= 1'b0;
         end else if (decided) begin
-            new_freq <= old_freq + {frequency_offset, 4'b0000};
-            result_mu_new <= mu_limited;
             wb_req <= write_back;
             search_done <= 1'b1;
             slip_drop <= write_back && (best_offset > 4'd4);

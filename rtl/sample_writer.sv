@@ -3,6 +3,7 @@ module sample_writer (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              srst,
+    input  logic              scan_enable,
     input  logic              sample_valid,
     input  logic signed [8:0] sample_i,
     input  logic signed [8:0] sample_q,
@@ -43,6 +44,10 @@ module sample_writer (
     logic        write_now;
     logic [31:0] word;
     logic [31:0] held_word;
+    logic        write_enable;
+    logic        write_clk;
+    logic        srst_held;
+    logic        clear_start;
 
     assign at_slip_index = (next_index == SLIP_INDEX);
     assign drop_now = sample_valid & at_slip_index & armed_drop;
@@ -50,23 +55,54 @@ module sample_writer (
     assign write_now = (sample_valid & ~drop_now) | repeat_second;
     assign word = {{7{sample_i[8]}}, sample_i, {7{sample_q[8]}}, sample_q};
 
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // CLOCK GATE
+    // The write position and the port A word change only with a sample or the second
+    // write of a repeated one.
+    assign write_enable = clear_start | sample_valid | repeat_second;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (write_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (write_clk)
+    );
+
     // WRITE POSITION
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_bank <= 1'b0;
-            next_index <= '0;
             repeat_second <= 1'b0;
         end else if (srst) begin
-            next_bank <= 1'b0;
-            next_index <= '0;
             repeat_second <= 1'b0;
         end else begin
             repeat_second <= repeat_now;
-            if (write_now) begin
-                next_index <= next_index + 1'b1;
-                if (next_index == 9'd511) begin
-                    next_bank <= ~next_bank;
-                end
+        end
+    end
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_bank <= 1'b0;
+            next_index <= '0;
+        end else if (srst) begin
+            next_bank <= 1'b0;
+            next_index <= '0;
+        end else if (write_now) begin
+            next_index <= next_index + 1'b1;
+            if (next_index == 9'd511) begin
+                next_bank <= ~next_bank;
             end
         end
     end
@@ -126,22 +162,29 @@ module sample_writer (
             bank1_a_men <= 1'b0;
             write_strobe <= 1'b0;
             slot_start <= 1'b0;
-            write_index <= '0;
-            write_bank <= 1'b0;
-            held_word <= '0;
         end else if (srst) begin
             bank0_a_men <= 1'b0;
             bank1_a_men <= 1'b0;
             write_strobe <= 1'b0;
             slot_start <= 1'b0;
-            write_index <= '0;
-            write_bank <= 1'b0;
-            held_word <= '0;
         end else begin
             bank0_a_men <= write_now & ~next_bank;
             bank1_a_men <= write_now & next_bank;
             write_strobe <= write_now;
             slot_start <= write_now & (next_index == 9'd0);
+        end
+    end
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= '0;
+            write_bank <= 1'b0;
+            held_word <= '0;
+        end else if (srst) begin
+            write_index <= '0;
+            write_bank <= 1'b0;
+            held_word <= '0;
+        end else begin
             if (write_now) begin
                 write_index <= next_index;
                 write_bank <= next_bank;

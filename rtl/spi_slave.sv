@@ -2,6 +2,7 @@
 module spi_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        spi_sck,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
@@ -44,11 +45,27 @@ module spi_slave (
     logic sck_rise;
     logic sck_fall;
     logic [2:0] phase;
+    logic frame_enable;
+    logic frame_clk;
 
     assign in_frame = (phase != PHASE_IDLE) & ~cs_n_sync;
     assign frame_start = cs_n_last & ~cs_n_sync;
     assign sck_rise = in_frame & sck_sync & ~sck_last;
     assign sck_fall = in_frame & ~sck_sync & sck_last;
+
+    // FRAME CLOCK GATE
+    // The frame, request and MISO registers move only in a cycle that sees a synchronized
+    // edge of SCK or CS_N. While CS_N stays high they hold the idle values that its rising
+    // edge set.
+    assign frame_enable = (sck_sync ^ sck_last) | (cs_n_sync ^ cs_n_last);
+
+    clock_gate u_frame_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (frame_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (frame_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,19 +88,30 @@ module spi_slave (
     logic [15:0] read_word;
     logic        issue_read;
     logic        issue_write;
+    logic        read_clk;
 
     assign received_word = {receive, mosi_sync};
     assign issue_read = (sck_rise && phase == PHASE_ADDRESS && bit_count == 4'd15 && read_frame)
                       || (sck_fall && load_pending);
     assign issue_write = sck_rise && phase == PHASE_DATA && bit_count == 4'd15 && !read_frame;
 
+    // busy can rise in any cycle of a frame, so refused stays on clk.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refused <= 1'b0;
+        end else if (frame_start) begin
+            refused <= busy;
+        end else if (busy && in_frame) begin
+            refused <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PHASE_IDLE;
             bit_count <= '0;
             receive <= '0;
             read_frame <= 1'b0;
-            refused <= 1'b0;
             load_pending <= 1'b0;
             next_addr <= '0;
         end else if (cs_n_sync) begin
@@ -93,12 +121,8 @@ module spi_slave (
         end else if (frame_start) begin
             phase <= PHASE_COMMAND;
             bit_count <= '0;
-            refused <= busy;
             load_pending <= 1'b0;
         end else begin
-            if (busy && phase != PHASE_IDLE)
-                refused <= 1'b1;
-
             if (sck_rise) begin
                 receive <= received_word[14:0];
                 bit_count <= bit_count + 4'd1;
@@ -157,27 +181,42 @@ module spi_slave (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_req <= 1'b0;
+        end else if ((issue_read || issue_write) && !refused && !busy) begin
+            access_req <= 1'b1;
+        end else if (access_ack) begin
+            access_req <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_addr <= '0;
             access_wdata <= '0;
-            read_word <= '0;
-        end else begin
-            if (access_ack) begin
-                access_req <= 1'b0;
-                if (!access_write)
-                    read_word <= access_rdata;
-            end
+        end else if (issue_read && !refused && !busy) begin
+            access_write <= 1'b0;
+            access_addr <= (phase == PHASE_ADDRESS) ? received_word : next_addr;
+        end else if (issue_write && !refused && !busy) begin
+            access_write <= 1'b1;
+            access_addr <= next_addr;
+            access_wdata <= received_word;
+        end
+    end
 
-            if (issue_read && !refused && !busy) begin
-                access_req <= 1'b1;
-                access_write <= 1'b0;
-                access_addr <= (phase == PHASE_ADDRESS) ? received_word : next_addr;
-            end else if (issue_write && !refused && !busy) begin
-                access_req <= 1'b1;
-                access_write <= 1'b1;
-                access_addr <= next_addr;
-                access_wdata <= received_word;
-            end
+    // READ DATA
+    clock_gate u_read_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (access_ack),
+        .scan_enable(scan_enable),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= '0;
+        end else if (!access_write) begin
+            read_word <= access_rdata;
         end
     end
 
@@ -188,7 +227,7 @@ module spi_slave (
 
     assign spi_miso = transmit[15];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             transmit <= '0;
         end else if (frame_start) begin

@@ -24,6 +24,8 @@ module sram_1p_256x64 (
 );
 
     logic [63:0] macro_dout;
+    logic        dout_enable;    // macro read at the last edge
+    logic        dout_clk;
 
     // MACRO
     // Both clock pins share clk because the macro's read timing is characterized from the functional clock only.
@@ -48,7 +50,25 @@ module sram_1p_256x64 (
     );
 
     // READ REGISTER
+    // The macro output changes only at a read and holds until the next, so the register
+    // is clocked only in the cycle after a functional or BIST read.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dout_enable <= 1'b0;
+        end else begin
+            dout_enable <= bist_en ? (bist_men & bist_ren) : (men & ren);
+        end
+    end
+
+    clock_gate u_dout_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (dout_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk or negedge rst_n) begin
         if (!rst_n) begin
             dout <= '0;
         end else begin

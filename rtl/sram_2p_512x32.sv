@@ -39,6 +39,10 @@ module sram_2p_512x32 (
 
     logic [31:0] a_macro_dout;
     logic [31:0] b_macro_dout;
+    logic        a_dout_enable;    // port A read at the last edge
+    logic        b_dout_enable;    // port B read at the last edge
+    logic        a_dout_clk;
+    logic        b_dout_clk;
 
     // MACRO
     // Both clock pins share clk because the macro's read timing is characterized from the functional clock only.
@@ -80,12 +84,46 @@ module sram_2p_512x32 (
     );
 
     // READ REGISTERS
+    // Each macro output changes only at a read of its port and holds until the next, so
+    // each register is clocked only in the cycle after a functional or BIST read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            a_dout_enable <= 1'b0;
+            b_dout_enable <= 1'b0;
+        end else begin
+            a_dout_enable <= a_bist_en ? (a_bist_men & a_bist_ren) : (a_men & a_ren);
+            b_dout_enable <= b_bist_en ? (b_bist_men & b_bist_ren) : (b_men & b_ren);
+        end
+    end
+
+    clock_gate u_a_dout_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (a_dout_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (a_dout_clk)
+    );
+
+    clock_gate u_b_dout_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (b_dout_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (b_dout_clk)
+    );
+
+    always_ff @(posedge a_dout_clk or negedge rst_n) begin
+        if (!rst_n) begin
             a_dout <= '0;
-            b_dout <= '0;
         end else begin
             a_dout <= a_macro_dout;
+        end
+    end
+
+    always_ff @(posedge b_dout_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_dout <= '0;
+        end else begin
             b_dout <= b_macro_dout;
         end
     end

@@ -2,7 +2,9 @@
 module state_arbiter (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        srst,
+    input  logic        port_enable,         // high in every cycle that can carry a request or srst
 
     // HOP LOAD (both RAMs, never waits)
     input  logic        load_request,
@@ -61,6 +63,8 @@ module state_arbiter (
     logic [1:0]  load_stage;
     logic [63:0] host_mask;
     logic [63:0] host_word;
+    logic        carrier_clk;
+    logic        timing_clk;
 
     // GRANTS
     assign writeback_grant = writeback_request & ~load_request;
@@ -70,34 +74,22 @@ module state_arbiter (
     assign host_mask = {16'hffff, 48'd0} >> {host_half, 4'd0};
     assign host_word = {4{host_wdata}};
 
-    // RAM PORT REGISTERS
+    // RAM PORT STROBES
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier_men <= 1'b0;
             carrier_wen <= 1'b0;
             carrier_ren <= 1'b0;
-            carrier_addr <= '0;
-            carrier_din <= '0;
-            carrier_bm <= '0;
             timing_men <= 1'b0;
             timing_wen <= 1'b0;
             timing_ren <= 1'b0;
-            timing_addr <= '0;
-            timing_din <= '0;
-            timing_bm <= '0;
         end else if (srst) begin
             carrier_men <= 1'b0;
             carrier_wen <= 1'b0;
             carrier_ren <= 1'b0;
-            carrier_addr <= '0;
-            carrier_din <= '0;
-            carrier_bm <= '0;
             timing_men <= 1'b0;
             timing_wen <= 1'b0;
             timing_ren <= 1'b0;
-            timing_addr <= '0;
-            timing_din <= '0;
-            timing_bm <= '0;
         end else begin
             carrier_men <= 1'b0;
             carrier_wen <= 1'b0;
@@ -109,49 +101,95 @@ module state_arbiter (
             if (load_request) begin
                 carrier_men <= 1'b1;
                 carrier_ren <= 1'b1;
-                carrier_addr <= load_index;
                 timing_men <= 1'b1;
                 timing_ren <= 1'b1;
-                timing_addr <= load_index;
-            end else if (writeback_request) begin
+            end else if (writeback_request || init_request) begin
                 carrier_men <= 1'b1;
                 carrier_wen <= 1'b1;
-                carrier_addr <= writeback_index;
-                carrier_din <= writeback_carrier;
-                carrier_bm <= '1;
                 timing_men <= 1'b1;
                 timing_wen <= 1'b1;
-                timing_addr <= writeback_index;
-                timing_din <= writeback_timing;
-                timing_bm <= '1;
-            end else if (init_request) begin
-                carrier_men <= 1'b1;
-                carrier_wen <= 1'b1;
-                carrier_addr <= init_index;
-                carrier_din <= init_word;
-                carrier_bm <= '1;
-                timing_men <= 1'b1;
-                timing_wen <= 1'b1;
-                timing_addr <= init_index;
-                timing_din <= init_word;
-                timing_bm <= '1;
             end else if (host_grant) begin
                 if (host_timing) begin
                     timing_men <= 1'b1;
                     timing_wen <= host_write;
                     timing_ren <= ~host_write;
-                    timing_addr <= host_index;
-                    timing_din <= host_word;
-                    timing_bm <= host_mask;
                 end else begin
                     carrier_men <= 1'b1;
                     carrier_wen <= host_write;
                     carrier_ren <= ~host_write;
-                    carrier_addr <= host_index;
-                    carrier_din <= host_word;
-                    carrier_bm <= host_mask;
                 end
             end
+        end
+    end
+
+    // RAM PORT ADDRESS AND DATA
+    // Each RAM's address, data and mask registers hold between requests, which also keeps
+    // the macro inputs still.
+    clock_gate u_carrier_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (port_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (carrier_clk)
+    );
+
+    clock_gate u_timing_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (port_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (timing_clk)
+    );
+
+    always_ff @(posedge carrier_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_addr <= '0;
+            carrier_din <= '0;
+            carrier_bm <= '0;
+        end else if (srst) begin
+            carrier_addr <= '0;
+            carrier_din <= '0;
+            carrier_bm <= '0;
+        end else if (load_request) begin
+            carrier_addr <= load_index;
+        end else if (writeback_request) begin
+            carrier_addr <= writeback_index;
+            carrier_din <= writeback_carrier;
+            carrier_bm <= '1;
+        end else if (init_request) begin
+            carrier_addr <= init_index;
+            carrier_din <= init_word;
+            carrier_bm <= '1;
+        end else if (host_grant && !host_timing) begin
+            carrier_addr <= host_index;
+            carrier_din <= host_word;
+            carrier_bm <= host_mask;
+        end
+    end
+
+    always_ff @(posedge timing_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timing_addr <= '0;
+            timing_din <= '0;
+            timing_bm <= '0;
+        end else if (srst) begin
+            timing_addr <= '0;
+            timing_din <= '0;
+            timing_bm <= '0;
+        end else if (load_request) begin
+            timing_addr <= load_index;
+        end else if (writeback_request) begin
+            timing_addr <= writeback_index;
+            timing_din <= writeback_timing;
+            timing_bm <= '1;
+        end else if (init_request) begin
+            timing_addr <= init_index;
+            timing_din <= init_word;
+            timing_bm <= '1;
+        end else if (host_grant && host_timing) begin
+            timing_addr <= host_index;
+            timing_din <= host_word;
+            timing_bm <= host_mask;
         end
     end
 

@@ -2,6 +2,7 @@
 module state_init (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        srst,
     input  logic        restart,    // end of an MBIST run
     input  logic        grant,
@@ -14,6 +15,23 @@ module state_init (
     logic pending;
     logic active;
     logic last_write;     // last entry at the RAM port in this cycle
+    logic index_enable;
+    logic index_clk;
+    logic srst_held;
+    logic clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
 
     // all data zero, each byte with its odd parity bit set
     assign word = {8{8'h80}};
@@ -27,7 +45,6 @@ module state_init (
             pending <= 1'b1;
             active <= 1'b0;
             last_write <= 1'b0;
-            index <= '0;
         end else begin
             last_write <= active && grant && index == 8'd255 && !srst;
 
@@ -38,15 +55,34 @@ module state_init (
 
             if (srst) begin
                 active <= 1'b0;
-                index <= '0;
             end else if (pending && !restart) begin
                 active <= 1'b1;
-                index <= '0;
-            end else if (active && grant) begin
-                index <= index + 8'd1;
-                if (index == 8'd255)
-                    active <= 1'b0;
+            end else if (active && grant && index == 8'd255) begin
+                active <= 1'b0;
             end
+        end
+    end
+
+    // ENTRY INDEX
+    assign index_enable = clear_start | pending | active;
+
+    clock_gate u_index_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (index_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index <= '0;
+        end else if (srst) begin
+            index <= '0;
+        end else if (pending && !restart) begin
+            index <= '0;
+        end else if (active && grant) begin
+            index <= index + 8'd1;
         end
     end
 

@@ -3,6 +3,7 @@ module symbol_writer (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        srst,
+    input  logic        scan_enable,
     input  logic        slot_begin,
     input  logic [31:0] header_word,
     input  logic        soft_valid,
@@ -42,26 +43,60 @@ module symbol_writer (
     logic        slot_done;
     logic [8:0]  next_base;
 
+    logic        slot_enable;
+    logic        slot_clk;
+    logic        packing_clk;
+    logic        srst_held;
+    logic        clear_start;
+
     assign bank_full = (slot_base == BANK_WORDS);
     assign switch_bank = slot_begin && bank_full && bank_free[~fill_bank];
     assign payload_write = soft_valid && !slot_dropped && (symbol_index[1:0] == 2'd3);
     assign slot_done = payload_write && (symbol_index == LAST_SYMBOL);
     assign next_base = slot_base + SLOT_WORDS;
 
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
+
+    // CLOCK GATES
+    // The slot position and the write port change only at a slot header or with a
+    // soft symbol.
+    assign slot_enable = clear_start || slot_begin || soft_valid;
+
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (slot_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (slot_clk)
+    );
+
+    clock_gate u_packing_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (soft_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (packing_clk)
+    );
+
     // BANK STATE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fill_bank <= 1'b0;
-            slot_base <= '0;
             bank_free <= 2'b11;
-            slot_dropped <= 1'b0;
             bank_ready <= '0;
             overflow <= 1'b0;
         end else if (srst) begin
-            fill_bank <= 1'b0;
-            slot_base <= '0;
             bank_free <= 2'b11;
-            slot_dropped <= 1'b0;
             bank_ready <= '0;
             overflow <= 1'b0;
         end else begin
@@ -73,27 +108,39 @@ module symbol_writer (
             end
 
             if (slot_begin) begin
-                slot_dropped <= bank_full && !switch_bank;
                 overflow <= bank_full && !switch_bank;
-                if (switch_bank) begin
-                    fill_bank <= ~fill_bank;
-                    slot_base <= '0;
-                end
-            end else if (slot_done) begin
-                slot_base <= next_base;
-                if (next_base == BANK_WORDS) begin
-                    bank_ready[fill_bank] <= 1'b1;
-                    bank_free[fill_bank] <= 1'b0;
-                end
+            end else if (slot_done && (next_base == BANK_WORDS)) begin
+                bank_ready[fill_bank] <= 1'b1;
+                bank_free[fill_bank] <= 1'b0;
             end
         end
     end
 
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_bank <= 1'b0;
+            slot_base <= '0;
+            slot_dropped <= 1'b0;
+        end else if (srst) begin
+            fill_bank <= 1'b0;
+            slot_base <= '0;
+            slot_dropped <= 1'b0;
+        end else if (slot_begin) begin
+            slot_dropped <= bank_full && !switch_bank;
+            if (switch_bank) begin
+                fill_bank <= ~fill_bank;
+                slot_base <= '0;
+            end
+        end else if (slot_done) begin
+            slot_base <= next_base;
+        end
+    end
+
     // SYMBOL PACKING
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge packing_clk or negedge rst_n) begin
         if (!rst_n) begin
             packed_symbols <= '0;
-        end else if (soft_valid) begin
+        end else begin
             packed_symbols <= {packed_symbols[15:0], soft_i, soft_q};
         end
     end
@@ -113,7 +160,7 @@ module symbol_writer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_address <= '0;
             write_data <= '0;

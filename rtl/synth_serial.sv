@@ -2,9 +2,11 @@
 module synth_serial (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        srst,
     input  logic        strobe8,
     input  logic        start,      // one cycle, ignored while busy
+    input  logic        start_window, // high in every cycle that can carry start
     input  logic [23:0] word,
     output logic        syn_clk,    // pad register
     output logic        syn_data,   // pad register
@@ -22,6 +24,23 @@ module synth_serial (
     logic [5:0]  step;
     logic [23:0] shift;
     logic        busy;
+    logic        shift_enable;
+    logic        shift_clk;
+    logic        srst_held;
+    logic        clear_start;
+
+    // CLEAR START
+    // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
+    // the gates stay closed through an MBIST run, which holds srst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            srst_held <= 1'b0;
+        end else begin
+            srst_held <= srst;
+        end
+    end
+
+    assign clear_start = srst && !srst_held;
 
     assign busy = pending | active;
 
@@ -31,17 +50,13 @@ module synth_serial (
             pending <= 1'b0;
             active <= 1'b0;
             step <= '0;
-            shift <= '0;
         end else if (srst) begin
             pending <= 1'b0;
             active <= 1'b0;
             step <= '0;
-            shift <= '0;
         end else begin
-            if (start && !busy) begin
+            if (start && !busy)
                 pending <= 1'b1;
-                shift <= word;
-            end
 
             if (strobe8) begin
                 if (pending) begin
@@ -50,12 +65,35 @@ module synth_serial (
                     step <= '0;
                 end else if (active) begin
                     step <= step + 6'd1;
-                    if (step[0] && step < LOW_STEP)
-                        shift <= {shift[22:0], 1'b0};
                     if (step + 6'd1 == END_STEP)
                         active <= 1'b0;
                 end
             end
+        end
+    end
+
+    // SHIFT REGISTER
+    // It moves only in odd steps, and step is even between frames (0 after reset, END_STEP
+    // after a frame), so the strobes of an idle port leave the gate closed.
+    assign shift_enable = (strobe8 & step[0]) | start_window | clear_start;
+
+    clock_gate u_shift_gate (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .enable     (shift_enable),
+        .scan_enable(scan_enable),
+        .gated_clk  (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift <= '0;
+        end else if (srst) begin
+            shift <= '0;
+        end else if (start && !busy) begin
+            shift <= word;
+        end else if (strobe8 && active && step[0] && step < LOW_STEP) begin
+            shift <= {shift[22:0], 1'b0};
         end
     end
 

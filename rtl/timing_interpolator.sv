@@ -3,6 +3,7 @@ module timing_interpolator (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               srst,
+    input  logic               scan_enable,
     input  logic               replay_start,
     input  logic               sample_valid,
     input  logic               symbol_trigger,
@@ -37,14 +38,54 @@ module timing_interpolator (
     logic signed [8:0]  product_base;
     logic signed [10:0] value;
 
+    logic               window_clk;
+    logic               operand_clk;
+    logic               product_clk;
+    logic               result_clk;
+
+    // CLOCK GATES
+    // The operand and product registers load only in the four steps of a symbol and
+    // hold between symbols, which keeps the multiplier inputs still.
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (sample_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (window_clk)
+    );
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (select_active),
+        .scan_enable (scan_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (operand_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (product_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (result_clk)
+    );
+
     // SAMPLE WINDOW
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 5; i++) begin
                 window_i[i] <= '0;
                 window_q[i] <= '0;
             end
-        end else if (sample_valid) begin
+        end else begin
             for (int i = 0; i < 4; i++) begin
                 window_i[i] <= window_i[i+1];
                 window_q[i] <= window_q[i+1];
@@ -100,11 +141,17 @@ module timing_interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= select_active && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operand_step <= '0;
             difference <= '0;
             operand_base <= '0;
         end else begin
-            operand_valid <= select_active && !srst && !replay_start;
             operand_step <= select_step;
             difference <= 10'(upper) - 10'(lower);
             operand_base <= base;
@@ -115,11 +162,17 @@ module timing_interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else begin
+            product_valid <= operand_valid && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
             product_step <= '0;
             product <= '0;
             product_base <= '0;
         end else begin
-            product_valid <= operand_valid && !srst && !replay_start;
             product_step <= operand_step;
             product <= 18'(mu) * 18'(difference);
             product_base <= operand_base;
@@ -129,13 +182,13 @@ module timing_interpolator (
     // SUM AND RESULT REGISTERS
     assign value = 11'(product_base) + 11'(product >>> 8);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_i <= '0;
             symbol_q <= '0;
             middle_i <= '0;
             middle_q <= '0;
-        end else if (product_valid) begin
+        end else begin
             case (product_step)
                 2'd0: symbol_i <= value;
                 2'd1: symbol_q <= value;

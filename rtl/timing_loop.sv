@@ -3,6 +3,7 @@ module timing_loop (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               srst,
+    input  logic               scan_enable,
     input  logic               replay_start,
     input  logic signed [7:0]  mu_initial,
     input  logic               interpolation_valid,
@@ -38,6 +39,49 @@ module timing_loop (
     logic signed [22:0] accumulator_in;
     logic               decide;
 
+    logic               operand_clk;
+    logic               product_clk;
+    logic               accumulator_clk;
+    logic               update_enable;
+    logic               update_clk;
+
+    // CLOCK GATES
+    // Each stage of the error pipeline is clocked only while a symbol passes through
+    // it, so the multiplier inputs hold between symbols.
+    assign update_enable = srst || replay_start || decide;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (select_active),
+        .scan_enable (scan_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (operand_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (product_valid),
+        .scan_enable (scan_enable),
+        .gated_clk   (accumulator_clk)
+    );
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (update_enable),
+        .scan_enable (scan_enable),
+        .gated_clk   (update_clk)
+    );
+
     // STEP SEQUENCER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -70,11 +114,17 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= select_active && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operand_step <= '0;
             difference <= '0;
             operand_factor <= '0;
         end else begin
-            operand_valid <= select_active && !srst && !replay_start;
             operand_step <= select_step;
             difference <= current - earlier;
             operand_factor <= factor;
@@ -85,10 +135,16 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else begin
+            product_valid <= operand_valid && !srst && !replay_start;
+        end
+    end
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
             product_step <= '0;
             product <= '0;
         end else begin
-            product_valid <= operand_valid && !srst && !replay_start;
             product_step <= operand_step;
             product <= 19'(difference) * 19'(operand_factor);
         end
@@ -103,21 +159,25 @@ module timing_loop (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
+        end else begin
+            accumulator <= accumulator_in + 23'(product);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             decide <= 1'b0;
         end else begin
-            if (product_valid) begin
-                accumulator <= accumulator_in + 23'(product);
-            end
             decide <= product_valid && (product_step == 2'd3) && !srst && !replay_start;
         end
     end
 
     // MU UPDATE
     // A late sample gives a positive error, so mu steps down on it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             mu <= '0;
             previous_i <= '0;
@@ -126,7 +186,7 @@ module timing_loop (
             mu <= '0;
         end else if (replay_start) begin
             mu <= mu_initial;
-        end else if (decide) begin
+        end else begin
             previous_i <= symbol_i;
             previous_q <= symbol_q;
             if (!skip_update) begin
