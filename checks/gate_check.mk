@@ -5,7 +5,8 @@ endif
 
 GATE_CHECK_DIR ?= build/gate_check
 GATE_CHECK_NETLIST ?= build/flow/results/ihp-sg13g2/pager_chip/base/6_final.v
-GATE_CHECK_TESTS ?= resets workload
+# The MBIST run is there because the MBIST controller's gate opens only for a run.
+GATE_CHECK_TESTS ?= resets workload mbist_host
 GATE_CHECK_SEED ?= 1
 GATE_CHECK_TIMEOUT ?= 600
 GATE_CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -82,6 +83,7 @@ gate-check-rtl gate-check-netlist: $(SCAN_CELL_MODELS) $(GATE_CHECK_MONITOR) che
 	        --gates-out $$run/gates_$$test.txt || failed=1; \
 	    cp $$run/gates_$$test.txt $$run/gates.txt || failed=1; \
 	done; \
+	python3 checks/gate_check.py cover $(foreach test,$(GATE_CHECK_TESTS),$$run/gates_$(test).txt) || failed=1; \
 	if [ $$failed -ne 0 ] || [ -z "$(strip $(GATE_CHECK_TESTS))" ]; then echo "gate-check-$(GATE_CHECK_KIND): FAIL"; exit 1; fi; \
 	echo "gate-check-$(GATE_CHECK_KIND): PASS"
 
@@ -91,6 +93,7 @@ gate-check-rtl gate-check-netlist: $(SCAN_CELL_MODELS) $(GATE_CHECK_MONITOR) che
 #   scan_enable_rtl      the peak search clock gate's scan enable inverted (RTL)
 #   reset_netlist        the clk synchronizer multiplexer's select pin tied high (netlist)
 #   scan_enable_netlist  the peak search clock gate cell's SCE pin tied high (netlist)
+# and the cover step must fail gate lists in which one gate never opens.
 # With test_mode and scan_en low a pin tied high acts as the inverted pin.
 GATE_SELFTEST_DIR := $(GATE_CHECK_DIR)/selftest
 GATE_SELFTEST_TEST ?= resets
@@ -150,5 +153,15 @@ gate-check-selftest: $(SCAN_CELL_MODELS)
 	        echo "gate-check-selftest: FAIL, $$mutant failed without its own message"; failed=1; \
 	    fi; \
 	done; \
+	if python3 checks/gate_check.py cover tests/cases/gate_check/resets.txt tests/cases/gate_check/workload.txt \
+	        > $(GATE_SELFTEST_DIR)/cover.log 2>&1; then \
+	    echo "gate-check-selftest: FAIL, a gate that no run opened passed the cover step"; failed=1; \
+	elif grep -q 'u_controller_gate.icg: never opened in any run' $(GATE_SELFTEST_DIR)/cover.log; then \
+	    echo "cover: caught, $$(grep -m1 'never opened' $(GATE_SELFTEST_DIR)/cover.log)"; \
+	else \
+	    echo "gate-check-selftest: FAIL, the cover step failed without its own message"; failed=1; \
+	fi; \
+	python3 checks/gate_check.py cover tests/cases/gate_check/*.txt > $(GATE_SELFTEST_DIR)/cover_all.log 2>&1 \
+	    || { cat $(GATE_SELFTEST_DIR)/cover_all.log; echo "gate-check-selftest: FAIL, the cover step failed three good lists"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then echo "gate-check-selftest: FAIL"; exit 1; fi; \
-	echo "gate-check-selftest: PASS, all four faults were caught"
+	echo "gate-check-selftest: PASS, all four faults and the unopened gate were caught"

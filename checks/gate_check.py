@@ -97,10 +97,6 @@ def judge(args):
         if int(gate["violations"]) != 0:
             problems.append(f"{name}: {gate['violations']} gated clock rises with the gate closed, first at "
                             f"{gate['first']} ns")
-        if int(gate["closed"]) == 0:
-            problems.append(f"{name}: never closed in this run")
-        if int(gate["rises"]) == 0:
-            problems.append(f"{name}: never opened in this run")
     if not gates:
         problems.append("no clock gate reported")
 
@@ -116,7 +112,8 @@ def judge(args):
     if args.gates_out:
         with open(args.gates_out, "w") as out:
             for name in sorted(gates):
-                out.write(f"{name} {gates[name]['cell']}\n")
+                gate = gates[name]
+                out.write(f"{name} {gate['cell']} {gate['edges']} {gate['open']} {gate['closed']} {gate['rises']}\n")
 
     # RESET SYNCHRONIZERS
     print(f"{args.label}: reset releases after rst_n rises")
@@ -169,8 +166,48 @@ def compare(args):
     return 1 if problems else 0
 
 
+def cover(args):
+    """Every gate must be seen closed and seen to pass a clock edge in at least one of the runs."""
+    problems = []
+    runs = []
+    for path in args.lists:
+        gates = {}
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 6 or not all(field.isdigit() for field in fields[2:]):
+                    problems.append(f"{path}: unparsed line: {line.rstrip()}")
+                    continue
+                gates[fields[0]] = [int(field) for field in fields[2:]]
+        if not gates:
+            problems.append(f"{path} lists no gate")
+        runs.append((path, gates))
+    names = set().union(*[set(gates) for _, gates in runs]) if runs else set()
+    for path, gates in runs:
+        for name in sorted(names - set(gates)):
+            problems.append(f"{name}: not reported in {path}")
+    closed = 0
+    opened = 0
+    for name in sorted(names):
+        if sum(gates[name][2] for _, gates in runs if name in gates) == 0:
+            problems.append(f"{name}: never closed in any run")
+        else:
+            closed += 1
+        if sum(gates[name][3] for _, gates in runs if name in gates) == 0:
+            problems.append(f"{name}: never opened in any run")
+        else:
+            opened += 1
+    for problem in problems:
+        print(f"gate cover: FAIL {problem}")
+    print(f"gate cover: {len(names)} gates over {len(runs)} runs, {closed} seen closed, {opened} seen open, "
+          f"{'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Judge the gate monitor's report of one bench run, or compare two gate lists.")
+    parser = argparse.ArgumentParser(description="Judge the gate monitor's report of one bench run, compare two gate lists, or check that every gate was seen closed and open.")
     commands = parser.add_subparsers(dest="command", required=True)
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("log")
@@ -181,7 +218,11 @@ def main():
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("first")
     compare_parser.add_argument("second")
+    cover_parser = commands.add_parser("cover")
+    cover_parser.add_argument("lists", nargs="+", help="gate lists of the runs, from judge --gates-out")
     args = parser.parse_args()
+    if args.command == "cover":
+        return cover(args)
     return judge(args) if args.command == "judge" else compare(args)
 
 
