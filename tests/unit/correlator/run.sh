@@ -15,12 +15,13 @@ rtl=(
     "$root/rtl/pass_sequencer.sv"
     "$root/rtl/correlator_bank.sv"
     "$root/rtl/peak_search.sv"
+    "$root/rtl/clock_gate.sv"
+    "$root/tests/scan/clock_gate_cells.v"
 )
 
 # LINT
-# The library clock gate is replaced by the bench's behavioural one.
 for top in correlator_bank peak_search; do
-    verilator --lint-only -Wall "$here/lint.vlt" --top-module "$top" "${rtl[@]}" "$here/clock_gate.sv"
+    verilator --lint-only -Wall "$here/lint.vlt" --top-module "$top" "${rtl[@]}"
 done
 
 # CASES
@@ -41,9 +42,9 @@ passed=0
 failed=0
 for lanes in $lanes_list; do
     obj="$build/lanes_$lanes"
-    verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -GLANES="$lanes" \
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GLANES="$lanes" \
         --top-module correlator_tb -Mdir "$obj" -o correlator_tb \
-        "${rtl[@]}" "$here/clock_gate.sv" "$here/correlator_tb.sv" > "$build/build_$lanes.log" 2>&1 \
+        "${rtl[@]}" "$here/correlator_tb.sv" > "$build/build_$lanes.log" 2>&1 \
         || { cat "$build/build_$lanes.log"; exit 1; }
     for name in "${names[@]}"; do
         log="$build/run_${lanes}_$name.log"

@@ -14,14 +14,15 @@ sources=(
     "$root/rtl/carrier_loop.sv"
     "$root/rtl/symbol_writer.sv"
     "$root/rtl/demodulator.sv"
-    "$here/clock_gate.sv"
+    "$root/rtl/clock_gate.sv"
+    "$root/tests/scan/clock_gate_cells.v"
 )
 
 # LINT
 verilator --lint-only -Wall "$here/lint.vlt" "${sources[@]}" --top-module demodulator
 
 # BUILD
-verilator --binary --timing -Wno-fatal -j 0 --top-module demodulator_tb \
+verilator --binary --timing -Wno-fatal -j 4 --top-module demodulator_tb \
     --Mdir "$build/obj" "${sources[@]}" "$here/demodulator_tb.sv" > "$build/build.log" 2>&1 \
     || { cat "$build/build.log"; exit 1; }
 

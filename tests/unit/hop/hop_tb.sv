@@ -76,7 +76,7 @@ module hop_tb;
     logic [63:0] timing_din, timing_bm, timing_dout;
 
     hop_controller u_hop (
-        .clk (clk), .rst_n (rst_n), .srst (srst), .strobe8 (strobe8), .mbist_done (1'b0),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .srst (srst), .strobe8 (strobe8), .mbist_done (1'b0),
         .slot_start (slot_start), .write_strobe (write_strobe), .write_index (write_index),
         .enable (enable), .pattern_valid (pattern_valid), .pattern_len (pattern_len), .syn_high (syn_high),
         .parity_invert (parity_invert), .checker_clear (6'd0),
@@ -237,14 +237,17 @@ module hop_tb;
     end
 
     // HOST PATTERN WRITE
+    // The bench samples at the rising edge and drives the unit's inputs one time unit after it. A flop
+    // behind a clock gate is clocked after the processes that the edge wakes, so an input that they set
+    // at the edge would reach it a cycle early.
     task automatic write_pattern(input logic [8:0] address, input logic [13:0] data);
         @(posedge clk);
-        host_pattern_req <= 1'b1;
-        host_pattern_we <= 1'b1;
-        host_pattern_addr <= address;
-        host_pattern_wdata <= data;
+        host_pattern_req <= #1 1'b1;
+        host_pattern_we <= #1 1'b1;
+        host_pattern_addr <= #1 address;
+        host_pattern_wdata <= #1 data;
         do @(posedge clk); while (!host_pattern_ack);
-        host_pattern_req <= 1'b0;
+        host_pattern_req <= #1 1'b0;
     endtask
 
     task automatic wait_index(input int index);
@@ -257,12 +260,12 @@ module hop_tb;
 
     task automatic write_back(input logic [7:0] index, input logic [23:0] freq, input logic [7:0] mu);
         @(posedge clk);
-        wb_req <= 1'b1;
-        wb_index <= index;
-        wb_carrier <= {16'd0, slot_number, freq};
-        wb_timing <= {24'd0, 8'sd2, slot_number, mu};
+        wb_req <= #1 1'b1;
+        wb_index <= #1 index;
+        wb_carrier <= #1 {16'd0, slot_number, freq};
+        wb_timing <= #1 {24'd0, 8'sd2, slot_number, mu};
         do @(posedge clk); while (!wb_done);
-        wb_req <= 1'b0;
+        wb_req <= #1 1'b0;
     endtask
 
     // TEST SEQUENCE
@@ -301,10 +304,10 @@ module hop_tb;
 
         // PATTERN AND STATES
         for (int k = 0; k < 4; k++) begin
-            parity_invert = (k == 2) || (corrupt && k == 1);
+            parity_invert <= #1 (k == 2) || (corrupt && k == 1);
             write_pattern(9'(k), pattern_data(INDEX[k], GAIN[k]));
         end
-        parity_invert = 1'b0;
+        parity_invert <= #1 1'b0;
         u_carrier_ram.memory[17] = pack_state({32'd0, 24'h123456});
         u_timing_ram.memory[17] = pack_state({48'd0, 8'h35});
         u_carrier_ram.memory[200] = pack_state({32'd0, 24'habcdef});
@@ -315,9 +318,9 @@ module hop_tb;
 
         // HOPPING
         wait_index(100);
-        pattern_len = 10'd4;
-        pattern_valid = 1'b1;
-        enable = 1'b1;
+        pattern_len <= #1 10'd4;
+        pattern_valid <= #1 1'b1;
+        enable <= #1 1'b1;
         wait_slot_start();
 
         // slots numbered 0 to 5 use entries 0, 1, 2 (void), 3 (bad state), 0, 1
@@ -391,12 +394,12 @@ module hop_tb;
             fail($sformatf("checker history 0x%03h", checker_status));
 
         // SYNCHRONOUS RESET
-    // The pads clear at the next strobe; the init sweep is not restarted without mbist_done.
-        srst = 1'b1;
+        // The pads clear at the next strobe; the init sweep is not restarted without mbist_done.
+        srst <= #1 1'b1;
         repeat (10) @(posedge clk);
         if (fe_rx_en || fe_hop || syn_clk || syn_le || slot_active || init_busy)
             fail("slot state and pads not cleared by srst");
-        srst = 1'b0;
+        srst <= #1 1'b0;
 
         $display("slots 6 frames %0d loads %0d worst load latency %0d cycles", frames.size(), loads.size(),
                  latency_worst);

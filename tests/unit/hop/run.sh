@@ -8,11 +8,12 @@ build="$root/build/unit/hop"
 mkdir -p "$build"
 
 rtl=(hop_controller synth_serial state_arbiter state_init two_rail_tree two_rail_cell parity_two_rail
-     checker_monitor)
+     checker_monitor clock_gate)
 sources=()
 for name in "${rtl[@]}"; do
     sources+=("$root/rtl/$name.sv")
 done
+sources+=("$root/tests/scan/clock_gate_cells.v")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --top-module hop_tb -Mdir "$build/obj" -o hop_tb \

@@ -63,7 +63,7 @@ module host_tb;
     logic [31:0]  symbol_ram_rdata = '0;
 
     host_interface u_host (
-        .clk (clk), .rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0),
         .spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi), .spi_miso (spi_miso), .irq (irq),
         .strobe8 (strobe8),
         .enable (enable), .parity_invert (parity_invert), .pattern_valid (pattern_valid),
@@ -98,7 +98,8 @@ module host_tb;
     logic [63:0] timing_din, timing_bm, timing_dout;
 
     hop_controller u_hop (
-        .clk (clk), .rst_n (rst_n), .srst (srst), .strobe8 (strobe8), .mbist_done (mbist_done),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .srst (srst), .strobe8 (strobe8),
+        .mbist_done (mbist_done),
         .slot_start (1'b0), .write_strobe (1'b0), .write_index (9'd0),
         .enable (enable), .pattern_valid (pattern_valid), .pattern_len (pattern_len), .syn_high (syn_high),
         .parity_invert (parity_invert), .checker_clear (checker_clear),
@@ -141,14 +142,17 @@ module host_tb;
 
     // SYMBOL RAM RESPONDER
     // Answers three cycles after the request with a word made from its address.
+    // The bench samples at the rising edge and drives the unit's inputs one time unit after it. A flop
+    // behind a clock gate is clocked after the processes that the edge wakes, so an input that they set
+    // at the edge would reach it a cycle early.
     always begin
         @(posedge clk);
         if (symbol_ram_req && !symbol_ram_ack) begin
             repeat (2) @(posedge clk);
-            symbol_ram_rdata <= {6'h2a, symbol_ram_addr, ~symbol_ram_addr, 6'h15};
-            symbol_ram_ack <= 1'b1;
+            symbol_ram_rdata <= #1 {6'h2a, symbol_ram_addr, ~symbol_ram_addr, 6'h15};
+            symbol_ram_ack <= #1 1'b1;
             @(posedge clk);
-            symbol_ram_ack <= 1'b0;
+            symbol_ram_ack <= #1 1'b0;
         end
     end
 
@@ -367,9 +371,9 @@ module host_tb;
         // INTERRUPT
         write_one(16'h0009, 16'h0001);
         @(posedge clk);
-        bank_ready <= 2'b01;
+        bank_ready <= #1 2'b01;
         @(posedge clk);
-        bank_ready <= 2'b00;
+        bank_ready <= #1 2'b00;
         repeat (10) @(posedge clk);
         if (irq !== 1'b1) begin
             $display("FAIL irq not raised by bank 0 ready");
@@ -397,21 +401,21 @@ module host_tb;
         // The result is taken at search_done only, and later changes of the inputs do not show.
         expect_read("LAST_RESULT before a search", 16'h000f, 16'h0000);
         @(posedge clk);
-        search_result <= 9'h1a5;
-        search_cycles <= 12'd1745;
-        search_done <= 1'b1;
+        search_result <= #1 9'h1a5;
+        search_cycles <= #1 12'd1745;
+        search_done <= #1 1'b1;
         @(posedge clk);
-        search_result <= 9'h0c3;
-        search_done <= 1'b0;
+        search_result <= #1 9'h0c3;
+        search_done <= #1 1'b0;
         expect_read("LAST_RESULT latched at search_done", 16'h000f, 16'h01a5);
         expect_read("SEARCH_CYCLES", 16'h0011, 16'd1745);
 
         // OVERFLOW LEVEL
         // Set by the event, held until a SYMBOL_ACK write, and kept by an event in the write's own cycle.
         @(posedge clk);
-        overflow_event <= 1'b1;
+        overflow_event <= #1 1'b1;
         @(posedge clk);
-        overflow_event <= 1'b0;
+        overflow_event <= #1 1'b0;
         repeat (20) @(posedge clk);
         expect_read("STATUS overflow held", 16'h0002, 16'h0024);
         expect_read("STATUS overflow still held", 16'h0002, 16'h0024);
@@ -438,7 +442,8 @@ module host_tb;
             $display("FAIL CTRL.enable not set");
             failures++;
         end
-        mbist_active = 1'b1;
+        @(posedge clk);
+        mbist_active <= #1 1'b1;
         repeat (3) @(posedge clk);
         begin
             logic [7:0] bytes [];
@@ -453,10 +458,10 @@ module host_tb;
         write_one(16'h0004, 16'h5555);
         write_one(16'h0805, 16'h0000);
         @(posedge clk);
-        mbist_done <= 1'b1;
-        mbist_active <= 1'b0;
+        mbist_done <= #1 1'b1;
+        mbist_active <= #1 1'b0;
         @(posedge clk);
-        mbist_done <= 1'b0;
+        mbist_done <= #1 1'b0;
         @(posedge clk);
         if (enable || pattern_valid || !init_busy) begin
             $display("FAIL after MBIST: enable %b pattern_valid %b init_busy %b", enable, pattern_valid, init_busy);

@@ -8,11 +8,12 @@ build="$root/build/unit/host"
 mkdir -p "$build"
 
 rtl=(sync_2ff host_interface spi_slave host_registers hop_controller synth_serial state_arbiter state_init
-     two_rail_tree two_rail_cell parity_two_rail checker_monitor)
+     two_rail_tree two_rail_cell parity_two_rail checker_monitor clock_gate)
 sources=()
 for name in "${rtl[@]}"; do
     sources+=("$root/rtl/$name.sv")
 done
+sources+=("$root/tests/scan/clock_gate_cells.v")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --top-module host_tb -Mdir "$build/obj" -o host_tb \

@@ -6,6 +6,7 @@ module halfband_decimator_tb;
     logic              clk = 1'b0;
     logic              rst_n = 1'b0;
     logic              srst = 1'b0;
+    logic              scan_enable = 1'b0;
     logic              in_valid = 1'b0;
     logic signed [8:0] in_i = '0;
     logic signed [8:0] in_q = '0;

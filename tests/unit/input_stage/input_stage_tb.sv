@@ -23,6 +23,7 @@ module input_stage_tb;
     logic              clk = 1'b0;
     logic              rst_n = 1'b0;
     logic              srst = 1'b0;
+    logic              scan_enable = 1'b0;
     logic [7:0]        adc_i = '0;
     logic [7:0]        adc_q = '0;
     logic              nco_load = 1'b0;

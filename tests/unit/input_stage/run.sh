@@ -15,7 +15,10 @@ RTL=(
     "$ROOT/rtl/halfband_decimator.sv"
     "$ROOT/rtl/sample_writer.sv"
     "$ROOT/rtl/input_stage.sv"
+    "$ROOT/rtl/clock_gate.sv"
 )
+GATE_MODEL=$ROOT/tests/scan/clock_gate_cells.v
+WAIVERS=$ROOT/tests/unit/input_stage/waivers.vlt
 
 for file in adc.txt decimated.txt writes.txt nco_events.txt slip_events.txt halfband_in.txt halfband_out.txt; do
     if [ ! -s "$CASES/$file" ]; then
@@ -27,7 +30,7 @@ done
 mkdir -p "$BUILD"
 
 # LINT
-verilator --lint-only -Wall --top-module input_stage "${RTL[@]}"
+verilator --lint-only -Wall "$WAIVERS" --top-module input_stage "${RTL[@]}" "$GATE_MODEL"
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL "$ROOT/tests/unit/test_logic/waivers.vlt" \
     --top-module reset_sync "$ROOT/rtl/reset_sync.sv" \
@@ -35,14 +38,15 @@ verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL "$ROOT/tests/unit/t
 
 # HALFBAND DECIMATOR ALONE
 verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j 4 --top-module halfband_decimator_tb \
-    --Mdir "$BUILD/halfband" -o halfband_sim \
-    "$ROOT/rtl/halfband_decimator.sv" "$ROOT/tests/unit/input_stage/halfband_decimator_tb.sv" >/dev/null
+    --Mdir "$BUILD/halfband" -o halfband_sim "$WAIVERS" \
+    "$ROOT/rtl/halfband_decimator.sv" "$ROOT/rtl/clock_gate.sv" "$GATE_MODEL" \
+    "$ROOT/tests/unit/input_stage/halfband_decimator_tb.sv" >/dev/null
 "$BUILD/halfband/halfband_sim" +cases="$CASES" +verilator+seed+"$SEED"
 
 # WHOLE INPUT STAGE
 verilator --binary --timing --timescale 1ps/1ps -Wno-ZERODLY -j 4 --top-module input_stage_tb \
-    --Mdir "$BUILD/input_stage" -o input_stage_sim \
-    "${RTL[@]}" "$ROOT/tests/unit/input_stage/input_stage_tb.sv" >/dev/null
+    --Mdir "$BUILD/input_stage" -o input_stage_sim "$WAIVERS" \
+    "${RTL[@]}" "$GATE_MODEL" "$ROOT/tests/unit/input_stage/input_stage_tb.sv" >/dev/null
 "$BUILD/input_stage/input_stage_sim" +cases="$CASES" +verilator+seed+"$SEED"
 
 # BAD VECTOR

@@ -23,20 +23,23 @@ macros=(
 common=(--timescale 1ns/1ps -DFUNCTIONAL "$here/waivers.vlt")
 
 # LINT
+# The clock gates take the library cell from the kit's own models.
 for module in jtag_tap boundary_scan mbist_controller; do
-    verilator --lint-only -Wall "${common[@]}" --top-module $module "$rtl/$module.sv" "$rtl/sync_2ff.sv"
+    verilator --lint-only -Wall "${common[@]}" --top-module $module "$rtl/$module.sv" "$rtl/sync_2ff.sv" \
+        "$rtl/clock_gate.sv" "${cells[@]}"
 done
 for module in clock_gate scan_gate; do
     verilator --lint-only -Wall "${common[@]}" --top-module $module "$rtl/$module.sv" "${cells[@]}"
 done
 verilator --lint-only -Wall "${common[@]}" --top-module test_control "$rtl/test_control.sv" "$rtl/scan_gate.sv" "${cells[@]}"
 for module in sram_2p_512x32 sram_1p_256x64 sram_1p_512x16 sram_1p_512x32; do
-    verilator --lint-only -Wall "${common[@]}" --top-module $module "$rtl/$module.sv" "${macros[@]}"
+    verilator --lint-only -Wall "${common[@]}" --top-module $module "$rtl/$module.sv" "$rtl/clock_gate.sv" \
+        "${cells[@]}" "${macros[@]}"
 done
 echo "lint clean"
 
 # TAP BENCH
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style "${common[@]}" \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${common[@]}" \
     --top-module tap_tb -Mdir "$build/tap" \
     "$here/tap_tb.sv" "$rtl/jtag_tap.sv" "$rtl/boundary_scan.sv" "$rtl/test_control.sv" \
     "$rtl/scan_gate.sv" "$rtl/sync_2ff.sv" "${cells[@]}" > "$build/tap_build.log"
@@ -44,17 +47,17 @@ timeout 300 "$build/tap/Vtap_tb" "$@" | tee "$build/tap.log"
 grep -q "^PASS tap_tb" "$build/tap.log"
 
 # MBIST BENCH
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style "${common[@]}" \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${common[@]}" \
     --top-module mbist_tb -Mdir "$build/mbist" \
     "$here/mbist_tb.sv" "$rtl/jtag_tap.sv" "$rtl/mbist_controller.sv" "$rtl/sync_2ff.sv" \
     "$rtl/sram_2p_512x32.sv" "$rtl/sram_1p_256x64.sv" "$rtl/sram_1p_512x16.sv" "$rtl/sram_1p_512x32.sv" \
-    "${macros[@]}" > "$build/mbist_build.log"
+    "$rtl/clock_gate.sv" "${cells[@]}" "${macros[@]}" > "$build/mbist_build.log"
 timeout 600 "$build/mbist/Vmbist_tb" "$@" | tee "$build/mbist.log"
 grep -q "^PASS mbist_tb" "$build/mbist.log"
 
 # CHIP BENCH
 # The kit's pad models drive their pad pin as an inout, which the chip's input ports would flag.
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN "${common[@]}" \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN "${common[@]}" \
     --top-module chip_tb -Mdir "$build/chip" \
     "$here/chip_tb.sv" "$rtl"/*.sv "${cells[@]}" "${pads[@]}" "${macros[@]}" > "$build/chip_build.log"
 timeout 600 "$build/chip/Vchip_tb" "$@" | tee "$build/chip.log"
