@@ -9,6 +9,8 @@ table keeps each finding, its fix and the test or run that covers it. R marks a 
 moderate one and S a case of the second review. D marks a fault found later, while the design was built, that
 changed the plan. Those changes were worked through the same way, each with its failing case. C marks a
 finding of the review of the routed chip's constraints, run records and pinout after the first sign-off.
+G marks a finding of the review of the clock gating that release 1.1 added to cut peak power, worked
+through the same way before the gated layout was signed off.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -252,4 +254,45 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        keeps its size through the later repairs.
      - ``make clock-report``: 0.163 ns slow and 0.069 ns fast (run ``signoff-6``; 0.831 ns in
        ``signoff-5``).
-
+   * - G1
+     - An MBIST run holds the functional units in synchronous reset for its whole length. A bank gate whose
+       enable takes ``srst`` so that the clear reaches its registers is then open for the whole run: with
+       the gates as first written, the units' clocks would run through MBIST while the functional peak
+       fell, and MBIST could draw more than the peak that the grid is judged at.
+     - serious
+     - A gate on the free-running clock opens for the first cycle of ``srst`` only (``clear_start``), since
+       its registers then hold their clear values. Gates behind such a gate may keep ``srst``.
+     - ``make power-mbist`` on the gated layout: the busiest MBIST window draws 11.91 mW against 36.31 mW
+       in the search window (ratio 0.33; 0.81 in release 1.0).
+   * - G2
+     - A simulation that starts with ``rst_n`` already low sees no falling edge, so a register behind a
+       gate that is closed during reset keeps its random start value instead of its reset value. The
+       bench's configuration registers read back ``BIN_STEP 0000`` after reset in such a run.
+     - moderate
+     - Every gate is open while its domain's reset is low (inside ``clock_gate``), so each register takes
+       its reset value at a clock edge in simulation as well. In silicon the reset needs no clock.
+     - Sign-off gatesim from three random starts and from all ones, on the synthesized and the routed
+       netlist; the bench on the RTL.
+   * - G3
+     - A gate whose enable is stuck high changes no value at any pin, so the sign-off bench cannot tell it
+       from a working gate, and a gate that never opens in the runs that are checked hides a wrong enable.
+     - moderate
+     - The gate check requires each of the 112 gates to be seen closed and seen to pass a clock edge over
+       its runs, to which an MBIST run was added, besides its check for an edge behind a closed gate.
+     - ``make gate-check`` on the RTL and the routed netlist: 112 gates, each seen closed and open; its
+       self-test fails a list in which one gate never opens.
+   * - G4
+     - A gate's latch must take its enable before the rising edge of a clock that reaches the gate ahead of
+       the flip-flops behind it, and the tree builder balances gated branches against free ones only
+       coarsely, so skew and enable setup could both be lost.
+     - moderate
+     - Enables come from a flip-flop through at most a few gates. The gating checks are part of sign-off
+       timing in every mode.
+     - Sign-off slack in every mode and corner (gating checks included); ``make clock-report``: ``clk`` flop
+       skew 0.416 ns slow and 0.187 ns fast against the 0.5 ns target (0.163 and 0.069 ns in release 1.0).
+   * - G5
+     - Unit benches that drive a module input at the rising clock edge race a gated clock in a two-state
+       simulator: the registers behind a gate see the new value at the same edge.
+     - moderate
+     - The hop and host unit benches drive their stimulus one time unit after the edge.
+     - ``make unit``: every unit bench passes and rejects its bad input.

@@ -58,12 +58,46 @@ Crossings are the FIFO's Gray pointers in both directions, the SPI inputs and th
 two-flop synchronizers (``sync_2ff``), and the MBIST status back into ``tck`` through synchronizers. Each
 crossing is bounded by a maximum delay of 8.5 ns.
 
-Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) stop each lane, the peak search and the demodulator
-when they are idle. The gates' scan enable is the internal scan enable. The gate's latch takes the enable
-and the scan enable while ``clk`` is low, so a gated clock has no rising edge at a ``clk`` edge before
-which both were low. The registers behind a gate hold their values while it is closed, so no pin shows a
-gate that stays open; the project's gate check reads the gated clock pins on the RTL and on the routed
-netlist (*Design review*, closure findings).
+Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) stop the clock of every register bank that holds
+for most of a slot. Release 1.1 has 112 gates in front of 5,881 of the 6,477 flip-flops, each opened by
+the event that loads its bank, and the multiplexers that kept a held value are gone.
+
+==================== ======= ============ ==========================================================
+Unit                 Gates   Flip-flops   Opened by
+==================== ======= ============ ==========================================================
+Correlator bank      43      2,690        the lanes' busy time, each lane's last-symbol flags, a
+                                          window around each pass boundary, the search start and
+                                          the pass's first flags
+Peak search          8       551          the search start, the scan of each pass's magnitudes,
+                                          the settled and decided flags, the write-back request
+Input stage          15      706          each FIFO read, odd and even halfband inputs, folded and
+                                          partial results, the 5 Msps sample strobe, a carrier load
+Demodulator          19      595          the demodulator's active time, its sample, operand,
+                                          product and error strobes, the replay and slot starts
+Hop controller       9       407          the slot start, a write-back, the init sweep, host state
+                                          requests, the pattern read stages, the synthesizer's bit
+Host interface       8       433          a host access, a register write, an SPI SCK or CS edge
+                                          seen, error and slip events, the search result
+MBIST controller     1       163          the run level seen, a run active or done
+SRAM wrappers        9       336          a read in the cycle before, functional or BIST
+==================== ======= ============ ==========================================================
+
+A bank has at least eight flip-flops. Below that, the gate's own clock power (about 3.5 uW closed and
+5 uW open at the typical corner, as much as one flip-flop) and its branch of the tree take most of what
+the gate saves. A gated bank may hold a stale value while nothing reads it, for example a lane's
+magnitude stages between passes.
+
+A gate on the free-running ``clk`` opens for the first cycle of the MBIST synchronous reset only. The
+registers behind it then hold their clear values, so an MBIST run, which holds the reset for its whole
+length, leaves them unclocked. Gates behind another gate may open on the reset itself. Every gate is open
+while its domain's reset is low, because a simulation that starts with the reset already low sees no
+falling edge, and the registers behind a closed gate would keep their start values.
+
+The gates' scan enable is the internal scan enable. The gate's latch takes the enable and the scan enable
+while ``clk`` is low, so a gated clock has no rising edge at a ``clk`` edge before which both were low. The
+registers behind a gate hold their values while it is closed, so no pin shows a gate that stays open; the
+project's gate check reads every gated clock pin on the RTL and on the routed netlist and requires each
+gate to be seen closed and open (*Design review*, closure findings).
 
 Each reset acts alone, and neither reset clears the other's logic.
 
@@ -717,7 +751,17 @@ Each clock pad drives a single root buffer, and the tree is built from that buff
 on any clock net, the kit's fanout limit. The ``clk`` root is at the core centre, since ``clk`` clocks
 registers all over the core. The ``adc_clk`` and ``tck`` roots are at the centre of their own registers,
 which lie near the ADC pins and the test logic. Clock gates are balanced with the free branches by the
-tree builder. Two branches leave the balanced tree on purpose:
+tree builder.
+
+The leaf buffers, which draw most of the tree's power, are ``sg13g2_buf_2`` with up to 8 sinks in a
+cluster of at most 100 um. Release 1.0 clustered within 60 um and let the builder pick ``sg13g2_buf_4``
+for most leaves: 1,143 leaves carried 5.9 sinks on average, and the tree drew 13.15 mW of the 62.96 mW.
+With the smaller, fuller leaves the same netlist had 965 leaves at 6.8 sinks and a tree of 9.76 mW, with
+the same skew and slack (run ``tree-1``). Eight flip-flop clock pins (2.9 fF each) and about 150 um of
+clock wire (0.145 fF/um in the platform's estimate) load a ``buf_2`` leaf with about 45 fF, against the
+cell's limit of 0.6 pF.
+
+Two branches leave the balanced tree on purpose:
 
 - The SRAM clock pins are clocked about 0.7 ns ahead of their registers, because address and data into
   the macros need 0.85 to 1.03 ns of hold at the slow corner (review item M9).
