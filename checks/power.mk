@@ -42,6 +42,14 @@ POWER_LIBS = \
     $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $(foreach macro,$(POWER_MACROS),$(POWER_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
+# The fast corner, where the current is highest. The SRAM views name their own temperature.
+POWER_FAST_CORNER = fast_1p32V_m40C
+POWER_FAST_VOLTAGE = 1.32
+POWER_FAST_LIBS = \
+    $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(POWER_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(foreach macro,$(POWER_MACROS),$(POWER_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
 POWER_GRID_RUN = \
     POWER_DEF=$(POWER_DEF) POWER_OUT=$(POWER_DIR) POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" \
     POWER_SDC=constraints/pager_chip.func.sdc POWER_SPEF=$(POWER_SPEF) \

@@ -67,58 +67,110 @@ proc write_shapes {net file} {
     close $stream
 }
 
-foreach net $nets {
-    write_shapes $net $out/[$net getName].shapes.csv
+# The first of the two sessions below writes them.
+set grid_session [expr {[info exists ::env(POWER_GRID_POWER)] && $::env(POWER_GRID_POWER) ne ""}]
+if {!$grid_session} {
+    foreach net $nets {
+        write_shapes $net $out/[$net getName].shapes.csv
+    }
 }
 if {[info exists ::env(POWER_SHAPES_ONLY)] && $::env(POWER_SHAPES_ONLY)} { exit }
 
 # POWER
-foreach lib $::env(POWER_LIBS) { read_liberty $lib }
-read_sdc $::env(POWER_SDC)
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} { read_spef $::env(POWER_SPEF) }
+# The grid solver adds the power that the timer gives an instance to the power set on
+# it, so a session with Liberty counts every instance twice. The first session therefore
+# works out the power of every instance, writes it to a table and starts this script
+# again, and the second session, without Liberty, sets that power on the instances and
+# solves the grid.
+if {!$grid_session} {
+    foreach lib $::env(POWER_LIBS) { read_liberty $lib }
+    read_sdc $::env(POWER_SDC)
+    if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} { read_spef $::env(POWER_SPEF) }
 
-# The activity file must cover the search window of the workload alone, since the
-# grid is sized for that window and not for the average over the whole run.
-set activity [expr {[info exists ::env(POWER_ACTIVITY)] ? $::env(POWER_ACTIVITY) : ""}]
-set scope [expr {[info exists ::env(POWER_SCOPE)] ? $::env(POWER_SCOPE) : ""}]
-if {$activity eq ""} {
-    set_power_activity -global -activity $::env(POWER_FALLBACK_ACTIVITY) -duty 0.5
-    set_power_activity -input -activity $::env(POWER_FALLBACK_ACTIVITY) -duty 0.5
-    set source "fallback: set_power_activity of $::env(POWER_FALLBACK_ACTIVITY) on every pin, not the workload"
-} elseif {[string match *.saif $activity]} {
-    read_saif -scope $scope $activity
-    set source "SAIF $activity"
-} else {
-    read_vcd -scope $scope $activity
-    set source "VCD $activity"
+    # The activity file must cover the search window of the workload alone, since the
+    # grid is sized for that window and not for the average over the whole run. A Tcl file
+    # is an annotation script of set_power_activity commands, as a sign-off run writes one.
+    set activity [expr {[info exists ::env(POWER_ACTIVITY)] ? $::env(POWER_ACTIVITY) : ""}]
+    set scope [expr {[info exists ::env(POWER_SCOPE)] ? $::env(POWER_SCOPE) : ""}]
+    if {$activity eq ""} {
+        set_power_activity -global -activity $::env(POWER_FALLBACK_ACTIVITY) -duty 0.5
+        set_power_activity -input -activity $::env(POWER_FALLBACK_ACTIVITY) -duty 0.5
+        set source "fallback: set_power_activity of $::env(POWER_FALLBACK_ACTIVITY) on every pin, not the workload"
+    } elseif {[string match *.saif $activity]} {
+        read_saif -scope $scope $activity
+        set source "SAIF $activity"
+    } elseif {[string match *.tcl $activity]} {
+        # The script keeps its table in the namespace so, which must exist before it runs.
+        namespace eval ::so {}
+        source $activity
+        set source "annotation script $activity"
+    } else {
+        read_vcd -scope $scope $activity
+        set source "VCD $activity"
+    }
+    utl::redirectStringBegin
+    report_activity_annotation
+    set annotation [join [split [string trim [utl::redirectStringEnd]] \n] "; "]
+
+    # INSTANCE POWER
+    # Liberty gives a pad one figure for its core and I/O supplies together, mostly the
+    # drivers' I/O current, so the pads' own current is left out. With a target figure,
+    # every other instance is scaled to it, keeping the activity's spread.
+    set scene [sta::cmd_scene]
+
+    # The table keeps every instance's own figures, the pads' too.
+    set table ""
+    if {[info exists ::env(POWER_TABLE)] && $::env(POWER_TABLE) ne ""} {
+        set table [open $::env(POWER_TABLE) w]
+        puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    }
+    set core_watts 0.0
+    set powers {}
+    foreach cell [sta::network_leaf_instances] {
+        if {[$cell liberty_cell] eq "NULL"} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set figures [sta::instance_power $cell $scene]
+        if {$table ne ""} {
+            puts $table [join [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] {*}$figures] \t]
+        }
+        set watts [expr {[$inst isPad] ? 0.0 : [lindex $figures 3]}]
+        set core_watts [expr {$core_watts + $watts}]
+        lappend powers $inst $watts
+    }
+    if {$table ne ""} { close $table }
+    set scale 1.0
+    set target [expr {[info exists ::env(POWER_TARGET_MW)] ? $::env(POWER_TARGET_MW) : ""}]
+    if {$target ne ""} {
+        set scale [expr {$target * 1e-3 / $core_watts}]
+        append source ", scaled from [format %.2f [expr {$core_watts * 1e3}]] mW to the target of $target mW"
+    }
+    set grid_power $out/grid_power.tsv
+    set stream [open $grid_power w]
+    foreach {inst watts} $powers {
+        puts $stream "[$inst getName]\t[expr {$watts * $scale}]"
+    }
+    close $stream
+
+    set summary [open $out/power.txt w]
+    puts $summary "activity: $source"
+    puts $summary "annotation: $annotation"
+    puts $summary "core power: [format %.2f [expr {$core_watts * $scale * 1e3}]] mW at $::env(POWER_VOLTAGE) V"
+    close $summary
+    set ::env(POWER_GRID_POWER) $grid_power
+    exec openroad -no_init -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+    exit
 }
-utl::redirectStringBegin
-report_activity_annotation
-set annotation [join [split [string trim [utl::redirectStringEnd]] \n] "; "]
 
-# INSTANCE POWER
-# Liberty gives a pad one figure for its core and I/O supplies together, mostly the
-# drivers' I/O current, so the pads' own current is left out. With a target figure,
-# every other instance is scaled to it, keeping the activity's spread.
+# GRID POWER
 set scene [sta::cmd_scene]
-set core_watts 0.0
-set powers {}
-foreach cell [sta::network_leaf_instances] {
-    if {[$cell liberty_cell] eq "NULL"} continue
-    set inst [sta::sta_to_db_inst $cell]
-    set watts [expr {[$inst isPad] ? 0.0 : [lindex [sta::instance_power $cell $scene] 3]}]
-    set core_watts [expr {$core_watts + $watts}]
-    lappend powers $inst $watts
+set stream [open $::env(POWER_GRID_POWER)]
+while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name watts
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "$::env(POWER_GRID_POWER) names $name, which the layout lacks" }
+    psm::set_inst_power $inst $scene $watts
 }
-set scale 1.0
-set target [expr {[info exists ::env(POWER_TARGET_MW)] ? $::env(POWER_TARGET_MW) : ""}]
-if {$target ne ""} {
-    set scale [expr {$target * 1e-3 / $core_watts}]
-    append source ", scaled from [format %.2f [expr {$core_watts * 1e3}]] mW to the target of $target mW"
-}
-foreach {inst watts} $powers {
-    psm::set_inst_power $inst $scene [expr {$watts * $scale}]
-}
+close $stream
 
 # SOURCES
 # Each rail is fed at its supply pads: the I/O pads that a bond pad of the rail
@@ -186,10 +238,7 @@ proc feed_point {iterm levels x y} {
 
 # ANALYSIS
 set voltage $::env(POWER_VOLTAGE)
-set summary [open $out/power.txt w]
-puts $summary "activity: $source"
-puts $summary "annotation: $annotation"
-puts $summary "core power: [format %.2f [expr {$core_watts * $scale * 1e3}]] mW at $voltage V"
+set summary [open $out/power.txt a]
 foreach net $nets {
     set name [$net getName]
     set level [expr {[$net getSigType] eq "POWER" ? $voltage : 0.0}]
@@ -209,7 +258,9 @@ foreach net $nets {
         puts $summary "source $name: [[$iterm getInst] getName] [$layer getName] ($x, $y) size $size$joint"
     }
     close $stream
+    utl::teeFileBegin $out/$name.log
     analyze_power_grid -net $name -vsrc $out/$name.vsrc -enable_em \
         -em_outfile $out/$name.current.csv -voltage_file $out/$name.voltage.csv
+    utl::teeFileEnd
 }
 close $summary

@@ -35,6 +35,8 @@ CLASS_NAMES = dict(CLASSES)
 MAP_STEP_UM = 10.0  # drop map bin
 MAP_LEVELS = 24  # colours in the scale
 MAP_PIXELS = (1100, 1000)
+COMMIT_RECORD = "6_final_commit.txt"  # written by the flow beside 6_final.def
+TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
 class ReportError(Exception):
@@ -91,12 +93,26 @@ def judged_layout(report, run, root, chosen_def):
     if sha256(path) != report["inputs"][recorded]:
         raise ReportError(f"{path} is not the layout that the run judged (its hash differs from {recorded})")
     gds = [key for key in report["inputs"] if key.endswith(".gds")]
-    commit = report.get("commit")
-    commit_file = path.parent / "commit.txt"
-    if not commit and commit_file.exists():
-        commit = f"{commit_file.read_text().strip()} ({commit_file})"
+    commit, problem = read_commit(path.parent / COMMIT_RECORD)
     return {"def": path, "recorded": recorded, "hash": report["inputs"][recorded], "gds": gds,
-            "commit": commit or "not recorded with the run or beside the layout"}
+            "commit": commit, "commit_problem": problem}
+
+
+def read_commit(path):
+    """The commit that the flow recorded beside the layout, and what is wrong with the record."""
+    if not path.exists():
+        return f"missing (no {path.name} beside the layout)", f"the layout has no commit record {path}"
+    lines = path.read_text().splitlines()
+    found = re.fullmatch(r"commit ([0-9a-f]{40})", lines[0]) if lines else None
+    changes = re.fullmatch(r"changes to tracked files: (\d+)", lines[1]) if len(lines) > 1 else None
+    if not found or not changes or len(lines) != 2 + int(changes.group(1)):
+        return f"not readable ({path})", f"{path} names no commit with its count of changed files"
+    count = int(changes.group(1))
+    if not count:
+        return f"{found.group(1)}, with no change to tracked files ({path.name})", None
+    names = ", ".join(line[3:] for line in lines[2:])
+    return (f"{found.group(1)}, with changes to {em_check.plural(count, 'tracked file')} ({names}; "
+            f"{path.name})"), None
 
 
 def read_activity(run, report, settings):
@@ -150,8 +166,8 @@ def read_activity(run, report, settings):
             "command": command.strip(), "notes": report["checks"]["power"].get("notes", [])}
 
 
-def read_groups(run, report, macros):
-    """Internal, switching and leakage power of each group, held to the run's own totals."""
+def read_members(run):
+    """The sequential and clock groups that the run's power analysis listed."""
     members = collections.defaultdict(set)
     clocks_path = run / "power" / "clocks.log"
     for number, line in enumerate(read_text(clocks_path).splitlines(), start=1):
@@ -162,12 +178,16 @@ def read_groups(run, report, macros):
             members[fields[1]].add(fields[2])
     if not members["sequential"] or not members["clock"]:
         raise ReportError(f"the sequential and clock groups are not in the run's files ({clocks_path})")
+    return members
 
-    table_path = run / "power" / "instances.tsv"
+
+def sum_groups(table_path, members, macros):
+    """Internal, switching, leakage and total power of each group in mW, from a table of instances."""
     lines = read_text(table_path).splitlines()
-    header = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-    if not lines or lines[0].split("\t") != header:
-        raise ReportError(f"{table_path} does not start with the header {' '.join(header)}")
+    if not lines or lines[0].split("\t") != TABLE_HEADER:
+        raise ReportError(f"{table_path} does not start with the header {' '.join(TABLE_HEADER)}")
+    if len(lines) < 2:
+        raise ReportError(f"{table_path} lists no instance")
     sums = {group: [0.0, 0.0, 0.0, 0.0] for group in GROUPS}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
@@ -192,7 +212,13 @@ def read_groups(run, report, macros):
             group = "combinational"
         for index, value in enumerate(watts):
             sums[group][index] += value * 1e3
+    return sums
 
+
+def read_groups(run, report, macros):
+    """The power of each group at the run's corner, held to the run's own totals."""
+    table_path = run / "power" / "instances.tsv"
+    sums = sum_groups(table_path, read_members(run), macros)
     figures = report["figures"]
     for group in GROUPS:
         key = f"{group}_power_mw"
@@ -206,6 +232,38 @@ def read_groups(run, report, macros):
         if key not in figures or abs(figures[key] - total) > 0.005:
             raise ReportError(f"{key} of report.json does not match the sum of {table_path}")
     return sums
+
+
+# FAST CORNER
+def read_fast(folder, run, spef, layout, members, macros, unannotated):
+    """The project's own analysis of the fast corner, held to the run's activity and parasitics."""
+    inputs_path = folder / "inputs.txt"
+    named = {}
+    for number, line in enumerate(read_text(inputs_path).splitlines(), start=1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise ReportError(f"{inputs_path}, line {number}: unparsed")
+        named[fields[0]] = (pathlib.Path(fields[1]), fields[2])
+    expected = {"def": layout["def"], "spef": spef, "activity": run / "activity" / "activity.tcl"}
+    for kind, path in expected.items():
+        if kind not in named:
+            raise ReportError(f"{inputs_path} names no {kind}")
+        used, digest = named[kind]
+        if digest != sha256(path):
+            raise ReportError(f"the fast corner was analysed with the {kind} {used}, which differs from {path}")
+
+    summary_path = folder / "power.txt"
+    summary = read_text(summary_path)
+    annotation = figure(summary, r"^annotation: (.*)$", "the annotation of the fast corner's activity", summary_path)
+    counts = {source: int(number) for source, number in re.findall(r"(\w+)\s+(\d+)", annotation)}
+    if not counts:
+        raise ReportError(f"the annotation line of {summary_path} is unparsed")
+    left = counts.pop("unannotated", 0)
+    if left > unannotated:
+        raise ReportError(f"the fast corner leaves {left:,} pins without activity, the run {unannotated:,} "
+                          f"({summary_path})")
+    return {"folder": folder, "groups": sum_groups(folder / "instances.tsv", members, macros),
+            "pins": sum(counts.values()) + left, "unannotated": left}
 
 
 # LAYOUT
@@ -369,15 +427,17 @@ def key(box):
 STATE = {}
 
 
-def judge_rail(net):
-    """Judge one rail with the EM check's own functions and sort its items into classes."""
+def judge_rail(task):
+    """Judge one rail at one corner with the EM check's own functions and sort its items into classes."""
+    corner, net = task
     try:
         order, layers = STATE["limits"]
-        segments = em_check.read_currents(STATE["run"] / "ir" / f"{net}.current.csv")
+        segments = em_check.read_currents(STATE["currents"][corner] / f"{net}.current.csv")
         wires, vias = em_check.read_shapes(STATE["shapes"] / f"{net}.shapes.csv")
         missing = sorted({name for segment in segments for name in (segment[0], segment[3])} - set(layers))
         if missing:
-            raise ReportError(f"the currents of {net} name layers that the LEF lacks: {', '.join(missing)}")
+            raise ReportError(f"the currents of {net} at {corner} name layers that the LEF lacks: "
+                              f"{', '.join(missing)}")
         items, unplaced, unjudged = em_check.judge_net(net, segments, wires, vias, order, layers, STATE["scale"])
     except (em_check.CheckError, ReportError) as error:
         return {"error": str(error)}
@@ -403,11 +463,11 @@ def judge_rail(net):
             "items": len(items)}
 
 
-def judge_rails(nets, jobs):
+def judge_rails(tasks, jobs):
     if jobs > 1:
-        with multiprocessing.get_context("fork").Pool(min(jobs, len(nets))) as pool:
-            return dict(zip(nets, pool.map(judge_rail, nets)))
-    return {net: judge_rail(net) for net in nets}
+        with multiprocessing.get_context("fork").Pool(min(jobs, len(tasks))) as pool:
+            return dict(zip(tasks, pool.map(judge_rail, tasks)))
+    return {task: judge_rail(task) for task in tasks}
 
 
 # STATIC DROP
@@ -574,12 +634,13 @@ def describe(item, layers):
 
 
 def activity_section(report, run, run_report, settings):
+    """Returns the activity of the run, or None where it cannot be read."""
     report.heading("Activity source")
     try:
         activity = read_activity(run, run_report, settings)
     except ReportError as error:
         report.fail(error)
-        return
+        return None
     core = next((clock for clock in activity["clocks"] if clock[0] == "clk"), activity["clocks"][0])
     window = activity["end"] - activity["start"]
     annotated = activity["pins"] - activity["unannotated"]
@@ -596,29 +657,83 @@ def activity_section(report, run, run_report, settings):
                f"power/unannotated.txt.")
     for note in activity["notes"]:
         report.say(f"Run note: {note}.")
+    return activity
 
 
-def power_section(report, run, run_report, macros):
-    report.heading("Power by group")
+def fast_section(report, args, run, layout, unannotated):
+    """The fast corner's analysis and where it comes from; returns it, or None where it cannot be read."""
+    report.heading("Fast corner")
+    spef = run / "parasitics" / f"{args.fast_corner}.spef"
+    report.say(f"The run judges power and the grid at the typical corner only, while the current is highest at "
+               f"the fast corner, {args.fast_corner} ({args.fast_supply:g} V). There the power and the grid are "
+               f"analysed by checks/power_grid.tcl with the kit's fast Liberty, the run's activity "
+               f"(activity/activity.tcl, the same search window) and its parasitics of that corner "
+               f"(parasitics/{spef.name}). Each rail is fed at its supply pads, at the pin nearest the core. The "
+               f"grid takes the technology LEF's resistance at both corners, while metal conducts better at "
+               f"-40 C, so the fast drop is overstated by that much.")
     try:
-        sums = read_groups(run, run_report, macros)
+        fast = read_fast(pathlib.Path(args.fast), run, spef, layout, read_members(run),
+                         set(args.macros), unannotated)
     except ReportError as error:
         report.fail(error)
-        return
-    rows = [[group, *(f"{value:.3f}" for value in sums[group])] for group in GROUPS]
-    rows.append(["total", *(f"{sum(values[index] for values in sums.values()):.3f}" for index in range(4))])
-    report.say("From power/instances.tsv and the groups in power/clocks.log; the totals equal the run's own "
-               "figures.")
+        return None
+    annotated = fast["pins"] - fast["unannotated"]
+    report.say(f"Analysis: {fast['folder']}, whose inputs.txt holds the hashes of the judged layout and of the "
+               f"run's activity and parasitics.")
+    report.say(f"Pins with activity: {annotated:,} of {fast['pins']:,}, with the ports.")
+    return fast
+
+
+def power_section(report, run, run_report, macros, fast, corners):
+    """Returns the power of each group at each corner that could be read."""
+    report.heading("Power by group")
+    powers = {}
+    try:
+        powers["typ"] = read_groups(run, run_report, macros)
+    except ReportError as error:
+        report.fail(error)
+    if fast:
+        powers["fast"] = fast["groups"]
+    if not powers:
+        return powers
+    header, columns = ["group"], []
+    for key in powers:
+        header += [f"{corners[key]['label']} {part}" for part in ("internal", "switching", "leakage", "total")]
+        columns.append(key)
+    rows = [[group, *(f"{powers[key][group][index]:.3f}" for key in columns for index in range(4))]
+            for group in GROUPS]
+    rows.append(["total", *(f"{sum(values[index] for values in powers[key].values()):.3f}"
+                            for key in columns for index in range(4))])
+    report.say("In mW. At typ, from power/instances.tsv and the groups in power/clocks.log, whose totals equal "
+               "the run's own figures; at fast, from the fast analysis's instances.tsv and the same groups.")
     report.say()
-    report.table(rows, ["group", "internal mW", "switching mW", "leakage mW", "total mW"], "lrrrr")
+    report.table(rows, header, "l" + "r" * (len(header) - 1))
+    return powers
 
 
-def drop_section(report, run, run_report, args, workload, layout):
-    """Static drop of each rail and its map; returns the drops and the layout's structures."""
+def corner_drop(corner, rail):
+    """The worst node of one rail at one corner, held to the analysis's own log."""
+    log = read_ir_log(corner["ir"] / f"{rail}.log")
+    nominal = 0.0 if rail.upper().startswith(("VSS", "GND")) else corner["supply"]
+    if nominal and abs(log["supply"] - corner["supply"]) > 1e-6:
+        raise ReportError(f"{rail} was analysed at {log['supply']:g} V at {corner['name']}, "
+                          f"not {corner['supply']:g} V")
+    nodes = read_voltages(corner["ir"] / f"{rail}.voltage.csv", nominal)
+    nodes.sort(key=lambda node: -node[0])
+    if abs(nodes[0][0] - log["worst"] * 1e3) > 0.005 + 0.0005 * nodes[0][0]:
+        raise ReportError(f"the worst node of {corner['ir'] / rail}.voltage.csv ({nodes[0][0]:.3f} mV) is not "
+                          f"the {log['worst'] * 1e3:.3f} mV of {rail}.log")
+    return log, nodes
+
+
+def drop_section(report, run_report, args, workload, layout, corners, powers):
+    """Static drop of each rail at each corner and its map; returns the drops and the layout's structures."""
     report.heading("Static drop")
-    limit = args.drop_limit_pct / 100 * args.supply * 1e3
-    report.say(f"The specification's limit is {args.drop_limit_pct:g}% of {args.supply:g} V, {limit:.1f} mV, at "
-               f"the workload's power ({args.drop_limit_pct * args.scale:g}% at {args.scale:g} times).")
+    limits = {key: args.drop_limit_pct / 100 * corner["supply"] * 1e3 for key, corner in corners.items()}
+    report.say(f"The specification's limit is {args.drop_limit_pct:g}% of the supply at the workload's power "
+               f"({args.drop_limit_pct * args.scale:g}% at {args.scale:g} times): "
+               + " and ".join(f"{limits[key]:.1f} mV at {corner['supply']:g} V ({corner['label']})"
+                              for key, corner in corners.items()) + ".")
     for note in run_report["checks"]["ir"].get("notes", []):
         report.say(f"Run note: {note}.")
     die, structures, ring = None, {}, None
@@ -634,121 +749,148 @@ def drop_section(report, run, run_report, args, workload, layout):
     except ReportError as error:
         report.fail(error)
 
-    drops = []
+    drops = {}
     for rail in args.rails:
-        report.say()
-        try:
-            log = read_ir_log(run / "ir" / f"{rail}.log")
-            nominal = 0.0 if rail.upper().startswith(("VSS", "GND")) else args.supply
-            if nominal and abs(log["supply"] - args.supply) > 1e-6:
-                raise ReportError(f"the run analysed {rail} at {log['supply']:g} V, not {args.supply:g} V")
-            nodes = read_voltages(run / "ir" / f"{rail}.voltage.csv", nominal)
-            nodes.sort(key=lambda node: -node[0])
+        for key, corner in corners.items():
+            report.say()
+            try:
+                log, nodes = corner_drop(corner, rail)
+                # The fast analysis must have put its own instances' power on the grid.
+                if key == "fast" and key in powers:
+                    core = sum(powers[key][group][3] for group in GROUPS if group != "pad")
+                    if abs(log["power"] * 1e3 - core) > 0.01 * core:
+                        raise ReportError(f"the {corner['label']} analysis put {log['power'] * 1e3:.1f} mW on "
+                                          f"{rail}, while its instances without the pads draw {core:.1f} mW")
+            except (ReportError, OSError) as error:
+                report.fail(error)
+                continue
             worst = nodes[0]
-            if abs(worst[0] - log["worst"] * 1e3) > 0.005 + 0.0005 * worst[0]:
-                raise ReportError(f"the worst node of {rail}.voltage.csv ({worst[0]:.3f} mV) is not the "
-                                  f"{log['worst'] * 1e3:.3f} mV of {rail}.log")
-        except (ReportError, OSError) as error:
-            report.fail(error)
-            continue
-        drops.append((rail, worst[0]))
-        report.say(f"{rail}: {worst[0]:.2f} mV ({worst[0] / args.supply / 10:.2f}%) against {limit:.1f} mV, "
-                   f"{worst[0] * args.scale:.2f} mV at {args.scale:g} times; {log['power'] * 1e3:.1f} mW analysed "
-                   f"over {len(nodes):,} nodes. Worst nodes:")
-        report.say()
-        report.table([[f"{node[0]:.3f}", node[3], node[4], node[5], f"({node[1]:.2f}, {node[2]:.2f})"]
-                      for node in nodes[:5]], ["drop mV", "instance", "pin", "layer", "place (um)"], "rllll")
-        if worst[0] > limit:
-            report.problems.append(f"{rail} drops {worst[0]:.2f} mV, over the limit of {limit:.1f} mV")
-        if die is None:
-            continue
-        picture = pathlib.Path(args.out) / f"power-report-{args.name}-{rail}.png"
-        try:
-            draw_map(picture, nodes, die, ring, [
-                f"{rail} static drop, run {args.name}, search window of {workload}",
-                f"worst {worst[0]:.2f} mV at the cross, limit {limit:.1f} mV",
-                "grey: core ring; white: SRAMs, no cell pin"], (worst[1], worst[2]))
-        except ReportError as error:
-            report.say(f"The drop map was not drawn: {error}.")
-            report.problems.append(str(error))
-            continue
-        report.say()
-        report.say(f"Drop map: {picture.name}, the largest drop in each {MAP_STEP_UM:g} um square over the die.")
+            drops[rail, key] = worst[0]
+            percent = worst[0] / corner["supply"] / 10
+            report.say(f"{rail} at {corner['name']}: {worst[0]:.2f} mV ({percent:.2f}%) against "
+                       f"{limits[key]:.1f} mV, {worst[0] * args.scale:.2f} mV at {args.scale:g} times; "
+                       f"{log['power'] * 1e3:.1f} mW analysed over {len(nodes):,} nodes. Worst nodes:")
+            report.say()
+            report.table([[f"{node[0]:.3f}", node[3], node[4], node[5], f"({node[1]:.2f}, {node[2]:.2f})"]
+                          for node in nodes[:5]], ["drop mV", "instance", "pin", "layer", "place (um)"], "rllll")
+            if worst[0] > limits[key]:
+                report.problems.append(f"{rail} drops {worst[0]:.2f} mV at {corner['name']}, over the limit of "
+                                       f"{limits[key]:.1f} mV")
+            if die is None:
+                continue
+            suffix = "" if key == "typ" else f"-{key}"
+            picture = pathlib.Path(args.out) / f"power-report-{args.name}-{rail}{suffix}.png"
+            try:
+                draw_map(picture, nodes, die, ring, [
+                    f"{rail} static drop at {corner['name']}, run {args.name}, search window of {workload}",
+                    f"worst {worst[0]:.2f} mV at the cross, limit {limits[key]:.1f} mV",
+                    "grey: core ring; white: SRAMs, no cell pin"], (worst[1], worst[2]))
+            except ReportError as error:
+                report.say(f"The drop map was not drawn: {error}.")
+                report.problems.append(str(error))
+                continue
+            report.say()
+            report.say(f"Drop map: {picture.name}, the largest drop in each {MAP_STEP_UM:g} um square over the die.")
     return drops, structures
 
 
-def density_section(report, run, args, structures):
-    """Worst item of each class; returns the worst class and item."""
+def density_section(report, args, structures, corners):
+    """Worst item of each class at each corner; returns, per corner, the worst class and item."""
     report.heading("Current density")
-    report.say(f"Currents of ir/NET.current.csv times {args.scale:g}, against {100 * args.share:.0f}% of the "
+    report.say(f"Currents of NET.current.csv times {args.scale:g}, against {100 * args.share:.0f}% of the "
                f"DCCURRENTDENSITY of the technology LEF {pathlib.Path(args.tech_lef).name}: per um of width on "
                f"wires, per cut on vias (the LEF's limit per um2 times the cut's area). Items are judged by the "
-               f"EM check's own functions and sorted into classes by the SHAPE of the DEF's special wires.")
+               f"EM check's own functions and sorted into classes by the SHAPE of the DEF's special wires. "
+               f"The currents are the run's in ir/ at typ and the fast analysis's at fast.")
     if len(structures) != len(args.rails):
         report.problems.append("the current density was not judged, since the layout was not read")
-        return None
+        return {}
     try:
-        STATE.update(limits=em_check.read_limits(args.tech_lef), run=run, shapes=pathlib.Path(args.shapes),
+        STATE.update(limits=em_check.read_limits(args.tech_lef), shapes=pathlib.Path(args.shapes),
+                     currents={key: corner["ir"] for key, corner in corners.items()},
                      scale=args.scale, share=args.share, structures=structures)
     except em_check.CheckError as error:
         report.fail(error)
-        return None
-    results = judge_rails(args.rails, args.jobs)
-    errors = [result["error"] for result in results.values() if "error" in result]
-    if errors:
-        for error in errors:
-            report.fail(error)
-        return None
+        return {}
+    results = judge_rails([(key, rail) for key in corners for rail in args.rails], args.jobs)
+    for error in [result["error"] for result in results.values() if "error" in result]:
+        report.fail(error)
     _, layers = STATE["limits"]
 
-    rows, worst_of = [], {}
-    for kind, name in CLASSES:
-        found = [result["classes"][kind] for result in results.values() if kind in result["classes"]]
-        if not found:
-            rows.append([name, "0"] + [""] * 8)
-            report.problems.append(f"no item of the class {name}")
-            continue
-        worst = max((entry["worst"] for entry in found), key=lambda item: item["ratio"])
-        worst_of[kind] = worst
-        rows.append([name, f"{sum(entry['count'] for entry in found):,}", f"{100 * worst['ratio']:.1f}%",
-                     worst["net"], worst["layer"], *describe(worst, layers)])
-        over = sum(entry["over"] for entry in found)
-        if over:
-            report.problems.append(f"{em_check.plural(over, 'item')} of the class {name} over "
-                                   f"{100 * args.share:.0f}% of the limit")
-    report.say()
-    report.table(rows, ["class", "items", "worst", "net", "layer", "current", "density", "LEF limit", "size",
-                        "place (um)"], "lrrllrrrrl")
-    report.say()
-    report.say("The worst via of each cut layer lies under:")
-    for kind, worst in worst_of.items():
-        if kind in layers and layers[kind]["type"] == "CUT":
-            report.say(f"  {kind}: the {worst['where']} of {worst['net']}")
+    worst_of = {key: {} for key in corners}
+    judged = [key for key in corners if all("error" not in results[key, rail] for rail in args.rails)]
+    for key in judged:
+        for kind, name in CLASSES:
+            found = [results[key, rail]["classes"][kind] for rail in args.rails
+                     if kind in results[key, rail]["classes"]]
+            if not found:
+                report.problems.append(f"no item of the class {name} at {corners[key]['name']}")
+                continue
+            worst_of[key][kind] = max((entry["worst"] for entry in found), key=lambda item: item["ratio"])
+            over = sum(entry["over"] for entry in found)
+            if over:
+                report.problems.append(f"{em_check.plural(over, 'item')} of the class {name} over "
+                                       f"{100 * args.share:.0f}% of the limit at {corners[key]['name']}")
+        for rail in args.rails:
+            result = results[key, rail]
+            if result["unplaced"]:
+                report.problems.append(f"{len(result['unplaced'])} segments of {rail} at {corners[key]['name']} "
+                                       f"lie on no shape of the grid")
+            if result["unclassified"]:
+                item = result["unclassified"][0]
+                report.problems.append(f"{len(result['unclassified'])} items of {rail} at {corners[key]['name']} "
+                                       f"fit no class, the first on {item['layer']} at ({item['place'][0]:.2f}, "
+                                       f"{item['place'][1]:.2f})")
+
+    for key in judged:
+        corner = corners[key]
+        others = [other for other in judged if other != key]
+        rows = []
+        for kind, name in CLASSES:
+            worst = worst_of[key].get(kind)
+            count = sum(results[key, rail]["classes"][kind]["count"] for rail in args.rails
+                        if kind in results[key, rail]["classes"])
+            figures = [f"{100 * worst['ratio']:.1f}%" if worst else ""]
+            figures += [f"{100 * worst_of[other][kind]['ratio']:.1f}%" if kind in worst_of[other] else ""
+                        for other in others]
+            details = [worst["net"], worst["layer"], *describe(worst, layers)] if worst else [""] * 7
+            rows.append([name, f"{count:,}", *figures, *details])
+        beside = ", ".join(corners[other]["label"] for other in others)
+        report.say()
+        report.say(f"At {corner['name']}" + (f", with the worst figure at {beside} beside it:" if others else ":"))
+        report.say()
+        report.table(rows, ["class", "items", corner["label"], *(corners[other]["label"] for other in others),
+                            "net", "layer", "current", "density", "LEF limit", "size", "place (um)"],
+                     "lrr" + "r" * len(others) + "llrrrrl")
+        report.say()
+        report.say(f"The worst via of each cut layer at {corner['name']} lies under:")
+        for kind, worst in worst_of[key].items():
+            if kind in layers and layers[kind]["type"] == "CUT":
+                report.say(f"  {kind}: the {worst['where']} of {worst['net']}")
 
     unjudged = collections.defaultdict(lambda: [0, 0.0, None])
-    for rail, result in results.items():
+    for (key, rail), result in results.items():
+        if key != "typ" or "error" in result:
+            continue
         for kind, (count, milliamps, place) in result["unjudged"].items():
             entry = unjudged[kind]
             entry[0] += count
             if milliamps >= entry[1]:
                 entry[1:] = [milliamps, place]
-        if result["unplaced"]:
-            report.problems.append(f"{len(result['unplaced'])} segments of {rail} lie on no shape of the grid")
-        if result["unclassified"]:
-            item = result["unclassified"][0]
-            report.problems.append(f"{len(result['unclassified'])} items of {rail} fit no class, the first on "
-                                   f"{item['layer']} at ({item['place'][0]:.2f}, {item['place'][1]:.2f})")
     if unjudged:
         report.say()
-        report.say("Not judged, since they run in the metal of cells, pads and macros:")
+        report.say("Not judged, since they run in the metal of cells, pads and macros (typ):")
         for kind, (count, milliamps, (layer, x, y)) in sorted(unjudged.items()):
             where = "between the layers of pins" if kind == "stacked" else f"on {kind} pins"
             report.say(f"  {count:,} segments {where}, the largest {milliamps:.3f} mA on {layer} at "
                        f"({x:.2f}, {y:.2f})")
-    if not worst_of:
-        return None
-    kind = max(worst_of, key=lambda name: (worst_of[name]["ratio"], -list(CLASS_NAMES).index(name)))
-    return kind, worst_of[kind]
+    worst = {}
+    for key in judged:
+        if worst_of[key]:
+            ranked = worst_of[key]
+            kind = max(ranked, key=lambda name: (ranked[name]["ratio"], -list(CLASS_NAMES).index(name)))
+            worst[key] = (kind, ranked[kind])
+    return worst
 
 
 def main():
@@ -761,11 +903,14 @@ def main():
     parser.add_argument("--design", required=True, help="design JSON with the macro list")
     parser.add_argument("--tech-lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--shapes", help="folder of NET.shapes.csv that checks/power_grid.tcl wrote from the DEF")
+    parser.add_argument("--fast", help="folder of the fast corner's analysis that checks/power_grid.tcl wrote")
     parser.add_argument("--def", dest="def_path", help="DEF to read (default: the one that the run judged)")
     parser.add_argument("--check-inputs", metavar="FILE",
                         help="only check the run's inputs and write the path of the judged DEF to FILE")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2, help="the specification's supply in V")
+    parser.add_argument("--fast-corner", default="fast_1p32V_m40C", help="name of the fast corner in the run")
+    parser.add_argument("--fast-supply", type=float, default=1.32, help="the fast corner's supply in V")
     parser.add_argument("--drop-limit-pct", type=float, default=1.6,
                         help="the specification's drop limit at the workload's power, in %% of supply")
     parser.add_argument("--scale", type=float, default=1.25, help="design power over the workload's power")
@@ -773,8 +918,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="rails judged side by side")
     parser.add_argument("--root", default=".", help="folder that the run's input paths are relative to")
     args = parser.parse_args()
-    if not args.check_inputs and not args.shapes:
-        parser.error("--shapes is needed for the report")
+    if not args.check_inputs and not (args.shapes and args.fast):
+        parser.error("--shapes and --fast are needed for the report")
     run, out = pathlib.Path(args.run), pathlib.Path(args.out)
 
     # INPUTS
@@ -782,11 +927,15 @@ def main():
         run_report = read_run(run)
         layout = judged_layout(run_report, run, pathlib.Path(args.root), args.def_path)
         files = [run / "activity" / "run.log.cmd", run / "activity" / "run.log", run / "power" / "power.log",
-                 run / "power" / "unannotated.txt", run / "power" / "instances.tsv", run / "power" / "clocks.log"]
+                 run / "power" / "unannotated.txt", run / "power" / "instances.tsv", run / "power" / "clocks.log",
+                 run / "activity" / "activity.tcl", run / "parasitics" / f"{args.fast_corner}.spef"]
         files += [run / "ir" / f"{rail}.{kind}" for rail in args.rails
                   for kind in ("log", "voltage.csv", "current.csv")]
         if not args.check_inputs:
             files += [pathlib.Path(args.shapes) / f"{rail}.shapes.csv" for rail in args.rails]
+            files += [pathlib.Path(args.fast) / name for name in ("inputs.txt", "power.txt", "instances.tsv")]
+            files += [pathlib.Path(args.fast) / f"{rail}.{kind}" for rail in args.rails
+                      for kind in ("log", "voltage.csv", "current.csv")]
         absent = [str(path) for path in files if not path.exists()]
         if absent:
             raise ReportError(f"missing input: {', '.join(absent)}")
@@ -799,33 +948,48 @@ def main():
         pathlib.Path(args.check_inputs).write_text(f"{layout['def']}\n")
         print(f"inputs present; layout {layout['def']}")
         return 0
+    args.macros = design.get("macros", [])
 
     # SECTIONS
     report = Report()
     report.heading(f"Power report of run {args.name}", "=")
     report.say()
     report.say(f"Written by make power-report (checks/power_report.py) from the files of the whole sign-off run "
-               f"in {run}. Rerun the target rather than edit this file.")
+               f"in {run}, and from the fast corner's analysis in {args.fast}. Rerun the target rather than edit "
+               f"this file.")
     report.say()
     report.say(f"Run: {args.name}, design {run_report['name']}, verdict {run_report['verdict']}")
     report.say(f"Layout judged: {layout['recorded']} (sha256 {layout['hash'][:16]}, as the run recorded it)"
                + (f" and {', '.join(layout['gds'])}" if layout["gds"] else ""))
     report.say(f"Commit of the layout: {layout['commit']}")
+    if layout["commit_problem"]:
+        report.problems.append(layout["commit_problem"])
     settings = config.get("power", {})
-    activity_section(report, run, run_report, settings)
-    power_section(report, run, run_report, set(design.get("macros", [])))
-    drops, structures = drop_section(report, run, run_report, args, settings.get("workload", "workload"), layout)
-    worst = density_section(report, run, args, structures)
+    activity = activity_section(report, run, run_report, settings)
+    fast = fast_section(report, args, run, layout, activity["unannotated"] if activity else 0)
+    corners = {"typ": {"name": activity["corner"] if activity else "the typical corner", "label": "typ",
+                       "ir": run / "ir", "supply": args.supply}}
+    if fast:
+        corners["fast"] = {"name": args.fast_corner, "label": "fast", "ir": fast["folder"],
+                           "supply": args.fast_supply}
+    powers = power_section(report, run, run_report, set(args.macros), fast, corners)
+    drops, structures = drop_section(report, run_report, args, settings.get("workload", "workload"), layout,
+                                     corners, powers)
+    worst = density_section(report, args, structures, corners)
 
     # VERDICT
     report.say()
     for problem in report.problems:
         report.lines.append(f"POWER REPORT FAIL: {problem}")
     if not report.problems:
-        limit = args.drop_limit_pct / 100 * args.supply * 1e3
-        report.lines.append(f"POWER REPORT PASS: drop {', '.join(f'{rail} {value:.2f} mV' for rail, value in drops)} "
-                   f"against {limit:.1f} mV; current density at most {100 * worst[1]['ratio']:.1f}% of the LEF "
-                   f"limit ({CLASS_NAMES[worst[0]]}), against {100 * args.share:.0f}%")
+        parts = []
+        for key, corner in corners.items():
+            limit = args.drop_limit_pct / 100 * corner["supply"] * 1e3
+            kind, item = worst[key]
+            rails = ", ".join(f"{rail} {drops[rail, key]:.2f} mV" for rail in args.rails)
+            parts.append(f"at {corner['name']} drop {rails} against {limit:.1f} mV, current density at most "
+                         f"{100 * item['ratio']:.1f}% of the LEF limit ({CLASS_NAMES[kind]})")
+        report.lines.append(f"POWER REPORT PASS: {'; '.join(parts)}; against {100 * args.share:.0f}%")
     text = "\n".join(report.lines) + "\n"
     out.mkdir(parents=True, exist_ok=True)
     (out / f"power-report-{args.name}.txt").write_text(text)

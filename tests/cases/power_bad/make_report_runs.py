@@ -6,7 +6,12 @@ import pathlib
 
 RAILS = ("VDD", "VSS")
 SUPPLY = 1.2
+FAST_CORNER = "fast_1p32V_m40C"
+FAST_SUPPLY = 1.32
+FAST_POWER = 1.3  # fast power over typical power in every instance
+FAST_CURRENT = 1.2  # fast current over typical current in every segment
 UNITS = 1000
+CURRENT_HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
 
 # LAYOUT
 # One small grid, drawn the same for both rails: wires as (layer, width, shape, x0, y0, x1, y1)
@@ -98,6 +103,42 @@ def write_def(path, wires, vias):
     path.write_text("\n".join(lines))
 
 
+def write_grid(folder, supply, watts, nodes, currents, fault):
+    """The drop and currents of both rails, as a grid analysis writes them into one folder."""
+    folder.mkdir(parents=True, exist_ok=True)
+    for rail in RAILS:
+        nominal = 0.0 if rail == "VSS" else supply
+        rail_nodes = list(nodes) + fault.get(("node", rail), [])
+        sign = 1 if rail == "VSS" else -1
+        text = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+        text += [f"cell_{number},{rail},Metal1,{x:.4f},{y:.4f},{nominal + sign * drop * 1e-3:.6f}"
+                 for number, (x, y, drop) in enumerate(rail_nodes)]
+        if ("no_voltage", rail) not in fault:
+            (folder / f"{rail}.voltage.csv").write_text("\n".join(text) + "\n")
+        worst = max(drop for _, _, drop in rail_nodes) * 1e-3
+        (folder / f"{rail}.log").write_text(
+            f"Net              : {rail}\nTotal power      : {watts:.3e} W\n"
+            f"Supply voltage   : {nominal:.2e} V\nWorstcase IR drop: {worst:.3e} V\n")
+        factor = fault.get(("current", rail), 1.0)
+        text = [CURRENT_HEADER] + [f"{a},{x0:.4f},{y0:.4f},{b},{x1:.4f},{y1:.4f},{amperes * factor:.4e}"
+                                   for a, x0, y0, b, x1, y1, amperes in currents]
+        if ("garbled", rail) in fault:
+            text.append("TopMetal2,100.0000,200.0000,TopMetal2,lots")
+        (folder / f"{rail}.current.csv").write_text("\n".join(text) + "\n")
+
+
+def table_rows(instances, factor):
+    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+    for name, cell, internal, switching, leakage, _ in instances:
+        figures = [factor * value for value in (internal, switching, leakage)]
+        rows.append("\t".join([name, cell, *(repr(value) for value in figures), repr(sum(figures))]))
+    return rows
+
+
+def digest_of(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
 def write_run(folder, root, fault):
     wires, vias, currents = list(WIRES), list(VIAS), list(CURRENTS)
     if fault == "no_class":
@@ -105,14 +146,17 @@ def write_run(folder, root, fault):
         vias = [via for via in vias if (via[1], via[2]) != (200, 200)]
         currents = [entry for entry in currents if not (entry[1] == 200 and entry[2] == 200 or entry[2] == 200
                                                          and entry[0] == "TopMetal2")]
-    for sub in ("layout", "activity", "bench", "power", "ir"):
+    for sub in ("layout", "activity", "bench", "power", "ir", "parasitics"):
         (folder / sub).mkdir(parents=True, exist_ok=True)
     layout = folder / "layout" / "6_final.def"
     write_def(layout, wires, vias)
-    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    digest = digest_of(layout)
     if fault == "other_layout":
         with open(layout, "a") as stream:
             stream.write("\n")
+    if fault != "no_commit":
+        (folder / "layout" / "6_final_commit.txt").write_text(f"commit {'0123456789abcdef' * 2}01234567\n"
+                                                              "changes to tracked files: 0\n")
 
     # ACTIVITY
     start, end = 1000.0, 2000.0
@@ -125,6 +169,11 @@ def write_run(folder, root, fault):
                      "SIGNOFF clock adc_clk 50.000000 80", ""]
     (folder / "activity" / "run.log").write_text("\n".join(log))
     (folder / "bench" / "run.test=workload.log").write_text("\n".join(log))
+    activity = folder / "activity" / "activity.tcl"
+    activity.write_text('set "::so::activity(clk)" {2.35e+08 0.5}\n')
+    spef = folder / "parasitics" / f"{FAST_CORNER}.spef"
+    if fault != "no_fast_spef":
+        spef.write_text('*SPEF "ieee 1481-1999"\n*DESIGN "power_case"\n*C_UNIT 0.88 PF\n')
 
     # POWER
     instances = [("core.count_reg", "sg13g2_sdfrbpq_1", 2.0e-3, 0.1e-3, 1e-6, "sequential"),
@@ -132,10 +181,7 @@ def write_run(folder, root, fault):
                  ("clkbuf_0_clk", "sg13g2_buf_8", 1.5e-3, 1.0e-3, 1e-7, "clock"),
                  ("core.sample_ram_0", "RM_IHPSG13_2P_512x32_c2_bm_bist", 0.8e-3, 1e-6, 1e-6, ""),
                  ("pad_clk", "sg13g2_IOPadIn", 0.05e-3, 0.2e-3, 0.0, "")]
-    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
-    for name, cell, internal, switching, leakage, _ in instances:
-        rows.append("\t".join([name, cell, repr(internal), repr(switching), repr(leakage),
-                               repr(internal + switching + leakage)]))
+    rows = table_rows(instances, 1.0)
     if fault == "garbled":
         rows.append("core.spare\tsg13g2_inv_1\tlots\t0.0\t0.0\t0.0")
     (folder / "power" / "instances.tsv").write_text("\n".join(rows) + "\n")
@@ -155,28 +201,41 @@ def write_run(folder, root, fault):
                    leakage_power_mw=sum(entry[4] for entry in instances) * 1e3)
 
     # STATIC DROP AND CURRENTS
-    header = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
-    for rail in RAILS:
-        nominal = 0.0 if rail == "VSS" else SUPPLY
-        nodes = list(NODES)
-        if fault == "drop_over" and rail == "VDD":
-            nodes.append((205, 195, 25.0))
-        sign = 1 if rail == "VSS" else -1
-        text = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
-        text += [f"cell_{number},{rail},Metal1,{x:.4f},{y:.4f},{nominal + sign * drop * 1e-3:.6f}"
-                 for number, (x, y, drop) in enumerate(nodes)]
-        if not (fault == "no_voltage" and rail == "VSS"):
-            (folder / "ir" / f"{rail}.voltage.csv").write_text("\n".join(text) + "\n")
-        worst = max(drop for _, _, drop in nodes) * 1e-3
-        (folder / "ir" / f"{rail}.log").write_text(
-            f"Net              : {rail}\nTotal power      : {total * 1e-3:.2e} W\n"
-            f"Supply voltage   : {nominal:.2e} V\nWorstcase IR drop: {worst:.2e} V\n")
-        factor = 3.0 if fault == "em_over" and rail == "VSS" else 1.0
-        text = [header] + [f"{a},{x0:.4f},{y0:.4f},{b},{x1:.4f},{y1:.4f},{amperes * factor:.4e}"
-                           for a, x0, y0, b, x1, y1, amperes in currents]
-        if fault == "garbled_current" and rail == "VDD":
-            text.append("TopMetal2,100.0000,200.0000,TopMetal2,lots")
-        (folder / "ir" / f"{rail}.current.csv").write_text("\n".join(text) + "\n")
+    typical = {}
+    if fault == "drop_over":
+        typical[("node", "VDD")] = [(205, 195, 25.0)]
+    if fault == "no_voltage":
+        typical[("no_voltage", "VSS")] = True
+    if fault == "em_over":
+        typical[("current", "VSS")] = 3.0
+    if fault == "garbled_current":
+        typical[("garbled", "VDD")] = True
+    write_grid(folder / "ir", SUPPLY, total * 1e-3, NODES, currents, typical)
+
+    # FAST CORNER
+    # The project's own analysis: more power, current and drop than at typ, with the pads off the grid.
+    fast_folder = folder / "fast"
+    pads = sum(internal + switching + leakage for _, cell, internal, switching, leakage, _ in instances
+               if cell.startswith("sg13g2_IO"))
+    core = FAST_POWER * (total * 1e-3 - pads)
+    fast = {}
+    if fault == "fast_drop_over":
+        fast[("node", "VDD")] = [(195, 205, 30.0)]
+    if fault == "fast_em_over":
+        fast[("current", "VSS")] = 3.0
+    if fault == "fast_garbled_current":
+        fast[("garbled", "VSS")] = True
+    write_grid(fast_folder, FAST_SUPPLY, core, [(x, y, 1.5 * drop) for x, y, drop in NODES],
+               [(*entry[:6], FAST_CURRENT * entry[6]) for entry in currents], fast)
+    (fast_folder / "instances.tsv").write_text("\n".join(table_rows(instances, FAST_POWER)) + "\n")
+    (fast_folder / "power.txt").write_text(
+        f"activity: annotation script {activity}\nannotation: input 42; unannotated 0\n"
+        f"core power: {core * 1e3:.2f} mW at {FAST_SUPPLY} V\n")
+    used = {"def": layout, "spef": spef, "activity": activity}
+    inputs = [f"{kind} {path} {digest_of(path) if path.exists() else '0' * 64}" for kind, path in used.items()]
+    if fault == "fast_other_activity":
+        inputs[2] = f"activity {activity} {'f' * 64}"
+    (fast_folder / "inputs.txt").write_text("\n".join(inputs) + "\n")
 
     report = {
         "name": "power_case", "verdict": "PASS",
@@ -197,13 +256,19 @@ def write_run(folder, root, fault):
 CASES = [
     ("good", "pass", "POWER REPORT PASS"),
     ("em_over", "fail", "of the class Via1 in stacks over 70% of the limit"),
-    ("drop_over", "fail", "VDD drops 25.00 mV, over the limit of 19.2 mV"),
+    ("drop_over", "fail", "VDD drops 25.00 mV at typ_1p20V_25C, over the limit of 19.2 mV"),
     ("no_voltage", "fail", "missing input: .*VSS.voltage.csv"),
     ("no_window", "fail", "FIGURE search_start_ns is not in the run's files"),
     ("garbled", "fail", "instances.tsv, line 7: unparsed"),
     ("garbled_current", "fail", "VDD.current.csv, row 17: not a segment of the grid"),
     ("no_class", "fail", "no item of the class TopMetal2 mesh straps"),
     ("other_layout", "fail", "is not the layout that the run judged"),
+    ("no_commit", "fail", "Commit of the layout: missing"),
+    ("no_fast_spef", "fail", f"missing input: .*parasitics/{FAST_CORNER}.spef"),
+    ("fast_other_activity", "fail", "the fast corner was analysed with the activity .*activity.tcl, which differs"),
+    ("fast_em_over", "fail", f"of the class Via1 in stacks over 70% of the limit at {FAST_CORNER}"),
+    ("fast_drop_over", "fail", f"VDD drops 30.00 mV at {FAST_CORNER}, over the limit of 21.1 mV"),
+    ("fast_garbled_current", "fail", "fast/VSS.current.csv, row 17: not a segment of the grid"),
 ]
 
 
