@@ -673,6 +673,14 @@ Bond pad capacitance
    mostly screen, so the total is an upper bound; without it the bond pad comes to 114 fF. The SDC takes
    0.16 pF. The specification's 10 pF board load is a floor, so the larger load meets it.
 
+   The flow's final timing report therefore extracts the port nets a second time with each bond pad taken
+   off its net, so that a port net keeps its routed wire alone, as in the sign-off extraction. For each
+   output it lists the slack with the plates, without them, and with the wire capacitance scaled as the
+   sign-off corners scale the nominal rules (1.12 at slow, 0.88 at fast). On the layout of run
+   ``signoff-6`` this moves ``tdo`` at the slow corner from -2.49 ns to +0.77 ns, where sign-off gives
+   +0.763 ns. At the slow corner the outputs of ``clk`` show 0.11 to 0.18 ns more slack in the report than
+   with the scaling, which slows their launching clock tree and their route to the pad.
+
 Floorplan
 =========
 
@@ -911,22 +919,31 @@ With each rail fed at its six supply pads, the static drop in run ``signoff-6`` 
 registers of lane 4. The drop maps of run ``signoff-6`` show the drop rising from the pads towards the
 middle of the core.
 
-At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-6``:
+The current is highest at the fast corner (1.32 V, -40 C), which the sign-off run does not analyse. The
+power report therefore also solves the grid there with the project's own script, from the run's activity
+and its parasitics of that corner, and judges it against the same limits, the drop against 1.6% of 1.32 V
+(21.1 mV). On the layout of run ``signoff-6`` the workload draws 78.3 mW at the fast corner, 24% more than
+at the typical one, and the core's current grows by 13%, since the supply is 10% higher. The drop is
+4.49 mV on VDD and 3.80 mV on VSS. The script takes the LEF's metal resistance at both corners, which
+overstates the drop at -40 C.
 
-=========================== =============== ===================================================
-Structure                   Worst, % of     Worst item
-                            LEF limit
-=========================== =============== ===================================================
-Core ring                   3.4             TopMetal2, south side, beside a VDD pad
-TopMetal1 mesh straps       3.1
-TopMetal2 mesh straps       4.5
-Metal5 SRAM straps          4.8
-Via1 to Via4 stacks         52.3            10-cut stack under a VDD TopMetal1 strap
-TopVia1                     34.3            4 cuts over ``sample_ram_0``, under a TopMetal1 strap
-TopVia2                     3.5
-Pad connections             3.1             5 um TopMetal2 strap of a south VDD pad
-Metal1 rails                40.7            a rail end at the east edge of the core
-=========================== =============== ===================================================
+At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-6``, at
+both corners:
+
+=========================== ========== ========== ===================================================
+Structure                   Typical,   Fast,      Worst item at the typical corner
+                            % of limit % of limit
+=========================== ========== ========== ===================================================
+Core ring                   3.4        4.6        TopMetal2, south side, beside a VDD pad
+TopMetal1 mesh straps       3.1        4.4
+TopMetal2 mesh straps       4.5        4.8
+Metal5 SRAM straps          4.8        6.2
+Via1 to Via4 stacks         52.3       59.8       10-cut stack under a VDD TopMetal1 strap
+TopVia1                     34.3       42.4       4 cuts over ``sample_ram_0``, under a TopMetal1 strap
+TopVia2                     3.5        3.8
+Pad connections             3.1        3.4        5 um TopMetal2 strap of a south VDD pad
+Metal1 rails                40.7       40.2       a rail end at the east edge of the core
+=========================== ========== ========== ===================================================
 
 The smallest margin is therefore in the via stacks from the Metal1 rails to the straps over the lanes.
 

@@ -8,8 +8,11 @@ FLOW_GENERATED = $(FLOW_WORK)/generated
 # follow file dates only, so before every call flow/stages.py compares the content of
 # each stage's inputs with what the saved databases were made from, and removes the
 # databases from the first changed stage on; the call then redoes only those.
+# The hook after the final report times the port nets without the bond pads' plates
+# and records the commit that built the layout beside it.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    POST_FINAL_REPORT_TCL=$(CURDIR)/flow/hooks/post_final_report.tcl \
     WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
     SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) \
     FLOW_GENERATED=$(CURDIR)/$(FLOW_GENERATED) \

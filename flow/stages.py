@@ -40,7 +40,7 @@ STAGES = [
     ("detail_route", ["5_2_", "5_3_", "5_route"], [
         "flow/hooks/pre_detail_route.tcl", "flow/hooks/post_detail_route.tcl",
     ]),
-    ("final", ["6_"], []),
+    ("final", ["6_"], ["flow/hooks/post_final_report.tcl"]),
 ]
 
 STAMP_FILE = "stage_inputs.json"
