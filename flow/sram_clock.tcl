@@ -103,10 +103,20 @@ proc sram_clock_advance {advance} {
             $buffer setLocation [$box xMin] [$box yMin]
             $buffer setPlacementStatus PLACED
 
-            # A leaf buffer left with no load goes.
-            if {[sram_clock_loads $leaf] == 0} {
-                odb::dbInst_destroy $leaf_driver
-                odb::dbNet_destroy $leaf
+            # A buffer left with no load goes, and so does each buffer above it that this leaves
+            # with none.
+            set net $leaf
+            while {[sram_clock_loads $net] == 0} {
+                set driver [sram_clock_driver $net]
+                if {$driver eq "" || [[$driver getInst] isPad]} break
+                set driver_inst [$driver getInst]
+                set input [$driver_inst findITerm A]
+                if {$input eq "NULL"} break
+                set input_net [$input getNet]
+                odb::dbInst_destroy $driver_inst
+                odb::dbNet_destroy $net
+                if {$input_net eq "NULL"} break
+                set net $input_net
             }
         }
     }
