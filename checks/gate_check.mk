@@ -93,7 +93,7 @@ gate-check-rtl gate-check-netlist: $(SCAN_CELL_MODELS) $(GATE_CHECK_MONITOR) che
 #   scan_enable_rtl      the peak search clock gate's scan enable inverted (RTL)
 #   reset_netlist        the clk synchronizer multiplexer's select pin tied high (netlist)
 #   scan_enable_netlist  the peak search clock gate cell's SCE pin tied high (netlist)
-# and the cover step must fail gate lists in which one gate never opens.
+# and the cover step must fail gate lists in which one gate never opens, or is closed for one edge in 3,000.
 # With test_mode and scan_en low a pin tied high acts as the inverted pin.
 GATE_SELFTEST_DIR := $(GATE_CHECK_DIR)/selftest
 GATE_SELFTEST_TEST ?= resets
@@ -161,7 +161,15 @@ gate-check-selftest: $(SCAN_CELL_MODELS)
 	else \
 	    echo "gate-check-selftest: FAIL, the cover step failed without its own message"; failed=1; \
 	fi; \
-	python3 checks/gate_check.py cover tests/cases/gate_check/*.txt > $(GATE_SELFTEST_DIR)/cover_all.log 2>&1 \
+	if python3 checks/gate_check.py cover tests/cases/gate_check/stuck_open.txt > $(GATE_SELFTEST_DIR)/stuck.log 2>&1; then \
+	    echo "gate-check-selftest: FAIL, a gate closed for one edge in 3,000 passed the cover step"; failed=1; \
+	elif grep -q 'u_dout_gate.icg: closed for 0.03% of its 3000 edges' $(GATE_SELFTEST_DIR)/stuck.log; then \
+	    echo "cover: caught, $$(grep -m1 'closed for' $(GATE_SELFTEST_DIR)/stuck.log)"; \
+	else \
+	    echo "gate-check-selftest: FAIL, the stuck-open gate failed without its own message"; failed=1; \
+	fi; \
+	python3 checks/gate_check.py cover $(addprefix tests/cases/gate_check/,resets.txt workload.txt mbist_host.txt) \
+	    > $(GATE_SELFTEST_DIR)/cover_all.log 2>&1 \
 	    || { cat $(GATE_SELFTEST_DIR)/cover_all.log; echo "gate-check-selftest: FAIL, the cover step failed three good lists"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then echo "gate-check-selftest: FAIL"; exit 1; fi; \
-	echo "gate-check-selftest: PASS, all four faults and the unopened gate were caught"
+	echo "gate-check-selftest: PASS, all four faults, the unopened gate and the stuck-open gate were caught"

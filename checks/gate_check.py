@@ -167,7 +167,7 @@ def compare(args):
 
 
 def cover(args):
-    """Every gate must be seen closed and seen to pass a clock edge in at least one of the runs."""
+    """Every gate must be closed for a share of its edges and pass a clock edge, over the runs."""
     problems = []
     runs = []
     for path in args.lists:
@@ -191,8 +191,13 @@ def cover(args):
     closed = 0
     opened = 0
     for name in sorted(names):
-        if sum(gates[name][2] for _, gates in runs if name in gates) == 0:
+        edges = sum(gates[name][0] for _, gates in runs if name in gates)
+        shut = sum(gates[name][2] for _, gates in runs if name in gates)
+        if shut == 0:
             problems.append(f"{name}: never closed in any run")
+        elif shut < args.min_closed_share * edges:
+            problems.append(f"{name}: closed for {100.0 * shut / edges:.2f}% of its {edges} edges, under "
+                            f"{100.0 * args.min_closed_share:.0f}%")
         else:
             closed += 1
         if sum(gates[name][3] for _, gates in runs if name in gates) == 0:
@@ -201,13 +206,14 @@ def cover(args):
             opened += 1
     for problem in problems:
         print(f"gate cover: FAIL {problem}")
-    print(f"gate cover: {len(names)} gates over {len(runs)} runs, {closed} seen closed, {opened} seen open, "
+    print(f"gate cover: {len(names)} gates over {len(runs)} runs, {closed} closed for at least "
+          f"{100.0 * args.min_closed_share:.0f}% of their edges, {opened} seen open, "
           f"{'FAIL' if problems else 'PASS'}")
     return 1 if problems else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge the gate monitor's report of one bench run, compare two gate lists, or check that every gate was seen closed and open.")
+    parser = argparse.ArgumentParser(description="Judge the gate monitor's report of one bench run, compare two gate lists, or check that every gate was closed for a share of its edges and seen open.")
     commands = parser.add_subparsers(dest="command", required=True)
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("log")
@@ -220,6 +226,11 @@ def main():
     compare_parser.add_argument("second")
     cover_parser = commands.add_parser("cover")
     cover_parser.add_argument("lists", nargs="+", help="gate lists of the runs, from judge --gates-out")
+    # Every gate stands in front of a bank that holds for most of a slot, and over the
+    # three runs the least-closed gate is closed for over half of its edges. One closed
+    # only after each reset, for a cycle, has an enable stuck open.
+    cover_parser.add_argument("--min-closed-share", type=float, default=0.10,
+                              help="least share of its edges for which each gate must be closed")
     args = parser.parse_args()
     if args.command == "cover":
         return cover(args)
