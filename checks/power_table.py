@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr\w*|s?dfb\w*|dl\w+)$")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr\w*|s?dfb\w*|dll\w+|dlh\w+)$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\w+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
 PAD = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+)$")
