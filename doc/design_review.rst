@@ -10,7 +10,8 @@ moderate one and S a case of the second review. D marks a fault found later, whi
 changed the plan. Those changes were worked through the same way, each with its failing case. C marks a
 finding of the review of the routed chip's constraints, run records and pinout after the first sign-off.
 G marks a finding of the review of the clock gating that release 1.1 added to cut peak power, worked
-through the same way before the gated layout was signed off.
+through the same way before the gated layout was signed off. The RTL of release 1.1 was frozen at commit
+``a7a6a03``, after the rows G1 and G2 had been fixed in it.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 

@@ -678,7 +678,8 @@ Bond pad capacitance
    output it lists the slack with the plates, without them, and with the wire capacitance scaled as the
    sign-off corners scale the nominal rules (1.12 at slow, 0.88 at fast). On the layout of run
    ``signoff-6`` this moves ``tdo`` at the slow corner from -2.49 ns to +0.77 ns, where sign-off gives
-   +0.763 ns. At the slow corner the outputs of ``clk`` show 0.11 to 0.18 ns more slack in the report than
+   +0.763 ns. On that of run ``release-1.1`` the report gives +0.795 ns, +0.790 ns scaled, and sign-off
+   +0.783 ns. At the slow corner the outputs of ``clk`` show 0.11 to 0.18 ns more slack in the report than
    with the scaling, which slows their launching clock tree and their route to the pad.
 
 Floorplan
@@ -696,6 +697,11 @@ The RTL was frozen at commit ``1fcead0``, which set ``LANES`` to 8. Its synthesi
 flops and the macros comes to 1.446 mm2, so 56% gives a square core of 1,610 um and, with the 360 um
 margin for the core ring, pad row, bond pads and seal ring, a die of 2,330 um. Later RTL changes need a
 reason from a report, a review or a failing test.
+
+Release 1.1 changed the RTL after that freeze to meet its power goal: the clock gates of the held register
+banks, each with its reason in the power record of the release (*Release 1.1: sign-off runs and record*).
+Its RTL was frozen at commit ``a7a6a03``. The core and the die stay as they were, and the utilization falls
+with the cells that the gates removed.
 
 The clock tree and repairs add 15 to 20% of cell area, so the routed layout sits near 60%. Both figures are
 recorded. With the 180 um pad cells the 2,330 um die leaves about 1,690 um for pads between the corner
@@ -732,18 +738,18 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
-The picture below is drawn by ``make picture`` from the routed layout of run ``signoff-6``, with the
+The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.1``, with the
 standard cells coloured by unit. The ADC pins arrive on the west and south-west, the input stage lies along
 the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit on the south edge, the correlator bank
 fills the centre and the east above them, and the host interface lies in the north under the symbol RAMs,
-near the SPI pins. The placer departed from the plan in four places. The peak search sits west of the lanes,
-between them and the input stage, rather than on their east side. The demodulator lies in the north-east,
-between the host interface, the pattern RAM and the timing state RAM, rather than west of centre: it reads
-the sample RAMs through their registers at the south edge and writes the symbol RAMs in the north, and the
-placer put it near the latter. The hop controller lies in strips along both state RAMs, whose pins it
-drives, rather than in the east alone. The TAP and MBIST cells spread along the middle of the core, between
-the units whose RAMs and registers they reach, rather than in the south-east. None of these costs timing
-at sign-off.
+near the SPI pins. The placer departed from the plan in four places. The peak search sits north-east of
+the lanes, under the pattern RAM, rather than at their east side. The demodulator lies in the north-west,
+between the carrier state RAM, ``symbol_ram_0`` and the host interface, rather than west of centre: it
+writes the symbol RAMs in the north, and the placer put it near them. The hop controller lies in strips
+along both state RAMs and in the north, whose pins it drives, rather than in the east alone. The TAP and
+MBIST cells spread along the middle and north of the core, between the units whose RAMs and registers they
+reach, rather than in the south-east. None of these costs timing at sign-off. In release 1.0 the peak
+search sat west of the lanes and the demodulator in the north-east.
 
 .. image:: images/floorplan_units.png
    :width: 100%
@@ -785,12 +791,16 @@ Power grid
 ==========
 
 The grid is sized for the peak workload, estimated at 60 mW at the typical corner, which is about 50 mA a
-rail at 1.2 V. Run ``signoff-6`` measured 62.96 mW in the search window of the workload bench, 5% above the
-estimate. The estimates below keep the 60 mW basis, and at the measured power each of them grows by 5%.
-MBIST tests one macro at a time, so its power stays below that peak. On the routed netlist of run
-``signoff-6`` the busiest MBIST window draws 51.7 mW against 64.1 mW in the search window, both computed by
-the project's own method. Most of the MBIST figure is the clock tree and the flip-flops, which keep running
-while the units are held in synchronous reset; the SRAMs draw about 5.7 mW.
+rail at 1.2 V. Release 1.0 measured 62.96 mW in the search window of the workload bench (run
+``signoff-6``), 5% above the estimate, and the estimates below keep the 60 mW basis. Release 1.1 gates the
+clocks of the banks that hold (section *Clocks and resets*) and draws 35.58 mW in the same window (run
+``release-1.1``). The grid is unchanged, so each of its margins below grows by that ratio.
+
+MBIST tests one macro at a time, so its power stays below the functional peak. On the routed netlist of
+release 1.1 the busiest MBIST window draws 11.89 mW against 36.27 mW in the search window, both computed by
+the project's own method. The units held in synchronous reset are clocked only in the run's first cycle,
+and the SRAMs draw about 5.7 mW of the MBIST figure. In release 1.0, whose units were clocked through the
+run, the figures were 51.7 and 64.1 mW.
 
 The specification's limits are a static drop of 2% a rail at 1.25 times peak power and a DC current
 density under 70% of the technology LEF's limit at 1.25 times peak, in the ring, straps, vias and pad
@@ -905,45 +915,44 @@ pad connections stay under 5% of the electromigration limit. A project script re
 ring segment, strap, via and pad connection on the final layout and checks the electromigration limit,
 and the sign-off grid check reports the static drop at the measured peak power.
 
-The measured figures are in the *Power report of run signoff-6*, which ``make power-report`` writes from
-the files of that whole sign-off run, the release run, with a drop map of each rail. The activity is that
-of the workload bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at
-8.5106 ns), and all 180,550 cell pins carry it. Run ``signoff-6`` gives 62.96 mW at the typical corner. The
-flip-flops take 35.51 mW of it, the clock tree 13.15 mW, the combinational logic 9.58 mW, the SRAMs
+The measured figures are in the *Power report of run release-1.1*, which ``make power-report`` writes
+from the files of that whole sign-off run, with a drop map of each rail at each corner. The activity is
+that of the workload bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at
+8.5106 ns), and all 175,864 cell pins carry it. Run ``release-1.1`` gives 35.58 mW at the typical corner.
+The flip-flops take 16.18 mW of it, the combinational logic 9.15 mW, the clock tree 5.53 mW, the SRAMs
 4.18 mW and the pads 0.54 mW. Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
-With each rail fed at its six supply pads, the static drop in run ``signoff-6`` is 4.00 mV on VDD and
-3.53 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
-(1,821, 1,455) um, beside the timing state RAM, and the worst VSS node at (1,033, 1,059) um, among the
-registers of lane 4. The drop maps of run ``signoff-6`` show the drop rising from the pads towards the
-middle of the core.
+With each rail fed at its six supply pads, the static drop in run ``release-1.1`` is 3.13 mV on VDD and
+2.08 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
+(1,830, 1,016) um, beside the timing state RAM, and the worst VSS node at (1,483, 1,345) um, among the
+registers of the correlator lanes. The drop maps show the drop rising from the pads towards the middle of
+the core. Release 1.0 had 4.00 and 3.53 mV at 62.96 mW.
 
 The current is highest at the fast corner (1.32 V, -40 C), which the sign-off run does not analyse. The
 power report therefore also solves the grid there with the project's own script, from the run's activity
 and its parasitics of that corner, and judges it against the same limits, the drop against 1.6% of 1.32 V
-(21.1 mV). On the layout of run ``signoff-6`` the workload draws 78.3 mW at the fast corner, 24% more than
-at the typical one, and the core's current grows by 13%, since the supply is 10% higher. The drop is
-4.49 mV on VDD and 3.80 mV on VSS. The script takes the LEF's metal resistance at both corners, which
-overstates the drop at -40 C.
+(21.1 mV). In run ``release-1.1`` the workload draws 44.76 mW at the fast corner, 26% more than at the
+typical one. The drop is 3.60 mV on VDD and 2.29 mV on VSS. The script takes the LEF's metal resistance at
+both corners, which overstates the drop at -40 C.
 
-At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``signoff-6``, at
-both corners:
+At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``release-1.1``, at
+both corners (release 1.0 in parentheses):
 
-=========================== ========== ========== ===================================================
-Structure                   Typical,   Fast,      Worst item at the typical corner
-                            % of limit % of limit
-=========================== ========== ========== ===================================================
-Core ring                   3.4        4.6        TopMetal2, south side, beside a VDD pad
-TopMetal1 mesh straps       3.1        4.4
-TopMetal2 mesh straps       4.5        4.8
-Metal5 SRAM straps          4.8        6.2
-Via1 to Via4 stacks         52.3       59.8       10-cut stack under a VDD TopMetal1 strap
-TopVia1                     34.3       42.4       4 cuts over ``sample_ram_0``, under a TopMetal1 strap
-TopVia2                     3.5        3.8
-Pad connections             3.1        3.4        5 um TopMetal2 strap of a south VDD pad
-Metal1 rails                40.7       40.2       a rail end at the east edge of the core
-=========================== ========== ========== ===================================================
+=========================== ============ ============ ==================================================
+Structure                   Typical,     Fast,        Worst item at the typical corner
+                            % of limit   % of limit
+=========================== ============ ============ ==================================================
+Core ring                   2.2 (3.4)    3.2 (4.6)    TopMetal2, south side, beside a VDD pad
+TopMetal1 mesh straps       2.2 (3.1)    2.9 (4.4)
+TopMetal2 mesh straps       2.6 (4.5)    2.8 (4.8)
+Metal5 SRAM straps          3.4 (4.8)    4.5 (6.2)
+Via1 to Via4 stacks         40.7 (52.3)  47.0 (59.8)  10-cut stack under a VDD TopMetal1 strap
+TopVia1                     26.1 (34.3)  30.6 (42.4)  4 cuts over ``sample_ram_0``, under a TopMetal1 strap
+TopVia2                     2.0 (3.5)    2.2 (3.8)
+Pad connections             1.9 (3.1)    2.1 (3.4)    5 um TopMetal2 strap of a south VDD pad
+Metal1 rails                27.7 (40.7)  31.6 (40.2)  a rail near the east edge of the core
+=========================== ============ ============ ==================================================
 
 The smallest margin is therefore in the via stacks from the Metal1 rails to the straps over the lanes.
 

@@ -9,63 +9,77 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="360">
 
-The picture is the routed layout of run `signoff-6`, drawn by `make picture` without signal wiring and
+The picture is the routed layout of run `release-1.1`, drawn by `make picture` without signal wiring and
 fill: sample RAMs on the south edge, symbol and hop-pattern RAMs on the north, the turned state RAMs on the
 west and east, the decap-filled core and the TopMetal power mesh. The specification's floorplan section
 shows the same layout coloured by unit.
 
-**Release 1.0: SIGNOFF PASS** at commit `cba8115`. `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of it (run `release-1.0`, 103 minutes) rebuilt the layout and gave SIGNOFF PASS under the release
-bars in the `func`, `shift` and `mbist` modes at the slow, typical and fast corners, with the die-area goal
-in force, and every own check passed on the same layout. The figures in the table come from run
-`signoff-6`, `make signoff` with `--record` from a clean clone of `d8eaec7`, whose routed DEF is byte for byte
-the same. The record of these runs is `runs/release-1.0.rst`. RTL freeze is at commit `1fcead0` (8 lanes); the core is 1,610 um and
-the die 2,330 um on a side. `signoff/pending` is empty.
+**Release 1.1: not signed off, on the mutant bar alone.** Release 1.1 gates the clocks of the register
+banks that hold through a slot and drives the clock tree's leaves with smaller buffers. Peak power falls
+from 62.96 mW to 35.58 mW at the same clock, workload and window, against a goal of 50.0 mW.
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit `b506ce8` (run `release-1.1`) passed 29
+checks, the power goal and the record among them, and failed one: the sign-off bench, which is locked for
+this release, catches 24 of the 30 mutants drawn over the gated RTL (80% against 85%). `signoff/pending`
+lists it with the survivors. The figures in the table come from run `release-1.1`; run `signoff-8`, with
+`--record` from a clean clone of `5d37ec2`, built the same routed DEF byte for byte. RTL freeze of release
+1.1 is at commit `a7a6a03`. The record of these runs is `runs/release-1.1.rst`.
+
+**Release 1.0: SIGNOFF PASS** at commit `cba8115`, with 62.96 mW at the peak (run `release-1.0`,
+`runs/release-1.0.rst`). It still builds from that commit.
+
+The core is 1,610 um and the die 2,330 um on a side in both releases.
 
 ## Targets and measured results
 
-| Target | Specification's limit | Measured | Run |
+| Target | Specification's limit | Measured, release 1.1 | Run |
 |---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +0.763 ns slow, +3.117 ns typical, +4.274 ns fast, every mode (the TDO output at the slow corner) | `signoff-6` slack |
-| Hold, 50 ps uncertainty | WNS >= 0 | +0.045 ns fast, +0.104 ns typical, +0.185 ns slow, every mode | `signoff-6` slack |
-| TDO output, 10 pF board load and 0.16 pF bond pad | WNS >= 0 | +0.763 ns slow | `signoff-6` slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff-6` electrical |
-| Cells | about 31,000 (lock: 62,000) | 43,849 after synthesis (1.41 times the plan), 49,263 placed | `signoff-6` size, placement |
-| Utilization | 56% at placement | 55.2% placed, 57.9% routed | `make utilization` |
-| Die | 5,428,900 um2, fixed at RTL freeze | 5,428,900 um2: core 1,610 um, die 2,330 um | `signoff-6` goals |
-| Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | `signoff-6` goals |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +0.783 ns slow, +3.130 ns typical, +4.285 ns fast, every mode (the TDO output at the slow corner) | `release-1.1` slack |
+| Hold, 50 ps uncertainty | WNS >= 0 | +0.075 ns fast, +0.146 ns typical, +0.267 ns slow, every mode | `release-1.1` slack |
+| Clock gates, setup and hold of each enable | WNS >= 0 | met in every mode and corner (within the figures above) | `release-1.1` slack |
+| TDO output, 10 pF board load and 0.16 pF bond pad | WNS >= 0 | +0.783 ns slow | `release-1.1` slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | `release-1.1` electrical |
+| Cells | about 31,000 (lock: 62,000); release 1.1 not above release 1.0's 43,849 | 41,987 after synthesis, 48,010 placed | `release-1.1` size, placement |
+| Utilization | 56% at placement, not padded back as cells go | 54.9% placed, 57.4% routed | `make utilization` |
+| Die | 5,428,900 um2, fixed at RTL freeze | 5,428,900 um2: core 1,610 um, die 2,330 um | `release-1.1` goals |
+| Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | `release-1.1` goals |
 | Hop-state load, SRAM address to NCO | <= 4 cycles | 3 cycles (assertion `hop_state_load`) | bench, all runs |
 | Carrier loop, de-rotator to NCO update | <= 6 cycles | 3 cycles (assertion `carrier_loop_latency`) | bench, all runs |
-| Bench | every run passes | 12 of 12 runs, on RTL and on the routed netlist | `signoff-6` bench, gatesim |
-| Coverage | 90% lines and branches | 98.4% lines, 95.7% branches | `signoff-6` coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% and 95% | `signoff-6` mutants |
-| Equivalence with the synthesized netlist and the RTL | proved | pass, scan held off | `signoff-6` equiv, rtl |
-| Crossings | every crossing by its scheme | pass in every mode | `signoff-6` crossings |
-| Reset release, clock gates | second edge of each clock; no edge on a closed gate | as specified on the RTL and the routed netlist | `make gate-check` |
+| Bench | every run passes | 12 of 12 runs, on RTL and on the routed netlist | `release-1.1` bench, gatesim |
+| Coverage | 90% lines and branches | 98.5% lines, 95.9% branches | `release-1.1` coverage |
+| Mutants | 85% of 30, 70% of 20 control | **80%** (24 of 30) and 90% (18 of 20); open, see below | `release-1.1` mutants |
+| Equivalence with the synthesized netlist and the RTL | proved | pass, scan held off | `release-1.1` equiv, rtl |
+| Crossings | every crossing by its scheme | pass in every mode | `release-1.1` crossings |
+| Reset release, clock gates | second edge of each clock; no edge on a closed gate; each gate closed and open | as specified on the RTL and the routed netlist, 112 gates | `make gate-check` |
 | Four-state reset | no control output unknown | none unknown, RTL and routed netlist | `make reset-sim` |
-| Scan shift | every chain shifts | 3 chains (163, 3,094 and 3,094 flops) in two and four states | `make scan-sim` |
+| Scan shift | every chain shifts | 3 chains (163, 3,107 and 3,107 flops) in two and four states | `make scan-sim` |
 | TAP and MBIST on the routed netlist | pass | pass without delays; pass in four states with sign-off delays at the slow and fast corners, no timing-check violation, a planted SRAM fault reported through the TAP | `make tap-sim`, `mbist-sim`, `tap-sim-timed`, `mbist-sim-timed` |
-| Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.163 ns slow, 0.069 ns fast; SRAM pins 0.47 to 0.74 ns early | `make clock-report` |
-| Router DRC, antennas | none | 0 and 0; the kit's strict antenna deck 0 | `signoff-6` routing, antenna; `make antenna-check` |
-| Power at the peak workload (search window) | about 60 mW planned | 62.96 mW, typical corner | `signoff-6` power |
-| MBIST power | below the functional peak | 51.7 mW against 64.1 mW by the project's own method | `make power-mbist` |
-| Static IR drop at peak | 1.6% a rail | 0.33% VDD (4.00 mV), 0.29% VSS (3.53 mV), fed at the six supply pads of each rail | `signoff-6` ir; `runs/power-report-signoff-6.txt` |
-| EM at 1.25 times peak | under 70% of the LEF limit | 52.3% worst (Via1 to Via4 stacks under a VDD strap) | `make power-report` on `signoff-6`, `runs/power-report-signoff-6.txt` |
+| Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.411 ns slow, 0.184 ns fast; SRAM pins 0.46 to 0.80 ns early | `make clock-report` |
+| Router DRC, antennas | none | 0 and 0; the kit's strict antenna deck 0 | `release-1.1` routing, antenna; `make antenna-check` |
+| Power at the peak workload (search window) | 50.0 mW, release 1.1's goal (62.96 mW in release 1.0) | 35.58 mW typical corner; 44.76 mW at the fast corner | `release-1.1` power and goals; `make power-report` |
+| MBIST power | below the functional peak | 11.89 mW against 36.27 mW by the project's own method | `make power-mbist` |
+| Static IR drop at peak | 1.6% a rail | typical 0.26% VDD (3.13 mV), 0.17% VSS (2.08 mV); fast 3.60 and 2.29 mV against 21.1 mV; fed at the six supply pads of each rail | `release-1.1` ir; `runs/power-report-release-1.1.txt` |
+| EM at 1.25 times peak | under 70% of the LEF limit | 40.7% worst at the typical corner, 47.0% at the fast corner (Via1 to Via4 stacks under a VDD strap) | `make power-report`, `runs/power-report-release-1.1.txt` |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
-| LVS | clean | pass | `signoff-6` lvs |
-| DRC and density | clean | 0 markers with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `signoff-6` drc |
-| The kit's extra DRC rules | clean | 584 markers of two recommended rules, all in the platform's bond pad cells (TopVia2 under the opening, opening 8.1 um from the I/O cell's Activ); open | `make drc-extra` on the release stream |
+| LVS | clean | pass | `release-1.1` lvs |
+| DRC and density | clean | 0 markers with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `release-1.1` drc |
+| The kit's extra DRC rules | clean | 584 markers of two recommended rules, all in the platform's bond pad cells (TopVia2 under the opening, opening 8.1 um from the I/O cell's Activ); open, not run again in release 1.1, whose pad ring is unchanged | `make drc-extra` on the release 1.0 stream |
 
 ## Known weaknesses
 
-- Three mutants survive the sign-off bench. Two change no value that anything reads: bit 7 of the timing
-  interpolator's `symbol_i` flipped on all four multiplier steps, which restores it before any read, and
-  `!replay_start` dropped from `soft_valid`, which the training state masks at every replay start. The
-  third inverts the scan enable of the peak search's clock gate, which then stays open while the search
-  is idle; the registers behind it hold no value that any pin shows, and the sign-off bench may not look
-  inside the design. `make gate-check` catches it on the RTL and on the routed netlist.
-- The hold margin at the fast corner is 45 ps, into the byte mask of the timing state RAM.
-- The kit's extra DRC rules, run once on the release stream, give 584 markers of two recommended pad
+- Release 1.1 is not signed off: the sign-off bench, locked for this release, catches 24 of the 30
+  mutants drawn over the gated RTL, against 26. Three survivors come from the gating. Two stick a gate's
+  enable open (the peak search's slot results, a symbol RAM's read register), so that the bank loads in
+  every cycle; no run of the bench changes those inputs while the stale value would matter. The third
+  sticks the synthesizer port's clear-start register high, so that an MBIST run leaves its shift
+  register uncleared. `make gate-check` catches the two open gates on the RTL, as gates that are never
+  closed or closed for under 0.01% of their edges. The other three survivors are in logic that release
+  1.0 already had: a bank-free flag of the symbol writer, the carrier NCO's pending load in MBIST and the
+  host registers' access sequence. The control draw passes (18 of 20); one of its survivors is the
+  equivalent `!replay_start` of release 1.0, and the other inverts the SPI slave's access request. Each
+  needs a better bench run, which waits for a release that may change the bench.
+- Gated banks hold stale values while nothing reads them. The specification lists the gates by unit.
+- The hold margin at the fast corner is 75 ps, into the data pins of the timing state RAM.
+- The kit's extra DRC rules, run once on the release 1.0 stream, give 584 markers of two recommended pad
   rules in the platform's bond pad: TopVia2 cuts under the pad opening (`Pad.kR`) and an opening 8.1 um
   from the I/O cell's Activ against a recommended 11.2 um (`Pad.d1R`). A bond pad of the project's own
   would remove both.
@@ -74,10 +88,13 @@ the die 2,330 um on a side. `signoff/pending` is empty.
   run lists these as misses.
 - The hand-off timing models carry no path exceptions: the integrator applies the 8-cycle window of the
   strobed outputs.
-- The flow's own final report shows the TDO output 2.49 ns short, because its extraction counts the six
-  plates of each bond pad as facing the substrate (1.6 pF on each port net) on top of the SDC's load.
-  Sign-off timing leaves the plates out of the extraction and takes the bond pad's derived 0.16 pF from
-  the SDC of every mode.
+- The flow's extraction counts the six plates of each bond pad as facing the substrate (1.6 pF on each
+  port net). Its final report therefore times the port nets a second time without the plates, with the
+  capacitance scaled as the sign-off corners scale it, and prints each output's slack both ways: TDO at
+  the slow corner reads +0.795 ns there, and +0.790 ns scaled, against +0.783 ns in sign-off. The flow's `6_final.spef` and the repairs before
+  it still carry the plates.
+- The fast-corner drop and current density come from the project's own grid analysis, which feeds each
+  rail at the pad pin nearest the core and takes the LEF's metal resistance at -40 C too.
 
 The run records are in `runs/`, with the table in `runs/runs.csv`.
 
