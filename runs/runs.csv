@@ -17,3 +17,9 @@ signoff-4,make signoff from a clean clone,1.096,0.000,0.046,,0,0.802,"SIGNOFF PA
 signoff-5,whole sign-off with --release,0.660,0.000,0.017,,0,0.812,"bond pad loads in every mode; every check but record passes; 62.99 mW at peak; IR 0.33%; mutants 93.3%; own clock report fails: clk flop skew 0.831 ns"
 signoff-6,make signoff from a clean clone,0.763,0.000,0.045,,0,0.804,"SIGNOFF PASS with record, then --release PASS on the same layout; 62.96 mW at peak; IR 0.33%; EM 52.3% of limit; clk flop skew 0.163 ns slow"
 release-1.0,make signoff --release from a clean clone,0.763,0.000,0.045,,0,0.804,"SIGNOFF PASS under the release bars; every own check passes; layout identical to signoff-6; 103 minutes"
+tree-1,final layout; power and slack only,0.783,0.000,0.044,,,,"release 1.0 RTL with buf_2 leaves in clusters of 100 um: 965 leaves in place of 1,143; 59.33 mW at peak, clock tree 9.76 mW in place of 13.15"
+gating-a,final layout; power only,,,,,,,"clock gates in the correlator bank and peak search: 49.71 mW"
+gating-ab,final layout; power only,,,,,,,"and in the input stage and demodulator: 44.21 mW"
+gated-1,final layout; power slack electrical clocks gatesim,0.783,0.000,0.072,,,0.793,"all 112 gates: 35.61 mW; MBIST 11.91 mW against 36.31 mW own peak; two clock tree buffers drove nothing"
+signoff-7,whole sign-off on gated-1,0.783,0.000,0.072,,0,0.793,"28 passed; mutants 80% (24 of 30) against 85% and record (against release 1.0) failed"
+signoff-8,make signoff from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF OPEN with record, mutants 80% on the pending list; 35.58 mW at peak; IR 0.26%; EM 40.7% typ 47.0% fast; every own check passes; 85 minutes"
