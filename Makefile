@@ -97,5 +97,18 @@ signoff:
 own-checks:
 	$(MAKE) -k signoff-own $(OWN_SETTINGS)
 
+# Power by group, unit and register bank of a whole run, against another run if given:
+# make power-table POWER_TABLE_RUN=build/signoff/full POWER_TABLE_NAME=NAME POWER_TABLE_BEFORE=DIR POWER_TABLE_BEFORE_NAME=NAME
+POWER_TABLE_RUN ?= $(SIGNOFF_FULL)
+POWER_TABLE_NAME ?= $(notdir $(POWER_TABLE_RUN))
+POWER_TABLE_BEFORE ?=
+POWER_TABLE_BEFORE_NAME ?= $(notdir $(POWER_TABLE_BEFORE))
+POWER_TABLE_BANKS ?= 40
+
+.PHONY: power-table
+power-table:
+	python3 checks/power_table.py $(POWER_TABLE_RUN) --name $(POWER_TABLE_NAME) --banks $(POWER_TABLE_BANKS) \
+	    $(if $(POWER_TABLE_BEFORE),--before $(POWER_TABLE_BEFORE) --before-name $(POWER_TABLE_BEFORE_NAME))
+
 clean:
 	rm -rf $(BUILD)/*

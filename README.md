@@ -128,7 +128,8 @@ Other targets:
 | `make tap-sim-timed`, `make mbist-sim-timed` | TAP and MBIST on the routed netlist with sign-off delays, at the slow and fast corners |
 | `make gate-check` | each reset synchronizer's release and every clock gate, on the RTL and the routed netlist |
 | `make antenna-check` | the kit's antenna deck in its strict form on the filled stream |
-| `make power-report` | IR drop and current density at the peak workload from a whole sign-off run, with drop maps |
+| `make power-report` | IR drop and current density at the peak workload from a whole sign-off run, at the typical and fast corners, with drop maps |
+| `make power-table` | power by group, unit and register bank of a whole run, against another run if given |
 | `make views`, `make views-check` | the hand-off views in `build/views/`, each read back by the tool an integrator uses |
 | `make pinout`, `make pinout-check` | the pinout table `doc/pinout.rst` from the final layout |
 | `make signoff` | the whole flow, the filled stream, a full sign-off run (`SIGNOFF_FLAGS=--record` records it), the strict antenna deck and every own check |
