@@ -255,6 +255,34 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        keeps its size through the later repairs.
      - ``make clock-report``: 0.163 ns slow and 0.069 ns fast (run ``signoff-6``; 0.831 ns in
        ``signoff-5``).
+   * - C5
+     - The power report gave power, drop and current density at the typical corner only, while the current
+       is highest at the fast corner (1.32 V, -40 C). Its own grid script also counted every instance's power
+       twice once Liberty was loaded, which doubled its drop and currents (8.13 mV against sign-off's
+       4.00 mV on release 1.0).
+     - moderate
+     - The report also analyses the fast corner from the run's activity and fast parasitics, against the
+       same limits, and the grid script solves the grid in a session without Liberty.
+     - ``make power-report`` and its self-test (six new fast-corner cases): release 1.1 draws 44.76 mW at
+       the fast corner, drops 3.60 mV on VDD and reaches 47.0% of the limit in the via stacks (78.3 mW and
+       59.8% on release 1.0).
+   * - C6
+     - The power report said "Commit of the layout: not recorded", so a report could not be traced to the
+       sources that built the layout it judged.
+     - moderate
+     - The flow writes ``6_final_commit.txt`` beside ``6_final.def``, with the commit and any changed tracked
+       files. The report prints it and fails without it.
+     - ``make power-report`` on run ``release-1.1`` prints commit ``b506ce8`` with no change; its self-test
+       case ``no_commit`` fails.
+   * - C7
+     - The flow's final timing report showed the TDO output 2.49 ns short where sign-off showed +0.763 ns,
+       because the flow's extraction counts the bond pad's six plates as facing the substrate (1.6 pF on each
+       port net). Two hand-off timing reports 3 ns apart on one pin could not both be right.
+     - moderate
+     - The final report extracts the port nets again without the bond pads and prints each output's slack
+       with the plates, without them and scaled as the sign-off corners scale the nominal rules.
+     - The flow's ``6_finish.rpt`` on release 1.1: TDO +0.795 ns, +0.790 ns scaled, against sign-off's
+       +0.783 ns.
    * - G1
      - An MBIST run holds the functional units in synchronous reset for its whole length. A bank gate whose
        enable takes ``srst`` so that the clear reaches its registers is then open for the whole run: with
