@@ -317,7 +317,9 @@ slip applied in this slot. Bits 7:3 are 0. A void slot (pattern parity error) wr
 The demodulator fills one bank with 36 slots, sets the bank's ready bit in ``IRQ_STATUS`` and moves to the
 other bank if the host has released it with ``SYMBOL_ACK`` or it has not been filled since the reset.
 Otherwise it drops slots until a bank is released. Each dropped slot sets ``IRQ_STATUS.overflow`` and
-``STATUS.overflow``, and the second stays set until the host writes ``SYMBOL_ACK``.
+``STATUS.overflow``, and the second stays set until the host writes ``SYMBOL_ACK``. A ``SYMBOL_ACK`` write
+releases only the bank that it names: a filled bank that the host has not released stays held, however
+often the other bank is released, and when the demodulator next needs it, it drops slots.
 
 Synthesizer port
 ================

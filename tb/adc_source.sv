@@ -150,7 +150,7 @@ module adc_source (
       real first_centre;
       slot = index / ADC_PER_SLOT;
       for (int near = slot - 1; near <= slot; near++) begin
-        if (near >= 0 && near < MAX_SLOTS && plan_burst[near]) begin
+        if (near >= 0 && near < SLOT_CAPACITY && plan_burst[near]) begin
           real sum_i;
           real sum_q;
           real angle;

@@ -141,7 +141,9 @@ module pager_chip_tb;
 
   initial begin
     #1;
-    if (test_name == "banks") watchdog_us = 10000.0;
+    // The bank run's first sequence keeps its 10,000 us deadline (checked where it ends); its second
+    // sequence, which fills bank 0 a second time, has 4,000 us more.
+    if (test_name == "banks") watchdog_us = 14000.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s did not finish within %.0f us", test_name, watchdog_us));
     finish_run();
@@ -183,7 +185,7 @@ module pager_chip_tb;
     slips_expected = 0;
     slips_known = 1'b1;
     for (int c = 0; c < 256; c++) channel_visited[c] = 1'b0;
-    for (int s = 0; s < MAX_SLOTS; s++) begin
+    for (int s = 0; s < SLOT_CAPACITY; s++) begin
       frame_seen[s] = 0;
       hop_seen[s] = 0;
       hop_time_ns[s] = 0.0;
@@ -349,7 +351,7 @@ module pager_chip_tb;
   function automatic void plan_hops(input int slot);
     slot_number_base = -(slot + 1);
     slot_number_known = 1'b1;
-    for (int s = slot + 1; s < MAX_SLOTS; s++) begin
+    for (int s = slot + 1; s < plan_slots; s++) begin
       int entry;
       entry = (s - slot - 1) % pattern_len;
       plan_hop[s] = 1'b1;
@@ -373,8 +375,8 @@ module pager_chip_tb;
   // ports, reads the soft symbols of the slot before last and reads the search result.
   bit service_enabled = 1'b0;
   bit symbol_checks = 1'b1;
-  int frame_seen [MAX_SLOTS];
-  int hop_seen   [MAX_SLOTS];
+  int frame_seen [SLOT_CAPACITY];
+  int hop_seen   [SLOT_CAPACITY];
 
   // Two loops serve the slots, one for the symbol reads and one for the rest. They are not
   // forked per slot, because the simulator lets overlapping calls from one fork share their
@@ -390,7 +392,7 @@ module pager_chip_tb;
       @(adc.slot_tick);
       slot = adc.tx_slot;
       start_epoch = epoch;
-      if (service_enabled && symbol_checks && slot >= 2 && slot < MAX_SLOTS + 2) begin
+      if (service_enabled && symbol_checks && slot >= 2 && slot < plan_slots + 2) begin
         wait_in_epoch(slot, 8, start_epoch);
         if (epoch == start_epoch && plan_hop[slot - 2] && !plan_void[slot - 2] && plan_position[slot - 2] >= 0)
           check_symbols(slot - 2, start_epoch);
@@ -405,7 +407,7 @@ module pager_chip_tb;
       @(adc.slot_tick);
       slot = adc.tx_slot;
       start_epoch = epoch;
-      if (service_enabled && slot < MAX_SLOTS) begin
+      if (service_enabled && slot < plan_slots) begin
         wait_in_epoch(slot, 40, start_epoch);
         if (epoch == start_epoch) check_front_end(slot);
         if (plan_hop[slot] && !plan_void[slot]) begin
@@ -438,7 +440,7 @@ module pager_chip_tb;
       word = monitor.frame_word.pop_front();
       target = frame_slot + 1;
       distance = frame_j - SYN_START_J;
-      if (target < 0 || target >= MAX_SLOTS || !plan_hop[target] || plan_void[target]) begin
+      if (target < 0 || target >= plan_slots || !plan_hop[target] || plan_void[target]) begin
         fail($sformatf("synthesizer frame %h in slot %0d at sample %0d, no hop planned for slot %0d", word, frame_slot, frame_j, target));
       end else begin
         frame_seen[target]++;
@@ -462,7 +464,7 @@ module pager_chip_tb;
       hop_ns = monitor.hop_ns.pop_front();
       target = (hop_j > SLOT_SAMPLES / 2) ? hop_slot + 1 : hop_slot;
       distance = (hop_slot - target) * SLOT_SAMPLES + hop_j;
-      if (target < 0 || target >= MAX_SLOTS || !plan_hop[target] || plan_void[target]) begin
+      if (target < 0 || target >= plan_slots || !plan_hop[target] || plan_void[target]) begin
         fail($sformatf("fe_hop pulse in slot %0d at sample %0d, no hop planned", hop_slot, hop_j));
       end else begin
         hop_seen[target]++;
@@ -479,7 +481,7 @@ module pager_chip_tb;
     if (active && fe_gain !== plan_gain[slot]) fail($sformatf("slot %0d: fe_gain %0d, expected %0d", slot, fe_gain, plan_gain[slot]));
   endtask
 
-  real hop_time_ns [MAX_SLOTS];
+  real hop_time_ns [SLOT_CAPACITY];
 
   // LAST_RESULT: [3:0] b_best, [7:4] t_best + 4, bit 8 detected
   // The search must end before the pattern read at j = 384, 92 samples after its start.
@@ -599,7 +601,7 @@ module pager_chip_tb;
     logic [55:0] data;
     logic [23:0] expected_freq;
     last_slot = -1;
-    for (int s = 0; s < MAX_SLOTS; s++)
+    for (int s = 0; s < plan_slots; s++)
       if (plan_hop[s] && !plan_void[s] && plan_channel[s] == channel && (s < adc.tx_slot || (s == adc.tx_slot && adc.tx_j > 360)))
         last_slot = s;
     expected_freq = 24'($rtoi(channel_offset_bins[channel] * 4.0 + (channel_offset_bins[channel] < 0.0 ? -0.5 : 0.5)) * int'(bin_step) * 4);
@@ -648,7 +650,7 @@ module pager_chip_tb;
   task automatic hop_session(input int length, input int active_slots, input string what, output int first);
     int enable;
     configure(length, 16'h001C);
-    for (int s = 0; s < MAX_SLOTS; s++) begin
+    for (int s = 0; s < plan_slots; s++) begin
       frame_seen[s] = 0;
       hop_seen[s] = 0;
     end
@@ -960,7 +962,7 @@ module pager_chip_tb;
     service_enabled = 1'b1;
     first = enable_slot() + 1;
     start_hopping(first - 1);
-    for (int s = first; s < MAX_SLOTS; s++)
+    for (int s = first; s < plan_slots; s++)
       plan_phase[s] = real'(((s - first) % 4) * 90) + real'($urandom_range(5, 85));
     adc.wait_sample(first + 5, 300);
     service_enabled = 1'b0;
@@ -1004,6 +1006,7 @@ module pager_chip_tb;
     int first;
     int refill;
     random_uw();
+    plan_slots = SLOT_CAPACITY;
     syn_high = 16'h3355;
     adc.noise_sigma = 0.0;
     set_pattern_entry(0, 8'h11, 1, 1'b0);
@@ -1016,7 +1019,7 @@ module pager_chip_tb;
     service_enabled = 1'b1;
     first = enable_slot() + 1;
     start_hopping(first - 1);
-    for (int s = 0; s < MAX_SLOTS; s++) plan_burst[s] = 1'b0;
+    for (int s = 0; s < plan_slots; s++) plan_burst[s] = 1'b0;
 
     // first slot of bank 0
     adc.wait_sample(first + 2, 100);
@@ -1057,6 +1060,21 @@ module pager_chip_tb;
     expect_slot_words(0, WORDS_PER_SLOT, refill + 1, 1'b0, "second slot after the release");
     host_write(REG_IRQ_STATUS, 16'h0006);
     expect_bank_flags(16'h0000, 0, 0, "flags cleared");
+    if ($realtime > 10000.0 * 1000.0) fail("watchdog: the first bank sequence did not finish within 10000 us");
+
+    // A release names one bank: releasing bank 0 above left bank 1 held, so when bank 0 is full
+    // again hops 109 and 110 are dropped and bank 1 keeps its slots (Pager chip interface, sections
+    // SYMBOL_ACK and Symbol buffer).
+    adc.wait_sample(refill + SLOTS_PER_BANK, 300);
+    expect_bank_flags(16'h0000, 0, 0, "bank 0 before its last slot again");
+    adc.wait_sample(refill + SLOTS_PER_BANK, 497);
+    expect_bank_flags(16'h0001, -1, -1, "bank 0 ready again");
+    adc.wait_sample(refill + SLOTS_PER_BANK + 1, 100);
+    expect_bank_flags(16'h0005, 0, 1, "bank 1 still held");
+    expect_slot_words(1, 0, first + SLOTS_PER_BANK, 1'b0, "bank 1 while held");
+    adc.wait_sample(refill + SLOTS_PER_BANK + 2, 100);
+    expect_bank_flags(16'h0005, 0, 1, "bank 1 held, a slot dropped again");
+    expect_slot_words(0, WORDS_PER_SLOT * (SLOTS_PER_BANK - 1), refill + SLOTS_PER_BANK - 1, 1'b1, "last slot of bank 0 again");
     service_enabled = 1'b0;
     symbol_checks = 1'b1;
   endtask
@@ -1084,7 +1102,7 @@ module pager_chip_tb;
     service_enabled = 1'b0;
     host_read(REG_PATTERN_ERR, value);
     last_void = -1;
-    for (int s = 1; s < MAX_SLOTS; s++)
+    for (int s = 1; s < plan_slots; s++)
       if (plan_hop[s] && plan_void[s] && (s - 1 < adc.tx_slot || (s - 1 == adc.tx_slot && adc.tx_j > SYN_START_J + 4))) last_void = s;
     if (int'(value) != slot_number_base + last_void)
       fail($sformatf("PATTERN_ERR_SLOT %0d, expected %0d (slot %0d)", value, slot_number_base + last_void, last_void));

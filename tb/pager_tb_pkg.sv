@@ -12,7 +12,8 @@ package pager_tb_pkg;
   localparam int SYN_START_J     = 384;
   localparam int WORDS_PER_SLOT  = 14;
   localparam int SLOTS_PER_BANK  = 36;
-  localparam int MAX_SLOTS       = 96;
+  localparam int MAX_SLOTS       = 96;     // slots that a run plans, unless it sets plan_slots
+  localparam int SLOT_CAPACITY   = 128;    // size of the slot plan; the bank run plans all of it
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -97,20 +98,21 @@ package pager_tb_pkg;
   real         channel_phase_deg   [256];
 
   // SLOT PLAN, indexed by transmitter slot number since the last chip reset
-  bit          plan_hop     [MAX_SLOTS];        // the hop controller is expected to run this slot
-  bit          plan_void    [MAX_SLOTS];
-  bit          plan_burst   [MAX_SLOTS];        // the transmitter sends a burst
-  int          plan_entry   [MAX_SLOTS];        // pattern entry
-  int          plan_channel [MAX_SLOTS];
-  logic [1:0]  plan_gain    [MAX_SLOTS];
-  real         plan_phase   [MAX_SLOTS];
-  real         plan_offset  [MAX_SLOTS];        // carrier offset in bins
-  logic [1:0]  plan_payload [MAX_SLOTS][PAYLOAD_SYMBOLS];
-  int          plan_position[MAX_SLOTS];        // slot position in the symbol buffer, -1 for none
-  int          plan_result  [MAX_SLOTS];        // LAST_RESULT seen for the slot, -1 if unread
+  int          plan_slots = MAX_SLOTS;      // slots planned and checked
+  bit          plan_hop     [SLOT_CAPACITY];        // the hop controller is expected to run this slot
+  bit          plan_void    [SLOT_CAPACITY];
+  bit          plan_burst   [SLOT_CAPACITY];        // the transmitter sends a burst
+  int          plan_entry   [SLOT_CAPACITY];        // pattern entry
+  int          plan_channel [SLOT_CAPACITY];
+  logic [1:0]  plan_gain    [SLOT_CAPACITY];
+  real         plan_phase   [SLOT_CAPACITY];
+  real         plan_offset  [SLOT_CAPACITY];        // carrier offset in bins
+  logic [1:0]  plan_payload [SLOT_CAPACITY][PAYLOAD_SYMBOLS];
+  int          plan_position[SLOT_CAPACITY];        // slot position in the symbol buffer, -1 for none
+  int          plan_result  [SLOT_CAPACITY];        // LAST_RESULT seen for the slot, -1 if unread
 
   function automatic void clear_plan();
-    for (int s = 0; s < MAX_SLOTS; s++) begin
+    for (int s = 0; s < SLOT_CAPACITY; s++) begin
       plan_hop[s] = 0;
       plan_void[s] = 0;
       plan_burst[s] = 0;
