@@ -42,7 +42,7 @@ peak workload on which power, IR drop and electromigration are judged.
 Clocks and resets
 =================
 
-We have three clocks, asynchronous to each other:
+The chip has three clocks, asynchronous to each other:
 
 =========== ============ =================================================================
 Clock       Period       Drives
@@ -490,7 +490,7 @@ Check masks
    A totally self-checking tree must see every code word on every line in normal use, or a stuck line can
    wait unseen for the error that it hides. Normal reads do not give that, because several bytes are
    constant (the zero fields of the state words, the reset state), so in a plain tree some leaves and cells
-   only ever see one code word. We therefore look at each word through one of four masks and move to the
+   only ever see one code word. The checker therefore looks at each word through one of four masks and moves to the
    next mask at every check. A mask inverts an even number of bits in each byte, which keeps the byte's
    parity while its nibble parities can flip. The lines of a leaf take different masks, and every line and
    both rails of every leaf toggle even on constant data. The labels are chosen so that the two inputs of
@@ -620,7 +620,7 @@ cycles after the previous load. The strobe counter runs freely from the release 
 with ``test_mode`` low the strobed pad registers load only at the rising ``clk`` edges numbered ``11 + 8k``
 after ``rst_n`` rises, counting the first edge after the rise as 1: the release takes two edges, and the
 counter's eighth edge raises the strobe for the ninth. The phase of the strobed outputs at the pins
-therefore shows the release latency of the ``clk`` reset. We time these outputs over the 8-cycle window (a multicycle of 8 for setup
+therefore shows the release latency of the ``clk`` reset. These outputs are timed over the 8-cycle window (a multicycle of 8 for setup
 and 7 for hold) with an output delay of 45% of it, 30.64 ns. The reason is that the external parts sample
 them at the SPI or synthesizer rate, far below the core clock, and a bench assertion checks that none of
 them changes twice within 8 cycles.
@@ -629,8 +629,8 @@ TDO budget
    TDO is launched on the falling TCK edge and sampled 50 ns later. Less the 40 ns output delay and 3 ns
    of uncertainty, 7 ns remain for the TCK pad (0.7 to 0.9 ns), the clock branch, the flop and the output
    pad driving 10 pF. A tree balanced over boundary-scan cells on all sides would take 1.5 to 2 ns, and a
-   16 mA pad 4.35 ns, which is about 7.8 ns with derates. We therefore put ``tck`` and ``tdo`` on adjacent
-   south pads, use a 30 mA pad for ``tdo``, and clock the TDO flop from its own short TCK branch next to
+   16 mA pad 4.35 ns, which is about 7.8 ns with derates. ``tck`` and ``tdo`` are therefore on adjacent
+   south pads, ``tdo`` uses a 30 mA pad, and the TDO flop is clocked from its own short TCK branch next to
    both pads. That flop is listed as an offset register, because its clock is deliberately not balanced
    with the rest of the TCK tree. Sign-off timing of ``tdo`` in every mode at the slow corner gives the
    figure.
@@ -781,7 +781,7 @@ Two branches leave the balanced tree on purpose:
   the macros need 0.85 to 1.03 ns of hold at the slow corner (review item M9).
 - The TDO flop takes its own inverter off the ``tck`` pad, beside the ``tdo`` pad (review item R7).
 
-Our target for the ``clk`` tree is a skew of at most 0.5 ns over its flip-flops at the slow corner, about
+The target for the ``clk`` tree is a skew of at most 0.5 ns over its flip-flops at the slow corner, about
 6% of the period. A project script reads the arrival at every clock pin of the routed layout and reports
 insertion delay and skew for each clock, corner and mode.
 
@@ -807,7 +807,7 @@ density under 70% of the technology LEF's limit at 1.25 times peak, in the ring,
 connections. The drop limit at the workload's own power is 1.6%, which is 19.2 mV at 1.2 V. The design
 current for electromigration is ``1.25 x 50 = 62.5 mA`` a rail.
 
-The technology LEF gives these figures. We read the cut limits as current per square micron of cut, as the
+The technology LEF gives these figures. Its cut limits are read as current per square micron of cut, as the
 LEF defines them, which is the stricter reading.
 
 =========== =============== =============== =============== ===============================
@@ -861,9 +861,9 @@ Core mesh
    first centred 20 um inside the west edge of the core, with 21 VDD and 22 VSS straps. TopMetal2 straps
    run east-west with the same width and pitch, the first centred 20 um inside the south edge, 21 on each
    rail. Each set conducts in its own direction only, with ``0.021 x 75.6 / 4 = 0.40 ohm/sq`` north-south
-   and ``0.0145 x 75.6 / 4 = 0.27 ohm/sq`` east-west. We take 0.40 ohm/sq both ways. For a square sheet fed
+   and ``0.0145 x 75.6 / 4 = 0.27 ohm/sq`` east-west. The estimate takes 0.40 ohm/sq both ways. For a square sheet fed
    on all four sides with uniform current ``I``, the drop at the centre is about ``0.074 x I x R_sheet``,
-   here ``0.074 x 50 mA x 0.40 ohm = 1.5 mV``. We allow a factor of two for the current that concentrates
+   here ``0.074 x 50 mA x 0.40 ohm = 1.5 mV``. The estimate allows a factor of two for the current that concentrates
    in the lanes, which gives 2.9 mV. Every TopMetal1 strap reaches the ring at both ends, but of the 42
    TopMetal2 strap ends of a rail only 14 (VDD) and 23 (VSS) reach it. The others stop short of the ring,
    most of them 2 um from one of the grid generator's straps to the pad cells. Fed from the north and south
