@@ -11,7 +11,8 @@ changed the plan. Those changes were worked through the same way, each with its 
 finding of the review of the routed chip's constraints, run records and pinout after the first sign-off.
 G marks a finding of the review of the clock gating that release 1.1 added to cut peak power, worked
 through the same way before the gated layout was signed off. The RTL of release 1.1 was frozen at commit
-``a7a6a03``, after the rows G1 and G2 had been fixed in it.
+``a7a6a03``, after the rows G1 and G2 had been fixed in it. T marks a finding of the review of the mutants
+that the bench of release 1.1 left alive; the RTL did not change for it.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -325,3 +326,43 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - moderate
      - The hop and host unit benches drive their stimulus one time unit after the edge.
      - ``make unit``: every unit bench passes and rejects its bad input.
+   * - T1
+     - Sign-off's draw of 30 mutants over the gated RTL (default seed) left six alive, against the four
+       that the bar allows; the control draw left two of 20. Each was read in the RTL for what it changes
+       at the chip's pins and under which stimulus:
+
+       - 17, ``symbol_writer``: a release of either bank also frees bank 1. The bank run released bank 0
+         while bank 1 was held but ended before bank 0 was full again, when the writer would take bank 1.
+       - 9, ``peak_search``: the slot bank's gate stuck open, so the bank loads at every edge of the unit
+         clock, which runs only while a search is active. Its inputs (the slot's state, index, number and
+         flags) change only at ``j = 0`` and the search runs from ``j = 292`` to ``342``
+         (specification, Slot schedule), so the bank holds the same values: no pin changes.
+       - 29, ``sram_1p_512x32``: the read register's gate stuck open. The macro's output changes only at a
+         clock edge with ``MEN`` and ``REN`` high, and the register's enable is exactly that edge's
+         ``MEN & REN`` (or the BIST port's), so loading in other cycles takes the value that it holds; no
+         reader uses the register before the first read after reset. No pin changes.
+       - 25, ``synth_serial``: ``clear_start`` never rises, so ``srst`` leaves the shift register
+         uncleared. The pad registers read it only while a frame is pending or active, and a frame starts
+         only by loading the register (its gate opens with ``start_window``, which covers every cycle that
+         can carry ``start``). No pin changes.
+       - 26, ``carrier_nco``: ``srst`` sets the load flag instead of clearing it. The first cycle of
+         ``srst`` clears the pending word, the phase and the frequency, so the load that follows applies
+         a zero word to a zero phase, which is what the NCO holds anyway. No pin changes.
+       - 27, ``host_registers``: ``serving`` takes 1 in every clocked cycle without ``access_ack``. The
+         only cycles in which that differs from the written logic have ``access_req`` low, and then the
+         access gate passes no edge. No pin changes.
+       - 98 (control), ``spi_slave``: read as the request's held value inverted where the acknowledge
+         clears it, the request toggles while it waits for neither an issue nor an acknowledge. An access
+         then starts a few cycles late, and every word is still fetched about 180 cycles before its first
+         bit leaves (interface, SPI protocol). This reading was not confirmed in simulation; no run of the
+         bench fails on the mutant. 92 is release 1.0's equivalent mutant.
+     - moderate
+     - The bank run fills bank 0 a second time after releasing it with bank 1 held, and checks that the
+       writer then drops slots (``STATUS.overflow``, ``IRQ_STATUS``) and that bank 1 keeps its first slot.
+       The interface states that a ``SYMBOL_ACK`` write releases only the bank that it names. The other
+       five main-draw survivors change no pin, so no bench test can catch them, and sign-off's proof does
+       not settle them; with 17 caught the draw stands at 25 of 30 against the 26 that the bar asks.
+     - Mutant 17 with the release-1.1 bench build: ``+test=banks`` fails (``bank 1 still held``: IRQ 0001
+       against 0005, STATUS without overflow, bank 1 word 0 overwritten); the run passes without a mutant.
+       ``make gate-check`` catches 9 and 29 as gates that are never closed or closed for under 0.01% of
+       their edges.
