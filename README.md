@@ -22,10 +22,10 @@ checks, the power goal and the record among them, and failed one: the sign-off b
 this release, catches 24 of the 30 mutants drawn over the gated RTL (80% against 85%). `signoff/pending`
 lists it with the survivors. The figures in the table come from run `release-1.1`; run `signoff-8`, with
 `--record` from a clean clone of `5d37ec2`, built the same routed DEF byte for byte. RTL freeze of release
-1.1 is at commit `a7a6a03`. The record of these runs is `runs/release-1.1.rst`.
+1.1 is at commit `a7a6a03`. The record of these runs is *Release 1.1: sign-off runs and record*.
 
 **Release 1.0: SIGNOFF PASS** at commit `cba8115`, with 62.96 mW at the peak (run `release-1.0`,
-`runs/release-1.0.rst`). It still builds from that commit.
+*Release 1.0: sign-off runs and record*). It still builds from that commit.
 
 The core is 1,610 um and the die 2,330 um on a side in both releases.
 
@@ -57,8 +57,8 @@ The core is 1,610 um and the die 2,330 um on a side in both releases.
 | Router DRC, antennas | none | 0 and 0; the kit's strict antenna deck 0 | `release-1.1` routing, antenna; `make antenna-check` |
 | Power at the peak workload (search window) | 50.0 mW, release 1.1's goal (62.96 mW in release 1.0) | 35.58 mW typical corner; 44.76 mW at the fast corner | `release-1.1` power and goals; `make power-report` |
 | MBIST power | below the functional peak | 11.89 mW against 36.27 mW by the project's own method | `make power-mbist` |
-| Static IR drop at peak | 1.6% a rail | typical 0.26% VDD (3.13 mV), 0.17% VSS (2.08 mV); fast 3.60 and 2.29 mV against 21.1 mV; fed at the six supply pads of each rail | `release-1.1` ir; `runs/power-report-release-1.1.txt` |
-| EM at 1.25 times peak | under 70% of the LEF limit | 40.7% worst at the typical corner, 47.0% at the fast corner (Via1 to Via4 stacks under a VDD strap) | `make power-report`, `runs/power-report-release-1.1.txt` |
+| Static IR drop at peak | 1.6% a rail | typical 0.26% VDD (3.13 mV), 0.17% VSS (2.08 mV); fast 3.60 and 2.29 mV against 21.1 mV; fed at the six supply pads of each rail | `release-1.1` ir; *Power report of run release-1.1* |
+| EM at 1.25 times peak | under 70% of the LEF limit | 40.7% worst at the typical corner, 47.0% at the fast corner (Via1 to Via4 stacks under a VDD strap) | `make power-report`, *Power report of run release-1.1* |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | `release-1.1` lvs |
 | DRC and density | clean | 0 markers with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | `release-1.1` drc |
@@ -96,7 +96,7 @@ The core is 1,610 um and the die 2,330 um on a side in both releases.
 - The fast-corner drop and current density come from the project's own grid analysis, which feeds each
   rail at the pad pin nearest the core and takes the LEF's metal resistance at -40 C too.
 
-The run records are in `runs/`, with the table in `runs/runs.csv`.
+The run records and the table of all runs are in `runs/`.
 
 ## Building and testing
 
