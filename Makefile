@@ -23,6 +23,7 @@ include flow/views.mk
 include checks/antenna.mk
 include checks/gate_check.mk
 include checks/drc_extra.mk
+include checks/mutant_proof.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -54,7 +55,8 @@ cell-count: $(SYNTH_DIR)/pager_chip.v
 
 # LANDING CHECKS
 # Source checks first, then the layout through global placement and the checks that read it.
-ci: unit bench-mutants cell-count floorplan-check floorplan-check-selftest equiv equiv-selftest early
+ci: unit bench-mutants mutant-proofs mutant-proofs-selftest cell-count floorplan-check floorplan-check-selftest equiv \
+    equiv-selftest early
 
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
@@ -62,7 +64,7 @@ signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap
     tap-sim-timed tap-sim-timed-selftest mbist-sim-timed mbist-sim-timed-selftest gate-check gate-check-selftest \
     em-check tm2-check power-unit power-mbist power-report power-report-selftest \
     clock-report clock-report-selftest utilization utilization-selftest antenna-check-selftest \
-    views-check views-check-selftest pinout-check pinout-check-selftest
+    views-check views-check-selftest pinout-check pinout-check-selftest mutant-proofs mutant-proofs-selftest
 
 # The own checks read the layout under OWN_RESULTS, and the EM check the currents that
 # the sign-off run's IR analysis wrote. Every step runs even after a failure.

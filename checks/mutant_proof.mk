@@ -1,0 +1,62 @@
+# EQUIVALENT MUTANTS
+# Mutants 25, 26 and 27 change no output of their module under the conditions that the chip gives it,
+# and the sign-off mutant run's bounded proof leaves them undecided. Each is proved here by k-induction
+# on a miter of the module and a mutated copy, which tests/proofs/mutant_proof.py makes from rtl/ at
+# run time. Every proof must end PASS, and a counterexample, an undecided proof, a time-out or a
+# missing tool fails the target.
+MUTANT_PROOF_DIR ?= build/mutant_proof
+MUTANT_PROOF_TIMEOUT ?= 300
+MUTANT_PROOF_NAMES := mutant25 mutant26 mutant27
+MUTANT_PROOF_SCRIPT := tests/proofs/mutant_proof.py
+MUTANT_PROOF_SOURCES := $(MUTANT_PROOF_SCRIPT) $(wildcard tests/proofs/*.sv tests/proofs/*.v) rtl/clock_gate.sv \
+    rtl/synth_serial.sv rtl/carrier_nco.sv rtl/host_registers.sv
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs: $(MUTANT_PROOF_SOURCES)
+	@rm -rf $(MUTANT_PROOF_DIR)/proofs && mkdir -p $(MUTANT_PROOF_DIR)/proofs; \
+	failed=0; \
+	for name in $(MUTANT_PROOF_NAMES); do \
+	    python3 $(MUTANT_PROOF_SCRIPT) $$name --out $(MUTANT_PROOF_DIR)/proofs --timeout $(MUTANT_PROOF_TIMEOUT) \
+	        || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "mutant-proofs: FAIL"; exit 1; fi; \
+	echo "mutant-proofs: PASS, $(words $(MUTANT_PROOF_NAMES)) mutants proved equivalent"
+
+# SELF-TEST
+# The same flow on three mutations that do change an output, one for each miter, must end in a
+# counterexample on outputs_equal:
+#   selftest_serial_window  mutant 25 with start allowed outside a start window
+#   selftest_nco_apply      the apply branch, not the srst branch, sets load_pending
+#   selftest_host_serving   serving from the start branch stuck at 0
+# Mutant 25's proof without its register invariants stays undecided, and must fail the runner, as
+# must a time-out and a missing sby.
+MUTANT_SELFTEST_DIR := $(MUTANT_PROOF_DIR)/selftest
+MUTANT_SELFTEST_CAUGHT := selftest_serial_window selftest_nco_apply selftest_host_serving
+
+# $(call mutant_proof_refused,LABEL,EXPECTED,OPTIONS): the undecided serial proof with OPTIONS must fail
+# the runner with the message EXPECTED.
+define mutant_proof_refused
+log=$(MUTANT_SELFTEST_DIR)/$(1).log; \
+if python3 $(MUTANT_PROOF_SCRIPT) selftest_serial_no_invariants --out $(MUTANT_SELFTEST_DIR)/$(1) $(3) \
+        > $$log 2>&1; then \
+    cat $$log; echo "mutant-proofs-selftest: FAIL, the $(1) case passed"; failed=1; \
+elif grep -q '$(2)' $$log; then \
+    echo "selftest_$(1): caught, $$(tail -1 $$log)"; \
+else \
+    cat $$log; echo "mutant-proofs-selftest: FAIL, the $(1) case failed without '$(2)'"; failed=1; \
+fi
+endef
+
+mutant-proofs-selftest: $(MUTANT_PROOF_SOURCES)
+	@rm -rf $(MUTANT_SELFTEST_DIR) && mkdir -p $(MUTANT_SELFTEST_DIR); \
+	failed=0; \
+	for name in $(MUTANT_SELFTEST_CAUGHT); do \
+	    python3 $(MUTANT_PROOF_SCRIPT) $$name --out $(MUTANT_SELFTEST_DIR) --timeout $(MUTANT_PROOF_TIMEOUT) \
+	        || failed=1; \
+	done; \
+	$(call mutant_proof_refused,unknown,proof ended UNKNOWN,--timeout $(MUTANT_PROOF_TIMEOUT)); \
+	$(call mutant_proof_refused,timeout,proof ended TIMEOUT,--depth 400 --timeout 5); \
+	$(call mutant_proof_refused,missing,no sby-missing on PATH,--sby sby-missing); \
+	if [ $$failed -ne 0 ]; then echo "mutant-proofs-selftest: FAIL"; exit 1; fi; \
+	echo "mutant-proofs-selftest: PASS, three output changes, an undecided proof, a time-out and a missing tool failed"
