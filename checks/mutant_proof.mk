@@ -1,15 +1,17 @@
 # EQUIVALENT MUTANTS
-# Mutants 25, 26 and 27 change no output of their module under the conditions that the chip gives it,
-# and the sign-off mutant run's bounded proof leaves them undecided. Each is proved here by k-induction
+# Mutants 9, 25, 26, 27 and 29 change no output of their module under the conditions that the chip gives
+# it, and the sign-off mutant run's bounded proof leaves them undecided. Each is proved here by k-induction
 # on a miter of the module and a mutated copy, which tests/proofs/mutant_proof.py makes from rtl/ at
-# run time. Every proof must end PASS, and a counterexample, an undecided proof, a time-out or a
-# missing tool fails the target.
+# run time. Mutant 29's proof replaces the SRAM macro by a model whose output changes only at a read, and
+# compares dout from the first read after reset, since the macro keeps its output word through a reset.
+# Every proof must end PASS, and a counterexample, an undecided proof, a time-out or a missing tool fails
+# the target.
 MUTANT_PROOF_DIR ?= build/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 300
-MUTANT_PROOF_NAMES := mutant25 mutant26 mutant27
+MUTANT_PROOF_NAMES := mutant9 mutant25 mutant26 mutant27 mutant29
 MUTANT_PROOF_SCRIPT := tests/proofs/mutant_proof.py
 MUTANT_PROOF_SOURCES := $(MUTANT_PROOF_SCRIPT) $(wildcard tests/proofs/*.sv tests/proofs/*.v) rtl/clock_gate.sv \
-    rtl/synth_serial.sv rtl/carrier_nco.sv rtl/host_registers.sv
+    rtl/synth_serial.sv rtl/carrier_nco.sv rtl/host_registers.sv rtl/peak_search.sv rtl/sram_1p_512x32.sv
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 
@@ -24,15 +26,19 @@ mutant-proofs: $(MUTANT_PROOF_SOURCES)
 	echo "mutant-proofs: PASS, $(words $(MUTANT_PROOF_NAMES)) mutants proved equivalent"
 
 # SELF-TEST
-# The same flow on three mutations that do change an output, one for each miter, must end in a
+# The same flow on cases that do change an output, at least one for each miter, must end in a
 # counterexample on outputs_equal:
-#   selftest_serial_window  mutant 25 with start allowed outside a start window
-#   selftest_nco_apply      the apply branch, not the srst branch, sets load_pending
-#   selftest_host_serving   serving from the start branch stuck at 0
+#   selftest_serial_window     mutant 25 with start allowed outside a start window
+#   selftest_nco_apply         the apply branch, not the srst branch, sets load_pending
+#   selftest_host_serving      serving from the start branch stuck at 0
+#   selftest_slot_free         mutant 9 with the slot inputs free while a search runs
+#   selftest_sram_free_output  mutant 29 with a macro model that takes a new word at every edge
+#   selftest_sram_from_reset   mutant 29 with dout compared before the first read after reset too
 # Mutant 25's proof without its register invariants stays undecided, and must fail the runner, as
 # must a time-out and a missing sby.
 MUTANT_SELFTEST_DIR := $(MUTANT_PROOF_DIR)/selftest
-MUTANT_SELFTEST_CAUGHT := selftest_serial_window selftest_nco_apply selftest_host_serving
+MUTANT_SELFTEST_CAUGHT := selftest_serial_window selftest_nco_apply selftest_host_serving selftest_slot_free \
+    selftest_sram_free_output selftest_sram_from_reset
 
 # $(call mutant_proof_refused,LABEL,EXPECTED,OPTIONS): the undecided serial proof with OPTIONS must fail
 # the runner with the message EXPECTED.
@@ -59,4 +65,4 @@ mutant-proofs-selftest: $(MUTANT_PROOF_SOURCES)
 	$(call mutant_proof_refused,timeout,proof ended TIMEOUT,--depth 400 --timeout 5); \
 	$(call mutant_proof_refused,missing,no sby-missing on PATH,--sby sby-missing); \
 	if [ $$failed -ne 0 ]; then echo "mutant-proofs-selftest: FAIL"; exit 1; fi; \
-	echo "mutant-proofs-selftest: PASS, three output changes, an undecided proof, a time-out and a missing tool failed"
+	echo "mutant-proofs-selftest: PASS, $(words $(MUTANT_SELFTEST_CAUGHT)) output changes, an undecided proof, a time-out and a missing tool failed"

@@ -13,15 +13,33 @@ ROOT = Path(__file__).resolve().parents[2]
 PROOFS = ROOT / "tests" / "proofs"
 
 # MUTANTS
-# Each edit must match its source exactly once. The copy also gets the module renamed, so that
-# the miter can hold both. The self-test cases that expect a failure must fail on outputs_equal with
-# a trace. Without its invariants the serial proof stays undecided, which must fail the check.
+# Each edit, of the module or of a macro model, must match its source exactly once. The copy also gets
+# the module renamed, so that the miter can hold both. The self-test cases that expect a failure must
+# fail on outputs_equal with a trace. Without its invariants the serial proof stays undecided, which
+# must fail the check.
 SERIAL_EDITS = [
     ("            srst_held <= 1'b0;\n", "            srst_held <= 1'b1;\n"),
     ("            srst_held <= srst;\n", "            srst_held <= 1'b1;\n"),
 ]
 
+SRAM_EDITS = [
+    ("        .enable     (dout_enable),\n", "        .enable     (1'b1),\n"),
+]
+
+SLOT_EDITS = [
+    ("        .enable     (slot_enable),\n", "        .enable     (1'b1),\n"),
+]
+
+SRAM_MODEL = "RM_IHPSG13_1P_512x32_c2_bm_bist_model.sv"
+
 MUTANTS = {
+    "mutant9": {
+        "title": "peak_search.sv:165 slot bank gate stuck open",
+        "module": "peak_search",
+        "edits": SLOT_EDITS,
+        "parameters": {},
+        "expect": "pass",
+    },
     "mutant25": {
         "title": "synth_serial.sv:35 srst_held stuck at 1",
         "module": "synth_serial",
@@ -46,6 +64,14 @@ MUTANTS = {
             ("            access_ack <= 1'b0;\n\n            if (access_ack) begin\n",
              "            access_ack <= 1'b0;\n            serving <= 1'b1;\n\n            if (access_ack) begin\n"),
         ],
+        "parameters": {},
+        "expect": "pass",
+    },
+    "mutant29": {
+        "title": "sram_1p_512x32.sv:64 read register gate stuck open",
+        "module": "sram_1p_512x32",
+        "edits": SRAM_EDITS,
+        "models": [SRAM_MODEL],
         "parameters": {},
         "expect": "pass",
     },
@@ -75,6 +101,33 @@ MUTANTS = {
              "            end else if (start) begin\n                serving <= 1'b0;\n"),
         ],
         "parameters": {"REGISTER_INVARIANTS": 0},
+        "expect": "fail",
+    },
+    "selftest_slot_free": {
+        "title": "peak_search.sv:165 slot bank gate stuck open, slot inputs free while searching",
+        "module": "peak_search",
+        "edits": SLOT_EDITS,
+        "parameters": {"ASSUME_SLOT_HELD": 0, "REGISTER_INVARIANTS": 0},
+        "expect": "fail",
+    },
+    "selftest_sram_free_output": {
+        "title": "sram_1p_512x32.sv:64 read register gate stuck open, macro output free at every edge",
+        "module": "sram_1p_512x32",
+        "edits": SRAM_EDITS,
+        "models": [SRAM_MODEL],
+        "model_edits": [
+            ("        if (enable_mux && read_mux) begin\n", "        if (1'b1) begin\n"),
+        ],
+        "parameters": {"REGISTER_INVARIANTS": 0},
+        "expect": "fail",
+        "depth": 20,
+    },
+    "selftest_sram_from_reset": {
+        "title": "sram_1p_512x32.sv:64 read register gate stuck open, compared from reset",
+        "module": "sram_1p_512x32",
+        "edits": SRAM_EDITS,
+        "models": [SRAM_MODEL],
+        "parameters": {"COMPARE_FROM_RESET": 1, "REGISTER_INVARIANTS": 0},
         "expect": "fail",
     },
     "selftest_serial_no_invariants": {
@@ -114,26 +167,45 @@ def fail(name, message):
 
 
 # MUTATED COPY
-def make_copy(name, mutant, folder):
-    module = mutant["module"]
-    text = (ROOT / "rtl" / f"{module}.sv").read_text()
-    edits = mutant["edits"] + [(f"module {module} (\n", f"module {module}_mutant (\n")]
+def apply_edits(name, text, edits, source):
     for old, new in edits:
         count = text.count(old)
         if count != 1:
-            fail(name, f"an edit matched {count} times in rtl/{module}.sv: {old.strip()!r}")
+            fail(name, f"an edit matched {count} times in {source}: {old.strip()!r}")
         text = text.replace(old, new)
+    return text
+
+
+def make_copy(name, mutant, folder):
+    module = mutant["module"]
+    edits = mutant["edits"] + [(f"module {module} ", f"module {module}_mutant ")]
+    text = apply_edits(name, (ROOT / "rtl" / f"{module}.sv").read_text(), edits, f"rtl/{module}.sv")
     copy = folder / f"{module}_mutant.sv"
     copy.write_text(text)
     return copy
 
 
-def write_job(mutant, folder, copy, depth, timeout):
+# A case may replace a macro by a model from tests/proofs, which a self-test edits in a copy of its own.
+def make_models(name, mutant, folder):
+    models = []
+    for model in mutant.get("models", []):
+        edits = mutant.get("model_edits", [])
+        if edits:
+            text = apply_edits(name, (PROOFS / model).read_text(), edits, f"tests/proofs/{model}")
+            (folder / model).write_text(text)
+            models.append(folder / model)
+        else:
+            models.append(PROOFS / model)
+    return models
+
+
+def write_job(mutant, folder, copy, models, depth, timeout):
     module = mutant["module"]
     files = [
         PROOFS / "proof_properties.v",
         ROOT / "rtl" / "clock_gate.sv",
         PROOFS / "sg13g2_slgcp_1_model.sv",
+        *models,
         ROOT / "rtl" / f"{module}.sv",
         copy,
         PROOFS / f"{module}_miter.sv",
@@ -227,7 +299,8 @@ def main():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     copy = make_copy(name, mutant, folder)
-    job = write_job(mutant, folder, copy, depth, args.timeout)
+    models = make_models(name, mutant, folder)
+    job = write_job(mutant, folder, copy, models, depth, args.timeout)
     code, elapsed, log = run_job(args.sby, job, folder, args.timeout)
 
     status_file = folder / "proof" / "status"

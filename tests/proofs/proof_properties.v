@@ -1,4 +1,4 @@
-// Assertion, assumption and first-step cells that the mutant miters instantiate, read apart from the RTL.
+// Assertion, assumption, first-step and free-word cells for the mutant proofs, read apart from the RTL.
 
 // The RTL is read with its own assertions ignored, since the SystemVerilog reader does not
 // take some of them, so the miters state their properties through these cells.
@@ -25,5 +25,13 @@ module proof_first_step (
 );
 
     assign first = $initstate;
+
+endmodule
+
+module proof_free_word (
+    output wire [31:0] value
+);
+
+    assign value = $anyseq;
 
 endmodule
