@@ -361,8 +361,15 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        writer then drops slots (``STATUS.overflow``, ``IRQ_STATUS``) and that bank 1 keeps its first slot.
        The interface states that a ``SYMBOL_ACK`` write releases only the bank that it names. The other
        five main-draw survivors change no pin, so no bench test can catch them, and sign-off's proof does
-       not settle them; with 17 caught the draw stands at 25 of 30 against the 26 that the bar asks.
-     - Mutant 17 with the release-1.1 bench build: ``+test=banks`` fails (``bank 1 still held``: IRQ 0001
-       against 0005, STATUS without overflow, bank 1 word 0 overwritten); the run passes without a mutant.
-       ``make gate-check`` catches 9 and 29 as gates that are never closed or closed for under 0.01% of
-       their edges.
+       not settle them; with 17 caught the draw stands at 25 of 30 against the 26 that the bar asks. A
+       proof by k-induction on a miter of each module and its mutated copy stands in for sign-off's, with
+       the conditions above as assumptions (``scan_enable`` low throughout; ``start`` only in a start
+       window for 25; the slot inputs held while a search is active for 9). The proof of 29 compares
+       ``dout`` from the first read after each reset, since before it the mutant loads the macro's word
+       where the original holds 0; that no reader takes ``dout`` before a read rests on reading the RTL.
+     - Mutant 17 with the new bench: ``+test=banks`` fails (``bank 1 still held``: IRQ 0001 against 0005,
+       STATUS without overflow, bank 1 word 0 overwritten); every run passes without a mutant, on the RTL
+       and the routed netlist (run ``release-1.1-2``, 25 of 30 caught). ``make mutant-proofs``: 9, 25, 26,
+       27 and 29 proved equivalent at their modules; its self-test fails six mutations that change an
+       output. ``make gate-check`` also catches 9 and 29 as gates that are never closed or closed for
+       under 0.01% of their edges.
