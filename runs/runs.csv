@@ -24,3 +24,4 @@ gated-1,final layout; power slack electrical clocks gatesim,0.783,0.000,0.072,,,
 signoff-7,whole sign-off on gated-1,0.783,0.000,0.072,,0,0.793,"28 passed; mutants 80% (24 of 30) against 85% and record (against release 1.0) failed"
 signoff-8,make signoff from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF OPEN with record, mutants 80% on the pending list; 35.58 mW at peak; IR 0.26%; EM 40.7% typ 47.0% fast; every own check passes; 85 minutes"
 release-1.1,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF FAIL under the release bars on mutants alone (80%, locked bench); 29 passed with power goal 35.58 mW and record; every own check passes; layout identical to signoff-8; 85 minutes"
+release-1.1-2,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF FAIL under the release bars on mutants alone (83.3%, 25 of 30; the five survivors change no pin and are proved so at their modules); 29 passed; bench with the second fill of bank 0; layout identical to signoff-8; 89 minutes"
