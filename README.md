@@ -112,9 +112,10 @@ The test command that every landing runs is
 
     make ci
 
-It runs the unit tests, the sign-off bench with coverage and mutants, the cell count, the flow through
-global placement with its floorplan check, the equivalence of the placed netlist with the RTL, and the
-early sign-off of the placed layout. It takes about 20 minutes on 15 cores.
+It runs the unit tests, the sign-off bench with coverage and mutants, the proofs of the surviving
+mutants, the cell count, the flow through global placement with its floorplan check, the equivalence of
+the placed netlist with the RTL, and the early sign-off of the placed layout. It took 13 minutes on 15
+cores from a clean clone.
 
 Other targets:
 
