@@ -24,6 +24,7 @@ include checks/antenna.mk
 include checks/gate_check.mk
 include checks/drc_extra.mk
 include checks/mutant_proof.mk
+include checks/spare.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -64,7 +65,8 @@ signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap
     tap-sim-timed tap-sim-timed-selftest mbist-sim-timed mbist-sim-timed-selftest gate-check gate-check-selftest \
     em-check tm2-check power-unit power-mbist power-report power-report-selftest \
     clock-report clock-report-selftest utilization utilization-selftest antenna-check-selftest \
-    views-check views-check-selftest pinout-check pinout-check-selftest mutant-proofs mutant-proofs-selftest
+    views-check views-check-selftest pinout-check pinout-check-selftest mutant-proofs mutant-proofs-selftest \
+    spare-check spare-check-selftest
 
 # The own checks read the layout under OWN_RESULTS, and the EM check the currents that
 # the sign-off run's IR analysis wrote. Every step runs even after a failure.
@@ -74,7 +76,7 @@ OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULT
     POWER_RESULTS=$(OWN_RESULTS) RESET_NETLIST=$(OWN_RESULTS)/6_final.v EM_CURRENT_DIR=$(SIGNOFF_FULL)/ir \
     TIMED_SIM_RESULTS=$(OWN_RESULTS) TIMED_SIM_SPEF_DIR=$(SIGNOFF_FULL)/parasitics \
     GATE_CHECK_NETLIST=$(OWN_RESULTS)/6_final.v POWER_REPORT_RUN=$(SIGNOFF_FULL) \
-    VIEWS_RESULTS=$(OWN_RESULTS) VIEWS_SPEF=$(SIGNOFF_FULL)/parasitics
+    VIEWS_RESULTS=$(OWN_RESULTS) VIEWS_SPEF=$(SIGNOFF_FULL)/parasitics SPARE_RESULTS=$(OWN_RESULTS)
 
 # Extra flags of the whole sign-off run, such as --record or --release.
 SIGNOFF_FLAGS ?=

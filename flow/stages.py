@@ -25,7 +25,7 @@ STAGES = [
     ("synth", ["1_"], ["build/synth/pager_chip.v", "build/synth/pager_chip.sdc"]),
     ("floorplan", ["2_"], [
         "flow/config.mk", "flow/floorplan.py", "flow/pdn.tcl", "flow/tracks.tcl", "flow/scan.tcl",
-        "flow/hooks/pre_floorplan.tcl", "flow/hooks/post_floorplan.tcl", "flow/hooks/post_pdn.tcl",
+        "flow/hooks/pre_floorplan.tcl", "flow/hooks/post_floorplan.tcl", "flow/hooks/post_pdn.tcl", "flow/channels.tcl", "flow/spares.tcl",
         "constraints/*.sdc",
     ]),
     ("place", ["3_", "scan_chains"], [
