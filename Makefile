@@ -25,6 +25,7 @@ include checks/gate_check.mk
 include checks/drc_extra.mk
 include checks/mutant_proof.mk
 include checks/spare.mk
+include checks/base_layers.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
