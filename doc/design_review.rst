@@ -351,11 +351,19 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        - 27, ``host_registers``: ``serving`` takes 1 in every clocked cycle without ``access_ack``. The
          only cycles in which that differs from the written logic have ``access_req`` low, and then the
          access gate passes no edge. No pin changes.
-       - 98 (control), ``spi_slave``: read as the request's held value inverted where the acknowledge
-         clears it, the request toggles while it waits for neither an issue nor an acknowledge. An access
-         then starts a few cycles late, and every word is still fetched about 180 cycles before its first
-         bit leaves (interface, SPI protocol). This reading was not confirmed in simulation; no run of the
-         bench fails on the mutant. 92 is release 1.0's equivalent mutant.
+       - 98 (control), ``spi_slave``: the request's held value is inverted, so ``access_req`` toggles in
+         every cycle with neither an issue nor an acknowledge. Traced in simulation, the request makes one
+         read of register 0 right after each reset, every access starts two cycles late, and while an
+         access waits for a RAM the access gate of ``host_registers`` passes only every other edge. A
+         host read of the pattern RAM whose grant waits one cycle for the hop controller's read at
+         ``j = 384`` (interface, Shared resources) then misses its one-cycle acknowledge. The port grants
+         it again every 4 cycles, always in the closed phase, so the word never arrives: MISO shifts out
+         the previous word (``80c7`` for ``0754``) and the next access of the frame is merged into the
+         stuck one. The state arbiter acknowledges in the same way, so a state RAM access that waits one
+         cycle for a load or write-back should be exposed too; that case was read, not simulated.
+         Undelayed accesses change no pin (the workload and SPI reset runs gave the same pins with and
+         without the mutant), and no run of the bench met that cycle. 92 is release 1.0's equivalent
+         mutant.
      - moderate
      - The bank run fills bank 0 a second time after releasing it with bank 1 held, and checks that the
        writer then drops slots (``STATUS.overflow``, ``IRQ_STATUS``) and that bank 1 keeps its first slot.
@@ -366,10 +374,19 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        the conditions above as assumptions (``scan_enable`` low throughout; ``start`` only in a start
        window for 25; the slot inputs held while a search is active for 9). The proof of 29 compares
        ``dout`` from the first read after each reset, since before it the mutant loads the macro's word
-       where the original holds 0; that no reader takes ``dout`` before a read rests on reading the RTL.
+       where the original holds 0. Each condition that a proof assumes of its module's inputs is a
+       concurrent assertion at the level that gives it, so every bench run checks it:
+       ``peak_search_slot_held``, ``synth_start_in_window``, ``symbol_read_before_host`` and
+       ``symbol_read_before_bist`` (*Mutant proofs*). For 98 the MISO phase run now hops with a silent
+       input and sweeps a one-word pattern read over the hop controller's read at ``j = 384`` in 12 clk
+       steps, one slot a step, checking every word.
      - Mutant 17 with the new bench: ``+test=banks`` fails (``bank 1 still held``: IRQ 0001 against 0005,
        STATUS without overflow, bank 1 word 0 overwritten); every run passes without a mutant, on the RTL
        and the routed netlist (run ``release-1.1-2``, 25 of 30 caught). ``make mutant-proofs``: 9, 25, 26,
        27 and 29 proved equivalent at their modules; its self-test fails six mutations that change an
        output. ``make gate-check`` also catches 9 and 29 as gates that are never closed or closed for
-       under 0.01% of their edges.
+       under 0.01% of their edges. Each of the four assertions fails on a bad input forced into a copy
+       of the bench, and the synthesized netlist is the same with them. Mutant 98:
+       ``+test=miso_phase`` fails at step 6 (pattern word 2 reads ``80c7``, expected ``0754``); a
+       mutants-only sign-off run then catches 25 of 30 and 19 of 20, with 92 the control draw's only
+       survivor.

@@ -439,28 +439,36 @@ Each latency is checked by a concurrent assertion in the RTL, which every simula
 - The NCO phase accumulator with its load mux is one cycle and is not pipelined.
 
 Further assertions check the rules of the slot schedule and of the sample banks' ports. All of them are
-disabled while ``rst_n`` or an MBIST run holds the units in reset.
+disabled while ``rst_n`` or an MBIST run holds the units in reset. The last four check the conditions that
+the equivalence proofs of three clock-gate mutants assume of their modules' inputs (*Mutant proofs*), and
+are disabled by the resets alone, since those conditions hold through an MBIST run as well.
 
-============================== =============== ==============================================================
-Assertion                      Module          Property
-============================== =============== ==============================================================
-``hop_state_load``             ``pager_core``  ``nco_load`` follows each ``state_read_strobe`` within 1 to 4
-                                               cycles (3 in the design)
-``carrier_loop_latency``       ``pager_core``  ``carrier_phase_update`` follows each ``carrier_error_valid``
-                                               within 1 to 6 cycles (3 in the design)
-``nco_phase_step``             ``carrier_nco`` the phase moves by exactly the frequency word after an input
-``nco_load_restart``           ``carrier_nco`` after an applied load the frequency and the phase both hold the
-                                               new word, so the next sample is rotated by it
-``nco_phase_hold``             ``carrier_nco`` without an input neither the phase nor the frequency moves
-``demodulator_covers_search``  ``pager_core``  the demodulator is active in every cycle of a search if the
-                                               slot before was active (not void) and searched
-``bank0_ports_apart``,         ``pager_core``  ports A and B of a sample bank never address the same word in
-``bank1_ports_apart``                          one cycle
-============================== =============== ==============================================================
+============================== ================== ===============================================================
+Assertion                      Module             Property
+============================== ================== ===============================================================
+``hop_state_load``             ``pager_core``     ``nco_load`` follows each ``state_read_strobe`` within 1 to 4
+                                                  cycles (3 in the design)
+``carrier_loop_latency``       ``pager_core``     ``carrier_phase_update`` follows each ``carrier_error_valid``
+                                                  within 1 to 6 cycles (3 in the design)
+``nco_phase_step``             ``carrier_nco``    the phase moves by exactly the frequency word after an input
+``nco_load_restart``           ``carrier_nco``    after an applied load the frequency and the phase both hold the
+                                                  new word, so the next sample is rotated by it
+``nco_phase_hold``             ``carrier_nco``    without an input neither the phase nor the frequency moves
+``demodulator_covers_search``  ``pager_core``     the demodulator is active in every cycle of a search if the
+                                                  slot before was active (not void) and searched
+``bank0_ports_apart``,         ``pager_core``     ports A and B of a sample bank never address the same word in
+``bank1_ports_apart``                             one cycle
+``peak_search_slot_held``      ``pager_core``     the peak search's slot inputs hold in every cycle of a search
+                                                  after its first
+``synth_start_in_window``      ``hop_controller`` the synthesizer port's ``start`` comes only in a start window
+``symbol_read_before_host``,   ``pager_core``     neither the host nor the MBIST controller takes a symbol bank's
+``symbol_read_before_bist``                       read register before the bank's first read since reset
+============================== ================== ===============================================================
 
 ``demodulator_covers_search`` reads two flags of ``pager_core`` that are set at ``slot_start`` from the
-previous slot's ``search_done`` and ``slot_void``. Nothing else reads them, and synthesis leaves no cells
-for them. The netlist is the same with and without the assertions.
+previous slot's ``search_done`` and ``slot_void``, and the two symbol bank assertions read a flag for each
+bank that is set at the edge after its first read since reset. Nothing else reads them, and synthesis
+leaves no cells for them. The netlist is the same with and without the assertions.
 
 Parity and two-rail checking
 ============================
@@ -786,6 +794,58 @@ The target for the ``clk`` tree is a skew of at most 0.5 ns over its flip-flops 
 insertion delay and skew for each clock, corner and mode.
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the grid and the pad connections.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a late functional fix needs new metal masks only. The cells
+stand in groups, and a group can build one register bit with an enable and a reset, one two-input
+function of any kind, an inversion and one buffered net.
+
+=================== ===== ================================================================
+Cell                Count Tied as
+=================== ===== ================================================================
+``sg13g2_sdfrbp_1`` 2     ``CLK`` on the ``clk`` trunk, ``RESET_B`` on the core reset, ``SCE`` on
+                          the scan enable, ``SCD`` and ``Q`` in a scan chain, ``D`` on a tie
+``sg13g2_nand2_1``  2     inputs on a tie, output open
+``sg13g2_nor2_1``   2     inputs on a tie, output open
+``sg13g2_inv_1``    2     input on a tie, output open
+``sg13g2_mux2_1``   1     inputs on a tie, output open
+``sg13g2_xor2_1``   1     inputs on a tie, output open
+``sg13g2_a21oi_1``  1     inputs on a tie, output open
+``sg13g2_buf_2``    1     input on a tie, output open
+``sg13g2_tielo``    3     each drives at most 8 inputs of the group
+=================== ===== ================================================================
+
+The spare flip-flops are registers like any other. The tree builder clocks them from the free ``clk``
+tree, the core reset (after the ``clk`` reset synchronizer) clears them, and the scan step stitches them
+into chains 1 and 2. An ECO that uses one therefore rewires only ``D`` and ``Q`` and adds no clock or
+reset load, and the flop stays in its chain. A flip-flop with a tied clock could not be scanned later
+without a change to the base layers. The gates and ties are held against the repairs, so that no step
+removes or resizes them. The flip-flops are left free, because a held flop stops the tree builder.
+
+The floorplan script places the groups at the end of the floorplan, after the macros and the grid, and
+fixes them before global placement. The core is cut into an 8 x 8 grid of 201 um squares. Each square
+whose free rows cover at least a quarter of it gets one group, in one row, at the legal place nearest
+its centre. Groups keep 15 um from every SRAM. The three channels between SRAMs that face each other
+closer than 100 um (between the sample RAMs and on both sides of ``symbol_ram_1``) are placement
+blockages, so that no cell stands there. Without them the placer filled the channels with repair and
+clock buffers, up to 300 um from the nearest group. 51 of the 64 squares get a group, 765 cells in all.
+
+``make spare-check`` reports the spares of the routed layout: the groups and cells by type, which of
+them are used, the pitch of the grid and the distance from the farthest logic cell to its nearest
+group. It fails when a spare placed by the floorplan is missing, unfixed or moved, when a spare
+flip-flop is clocked or reset from elsewhere, or when a logic cell lies more than 150 um from every
+group.
+
+Rules for using a spare:
+
+- Take the cells from the free group nearest the logic that changes. A spare is free while its inputs
+  sit on the group's ties and its outputs drive nothing but a scan input.
+- Move an input from its tie to the new net, and leave the tie's other inputs on it.
+- Rewire only ``D`` and ``Q`` of a spare flip-flop. Its clock, reset and scan pins stay.
+- A net that already has 8 loads takes the group's buffer for the new load.
+- Route every net whose pins change again, then run ``make spare-check`` and a whole sign-off run.
 
 Power grid
 ==========

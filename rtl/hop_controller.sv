@@ -344,6 +344,18 @@ module hop_controller (
         .syn_le       (syn_le)
     );
 
+    // START WINDOW ASSERTION
+    // The port's shift register is clocked in every start window, and the equivalence proof of its clear
+    // assumes that start comes only inside one. The disable goes through its own net, because a property
+    // that reads the asynchronous reset itself counts as a synchronous use of it.
+    logic checks_enabled;
+
+    assign checks_enabled = rst_n;
+
+    synth_start_in_window: assert property (@(posedge clk) disable iff (!checks_enabled)
+        synth_start |-> pattern_checked)
+        else $error("synthesizer frame started outside a start window");
+
     // SLOT BOUNDARY
     logic slot_begins;
     logic load_request;

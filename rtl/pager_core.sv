@@ -881,4 +881,49 @@ module pager_core #(
         !(bank1_a_men && sample_b_men[1] && (bank1_a_addr == sample_b_addr[1])))
         else $error("ports A and B of sample bank 1 address one word in one cycle");
 
+    // EQUIVALENCE PROOF CONDITIONS
+    // The module proofs of three clock gates assume these of the inputs that this level gives. They also
+    // read the chip reset itself, so that they stay off until the first reset has acted in a simulation
+    // that starts from random values.
+    logic reset_released;
+
+    assign reset_released = rst_n && rst_n_clk;
+
+    // The slot bank loads only with search_begin, and the proof of its gate assumes that its inputs
+    // then hold for the rest of the search, which the slot schedule gives.
+    peak_search_slot_held: assert property (@(posedge clk) disable iff (!reset_released)
+        search_active && !search_first_read && !mbist_active
+            |-> $stable({nco_freq, state_mu, slot_index, slot_number, slot_void, state_reset_flag}))
+        else $error("peak search slot inputs changed while a search was active");
+
+    // A symbol bank's read register holds 0 from reset until the edge after its first read, while the
+    // macro keeps its word through the reset, and the proof of the register's gate compares dout only
+    // from that edge on. So neither the host nor the MBIST controller may take dout before it. The checks
+    // stay on in an MBIST run, which resets neither bank, and the flags are read only by the properties.
+    logic [1:0] symbol_read;            // a read at this edge
+    logic [1:0] symbol_read_pending;    // a read at the last edge
+    logic [1:0] symbol_word_loaded;     // a read's word has reached dout since reset
+
+    assign symbol_read[0] = symbol_bist_en[0] ? (symbol_bist_men[0] && symbol_bist_ren[0]) : (symbol0_men && host_symbol_read[0]);
+    assign symbol_read[1] = symbol_bist_en[1] ? (symbol_bist_men[1] && symbol_bist_ren[1]) : (symbol1_men && host_symbol_read[1]);
+
+    always_ff @(posedge clk or negedge rst_n_clk) begin
+        if (!rst_n_clk) begin
+            symbol_read_pending <= 2'b00;
+            symbol_word_loaded <= 2'b00;
+        end else begin
+            symbol_read_pending <= symbol_read;
+            symbol_word_loaded <= symbol_word_loaded | symbol_read_pending;
+        end
+    end
+
+    symbol_read_before_host: assert property (@(posedge clk) disable iff (!reset_released)
+        symbol_ram_ack |-> symbol_word_loaded[host_symbol_bank])
+        else $error("host took a symbol bank's read register before the bank's first read since reset");
+
+    // The controller compares the selected port's read register when check_pipe[2] is set.
+    symbol_read_before_bist: assert property (@(posedge clk) disable iff (!reset_released)
+        u_mbist_controller.check_pipe[2] |-> (u_mbist_controller.port_select[8:7] & ~symbol_word_loaded) == 2'b00)
+        else $error("MBIST checked a symbol bank's read register before the bank's first read since reset");
+
 endmodule

@@ -1179,6 +1179,7 @@ module pager_chip_tb;
   task automatic test_miso_phase();
     logic [7:0]  status;
     logic [15:0] pattern [16];
+    int          first;
     random_uw();
     power_up();
     wait_init("power-up");
@@ -1212,6 +1213,38 @@ module pager_chip_tb;
         if (spi.words[e] !== pattern[e]) fail($sformatf("8 MHz step %0d: pattern word %0d reads %h, expected %h", step, e, spi.words[e], pattern[e]));
     end
     spi.sck_period_ns = 100.0;
+
+    // PATTERN READ AGAINST THE HOP READ
+    // A host read of the pattern RAM that meets the hop controller's read at j = 384 waits a cycle
+    // (Pager chip interface, Shared resources) and must still return the stored word. The first fetch of
+    // a one-word read comes about 2.45 us after chip select falls, and the hop read about 200 ns after
+    // the bench's sample 384, so a frame that starts 150 ns after sample 372 meets it. The start is swept
+    // over 12 clk cycles around that point, one slot a step. The input is silent, so no detection moves
+    // the slot grid during the sweep.
+    adc.noise_sigma = 0.0;
+    set_pattern_entry(0, 8'h11, 1, 1'b0);
+    set_pattern_entry(1, 8'h6E, 2, 1'b0);
+    set_pattern_entry(2, 8'hD4, 3, 1'b0);
+    set_pattern_entry(3, 8'h47, 0, 1'b0);
+    for (int e = 0; e < 4; e++) spi.words[e] = pattern_word(pattern_index[e], pattern_gain[e], 1'b0);
+    spi.write_frame(PATTERN_BASE, 4, status);
+    host_write(REG_PATTERN_LEN, 16'd4);
+    pattern_len = 4;
+    first = enable_slot() + 1;
+    adc.wait_sample(first - 1, 150);
+    host_write(REG_CTRL, 16'h0001);
+    for (int step = 0; step < 12; step++) begin
+      logic [15:0] expected;
+      adc.wait_sample(first + step, SYN_START_J - 12);
+      #(150.0 + real'(step - 6) * clk_period_ns);
+      expected = pattern_word(pattern_index[step % 4], pattern_gain[step % 4], 1'b0);
+      spi.read_frame(PATTERN_BASE + 16'(step % 4), 1, status);
+      if (status[SB_BUSY]) fail($sformatf("hop read step %0d: pattern read refused, status %h", step, status));
+      if (spi.words[0] !== expected)
+        fail($sformatf("hop read step %0d: pattern word %0d reads %h, expected %h", step, step % 4, spi.words[0], expected));
+    end
+    host_write(REG_CTRL, 16'h0000);
+    host_expect(REG_PATTERN_LEN, 16'd4, 16'hFFFF, "PATTERN_LEN after the hop read sweep");
   endtask
 
   // R5: the state RAMs are written with the reset state after every rst_n, and accesses
