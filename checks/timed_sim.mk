@@ -146,12 +146,14 @@ mbist-sim-timed: checks/write_sdf.tcl checks/timed_sim.py $(MBIST_BENCH) $(TIMED
 # TAP: at the fast corner, a copy of the SDF whose hold limit on one boundary-scan flop is
 # raised to 2 ns must fail on a hold violation of that flop; at the slow corner, the SDF
 # with the SRAM entries as static timing wrote them must fail on unapplied checks and on
-# read paths left at the model's default.
+# read paths left at the model's default; and a SPEF without one signal net's parasitics must
+# fail the SDF step, which accepts only open outputs without them.
 TIMED_SELFTEST_DIR := $(TIMED_SIM_DIR)/selftest
 TIMED_SELFTEST_HOLD_FLOP := core.u_boundary_scan.shift_register[10]
+TIMED_SELFTEST_UNWIRED_NET := core.u_clk_reset_sync.stable
 
 tap-sim-timed-selftest: checks/write_sdf.tcl checks/timed_sim.py
-	rm -rf $(TIMED_SELFTEST_DIR)/hold $(TIMED_SELFTEST_DIR)/unfitted && mkdir -p $(TIMED_SELFTEST_DIR)
+	rm -rf $(TIMED_SELFTEST_DIR)/hold $(TIMED_SELFTEST_DIR)/unfitted $(TIMED_SELFTEST_DIR)/unwired && mkdir -p $(TIMED_SELFTEST_DIR)
 	if $(MAKE) --no-print-directory -f checks/timed_sim.mk tap-sim-timed CORNER=fast \
 	        TIMED_SIM_DIR=$(TIMED_SELFTEST_DIR) TIMED_SIM_TAP_RUN=hold \
 	        TIMED_SIM_SDF_EDIT="--set-hold '$(subst [,?,$(subst ],?,$(TIMED_SELFTEST_HOLD_FLOP)))?*=2.0'" \
@@ -172,7 +174,18 @@ tap-sim-timed-selftest: checks/write_sdf.tcl checks/timed_sim.py
 	grep -q '^FAIL [0-9]* timing checks not applied' $(TIMED_SELFTEST_DIR)/unfitted/slow/judge.log \
 	    && grep -q '^FAIL .* [1-9][0-9]* model paths at their default delay' $(TIMED_SELFTEST_DIR)/unfitted/slow/judge.log \
 	    || { echo "tap-sim-timed-selftest: FAIL, the unapplied SRAM entries were not the reason"; exit 1; }
-	@echo "tap-sim-timed-selftest: PASS, the hold violation and the unapplied SRAM entries failed the run"
+
+	python3 checks/timed_sim.py unwired --spef $(TIMED_SIM_SPEF_fast) --net $(TIMED_SELFTEST_UNWIRED_NET) \
+	    --out $(TIMED_SELFTEST_DIR)/unwired.spef
+	if $(MAKE) --no-print-directory -f checks/timed_sim.mk tap-sim-timed CORNER=fast \
+	        TIMED_SIM_DIR=$(TIMED_SELFTEST_DIR) TIMED_SIM_TAP_RUN=unwired TIMED_SIM_SPEF_fast=$(TIMED_SELFTEST_DIR)/unwired.spef \
+	        > $(TIMED_SELFTEST_DIR)/unwired.log 2>&1; then \
+	    cat $(TIMED_SELFTEST_DIR)/unwired.log; echo "tap-sim-timed-selftest: FAIL, the net without parasitics passed"; exit 1; \
+	fi
+	grep -E 'FAIL' $(TIMED_SELFTEST_DIR)/unwired.log | head -4 || true
+	grep -q 'connected drivers without parasitics' $(TIMED_SELFTEST_DIR)/unwired.log \
+	    || { echo "tap-sim-timed-selftest: FAIL, the net without parasitics was not the reason"; exit 1; }
+	@echo "tap-sim-timed-selftest: PASS, the hold violation, the unapplied SRAM entries and a net without parasitics failed the run"
 
 # MBIST: a copy of the single-port core model whose hop pattern RAM (the only 16-bit one)
 # reads bit 9 as 0 through its BIST port must end with done and the fail bit; and the clk

@@ -152,7 +152,16 @@ def command_models(args):
 
 
 # STATIC TIMING LOG
-def read_sta_log(path, physical_only, notes):
+def connected_pins(netlist):
+    """The pins that the netlist connects to a net, by instance."""
+    connected = {}
+    for match in re.finditer(r"^\s*\w+\s+(\\\S+|\S+)\s*\((.*?)\);", netlist, re.S | re.M):
+        instance = match.group(1).lstrip("\\")
+        connected[instance] = {pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(2)) if net}
+    return connected
+
+
+def read_sta_log(path, physical_only, notes, netlist):
     """Sorts what the parasitics missed; fails on anything it cannot account for."""
     text = Path(path).read_text()
     if "write_sdf: wrote" not in text:
@@ -164,12 +173,25 @@ def read_sta_log(path, physical_only, notes):
     partial = re.search(r"^Found (\d+) partially unannotated drivers\.", text, re.M)
     if not unannotated or not partial or "write_sdf: end of parasitic annotation" not in text:
         fail(f"{path}: no parasitic annotation summary")
-    if int(unannotated.group(1)):
-        fail(f"{path}: {unannotated.group(1)} drivers without parasitics")
+
+    # Drivers without parasitics must be outputs that the netlist leaves open, such as the
+    # free spare cells' outputs, which drive no wire and need no delay.
+    listed = re.findall(r"^ (\S+)/(\w+)$", text[unannotated.end():partial.start()], re.M)
+    if len(listed) != int(unannotated.group(1)):
+        fail(f"{path}: {unannotated.group(1)} drivers without parasitics counted, {len(listed)} listed")
+    if listed:
+        connected = connected_pins(netlist)
+        unknown = [instance for instance, pin in listed if instance not in connected]
+        if unknown:
+            fail(f"{path}: drivers without parasitics on instances that the netlist lacks: {' '.join(unknown[:5])}")
+        driven = [f"{instance}/{pin}" for instance, pin in listed if pin in connected[instance]]
+        if driven:
+            fail(f"{path}: {len(driven)} connected drivers without parasitics, such as {' '.join(driven[:5])}")
+        notes.append(("NOTE", f"open outputs without a wire, and so without parasitics: {len(listed)}"))
 
     # Partly annotated nets must be port nets, which run through a bond pad node: the port
     # is their driver or one of their loads.
-    section = text.split("write_sdf: parasitic annotation", 1)[1].split("write_sdf: end of parasitic annotation", 1)[0]
+    section = text[partial.end():].split("write_sdf: end of parasitic annotation", 1)[0]
     nets = []
     for line in section.splitlines():
         if re.match(r"^ \S", line):
@@ -307,7 +329,7 @@ def raise_hold(cell, limit, counts):
 
 def command_sdf(args):
     notes = []
-    read_sta_log(args.sta_log, args.physical_only, notes)
+    read_sta_log(args.sta_log, args.physical_only, notes, strip_comments(Path(args.netlist).read_text()))
     macros = read_models(args.macro_models)
     models = read_models(args.models)
     models.update(macros)
@@ -466,6 +488,18 @@ def command_judge(args):
     sys.exit(1 if failures else 0)
 
 
+def command_unwired(args):
+    text = Path(args.spef).read_text()
+    escaped = re.sub(r"([.\[\]$])", r"\\\1", args.net)
+    mapped = re.search(rf"^(\*\d+) {re.escape(escaped)}$", text, re.M)
+    name = mapped.group(1) if mapped else args.net
+    block = re.search(rf"^\*D_NET {re.escape(name)} .*?^\*END\n", text, re.S | re.M)
+    if not block:
+        fail(f"{args.spef}: no parasitics of net {args.net}")
+    Path(args.out).write_text(text[:block.start()] + text[block.end():])
+    print(f"unwired: {args.out} without the parasitics of net {args.net}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -503,8 +537,13 @@ def main():
     judge.add_argument("--bench-lines", required=True)
     judge.add_argument("--show", type=int, default=20)
 
+    unwired = commands.add_parser("unwired", help="self-test: a SPEF copy without one signal net's parasitics")
+    unwired.add_argument("--spef", required=True)
+    unwired.add_argument("--net", required=True, help="a signal net of the netlist")
+    unwired.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    {"models": command_models, "sdf": command_sdf, "judge": command_judge}[args.command](args)
+    {"models": command_models, "sdf": command_sdf, "judge": command_judge, "unwired": command_unwired}[args.command](args)
 
 
 if __name__ == "__main__":
