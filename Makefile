@@ -26,6 +26,8 @@ include checks/drc_extra.mk
 include checks/mutant_proof.mk
 include checks/spare.mk
 include checks/base_layers.mk
+include eco/irq_polarity/eco.mk
+include eco/irq_polarity/layout.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -56,9 +58,10 @@ cell-count: $(SYNTH_DIR)/pager_chip.v
 	python3 checks/cell_count.py --selftest $(BUILD)/cell_count/selftest
 
 # LANDING CHECKS
-# Source checks first, then the layout through global placement and the checks that read it.
+# Source checks first, then the layout through global placement and the checks that read it, and last
+# the patched copy of the irq_polarity ECO with its bench.
 ci: unit bench-mutants mutant-proofs mutant-proofs-selftest cell-count floorplan-check floorplan-check-selftest equiv \
-    equiv-selftest early
+    equiv-selftest early eco-bench eco-bench-selftest eco-mutant-survivors-selftest
 
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
@@ -83,10 +86,18 @@ OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULT
 SIGNOFF_FLAGS ?=
 
 # The strict antenna deck needs only the stream and runs on one core beside the sign-off run.
+# Release 1.2 is judged first. Release 1.3, the irq_polarity ECO on its routed database, follows
+# under its own configuration, with the XOR of the two streams' base layers and the own checks on
+# its layout, among them the mutant proofs on the patched RTL.
+ECO_SIGNOFF_CONFIG := signoff/pager_chip_irq_polarity.toml
+ECO_SIGNOFF_FULL ?= $(BUILD)/signoff/full_irq_polarity
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_ANTENNA_DIR = $(BUILD)/antenna_irq_polarity
+
 signoff:
 	$(MAKE) flow-final
 	$(MAKE) flow-gds
-	mkdir -p $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR) $(ECO_ANTENNA_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(OWN_RESULTS)/6_filled.gds > $(ANTENNA_DIR)/run.log 2>&1 & \
 	antenna=$$!; \
@@ -94,6 +105,28 @@ signoff:
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
 	$(MAKE) own-checks || status=1; \
+	if $(MAKE) eco-source eco-synth eco-gds; then \
+	    $(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(ECO_IRQ_FILLED_GDS) ANTENNA_DIR=$(ECO_ANTENNA_DIR) \
+	        > $(ECO_ANTENNA_DIR)/run.log 2>&1 & \
+	    antenna=$$!; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_FULL) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	    wait $$antenna || status=1; \
+	    cat $(ECO_ANTENNA_DIR)/run.log; \
+	    $(MAKE) eco-xor || status=1; \
+	    $(MAKE) eco-own-checks || status=1; \
+	else \
+	    echo "signoff: the irq_polarity ECO could not be built"; status=1; \
+	fi; \
+	exit $$status
+
+# The ECO's layout gets every own check too, with the mutant proofs on the patched RTL and the
+# checks of the ECO itself. Their reports take the place of release 1.2's under build/.
+.PHONY: eco-own-checks
+eco-own-checks:
+	status=0; \
+	$(MAKE) own-checks OWN_RESULTS=$(ECO_IRQ_RESULTS) SIGNOFF_FULL=$(ECO_SIGNOFF_FULL) || status=1; \
+	$(MAKE) -k eco-mutant-proofs eco-mutant-survivors-selftest eco-bench-selftest eco-start-check-selftest eco-paths eco-paths-selftest \
+	    base-layers-selftest ECO_IRQ_MUTANTS=$(ECO_SIGNOFF_FULL)/mutants/mutants.csv || status=1; \
 	exit $$status
 
 # Every own check on the layout under OWN_RESULTS and the whole run in SIGNOFF_FULL, for

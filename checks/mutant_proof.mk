@@ -8,6 +8,7 @@
 # the target.
 MUTANT_PROOF_DIR ?= build/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 300
+MUTANT_PROOF_FLAGS ?=
 MUTANT_PROOF_NAMES := mutant9 mutant25 mutant26 mutant27 mutant29
 MUTANT_PROOF_SCRIPT := tests/proofs/mutant_proof.py
 MUTANT_PROOF_SOURCES := $(MUTANT_PROOF_SCRIPT) $(wildcard tests/proofs/*.sv tests/proofs/*.v) rtl/clock_gate.sv \
@@ -20,7 +21,7 @@ mutant-proofs: $(MUTANT_PROOF_SOURCES)
 	failed=0; \
 	for name in $(MUTANT_PROOF_NAMES); do \
 	    python3 $(MUTANT_PROOF_SCRIPT) $$name --out $(MUTANT_PROOF_DIR)/proofs --timeout $(MUTANT_PROOF_TIMEOUT) \
-	        || failed=1; \
+	        $(MUTANT_PROOF_FLAGS) || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "mutant-proofs: FAIL"; exit 1; fi; \
 	echo "mutant-proofs: PASS, $(words $(MUTANT_PROOF_NAMES)) mutants proved equivalent"

@@ -12,7 +12,8 @@ finding of the review of the routed chip's constraints, run records and pinout a
 G marks a finding of the review of the clock gating that release 1.1 added to cut peak power, worked
 through the same way before the gated layout was signed off. The RTL of release 1.1 was frozen at commit
 ``a7a6a03``, after the rows G1 and G2 had been fixed in it. T marks a finding of the review of the mutants
-that the bench of release 1.1 left alive; the RTL did not change for it.
+that the bench of release 1.1 left alive; release 1.2 added assertions for it, and no logic. E marks a finding of the review of the plan for
+the spare cells of release 1.2 and the metal-only ECO of release 1.3.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -390,3 +391,76 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        ``+test=miso_phase`` fails at step 6 (pattern word 2 reads ``80c7``, expected ``0754``); a
        mutants-only sign-off run then catches 25 of 30 and 19 of 20, with 92 the control draw's only
        survivor.
+   * - E1
+     - Spare flip-flops with a tied clock stay plain flops at the scan step, which swaps only flops that
+       ``clk`` reaches, and metal cannot add scan pins once the base layers are fixed. An ECO that then
+       clocks one from ``clk`` makes an unscanned core register that captures X during shift.
+     - serious
+     - The spare flip-flops are scan flops on the free ``clk`` trunk and the core reset, with ``D`` tied
+       and ``Q`` open, so the tree builder and the chains take them in, and an ECO rewires only ``D`` and
+       ``Q``.
+     - ``make spare-check`` (each spare flop on ``clk`` and the core reset); ``make scan-sim`` (chains of
+       163, 3,158 and 3,158 flops); release 1.3's ``frozen`` check keeps the clock tree
+   * - E2
+     - The frozen check compares the ECO with a fresh rebuild of release 1.2. A rebuild that moved one
+       cell passes it, and the database check never reads the device fill added to the stream, so a full
+       mask set could be needed while sign-off reports none.
+     - serious
+     - The release 1.2 record gives the routed DEF's sha256 and a digest of the stream's base layers. The
+       ECO stage stops unless the rebuild matches both, and ``make signoff`` XORs the base layers of the
+       two streams.
+     - ``make eco-start-check`` and its self-test (a DEF with one cell moved fails); ``make eco-xor``;
+       ``make base-layers-selftest`` (one moved fill shape or cell fails the XOR and the digest, added
+       metal passes both)
+   * - E3
+     - The bench already has the twelve runs that sign-off allows, so a run for the new bit would fail
+       the design check, and without one nothing checks the bit.
+     - serious
+     - The checks go into the SPI reset run after its present checks.
+     - ``make eco-bench-selftest``: the patched bench on release 1.2's RTL fails the new checks only;
+       every other run's output is unchanged
+   * - E4
+     - The pending row is keyed by configuration, so the ECO's configuration needs a row of its own, and
+       a row covers the whole check, whatever the survivors.
+     - minor
+     - The ECO's configuration has its own ``tool:`` row. ``make eco-mutant-proofs`` runs the five proofs
+       on the patched RTL and fails on a survivor of the ECO's draw that is not one of the five.
+     - ``make eco-mutant-proofs``; its survivor check's self-test (an extra survivor or an unread verdict
+       fails)
+   * - E5
+     - A polarity bit kept in ``CTRL`` would be reset by every write of the hopping enable or the
+       statistics clear.
+     - minor
+     - The bit is ``IRQ_MASK.active_low`` (bit 15). The interface states that a write of ``IRQ_MASK``
+       carries it and that an active-low host masks its input until the bit is set after each reset.
+     - ``+test=spi_reset`` (reset value, read-back, both polarities, the next strobe, ``rst_n`` with the
+       bit set)
+   * - E6
+     - An ``[[allow]]`` entry for the spare cells matches nothing, since the structure check reads the
+       top's ports, and an unmatched entry fails.
+     - minor
+     - No entry.
+     - The structure check of both configurations
+   * - E7
+     - The floorplan's dead-logic removal strips unmarked spares, and a marked flop stops the tree
+       builder.
+     - minor
+     - The spares are placed after the floorplan's removal, the gates and ties are held, and the flops
+       are left free. The spare count is checked after routing.
+     - ``make spare-check`` on the routed layout (51 groups, 765 cells)
+   * - E8
+     - Groups placed near registers before global placement have no registers to be near.
+     - minor
+     - A uniform grid, with the distance from the farthest logic cell to its nearest group as a figure.
+     - ``make spare-check`` (farthest logic cell 126.6 um, limit 150 um)
+   * - E9
+     - A new load on a net already at the fanout limit of 8 fails the electrical check.
+     - minor
+     - The ECO picks nets with room or uses the group's buffer. Its busiest net, the ``IRQ_MASK`` read
+       select, goes from 7 to 8 loads.
+     - The electrical check of release 1.3
+   * - E10
+     - The specification and interface held only in the patch would hand off release 1.2's register map.
+     - minor
+     - The documents are updated in place and name the ECO.
+     - *Pager chip interface*, section Interrupt; *Pager chip specification*, Host interface

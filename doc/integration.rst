@@ -86,6 +86,22 @@ The host must:
 
 The first hop follows at the first ``j = 384`` after the enable, so the host can set the enable at any time.
 
+Interrupt polarity
+==================
+
+From release 1.3 the host chooses the polarity of ``irq`` with ``IRQ_MASK.active_low`` (bit 15). With the
+bit clear ``irq`` is high while an unmasked interrupt is pending, as in earlier releases. With it set the
+pin is low while one is pending and high otherwise. Either way ``irq`` changes only at the strobe, at most
+once in 8 ``clk`` cycles, and keeps the timing above.
+
+- ``rst_n`` clears the bit, so ``irq`` is low during each reset and after it until the host sets the bit
+  again. An active-low host must mask its interrupt input from the start of each reset until it has
+  written ``IRQ_MASK`` with bit 15 set.
+- Every write of ``IRQ_MASK`` carries the bit, so a host that changes the mask writes bit 15 with it.
+- The status byte's pending bit does not depend on the polarity.
+
+*Pager chip interface*, section Interrupt, gives the register and the pin in full.
+
 After MBIST
 ===========
 
@@ -101,7 +117,8 @@ Scan
    ``test_mode`` high selects test mode, in which the reset synchronizers are bypassed, so ``rst_n``
    resets the core directly, and the clock gates follow the scan enable. ``scan_en`` high, with
    ``test_mode`` high, shifts. There are three chains: chain 0 holds the 163 ``adc_clk`` registers and is
-   clocked by ``adc_clk``, chains 1 and 2 hold 3,094 ``clk`` registers each and are clocked by ``clk``.
+   clocked by ``adc_clk``, chains 1 and 2 hold 3,158 ``clk`` registers each, the 102 spare flip-flops
+   among them, and are clocked by ``clk``.
    Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift and capture with both clocks at 20 MHz
    (50 ns), the frequency at which the shift mode is timed. Outside test mode ``scan_out`` is held low and
    ``scan_in`` is ignored. SRAMs, TAP registers and the boundary-scan register are not on the chains.
@@ -154,6 +171,14 @@ At the typical peak each rail carries about 30 mA. The static drop is 3.1 mV on 
 against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 3.6 and 2.3 mV at
 the fast corner against 21.1 mV (*Power report of run release-1.1*). Release 1.0 drew 62.96 mW at the same
 peak; release 1.1 clocks most registers only when they load.
+
+Spare cells
+===========
+
+From release 1.2 the core holds 51 groups of spare cells, 765 cells in all, for fixes in metal alone
+(*Pager chip specification*, Spare cells). They appear in the netlists and views as ordinary cells named
+``spare_COLUMN_ROW_KIND``. Release 1.3 uses five cells of one group for ``IRQ_MASK.active_low``, and the
+rest stay free, with their inputs tied low and their outputs open.
 
 Hand-off views
 ==============

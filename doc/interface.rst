@@ -78,7 +78,7 @@ Status byte
    Bit   Meaning
    ===== ==================================================================
    0     busy: the init sweep or MBIST is running
-   1     irq pending (``IRQ_STATUS & IRQ_MASK`` is not 0)
+   1     irq pending (``IRQ_STATUS & IRQ_MASK[5:0]`` is not 0), in either polarity of ``irq``
    2     MBIST active
    3     init sweep running
    7:4   0
@@ -187,8 +187,11 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    ======= ============== ======== ======= ==========================================================
    Bits    Name           Access   Reset   Description
    ======= ============== ======== ======= ==========================================================
-   5:0     mask           RW       0       ``irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is not 0
-   15:6    reserved       R        0
+   5:0     mask           RW       0       ``irq`` is asserted while ``IRQ_STATUS & IRQ_MASK[5:0]``
+                                           is not 0
+   14:6    reserved       R        0
+   15      active_low     RW       0       ``irq`` is low when asserted and high otherwise (release
+                                           1.3, see Interrupt)
    ======= ============== ======== ======= ==========================================================
 
 0x0A ``SYMBOL_ACK``
@@ -276,6 +279,38 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
 An MBIST run clears ``CTRL.enable`` and ``pattern_valid`` when it ends. ``SLOT_COUNT``, ``CHECKER``,
 ``SEARCH_CYCLES`` and ``STATUS.filling_bank`` come from units that the run holds in reset, so they read 0
 after it. The other registers keep their values.
+
+Interrupt
+=========
+
+``irq`` comes from a pad register that loads at the strobe every 8 ``clk`` cycles, so it changes only at a
+strobe whatever its polarity. The register takes the pending condition, ``IRQ_STATUS & IRQ_MASK[5:0]``
+not 0, inverted when ``IRQ_MASK.active_low`` is set:
+
+============== =========== =========
+active_low     pending     ``irq``
+============== =========== =========
+0              no          low
+0              yes         high
+1              no          high
+1              yes         low
+============== =========== =========
+
+A register write takes effect at the fourth rising ``clk`` edge after the rising SCK edge of the word's
+last bit, or one edge later in silicon when SCK rises close to a ``clk`` edge. ``irq`` takes the new level
+at the first strobe after that edge. A new event and a ``W1C`` clear of ``IRQ_STATUS`` reach the pin at
+the next strobe in the same way. Bit 1 of the status byte gives the pending condition itself, in either
+polarity.
+
+``rst_n`` clears the pad register and ``active_low``, so ``irq`` is low during the reset and stays low after
+it until the host sets the bit again. To an active-low host that level is an interrupt, so such a host
+masks its interrupt input from the start of each reset until it has written ``IRQ_MASK`` with bit 15 set.
+``active_low`` is part of ``IRQ_MASK``, and every write of the register carries it. A host that changes
+the mask must therefore write bit 15 with the mask bits, or the polarity changes with them. An MBIST run
+leaves the bit as it is.
+
+``active_low`` came with the metal-only ECO ``irq_polarity`` in release 1.3. Earlier releases read bit 15
+as 0, ignore a write of it and drive ``irq`` active high.
 
 Memory map
 ==========

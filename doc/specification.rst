@@ -387,6 +387,16 @@ cycle after the synchronized falling edge, so it is valid about 4 cycles plus th
 after SCK falls and changes at most once in 8 cycles. Frames, registers and arbitration are in
 *Pager chip interface*.
 
+The interrupt pad register loads ``|(IRQ_STATUS & IRQ_MASK[5:0]) ^ active_low`` at each strobe, where
+``active_low`` is bit 15 of ``IRQ_MASK``. With the bit set the pin is low while an unmasked interrupt is
+pending and high otherwise. The bit came with the metal-only ECO ``irq_polarity`` in release 1.3, which
+builds it from spare cells of release 1.2's layout. Its flip-flop is a spare on the free-running ``clk``
+tree, reset by ``rst_n`` to 0 and loaded by a host write of ``IRQ_MASK`` with write data bit 15, and a
+spare XOR gate sits in front of the pad register's data. The pin therefore still changes only at a strobe,
+and the output timing below holds in either polarity. Both the bit and the pad register are 0 after
+``rst_n``, so ``irq`` is low until the host sets the bit again (*Pager chip interface*, section
+Interrupt).
+
 Lane count and search budget
 ============================
 
@@ -631,7 +641,8 @@ counter's eighth edge raises the strobe for the ninth. The phase of the strobed 
 therefore shows the release latency of the ``clk`` reset. These outputs are timed over the 8-cycle window (a multicycle of 8 for setup
 and 7 for hold) with an output delay of 45% of it, 30.64 ns. The reason is that the external parts sample
 them at the SPI or synthesizer rate, far below the core clock, and a bench assertion checks that none of
-them changes twice within 8 cycles.
+them changes twice within 8 cycles. The polarity bit of ``irq`` acts ahead of its pad register (see Host
+interface), so ``irq`` keeps this timing in either polarity.
 
 TDO budget
    TDO is launched on the falling TCK edge and sampled 50 ns later. Less the 40 ns output delay and 3 ns

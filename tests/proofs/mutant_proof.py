@@ -176,39 +176,39 @@ def apply_edits(name, text, edits, source):
     return text
 
 
-def make_copy(name, mutant, folder):
+def make_copy(name, mutant, folder, rtl):
     module = mutant["module"]
     edits = mutant["edits"] + [(f"module {module} ", f"module {module}_mutant ")]
-    text = apply_edits(name, (ROOT / "rtl" / f"{module}.sv").read_text(), edits, f"rtl/{module}.sv")
+    text = apply_edits(name, (rtl / f"{module}.sv").read_text(), edits, f"{rtl}/{module}.sv")
     copy = folder / f"{module}_mutant.sv"
     copy.write_text(text)
     return copy
 
 
 # A case may replace a macro by a model from tests/proofs, which a self-test edits in a copy of its own.
-def make_models(name, mutant, folder):
+def make_models(name, mutant, folder, proofs):
     models = []
     for model in mutant.get("models", []):
         edits = mutant.get("model_edits", [])
         if edits:
-            text = apply_edits(name, (PROOFS / model).read_text(), edits, f"tests/proofs/{model}")
+            text = apply_edits(name, (proofs / model).read_text(), edits, f"{proofs}/{model}")
             (folder / model).write_text(text)
             models.append(folder / model)
         else:
-            models.append(PROOFS / model)
+            models.append(proofs / model)
     return models
 
 
-def write_job(mutant, folder, copy, models, depth, timeout):
+def write_job(mutant, folder, copy, models, depth, timeout, rtl, proofs):
     module = mutant["module"]
     files = [
-        PROOFS / "proof_properties.v",
-        ROOT / "rtl" / "clock_gate.sv",
-        PROOFS / "sg13g2_slgcp_1_model.sv",
+        proofs / "proof_properties.v",
+        rtl / "clock_gate.sv",
+        proofs / "sg13g2_slgcp_1_model.sv",
         *models,
-        ROOT / "rtl" / f"{module}.sv",
+        rtl / f"{module}.sv",
         copy,
-        PROOFS / f"{module}_miter.sv",
+        proofs / f"{module}_miter.sv",
     ]
     parameters = "".join(f" -G {key}={value}" for key, value in mutant["parameters"].items())
     sources = " ".join(path.name for path in files[1:])
@@ -285,7 +285,11 @@ def main():
                         help="solver steps of the base case and the induction, instead of the case's depth")
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--sby", default="sby", help="the SymbiYosys command")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="the RTL folder, such as a patched copy")
+    parser.add_argument("--proofs", type=Path, default=PROOFS, help="the miters and models, such as a patched copy")
     args = parser.parse_args()
+    rtl = args.rtl.absolute()
+    proofs = args.proofs.absolute()
 
     name = args.name
     mutant = MUTANTS[name]
@@ -298,9 +302,9 @@ def main():
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    copy = make_copy(name, mutant, folder)
-    models = make_models(name, mutant, folder)
-    job = write_job(mutant, folder, copy, models, depth, args.timeout)
+    copy = make_copy(name, mutant, folder, rtl)
+    models = make_models(name, mutant, folder, proofs)
+    job = write_job(mutant, folder, copy, models, depth, args.timeout, rtl, proofs)
     code, elapsed, log = run_job(args.sby, job, folder, args.timeout)
 
     status_file = folder / "proof" / "status"
