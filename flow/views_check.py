@@ -192,7 +192,27 @@ def check_cells(report, view, lines, wanted, tool):
                f"(the layout: {sum(wanted.values())})")
 
 
-def check_spef(report, output, layout):
+def connected_pins(netlist):
+    """The pins that a Verilog netlist connects to a net, by instance."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", netlist, flags=re.S)
+    connected = {}
+    for match in re.finditer(r"^\s*\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+        instance = match.group(1).lstrip("\\")
+        connected[instance] = {pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(2)) if net}
+    return connected
+
+
+def drop_spef_net(text, net):
+    escaped = re.sub(r"([.\[\]$])", r"\\\1", net)
+    mapped = re.search(rf"^(\*\d+) {re.escape(escaped)}$", text, re.M)
+    name = mapped.group(1) if mapped else escaped
+    block = re.search(rf"^\*D_NET {re.escape(name)} .*?^\*END\n", text, re.S | re.M)
+    if not block:
+        sys.exit(f"views-check-selftest: no parasitics of net {net} to remove")
+    return text[:block.start()] + text[block.end():]
+
+
+def check_spef(report, output, layout, netlist):
     supplies = {name for name, pin in layout["ports"].items() if pin["use"] in ("POWER", "GROUND")}
     parts = re.split(r"^CHECK spef (\S+)$", output, flags=re.M)
     read = dict(zip(parts[1::2], parts[2::2]))
@@ -206,9 +226,19 @@ def check_spef(report, output, layout):
         unannotated = set(re.findall(r"^ (\S+)$", text.split("partially")[0], re.M))
         report.expect(counts.get("partially unannotated") == 0, view,
                       f"{counts.get('partially unannotated')} partially annotated drivers")
-        report.expect(unannotated == supplies, view, f"unannotated drivers {sorted(unannotated)}, not the supplies")
+        # Beside the supplies, only outputs that the netlist leaves open, such as the free spare
+        # cells', may go without parasitics: they drive no wire.
+        others = sorted(unannotated - supplies)
+        connected = connected_pins(netlist) if others else {}
+        wired = [driver for driver in others
+                 if "/" not in driver or driver.rsplit("/", 1)[1] in connected.get(driver.rsplit("/", 1)[0], {"?"})
+                 or driver.rsplit("/", 1)[0] not in connected]
+        report.expect(supplies <= unannotated and not wired, view,
+                      f"unannotated drivers that are neither supplies nor open outputs: {wired[:10]}"
+                      if wired else f"the supplies {sorted(supplies - unannotated)} are annotated")
         report.say(view, f"openroad read it on the netlist with physical-only cells: every driver annotated "
-                   f"but the {len(supplies)} supply ports" if unannotated == supplies else "openroad read it")
+                   f"but the {len(supplies)} supply ports and {len(others)} open outputs"
+                   if supplies <= unannotated and not wired else "openroad read it")
 
 
 def check_sdc(report, mode, lines):
@@ -287,6 +317,9 @@ def selftest(args, folder):
                                                lambda: drop_block(text("physical"), r"^ sg13g2_decap_8 ", r"\);$")),
         "parasitics cut short": ("spef", "spef typ_1p20V_25C",
                                  lambda: "".join(text("spef typ_1p20V_25C").splitlines(keepends=True)[:200000])),
+        "parasitics without one signal net": ("spef", "spef fast_1p32V_m40C",
+                                              lambda: drop_spef_net(text("spef fast_1p32V_m40C"),
+                                                                    "core.u_clk_reset_sync.stable")),
         "constraints on a port that does not exist": ("sdc", "sdc shift",
                                                       lambda: text("sdc shift").replace("[get_ports tck]",
                                                                                         "[get_ports tck_pad]")),
@@ -406,7 +439,7 @@ def main():
         physical = sum(layout["counts"][master] for master in layout["physical"])
         report.say("physical", f"{physical} of them physical-only ({', '.join(sorted(layout['physical']))})")
     if "spef" in kinds:
-        check_spef(report, results["physical"][1], layout)
+        check_spef(report, results["physical"][1], layout, files["physical"].read_text())
     delays = {}
     for corner in CORNERS if "liberty" in kinds else []:
         lines, output, _ = results[f"liberty {corner}"]
