@@ -87,8 +87,10 @@ SIGNOFF_FLAGS ?=
 
 # The strict antenna deck needs only the stream and runs on one core beside the sign-off run.
 # Release 1.2 is judged first. Release 1.3, the irq_polarity ECO on its routed database, follows
-# under its own configuration, with the XOR of the two streams' base layers and the own checks on
-# its layout, among them the mutant proofs on the patched RTL.
+# under its own configuration while release 1.2's own checks run beside it, then the XOR of the
+# two streams' base layers and the own checks on its layout, among them the mutant proofs on the
+# patched RTL. The own checks of the two layouts share their folders, so they run one after the
+# other.
 ECO_SIGNOFF_CONFIG := signoff/pager_chip_irq_polarity.toml
 ECO_SIGNOFF_FULL ?= $(BUILD)/signoff/full_irq_polarity
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -104,7 +106,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & \
+	own=$$!; \
 	if $(MAKE) eco-source eco-synth eco-gds; then \
 	    $(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(ECO_IRQ_FILLED_GDS) ANTENNA_DIR=$(ECO_ANTENNA_DIR) \
 	        > $(ECO_ANTENNA_DIR)/run.log 2>&1 & \
@@ -113,10 +116,13 @@ signoff:
 	    wait $$antenna || status=1; \
 	    cat $(ECO_ANTENNA_DIR)/run.log; \
 	    $(MAKE) eco-xor || status=1; \
-	    $(MAKE) eco-own-checks || status=1; \
+	    eco=1; \
 	else \
-	    echo "signoff: the irq_polarity ECO could not be built"; status=1; \
+	    echo "signoff: the irq_polarity ECO could not be built"; status=1; eco=0; \
 	fi; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks.log; \
+	if [ $$eco -eq 1 ]; then $(MAKE) eco-own-checks || status=1; fi; \
 	exit $$status
 
 # The ECO's layout gets every own check too, with the mutant proofs on the patched RTL and the
