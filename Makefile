@@ -130,7 +130,8 @@ signoff:
 .PHONY: eco-own-checks
 eco-own-checks:
 	status=0; \
-	$(MAKE) own-checks OWN_RESULTS=$(ECO_IRQ_RESULTS) SIGNOFF_FULL=$(ECO_SIGNOFF_FULL) || status=1; \
+	$(MAKE) own-checks OWN_RESULTS=$(ECO_IRQ_RESULTS) SIGNOFF_FULL=$(ECO_SIGNOFF_FULL) \
+	    POWER_REPORT_CONFIG=$(ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k eco-mutant-proofs eco-mutant-survivors-selftest eco-bench-selftest eco-start-check-selftest eco-paths eco-paths-selftest \
 	    base-layers-selftest ECO_IRQ_MUTANTS=$(ECO_SIGNOFF_FULL)/mutants/mutants.csv || status=1; \
 	exit $$status

@@ -18,8 +18,11 @@ POWER_REPORT_FAST_DIR = $(or $(POWER_REPORT_FAST),$(POWER_REPORT_DIR)/fast)
 POWER_REPORT_FAST_SPEF = $(POWER_REPORT_RUN)/parasitics/$(POWER_FAST_CORNER).spef
 POWER_REPORT_ACTIVITY = $(POWER_REPORT_RUN)/activity/activity.tcl
 
+# The configuration of the run, for its [power] table and, after an ECO, its frozen start.
+POWER_REPORT_CONFIG ?= $(SIGNOFF_CONFIG)
+
 POWER_REPORT = $${PYTHON_EXE:-python3} checks/power_report.py --run $(POWER_REPORT_RUN) \
-    --name $(POWER_REPORT_NAME) --out $(POWER_REPORT_DIR) --config $(SIGNOFF_CONFIG) --design design.json \
+    --name $(POWER_REPORT_NAME) --out $(POWER_REPORT_DIR) --config $(POWER_REPORT_CONFIG) --design design.json \
     --tech-lef $(POWER_LIMITS_LEF) --supply $(POWER_VOLTAGE) --drop-limit-pct $(POWER_DROP_PCT) \
     --scale $(POWER_SCALE) --share $(POWER_SHARE) \
     --fast-corner $(POWER_FAST_CORNER) --fast-supply $(POWER_FAST_VOLTAGE) \

@@ -81,9 +81,19 @@ def read_run(run):
     return report
 
 
-def judged_layout(report, run, root, chosen_def):
-    """The DEF that the run judged, held to the hash that the run recorded."""
-    defs = [key for key in report["inputs"] if key.endswith("6_final.def")]
+def frozen_start(config):
+    """The start layout of the configuration's [frozen] table, with its [vars] filled in, or None."""
+    start = config.get("frozen", {}).get("start")
+    if start is None:
+        return None
+    names = config.get("vars", {})
+    return re.sub(r"\$(\w+)", lambda match: names.get(match.group(1), match.group(0)), start)
+
+
+def judged_layout(report, run, root, chosen_def, start):
+    """The DEF that the run judged, held to the hash that the run recorded. An ECO's run also reads
+    the layout that its frozen check starts from, which is not the one judged."""
+    defs = [key for key in report["inputs"] if key.endswith("6_final.def") and key != start]
     if len(defs) != 1:
         raise ReportError(f"report.json of {run} names {len(defs)} final DEFs among its inputs, not one")
     recorded = defs[0]
@@ -925,7 +935,8 @@ def main():
     # INPUTS
     try:
         run_report = read_run(run)
-        layout = judged_layout(run_report, run, pathlib.Path(args.root), args.def_path)
+        config = tomllib.loads(read_text(args.config))
+        layout = judged_layout(run_report, run, pathlib.Path(args.root), args.def_path, frozen_start(config))
         files = [run / "activity" / "run.log.cmd", run / "activity" / "run.log", run / "power" / "power.log",
                  run / "power" / "unannotated.txt", run / "power" / "instances.tsv", run / "power" / "clocks.log",
                  run / "activity" / "activity.tcl", run / "parasitics" / f"{args.fast_corner}.spef"]
@@ -939,7 +950,6 @@ def main():
         absent = [str(path) for path in files if not path.exists()]
         if absent:
             raise ReportError(f"missing input: {', '.join(absent)}")
-        config = tomllib.loads(read_text(args.config))
         design = json.loads(read_text(args.design))
     except (ReportError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"POWER REPORT FAIL: {error}")
