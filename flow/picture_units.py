@@ -13,8 +13,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import pinout  # noqa: E402  (the DEF and LEF readers)
 
 # UNITS
-# Cells are coloured by the unit in their instance path (core.u_NAME...); cells outside
-# the units stay grey.
+# Cells are coloured by the unit in their instance path (core.u_NAME...), and the spare
+# cells (spare_...) apart; cells outside the units stay grey.
 UNITS = [
     ("input stage", ["input_stage"], 0x4E79A7),
     ("correlator bank", ["correlator_bank"], 0xF28E2B),
@@ -24,6 +24,7 @@ UNITS = [
     ("host interface", ["host_interface"], 0xEDC948),
     ("TAP and MBIST", ["jtag_tap", "mbist_controller"], 0xB07AA1),
     ("boundary scan", ["boundary_scan"], 0xFF9DA7),
+    ("spare cells", ["spare"], 0x202020),
 ]
 OTHER = ("repair buffers, clock tree, SRAM wrappers", 0xA0A0A0)
 MACRO_COLOUR = 0xE8E8E8
@@ -43,8 +44,9 @@ def kit_lefs():
 
 def unit_of(name):
     match = re.match(r"core\.u_(\w+?)\.", name)
+    key = match.group(1) if match else ("spare" if name.startswith("spare_") else None)
     for index, (_, prefixes, _) in enumerate(UNITS):
-        if match and match.group(1) in prefixes:
+        if key in prefixes:
             return index
     return len(UNITS)
 
