@@ -159,18 +159,19 @@ Power
 ============================================ ================= ==========================================
 Workload                                     Core power        Source
 ============================================ ================= ==========================================
-Peak: search while the previous slot replays 35.58 mW typical  sign-off power of the workload bench's
-                                                               search window, run ``release-1.1``
-Peak at the fast corner (1.32 V, -40 C)      44.76 mW          the project's grid analysis of the same
-                                                               window (*Power report of run release-1.1*)
-MBIST, busiest window                        11.89 mW typical  the project's own method, 36.27 mW at the
+Peak: search while the previous slot replays 37.16 mW typical  sign-off power of the workload bench's
+                                                               search window, run ``release-1.3``
+Peak at the fast corner (1.32 V, -40 C)      46.66 mW          the project's grid analysis of the same
+                                                               window (*Power report of run release-1.3*)
+MBIST, busiest window                        13.14 mW typical  the project's own method, 37.87 mW at the
                                                                search window by the same method
 ============================================ ================= ==========================================
 
-At the typical peak each rail carries about 30 mA. The static drop is 3.1 mV on VDD and 2.1 mV on VSS,
-against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 3.6 and 2.3 mV at
-the fast corner against 21.1 mV (*Power report of run release-1.1*). Release 1.0 drew 62.96 mW at the same
-peak; release 1.1 clocks most registers only when they load.
+At the typical peak each rail carries about 31 mA. The static drop is 2.5 mV on VDD and 2.1 mV on VSS,
+against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 2.8 and 2.3 mV at
+the fast corner against 21.1 mV (*Power report of run release-1.3*). Release 1.0 drew 62.96 mW at the same
+peak; release 1.1 clocks most registers only when they load, and the spare cells of release 1.2 add
+1.58 mW.
 
 Spare cells
 ===========

@@ -757,18 +757,19 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
-The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.1``, with the
-standard cells coloured by unit. The ADC pins arrive on the west and south-west, the input stage lies along
-the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit on the south edge, the correlator bank
-fills the centre and the east above them, and the host interface lies in the north under the symbol RAMs,
-near the SPI pins. The placer departed from the plan in four places. The peak search sits north-east of
-the lanes, under the pattern RAM, rather than at their east side. The demodulator lies in the north-west,
-between the carrier state RAM, ``symbol_ram_0`` and the host interface, rather than west of centre: it
-writes the symbol RAMs in the north, and the placer put it near them. The hop controller lies in strips
-along both state RAMs and in the north, whose pins it drives, rather than in the east alone. The TAP and
-MBIST cells spread along the middle and north of the core, between the units whose RAMs and registers they
-reach, rather than in the south-east. None of these costs timing at sign-off. In release 1.0 the peak
-search sat west of the lanes and the demodulator in the north-east.
+The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.3``, with the
+standard cells coloured by unit and the spare cell groups in black. The ADC pins arrive on the west and
+south-west, the input stage lies along the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit
+on the south edge, the correlator bank fills the centre and the east above them, and the host interface
+lies in the north under the symbol RAMs, near the SPI pins. The placer departed from the plan in four
+places. The peak search sits west of the lanes, between them and the input stage, rather than at their east
+side. The demodulator lies in the north-west, between the carrier state RAM, ``symbol_ram_0`` and the host
+interface, rather than west of centre: it writes the symbol RAMs in the north, and the placer put it near
+them. The hop controller lies in strips along both state RAMs and in the north, whose pins it drives,
+rather than in the east alone. The TAP and MBIST cells spread along the middle of the core, between the
+units whose RAMs and registers they reach, rather than in the south-east. None of these costs timing at
+sign-off. Release 1.1 had the peak search north-east of the lanes, under the pattern RAM; the spare groups
+and the blocked channels of release 1.2 moved it.
 
 .. image:: images/floorplan_units.png
    :width: 100%
@@ -865,11 +866,12 @@ The grid is sized for the peak workload, estimated at 60 mW at the typical corne
 rail at 1.2 V. Release 1.0 measured 62.96 mW in the search window of the workload bench (run
 ``signoff-6``), 5% above the estimate, and the estimates below keep the 60 mW basis. Release 1.1 gates the
 clocks of the banks that hold (section *Clocks and resets*) and draws 35.58 mW in the same window (run
-``release-1.1``). The grid is unchanged, so each of its margins below grows by that ratio.
+``release-1.1``), and with the spare cells of release 1.2 the chip draws 37.16 mW (run ``release-1.3``).
+The grid is unchanged, so each of its margins below grows by that ratio.
 
 MBIST tests one macro at a time, so its power stays below the functional peak. On the routed netlist of
-release 1.1 the busiest MBIST window draws 11.89 mW against 36.27 mW in the search window, both computed by
-the project's own method. The units held in synchronous reset are clocked only in the run's first cycle,
+release 1.3 the busiest MBIST window draws 13.14 mW against 37.87 mW in the search window, both computed by
+the project's own method (11.89 and 36.27 mW in release 1.1). The units held in synchronous reset are clocked only in the run's first cycle,
 and the SRAMs draw about 5.7 mW of the MBIST figure. In release 1.0, whose units were clocked through the
 run, the figures were 51.7 and 64.1 mW.
 
@@ -986,43 +988,44 @@ pad connections stay under 5% of the electromigration limit. A project script re
 ring segment, strap, via and pad connection on the final layout and checks the electromigration limit,
 and the sign-off grid check reports the static drop at the measured peak power.
 
-The measured figures are in the *Power report of run release-1.1*, which ``make power-report`` writes
-from the files of that whole sign-off run, with a drop map of each rail at each corner. The activity is
-that of the workload bench over its search window, from 571,835 to 581,682 ns (1,157 cycles of ``clk`` at
-8.5106 ns), and all 175,864 cell pins carry it. Run ``release-1.1`` gives 35.58 mW at the typical corner.
-The flip-flops take 16.18 mW of it, the combinational logic 9.15 mW, the clock tree 5.53 mW, the SRAMs
-4.18 mW and the pads 0.54 mW. Glitch power is left out, because the activity comes from a simulation
-without cell delays.
+The measured figures are in the *Power report of run release-1.3*, which ``make power-report`` writes
+from the files of that whole sign-off run of the handed-off layout, with a drop map of each rail at each
+corner. The activity is that of the workload bench over its search window, from 571,835 to 581,682 ns
+(1,157 cycles of ``clk`` at 8.5106 ns), and all 177,930 cell pins carry it. Run ``release-1.3`` gives
+37.16 mW at the typical corner. The flip-flops take 16.71 mW of it, the combinational logic 9.14 mW, the
+clock tree 6.58 mW, the SRAMs 4.18 mW and the pads 0.54 mW. The spare cells of release 1.2 added 1.58 mW to
+release 1.1's 35.58 mW, most of it in the clock tree's leaves. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
 
-With each rail fed at its six supply pads, the static drop in run ``release-1.1`` is 3.13 mV on VDD and
-2.08 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
-(1,830, 1,016) um, beside the timing state RAM, and the worst VSS node at (1,483, 1,345) um, among the
-registers of the correlator lanes. The drop maps show the drop rising from the pads towards the middle of
-the core. Release 1.0 had 4.00 and 3.53 mV at 62.96 mW.
+With each rail fed at its six supply pads, the static drop in run ``release-1.3`` is 2.53 mV on VDD and
+2.09 mV on VSS, against the 19.2 mV limit and the estimate of about 7 mV above. The worst VDD node lies at
+(1,419, 768) um, a clock leaf buffer among the correlator lanes, and the worst VSS node at (1,162, 1,005)
+um, among the registers of the lanes. The drop maps show the drop rising from the pads towards the middle
+of the core. Release 1.1 had 3.13 and 2.08 mV at 35.58 mW, and release 1.0 4.00 and 3.53 mV at 62.96 mW.
 
 The current is highest at the fast corner (1.32 V, -40 C), which the sign-off run does not analyse. The
 power report therefore also solves the grid there with the project's own script, from the run's activity
 and its parasitics of that corner, and judges it against the same limits, the drop against 1.6% of 1.32 V
-(21.1 mV). In run ``release-1.1`` the workload draws 44.76 mW at the fast corner, 26% more than at the
-typical one. The drop is 3.60 mV on VDD and 2.29 mV on VSS. The script takes the LEF's metal resistance at
+(21.1 mV). In run ``release-1.3`` the workload draws 46.66 mW at the fast corner, 26% more than at the
+typical one. The drop is 2.84 mV on VDD and 2.26 mV on VSS. The script takes the LEF's metal resistance at
 both corners, which overstates the drop at -40 C.
 
-At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``release-1.1``, at
-both corners (release 1.0 in parentheses):
+At 1.25 times peak, every class of the grid stays under 70% of the LEF's limit in run ``release-1.3``, at
+both corners (release 1.1 in parentheses):
 
 =========================== ============ ============ ==================================================
 Structure                   Typical,     Fast,        Worst item at the typical corner
                             % of limit   % of limit
 =========================== ============ ============ ==================================================
-Core ring                   2.2 (3.4)    3.2 (4.6)    TopMetal2, south side, beside a VDD pad
-TopMetal1 mesh straps       2.2 (3.1)    2.9 (4.4)
-TopMetal2 mesh straps       2.6 (4.5)    2.8 (4.8)
-Metal5 SRAM straps          3.4 (4.8)    4.5 (6.2)
-Via1 to Via4 stacks         40.7 (52.3)  47.0 (59.8)  10-cut stack under a VDD TopMetal1 strap
-TopVia1                     26.1 (34.3)  30.6 (42.4)  4 cuts over ``sample_ram_0``, under a TopMetal1 strap
-TopVia2                     2.0 (3.5)    2.2 (3.8)
-Pad connections             1.9 (3.1)    2.1 (3.4)    5 um TopMetal2 strap of a south VDD pad
-Metal1 rails                27.7 (40.7)  31.6 (40.2)  a rail near the east edge of the core
+Core ring                   2.1 (2.2)    3.2 (3.2)    TopMetal2, south side, beside a VDD pad
+TopMetal1 mesh straps       2.1 (2.2)    2.9 (2.9)
+TopMetal2 mesh straps       2.8 (2.6)    3.1 (2.8)
+Metal5 SRAM straps          3.4 (3.4)    4.5 (4.5)
+Via1 to Via4 stacks         37.1 (40.7)  42.1 (47.0)  10-cut stack under a VDD TopMetal1 strap
+TopVia1                     25.7 (26.1)  30.6 (30.6)  4 cuts over ``sample_ram_0``, under a TopMetal1 strap
+TopVia2                     2.2 (2.0)    2.4 (2.2)
+Pad connections             1.9 (1.9)    2.1 (2.1)    5 um TopMetal2 strap of a south VDD pad
+Metal1 rails                24.8 (27.7)  28.4 (31.6)  a rail near the east edge of the core
 =========================== ============ ============ ==================================================
 
 The smallest margin is therefore in the via stacks from the Metal1 rails to the straps over the lanes.
