@@ -25,3 +25,5 @@ signoff-7,whole sign-off on gated-1,0.783,0.000,0.072,,0,0.793,"28 passed; mutan
 signoff-8,make signoff from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF OPEN with record, mutants 80% on the pending list; 35.58 mW at peak; IR 0.26%; EM 40.7% typ 47.0% fast; every own check passes; 85 minutes"
 release-1.1,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF FAIL under the release bars on mutants alone (80%, locked bench); 29 passed with power goal 35.58 mW and record; every own check passes; layout identical to signoff-8; 85 minutes"
 release-1.1-2,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF FAIL under the release bars on mutants alone (83.3%, 25 of 30; the five survivors change no pin and are proved so at their modules); 29 passed; bench with the second fill of bank 0; layout identical to signoff-8; 89 minutes"
+release-1.2,make signoff --record from a clean clone,0.782,0.000,0.062,,0,0.808,"SIGNOFF OPEN on the mutant bar alone (25 of 30, control 19 of 20); 51 spare groups, 765 cells, farthest logic cell 126.6 um; 37.16 mW at peak; IR 0.21%; EM 37.1% typ 42.1% fast; timed TAP and MBIST runs and views-check failed on the spares' open outputs, fixed afterwards; 95 minutes"
+release-1.3,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"release 1.2 rebuilt to its record, SIGNOFF OPEN on the mutant bar alone; the irq_polarity ECO: SIGNOFF OPEN on the mutant bar alone, 0 cells added moved resized or removed, 15 nets rerouted, base-layer XOR clean; 170 minutes"

@@ -17,3 +17,21 @@ pager_chip,setup_slack_ns,0.781686
 pager_chip,synth_cells,41987
 pager_chip,timed_endpoints,55332
 pager_chip,wire_length_um,2.37533e+06
+pager_chip_irq_polarity,bench_cycles,214250
+pager_chip_irq_polarity,bench_search_cycles,1173
+pager_chip_irq_polarity,bench_search_end_ns,581682
+pager_chip_irq_polarity,bench_search_start_ns,571835
+pager_chip_irq_polarity,cell_area_um2,807582
+pager_chip_irq_polarity,core_area_um2,2.58634e+06
+pager_chip_irq_polarity,die_area_um2,5.4289e+06
+pager_chip_irq_polarity,excepted_endpoints,1068
+pager_chip_irq_polarity,exceptions,21
+pager_chip_irq_polarity,hold_slack_ns,0.062111
+pager_chip_irq_polarity,max_delays_ns,8.5
+pager_chip_irq_polarity,multicycles,15
+pager_chip_irq_polarity,period_ns,8.5106
+pager_chip_irq_polarity,power_mw,37.1594
+pager_chip_irq_polarity,setup_slack_ns,0.781686
+pager_chip_irq_polarity,synth_cells,42215
+pager_chip_irq_polarity,timed_endpoints,55335
+pager_chip_irq_polarity,wire_length_um,2.3762e+06
