@@ -70,7 +70,7 @@ same run, gave the same figures but where the table says otherwise.
 | Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | goals |
 | Hop-state load, SRAM address to NCO | <= 4 cycles | 3 cycles (assertion `hop_state_load`) | bench, all runs |
 | Carrier loop, de-rotator to NCO update | <= 6 cycles | 3 cycles (assertion `carrier_loop_latency`) | bench, all runs |
-| Bench | every run passes, all runs within 40 s | 12 of 12 runs, on RTL and on the routed netlist; 19.9 s together | bench, gatesim |
+| Bench | every run passes, all runs within 40 s | 12 of 12 runs, on RTL and on the routed netlist; 18.2 s together | bench, gatesim |
 | Coverage | 90% lines and branches | 98.5% lines, 95.9% branches | coverage |
 | Mutants | 85% of 30, 70% of 20 control | **83.3%** (25 of 30) and 95% (19 of 20); open, five survivors change no pin, see below | mutants; `make eco-mutant-proofs` |
 | Equivalence with the synthesized netlist and the RTL | proved | pass against the patched RTL and its synthesis, scan held off | equiv, rtl |
