@@ -29,6 +29,38 @@ Both configurations leave the mutant bar open alone, each with its own ``tool:``
 the patched RTL holds release 1.2's five survivors, which ``make eco-mutant-proofs`` proved equivalent on
 the patched RTL, and no other. The control draw caught 19 of 20.
 
+Run release-1.3-2 from the landed commit
+========================================
+
+``make signoff`` from a clean clone of ``05dc11f``, which holds the power report's fix (run
+``release-1.3-2``, 197 minutes, with the kit's extra DRC rules on three threads beside it), compared
+both configurations with their records instead of writing them:
+
+::
+
+    signoff 1.6d: pager_chip (block, ihp-sg13g2)
+    OPEN  mutants      1 of 2 items passed, 955 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN pager_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    ECO START PASS
+
+    signoff 1.6d: pager_chip_irq_polarity (block, ihp-sg13g2)
+    PASS  frozen       6 of 6 items passed, 205 s
+    OPEN  mutants      1 of 2 items passed, 1041 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN pager_chip_irq_polarity (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    BASE LAYERS XOR PASS: 21 base layers equal
+
+The routed DEFs equal run ``release-1.3``'s byte for byte (release 1.2 ``653aa7c4...``, the ECO
+``1f8032a6...``), and the survivors of both draws are again 9, 25, 26, 27 and 29, with 92 in the control
+draw. Every own check and self-test passed on both layouts, the power report on the ECO's among them, with
+the figures of *Power report of run release-1.3*; the run's ``make signoff`` ended with status 0. The only
+make errors in its log are those that the reset and scan self-tests provoke on their broken inputs.
+
 The ECO stage
 =============
 
@@ -133,7 +165,8 @@ corners. The sign-off slack check, over every path, gives the same worst figures
 Own checks
 ==========
 
-Every own check and self-test passed on release 1.2's rebuilt layout. On the ECO's layout every one passed
+In run ``release-1.3-2`` every own check and self-test passed on both layouts. In run ``release-1.3``,
+every own check and self-test passed on release 1.2's rebuilt layout. On the ECO's layout every one passed
 but ``make power-report``, which stopped before reading anything: the ECO's sign-off run also reads release
 1.2's DEF, as its frozen start, and the report refused a run with two final DEFs among its inputs. Commit
 ``81b36e8`` takes the configuration's frozen start out of that count. The report then passed on this run's
@@ -154,3 +187,20 @@ beside it and gave the same verdicts. Among them:
 
 Every other figure of release 1.3 equals release 1.2's: 37.16 mW at the peak, the same drop and current
 density, and the same setup and hold at every corner and mode (*Release 1.2: spare cells and record*).
+
+The kit's extra DRC rules
+=========================
+
+``make drc-extra`` ran the kit's extra rules on the ECO's filled stream from run ``release-1.3``, in
+7,950 s on three threads; that stream differs from run ``release-1.3-2``'s only in the date fields of its
+library and cell headers:
+
+::
+
+    drc-extra: 856 rules, 584 markers
+      Pad.kR: 576 markers (bondpad_CDNS_701964819630:r0 144, :r90 144, :m0 144, :m45 144)
+      Pad.d1R: 8 markers (bondpad_70x70:r0 3, :r90 3, :m0 1, :m45 1)
+    drc-extra: FAIL, 584 markers
+
+These are release 1.0's 584 markers of the two recommended pad rules, all inside the platform's bond pad
+cells, and no other (*Release 1.0: sign-off runs and record*).

@@ -27,3 +27,4 @@ release-1.1,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793
 release-1.1-2,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.793,"SIGNOFF FAIL under the release bars on mutants alone (83.3%, 25 of 30; the five survivors change no pin and are proved so at their modules); 29 passed; bench with the second fill of bank 0; layout identical to signoff-8; 89 minutes"
 release-1.2,make signoff --record from a clean clone,0.782,0.000,0.062,,0,0.808,"SIGNOFF OPEN on the mutant bar alone (25 of 30, control 19 of 20); 51 spare groups, 765 cells, farthest logic cell 126.6 um; 37.16 mW at peak; IR 0.21%; EM 37.1% typ 42.1% fast; timed TAP and MBIST runs and views-check failed on the spares' open outputs, fixed afterwards; 95 minutes"
 release-1.3,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"release 1.2 rebuilt to its record, SIGNOFF OPEN on the mutant bar alone; the irq_polarity ECO: SIGNOFF OPEN on the mutant bar alone, 0 cells added moved resized or removed, 15 nets rerouted, base-layer XOR clean; 170 minutes"
+release-1.3-2,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"from 05dc11f; both configurations SIGNOFF OPEN on the mutant bar alone with record 20 of 20; routed DEFs equal to release-1.3; ECO start, frozen and base-layer XOR pass; every own check passes on both layouts, the power report on the ECO's included; 197 minutes with the extra DRC rules beside it"

@@ -17,12 +17,12 @@ shows the same layout coloured by unit, with the spare cell groups.
 **Release 1.3: not signed off, on the mutant bar alone.** Release 1.3 adds `IRQ_MASK.active_low`, which
 makes the `irq` pin active low, as the metal-only ECO `irq_polarity` on release 1.2's routed database. The
 ECO rewires five spare cells of one group, reroutes 15 nets and adds, moves, resizes or removes no cell.
-`make signoff ECO_SIGNOFF_FLAGS=--record` from a clean clone of commit `93a03b2` (run `release-1.3`,
-170 minutes) rebuilt release 1.2 to the hashes of its record, applied the ECO and judged both
-layouts. Each configuration gave SIGNOFF OPEN with its mutant row alone. The frozen check found the base
-layers, clock tree, ports, pins and outline unchanged, and the XOR of the two streams' base layers found no
-shape. Every own check and self-test passed on both layouts but the power report on the ECO's, which
-refused the run's second DEF (the frozen start); with that fixed in `81b36e8` it passed on the run's files.
+`make signoff` from a clean clone of commit `05dc11f` (run `release-1.3-2`, 197 minutes) rebuilt
+release 1.2 to the hashes of its record, applied the ECO and judged both layouts against the records that
+run `release-1.3` (from `93a03b2`) had written. Each configuration gave SIGNOFF OPEN with its mutant row
+alone, and record 20 of 20. The frozen check found the base layers, clock tree, ports, pins and outline
+unchanged, and the XOR of the two streams' base layers found no shape. Every own check and self-test
+passed on both layouts. Both runs built the same routed DEFs byte for byte.
 The record is *Release 1.3: the irq_polarity ECO*.
 
 **Release 1.2: not signed off, on the mutant bar alone.** Release 1.2 puts 51 groups of spare cells (765
@@ -50,7 +50,8 @@ The core is 1,610 um and the die 2,330 um on a side in every release.
 
 ## Targets and measured results
 
-Figures are release 1.3's, the part that is handed off, from run `release-1.3`: its sign-off run of
+Figures are release 1.3's, the part that is handed off, from run `release-1.3` (run `release-1.3-2` gave
+the same): its sign-off run of
 `signoff/pager_chip_irq_polarity.toml` and the own checks on its layout. Release 1.2's layout, judged in the
 same run, gave the same figures but where the table says otherwise.
 
@@ -88,7 +89,7 @@ same run, gave the same figures but where the table says otherwise.
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | lvs |
 | DRC and density | clean | 0 markers with density; 722 Pad.fR markers inside the kit's pad cells, where each bond pad meets its I/O cell, are not counted | drc |
-| The kit's extra DRC rules | clean | 584 markers of two recommended rules, all in the platform's bond pad cells (TopVia2 under the opening, opening 8.1 um from the I/O cell's Activ); open, not run again since release 1.0, whose pad ring is unchanged | `make drc-extra` on the release 1.0 stream |
+| The kit's extra DRC rules | clean | 584 markers of two recommended rules, all in the platform's bond pad cells (TopVia2 under the opening, opening 8.1 um from the I/O cell's Activ), as on the release 1.0 stream; open | `make drc-extra` on run `release-1.3`'s ECO stream |
 
 ## Known weaknesses
 
@@ -115,8 +116,8 @@ same run, gave the same figures but where the table says otherwise.
   version or another thread count that moves one cell stops the ECO stage.
 - Gated banks hold stale values while nothing reads them. The specification lists the gates by unit.
 - The hold margin at the fast corner is 62 ps, into the data pins of the timing state RAM.
-- The kit's extra DRC rules, run once on the release 1.0 stream, give 584 markers of two recommended pad
-  rules in the platform's bond pad: TopVia2 cuts under the pad opening (`Pad.kR`) and an opening 8.1 um
+- The kit's extra DRC rules, run on the release 1.0 stream and on release 1.3's, give 584 markers of two
+  recommended pad rules in the platform's bond pad: TopVia2 cuts under the pad opening (`Pad.kR`) and an opening 8.1 um
   from the I/O cell's Activ against a recommended 11.2 um (`Pad.d1R`). A bond pad of the project's own
   would remove both.
 - The timed netlist simulations take their delays from an SDF without the 5% derate and the clock
