@@ -28,3 +28,5 @@ release-1.1-2,make signoff --release from a clean clone,0.783,0.000,0.075,,0,0.7
 release-1.2,make signoff --record from a clean clone,0.782,0.000,0.062,,0,0.808,"SIGNOFF OPEN on the mutant bar alone (25 of 30, control 19 of 20); 51 spare groups, 765 cells, farthest logic cell 126.6 um; 37.16 mW at peak; IR 0.21%; EM 37.1% typ 42.1% fast; timed TAP and MBIST runs and views-check failed on the spares' open outputs, fixed afterwards; 95 minutes"
 release-1.3,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"release 1.2 rebuilt to its record, SIGNOFF OPEN on the mutant bar alone; the irq_polarity ECO: SIGNOFF OPEN on the mutant bar alone, 0 cells added moved resized or removed, 15 nets rerouted, base-layer XOR clean; 170 minutes"
 release-1.3-2,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"from 05dc11f; both configurations SIGNOFF OPEN on the mutant bar alone with record 20 of 20; routed DEFs equal to release-1.3; ECO start, frozen and base-layer XOR pass; every own check passes on both layouts, the power report on the ECO's included; 197 minutes with the extra DRC rules beside it"
+mutants-p3,sign-off mutants check alone at patience 3,,,,,,,"both configurations: 25 of 30 and 19 of 20, survivors 9 25 26 27 29 and 92; proofs stop at 20 s and 19 s CPU; 490 s and 511 s side by side"
+mutants-p10,sign-off mutants check alone at patience 10,,,,,,,"both configurations: 25 of 30 and 19 of 20, the same survivors; the proofs keep their 20 s and 19 s CPU limits and reach the same frames as at 3; 463 s and 484 s side by side"
