@@ -1,5 +1,7 @@
 include = "signoff/pager_chip.limits.toml"
 design = "design.json"
+# At patience 10 the mutant proofs kept their CPU limits and reached the same frames as at 3,
+# so a larger value gains nothing (runs mutants-p3 and mutants-p10).
 patience = 3
 
 [vars]
