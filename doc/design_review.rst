@@ -12,7 +12,8 @@ finding of the review of the routed chip's constraints, run records and pinout a
 G marks a finding of the review of the clock gating that release 1.1 added to cut peak power, worked
 through the same way before the gated layout was signed off. The RTL of release 1.1 was frozen at commit
 ``a7a6a03``, after the rows G1 and G2 had been fixed in it. T marks a finding of the review of the mutants
-that the bench of release 1.1 left alive; release 1.2 added assertions for it, and no logic. E marks a finding of the review of the plan for
+that the bench of release 1.1 left alive; release 1.2 added assertions for it, and no logic. Row T2
+asks whether sign-off's proof settles them with more time. E marks a finding of the review of the plan for
 the spare cells of release 1.2 and the metal-only ECO of release 1.3.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
@@ -370,7 +371,8 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        writer then drops slots (``STATUS.overflow``, ``IRQ_STATUS``) and that bank 1 keeps its first slot.
        The interface states that a ``SYMBOL_ACK`` write releases only the bank that it names. The other
        five main-draw survivors change no pin, so no bench test can catch them, and sign-off's proof does
-       not settle them; with 17 caught the draw stands at 25 of 30 against the 26 that the bar asks. A
+       not settle them, at ``patience`` 3 or 10 (row T2); with 17 caught the draw stands at 25 of 30
+       against the 26 that the bar asks. A
        proof by k-induction on a miter of each module and its mutated copy stands in for sign-off's, with
        the conditions above as assumptions (``scan_enable`` low throughout; ``start`` only in a start
        window for 25; the slot inputs held while a search is active for 9). The proof of 29 compares
@@ -390,7 +392,21 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        of the bench, and the synthesized netlist is the same with them. Mutant 98:
        ``+test=miso_phase`` fails at step 6 (pattern word 2 reads ``80c7``, expected ``0754``); a
        mutants-only sign-off run then catches 25 of 30 and 19 of 20, with 92 the control draw's only
-       survivor.
+       survivor. Runs ``mutants-p3`` and ``mutants-p10`` (``patience`` 3 and 10, both configurations):
+       at 10 sign-off's equivalence proof stops at its 20 s CPU limit on 9, 25, 26 and 29 and at its
+       frame limit on 27, and its second proof stops at its 19 s CPU limit on 9, 25, 27 and 29 and finds
+       a counterexample in its model on 26, as at 3, where 27's equivalence proof stopped at its CPU
+       limit instead (runs ``release-1.3`` and ``release-1.3-2``, also at 3, reached its frame limit).
+   * - T2
+     - Releases 1.2 and 1.3 left the mutant bar open as a limit of sign-off's proof with ``patience`` at
+       3, and no run had tried a larger value, which the configuration allows for a large design.
+     - moderate
+     - Both configurations were run through the mutants check at ``patience`` 3 and 10. The proofs kept
+       their CPU limits (20 s and 19 s) and reached the same frames, with the same survivors, so both
+       configurations keep 3 and the ``tool:`` rows name the values tried and each survivor's verdict
+       at 10 (*Mutant proofs: the time sign-off gives*).
+     - Runs ``mutants-p3`` and ``mutants-p10``, each on both configurations: 25 of 30 and 19 of 20 at
+       both values
    * - E1
      - Spare flip-flops with a tied clock stay plain flops at the scan step, which swaps only flops that
        ``clk`` reaches, and metal cannot add scan pins once the base layers are fixed. An ECO that then

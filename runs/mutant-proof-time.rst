@@ -64,9 +64,12 @@ on a smaller model (``spreadN.log``). The command line beside each log gives its
   of 20 s and its second proof under 19 s, and the runs' command lines differ only in their folders and in
   which bench run was last. The key is read: ``patience = "x"`` gives ``SIGNOFF ERROR: patience must be
   a number``. The mutants check took no longer at 10 than at 3.
-- **The proofs went no further.** The second proofs reached the same frame at 10 as at 3, within a
-  second of CPU of each other, and the equivalence proofs printed the same. At 10 the main configuration
-  gave:
+- **The proofs went no further.** The second proofs reached the same frame at 10 as at 3, within two
+  seconds of CPU of each other. The equivalence proofs of 9, 25, 26 and 29 printed nothing before the
+  limit at either value. That of 27 goes through its 8 frames in 0.01 s, so its preparation takes
+  nearly the whole limit: it reached its frame limit at 10 and was stopped at the CPU limit at 3,
+  where runs ``release-1.3`` and ``release-1.3-2``, also at 3, reached the frame limit.
+  At 10 the main configuration gave:
 
   .. list-table::
      :header-rows: 1

@@ -41,7 +41,12 @@ In releases 1.1 to 1.3 the mutant bar stays open as a limit of the tool. The ben
 mutants drawn over the gated RTL, against 26. Each of the five survivors changes no pin under any stimulus
 that the specification allows, and sign-off's proof does not settle them, so `signoff/pending` lists the
 bar for each configuration, with `make mutant-proofs` (on the RTL of each release) and `make gate-check`
-standing in. The design review's row T1 gives each survivor's answer.
+standing in. The design review's row T1 gives each survivor's answer. Raising sign-off's `patience` from 3
+to 10 left its proofs' CPU limits (20 s and 19 s), the frames they reached and the survivors as they were
+in both configurations (runs `mutants-p3` and `mutants-p10`, *Mutant proofs: the time sign-off gives*), so
+the configurations keep 3. At 10 the equivalence proof stopped at its CPU limit on 9, 25, 26 and 29 and at
+its frame limit on 27; the second proof stopped at its CPU limit on 9, 25, 27 and 29 and found a
+counterexample in its model on 26.
 
 **Release 1.0: SIGNOFF PASS** at commit `cba8115`, with 62.96 mW at the peak (run `release-1.0`,
 *Release 1.0: sign-off runs and record*). It still builds from that commit.
@@ -107,7 +112,8 @@ same run, gave the same figures but where the table says otherwise.
   the chip gives the module, and since release 1.2 each condition is an assertion that every bench run
   checks. `make eco-mutant-proofs` does the same on the patched RTL, and `make gate-check` also catches
   the two open gates. The control draw passes (19 of 20): the MISO phase run now catches the SPI request
-  mutant, and release 1.0's equivalent `!replay_start` is the only survivor.
+  mutant, and release 1.0's equivalent `!replay_start` is the only survivor. Sign-off's `patience` does
+  not reach its mutant proofs' CPU limits: at 10 they stopped where they did at 3.
 - The spare cells cost 1.58 mW at the peak, twice the plan's estimate, most of it in the clock tree's
   leaves, since each group's two flip-flops stand far from other sinks.
 - From release 1.3, `irq` is low during each reset and after it until the host sets
