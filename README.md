@@ -151,7 +151,8 @@ The test command that every landing runs is
 It runs the unit tests, the sign-off bench with coverage and mutants, the proofs of the surviving
 mutants, the cell count, the flow through global placement with its floorplan check, the equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout, and release 1.3's patched bench
-with its self-test. From a clean clone it took 20 minutes on 15 cores.
+with its self-test. From a clean clone of `7f36e4d`, with an empty HOME, it took 20.7 minutes on 15 cores,
+with its mutants check at `patience` 3.
 
 Other targets:
 
