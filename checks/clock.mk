@@ -24,7 +24,7 @@ CLOCK_LEFS = \
     $(CLOCK_PLATFORM)/lef/sg13g2_tech.lef \
     $(CLOCK_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(CLOCK_PLATFORM)/lef/sg13g2_io.lef \
-    $(CLOCK_PLATFORM)/lef/bondpad_70x70.lef \
+    $(BOND_PAD_LEF) \
     $(foreach macro,$(CLOCK_MACROS),$(CLOCK_KIT)/sg13g2_sram/lef/$(macro).lef)
 CLOCK_LIBS_SLOW = \
     $(CLOCK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -91,7 +91,7 @@ foreach clock [get_clocks *] {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
-            if {[string match bondpad* $master]} continue
+            if {[string match *bondpad* $master]} continue
             if {[$inst isPad]} {
                 set output [[$inst findITerm p2c] getNet]
                 if {$output ne "NULL"} { lappend frontier [list $output [expr {$level + 1}]] }

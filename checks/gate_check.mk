@@ -12,7 +12,7 @@ GATE_CHECK_TIMEOUT ?= 600
 GATE_CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GATE_CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 GATE_CHECK_MONITOR := tests/gates/clock_gate_monitor.sv tests/gates/reset_release_monitor.sv tests/gates/gate_monitor.sv
-GATE_CHECK_MODELS = $(SCAN_MODELS) tb/bondpad_70x70_model.sv
+GATE_CHECK_MODELS = $(SCAN_MODELS) $(BOND_PAD_MODEL)
 
 # The bench's main initial block becomes one large coroutine, which took 6 minutes to compile at the
 # default -Os and under one at -O0. The runs are about twice as slow at -O0 and last seconds.

@@ -35,7 +35,7 @@ POWER_LEFS = \
     $(POWER_PLATFORM)/lef/sg13g2_tech.lef \
     $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(POWER_PLATFORM)/lef/sg13g2_io.lef \
-    $(POWER_PLATFORM)/lef/bondpad_70x70.lef \
+    $(BOND_PAD_LEF) \
     $(foreach macro,$(POWER_MACROS),$(POWER_KIT)/sg13g2_sram/lef/$(macro).lef)
 POWER_LIBS = \
     $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -210,7 +210,7 @@ def sum_groups(table_path, members, macros):
         name, cell = fields[0], fields[1]
         # The order of the power analysis: pads and macros first, then the clock network. The
         # kit's I/O cells and the bond pad are pads; a cell in the wrong group shows in the totals.
-        if cell.startswith(("sg13g2_IO", "bondpad")):
+        if cell.startswith(("sg13g2_IO", "bondpad", "pager_bondpad")):
             group = "pad"
         elif cell in macros:
             group = "macro"

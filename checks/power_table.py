@@ -11,7 +11,7 @@ from collections import defaultdict
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr\w*|s?dfb\w*|dll\w+|dlh\w+)$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\w+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
-PAD = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+)$")
+PAD = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+|pager_bondpad)$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clk_root_buffer|clkload|tck_root_buffer|adc_clk_root_buffer|sram_clock_|tdo_clock_driver)")
 BIT = re.compile(r"(\[\d+\])?\$_\S*$")
 LANE = re.compile(r"lanes\[\d+\]")

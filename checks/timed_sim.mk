@@ -28,12 +28,12 @@ TIMED_SIM_LIBS_slow = \
     $(TIMED_SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(TIMED_SIM_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(foreach macro,$(TIMED_SIM_MACROS),$(TIMED_SIM_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
-    views/bondpad_70x70.lib
+    $(BOND_PAD_LIB)
 TIMED_SIM_LIBS_fast = \
     $(TIMED_SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(TIMED_SIM_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $(foreach macro,$(TIMED_SIM_MACROS),$(TIMED_SIM_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
-    views/bondpad_70x70.lib
+    $(BOND_PAD_LIB)
 TIMED_SIM_SPEF_slow = $(TIMED_SIM_SPEF_DIR)/slow_1p08V_125C.spef
 TIMED_SIM_SPEF_fast = $(TIMED_SIM_SPEF_DIR)/fast_1p32V_m40C.spef
 TIMED_SIM_DELAYS_slow := max

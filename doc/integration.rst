@@ -11,9 +11,10 @@ Supplies and bonding
 The core runs at 1.2 V (1.08 to 1.32 V over the corners) on six VDD and six VSS pads: two VDD and one VSS
 on the west and east sides, one VDD and two VSS on the south and north sides. The I/O ring runs at 3.3 V
 (3.0 to 3.6 V) on one IOVDD and one IOVSS pad on each of the south and north sides. Every pad has a
-70 um bond pad outside its pad cell, at the centre that the pinout below gives. Bond every supply pad:
-the grid was sized, and its drop and current density were judged, with the current shared over all six
-pads of each rail. Core power at the peak workload is given under Power below.
+70 um bond pad outside its pad cell, and the pinout below gives the centre and size of each bond pad's
+passivation opening, where the wire lands. Bond every supply pad: the grid was sized, and its drop and
+current density were judged, with the current shared over all six pads of each rail. Core power at the
+peak workload is given under Power below.
 
 Power-up and reset
 ==================
@@ -66,6 +67,23 @@ Pinout
 The die is 2,330 um on a side with 60 pads. ``clk`` sits in the middle of the south side, and ``tck`` and
 ``tdo`` are neighbours. The table below is generated from the final layout by ``make pinout``, and
 ``make pinout-check`` compares it with the pad order of the floorplan script.
+
+Each bond pad is given by its passivation opening, which ``make pinout`` reads from the stream of the bond
+pad cell and places as the layout places the cell. The two bond pads differ:
+
+================= ========== ============ ============ =================================================
+Bond pad          Releases   Opening      Opening      Centre of the opening
+                             along the    across the
+                             side (um)    side (um)
+================= ========== ============ ============ =================================================
+``bondpad_70x70`` 1.0 to 1.3 65.725       65.725       the cell's centre
+``pager_bondpad`` 1.4        65.73        58.73        3.5 um from the cell's centre toward the die edge
+================= ========== ============ ============ =================================================
+
+The opening of ``pager_bondpad`` ends 9.135 um short of the edge that the bond pad shares with its pad
+cell, against 2.135 um on the platform's bond pad, so it is shorter across the side than along it. Both
+cells are 70 um square and sit at the same place, 70 um inside the die edge. For a layout with
+``pager_bondpad``, ``make pinout`` and ``make views`` are run with ``BOND_PAD=pager_bondpad``.
 
 .. include:: pinout.rst
 

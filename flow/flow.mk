@@ -154,6 +154,7 @@ PICTURE_RUN ?=
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: no layout $(PICTURE_DEF)"; exit 1; }
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_PAD_LEF=$(BOND_PAD_LEF) \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
 	    || { tail -5 $(FLOW_WORK)/picture.log; exit 1; }
-	python3 flow/picture_units.py --def $(PICTURE_DEF) --out $(PICTURE_UNITS_PNG) $(if $(PICTURE_RUN),--run $(PICTURE_RUN))
+	PICTURE_PAD_LEF=$(BOND_PAD_LEF) python3 flow/picture_units.py --def $(PICTURE_DEF) --out $(PICTURE_UNITS_PNG) $(if $(PICTURE_RUN),--run $(PICTURE_RUN))

@@ -4,7 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
 read_lef $platform/sg13g2_io.lef
-read_lef $platform/bondpad_70x70.lef
+read_lef $::env(PICTURE_PAD_LEF)
 foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef] {
     read_lef $lef
 }

@@ -38,7 +38,8 @@ SKIPPED = {"CORE SPACER", "CORE ANTENNACELL", "PAD SPACER"}  # fill, decap, diod
 def kit_lefs():
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef"
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
-    return [platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef", platform / "bondpad_70x70.lef",
+    pad = pathlib.Path(os.environ.get("PICTURE_PAD_LEF", platform / "bondpad_70x70.lef"))
+    return [platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef", pad,
             *sorted(kit.glob("RM_IHPSG13_*_c2_bm_bist.lef"))]
 
 

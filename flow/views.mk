@@ -8,17 +8,34 @@ VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift mbist
 
+# BOND PAD
+# Releases up to 1.3 carry the platform's bond pad, and release 1.4 the project's own,
+# written by pad/bondpad.py into $(BUILD)/pad: make own-checks BOND_PAD=pager_bondpad ...
+# The views, the pinout and their checks take the master's LEF, Liberty view and stream.
+BOND_PAD ?= bondpad_70x70
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ifeq ($(BOND_PAD),bondpad_70x70)
+BOND_PAD_LEF ?= $(PLATFORM_LEF)/bondpad_70x70.lef
+BOND_PAD_LIB ?= $(CURDIR)/views/bondpad_70x70.lib
+BOND_PAD_GDS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+BOND_PAD_MODEL ?= tb/bondpad_70x70_model.sv
+else
+BOND_PAD_LEF ?= $(abspath $(BUILD)/pad/$(BOND_PAD).lef)
+BOND_PAD_LIB ?= $(abspath $(BUILD)/pad/$(BOND_PAD).lib)
+BOND_PAD_GDS ?= $(abspath $(BUILD)/pad/$(BOND_PAD).gds)
+BOND_PAD_MODEL ?= $(BUILD)/pad/$(BOND_PAD)_model.sv
+endif
+
 # LIBRARIES
 # Cell, pad, SRAM and bond pad views of each sign-off corner. The SRAM views name their
 # own temperature at the fast corner.
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 VIEWS_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
     RM_IHPSG13_1P_512x32_c2_bm_bist
 VIEWS_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
-    $(PLATFORM_LEF)/bondpad_70x70.lef $(VIEWS_SRAMS:%=$(KIT_LIB)/sg13g2_sram/lef/%.lef)
+    $(BOND_PAD_LEF) $(VIEWS_SRAMS:%=$(KIT_LIB)/sg13g2_sram/lef/%.lef)
 views_libs = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
-    $(VIEWS_SRAMS:%=$(KIT_LIB)/sg13g2_sram/lib/%_$(3).lib) $(CURDIR)/views/bondpad_70x70.lib
+    $(VIEWS_SRAMS:%=$(KIT_LIB)/sg13g2_sram/lib/%_$(3).lib) $(BOND_PAD_LIB)
 VIEWS_LIBS_slow_1p08V_125C = $(call views_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
 VIEWS_LIBS_typ_1p20V_25C = $(call views_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
 VIEWS_LIBS_fast_1p32V_m40C = $(call views_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
@@ -34,13 +51,14 @@ views: $(VIEWS_FILES)
 	cp $(VIEWS_SOURCE) $(VIEWS_DIR)/sources.txt
 	ls -l $(VIEWS_FILES)
 
-# The views follow the layout and parasitics that they are written from. This file
-# changes when either folder does, so that the views are written again.
+# The views follow the layout, parasitics and bond pad that they are written from. This
+# file changes when any of them does, so that the views are written again.
 VIEWS_SOURCE = $(VIEWS_WORK)/sources.txt
 
 $(VIEWS_SOURCE): views-force
 	mkdir -p $(VIEWS_WORK)
-	printf 'layout %s\nparasitics %s\n' $(abspath $(VIEWS_RESULTS)) $(abspath $(VIEWS_SPEF)) > $@.new
+	printf 'layout %s\nparasitics %s\nbond pad %s\n' $(abspath $(VIEWS_RESULTS)) $(abspath $(VIEWS_SPEF)) \
+	    $(abspath $(BOND_PAD_LEF)) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 views-force:
@@ -54,14 +72,15 @@ $(VIEWS_DIR)/pager_chip.gds: $(VIEWS_RESULTS)/6_filled.gds $(VIEWS_SOURCE)
 	cp $< $@
 
 # ABSTRACT
-$(VIEWS_DIR)/pager_chip.lef: $(VIEWS_DEF) $(VIEWS_SOURCE) flow/views.tcl
+$(VIEWS_DIR)/pager_chip.lef: $(VIEWS_DEF) $(VIEWS_SOURCE) $(BOND_PAD_LEF) flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_STEP=abstract VIEWS_LIBS= VIEWS_OUT=$@.part $(VIEWS_SESSION) > $(VIEWS_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 	mv $@.part $@
 
 # NETLISTS
-$(VIEWS_DIR)/pager_chip.v $(VIEWS_DIR)/pager_chip_physical.v &: $(VIEWS_DEF) $(VIEWS_SOURCE) flow/views.tcl
+$(VIEWS_DIR)/pager_chip.v $(VIEWS_DIR)/pager_chip_physical.v &: $(VIEWS_DEF) $(VIEWS_SOURCE) $(BOND_PAD_LEF) \
+    flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_STEP=netlist VIEWS_LIBS= VIEWS_OUT=$(VIEWS_DIR)/pager_chip.v.part \
 	    VIEWS_PHYSICAL_OUT=$(VIEWS_DIR)/pager_chip_physical.v.part $(VIEWS_SESSION) > $(VIEWS_WORK)/netlist.log 2>&1 \
@@ -93,7 +112,8 @@ $(VIEWS_MODEL_SDC): $(VIEWS_DIR)/pager_chip_func.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^ *set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/pager_chip_%.lib: $(VIEWS_DEF) $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) $(VIEWS_SPEF)/%.spef flow/views.tcl
+$(VIEWS_DIR)/pager_chip_%.lib: $(VIEWS_DEF) $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) $(VIEWS_SPEF)/%.spef \
+    $(BOND_PAD_LEF) $(BOND_PAD_LIB) flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$(VIEWS_MODEL_SDC) \
 	    VIEWS_SPEF=$(VIEWS_SPEF)/$*.spef VIEWS_OUT=$@.part $(VIEWS_SESSION) > $(VIEWS_WORK)/timing_$*.log 2>&1 \
@@ -119,19 +139,22 @@ views-check-selftest: views
 
 # PINOUT
 # The pinout of the integration notes, generated from the final layout, and its check
-# against the floorplan script's pad order.
+# against the floorplan script's pad order. Each bond pad is given by its passivation
+# opening, taken from the stream of the master that the DEF names.
 PINOUT_DEF ?= $(VIEWS_DEF)
 PINOUT_RUN ?=
 PINOUT_TABLE = doc/pinout.rst
+PINOUT_LAYOUT = --def $(PINOUT_DEF) --lef $(PLATFORM_LEF)/sg13g2_io.lef $(BOND_PAD_LEF) --gds $(BOND_PAD_GDS)
 
 .PHONY: pinout pinout-check pinout-check-selftest
 pinout:
-	python3 flow/pinout.py write --def $(PINOUT_DEF) \
-	    --lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
-	    $(if $(PINOUT_RUN),--run $(PINOUT_RUN)) --table $(PINOUT_TABLE)
+	python3 flow/pinout.py write $(PINOUT_LAYOUT) $(if $(PINOUT_RUN),--run $(PINOUT_RUN)) --table $(PINOUT_TABLE)
 
 pinout-check:
 	python3 flow/pinout.py check --table $(PINOUT_TABLE)
 
+# Beside the broken tables, the self-test writes a table from the layout into its folder,
+# which must pass, and fails the writer on streams without the bond pad's opening.
 pinout-check-selftest:
-	python3 flow/pinout.py selftest --table $(PINOUT_TABLE) --out $(BUILD)/pinout/selftest
+	rm -rf $(BUILD)/pinout/selftest
+	python3 flow/pinout.py selftest --table $(PINOUT_TABLE) $(PINOUT_LAYOUT) --out $(BUILD)/pinout/selftest

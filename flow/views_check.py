@@ -94,7 +94,9 @@ def expected(def_path, lefs):
     pads = collections.defaultdict(list)
     for pad in pinout.bond_pads(layout, masters):
         pads[pad["port"]].append(pad["box"])
-    return {"die": layout["die"], "counts": counts, "physical": physical, "ports": ports, "pads": pads}
+    unknown = sorted(set(counts) - set(masters))
+    return {"die": layout["die"], "counts": counts, "physical": physical, "ports": ports, "pads": pads,
+            "unknown": unknown}
 
 
 def board_verilog(ports, path):
@@ -291,10 +293,17 @@ def broken_gds(path, die):
 
 
 def selftest(args, folder):
-    """Each case breaks one view in a copy of the views' folder; the check must fail on every one."""
+    """Each case breaks one view in a copy of the views' folder, or leaves the bond pad's LEF out; the check
+    must fail on every one."""
     views = pathlib.Path(args.views).resolve()
     layout = pinout.read_def(args.def_path)
     read = {name: path for name, path in view_files(views).items()}
+    masters = pinout.read_lef(args.lef)
+    used = sorted({layout["components"][pad["instance"]]["master"] for pad in pinout.bond_pads(layout, masters)})
+    if not used:
+        sys.exit(f"views-check-selftest: no bond pads in {args.def_path} with the LEF given")
+    swapped_pad = next(name for name in pinout.BOND_PADS if name not in used)
+    pad_lefs = [lef for lef in args.lef if re.search(rf"^MACRO\s+{used[0]}\s*$", pathlib.Path(lef).read_text(), re.M)]
 
     def text(name):
         return read[name].read_text()
@@ -315,6 +324,9 @@ def selftest(args, folder):
                                          lambda: drop_block(text("netlist"), r"^ sg13g2_inv_1 ", r"\);$")),
         "physical netlist without one decap": ("physical", "physical",
                                                lambda: drop_block(text("physical"), r"^ sg13g2_decap_8 ", r"\);$")),
+        f"physical netlist with one {swapped_pad}": ("physical", "physical",
+                                                    lambda: re.sub(rf"^ {used[0]} ", f" {swapped_pad} ",
+                                                                   text("physical"), count=1, flags=re.M)),
         "parasitics cut short": ("spef", "spef typ_1p20V_25C",
                                  lambda: "".join(text("spef typ_1p20V_25C").splitlines(keepends=True)[:200000])),
         "parasitics without one signal net": ("spef", "spef fast_1p32V_m40C",
@@ -327,6 +339,7 @@ def selftest(args, folder):
                                                  lambda: "set mode mbist\nsource constraints/pager_chip.common.sdc\n"),
         "stream of another size": ("gds", "gds", None),
         "stream missing": ("gds", "gds", "missing"),
+        f"layout read without the LEF of {used[0]}": ("gds", None, None),
     }
     failed = []
     for number, (case, (kind, name, make)) in enumerate(cases.items()):
@@ -335,15 +348,17 @@ def selftest(args, folder):
         for other, path in read.items():
             if other != name:
                 (case_folder / path.name).symlink_to(path)
-        target = case_folder / read[name].name
-        if make == "missing":
+        lefs = args.lef
+        if name is None:
+            lefs = [lef for lef in args.lef if lef not in pad_lefs]
+        elif make == "missing":
             pass
         elif make is None:
-            broken_gds(target, layout["die"])
+            broken_gds(case_folder / read[name].name, layout["die"])
         else:
-            target.write_text(make())
+            (case_folder / read[name].name).write_text(make())
         command = [sys.executable, __file__, "--views", str(case_folder), "--def", args.def_path,
-                   "--lef", *args.lef, "--lib", *args.lib, "--out", str(case_folder / "logs"),
+                   "--lef", *lefs, "--lib", *args.lib, "--out", str(case_folder / "logs"),
                    "--threads", str(args.threads), "--only", kind]
         result = subprocess.run(command, capture_output=True, text=True)
         faults = [line for line in result.stdout.splitlines() if line.startswith("views-check: FAIL ")]
@@ -391,6 +406,10 @@ def main():
         return 1
 
     layout = expected(args.def_path, args.lef)
+    if layout["unknown"]:
+        report.fault("layout", f"no LEF given for {', '.join(layout['unknown'][:10])}")
+        print(f"views-check: FAIL, {len(report.faults)} problems")
+        return 1
     board = out / "board.v"
     board_verilog(layout["ports"], board)
     tcl = str(HERE / "views_check.tcl")
