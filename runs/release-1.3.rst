@@ -61,6 +61,19 @@ draw. Every own check and self-test passed on both layouts, the power report on 
 the figures of *Power report of run release-1.3*; the run's ``make signoff`` ended with status 0. The only
 make errors in its log are those that the reset and scan self-tests provoke on their broken inputs.
 
+Record
+======
+
+Release 1.4 starts from a rebuild of this layout, which must match these two hashes exactly: the sha256 of
+the ECO's routed DEF, and the digest of its filled stream's base layers, as ``flow/base_layers.py`` defines
+it. Both were measured on the rebuild of run ``release-1.3-2``. The digest equals release 1.2's, since the
+ECO changed metal and vias alone. The revision stage of release 1.4 reads both lines below.
+
+::
+
+    def_sha256  1f8032a6d8d2e84fd2c720ea8385c8e2a0bff084fe97b14aef6e8daf81c4e4c7
+    base_layers 33a5c49ec6cd8300bc00dcf51c783ef0aae8a385f272df137d74603744b164fd
+
 The ECO stage
 =============
 
