@@ -658,14 +658,15 @@ I/O and board loads
 ===================
 
 Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``tdo`` ``sg13g2_IOPadOut30mA``, each with
-a 70 um bond pad (``bondpad_70x70``) outside it. The board drives every input from the equivalent of a
+a 70 um bond pad outside it. Releases 1.0 to 1.3 use the platform's ``bondpad_70x70`` and release 1.4 our own
+``pager_bondpad`` (see Bond pad of release 1.4). The board drives every input from the equivalent of a
 ``sg13g2_buf_4`` and loads every output with 10 pF. The SDC of every mode adds the bond pad's capacitance
 to the substrate to each port: 10.16 pF on every output and 0.16 pF on every input.
 
-Bond pad capacitance
-   The bond pad is a cover cell with one pin, so the sign-off extraction leaves its plates out, while the
-   flow's own extraction reads each of the six plates of its abstract as a wire over the substrate and
-   puts 1.6 pF on each port net (run ``route-3``). Neither is the silicon. The layout of the bond pad holds
+Bond pad capacitance in releases 1.0 to 1.3
+   The platform's bond pad is a cover cell with one pin, so the sign-off extraction leaves its plates out,
+   while the flow's own extraction reads each of the six plates of its abstract as a wire over the
+   substrate and puts 1.6 pF on each port net (run ``route-3``). Neither is the silicon. Its layout holds
    a 70 x 70 um plate on each of Metal2, Metal3, Metal4, Metal5, TopMetal1 and TopMetal2, joined by via
    arrays, with nothing on Metal1 or below. Only the bottom plate faces the substrate: the upper plates
    lie over the Metal2 plate of the same net. The chip's Metal1 fill lies under the plate, up to
@@ -700,6 +701,113 @@ Bond pad capacitance
    +0.763 ns. On that of run ``release-1.1`` the report gives +0.795 ns, +0.790 ns scaled, and sign-off
    +0.783 ns. At the slow corner the outputs of ``clk`` show 0.11 to 0.18 ns more slack in the report than
    with the scaling, which slows their launching clock tree and their route to the pad.
+
+Bond pad of release 1.4
+=======================
+
+Release 1.4 replaces the platform's bond pad at all 60 pad positions with ``pager_bondpad``, which
+``pad/bondpad.py`` draws from the kit's rule values together with its abstract, netlist, Liberty view,
+model and a file of its figures. In the streams of releases 1.0 to 1.3 the platform pad breaks three of
+the kit's recommended pad rules. TopVia2 lies under its passivation opening (``Pad.kR``), the opening comes
+within 8.1 um of the I/O cell's Activ (``Pad.d1R``), and the main deck marks its metal exit from ``dfpad``
+as shorter than 7 um (``Pad.fR``). The new pad keeps the platform pad's 70 x 70 um box, origin and outer
+edges. It is a cover cell with one pin, ``pad``, and release 1.4 changes the layout inside the 60 pad boxes
+only.
+
+Coordinates below are in the cell's own frame, with the outer edge at y = 0 and the edge shared with the
+I/O cell at y = 70. Rule names and values are the kit's.
+
+=============================== ========================================= ==========================================
+Layer                           Shapes (um)                               Set by
+=============================== ========================================= ==========================================
+TopMetal2                       plate over the whole box, 0 to 70 in x    the platform pad's box, which the drawn
+                                and y                                     extent must match exactly because the
+                                                                          stream's device fill keeps 1.1 um off
+                                                                          every instance's box
+``dfpad`` (41/0)                x 0 to 70, y 0 to 63                      ``Pad.fR``, so that TopMetal2 leaves it
+                                                                          over a full-width neck 7 um long
+Passivation opening (9/0)       x 2.135 to 67.865, y 2.135 to 60.865      see below
+Metal2, Metal3, Metal4,         frame 1.8 wide along the outer three      the frame keeps the fill outside the box
+Metal5, TopMetal1               sides (x 0 to 1.8, x 68.2 to 70,          where the platform pad's plates kept it,
+                                y 0 to 1.8) and neck over the full        lies outside the opening and is wider
+                                width at y 63 to 70                       than ``TM1.a`` (1.64 um). The neck
+                                                                          carries the cuts and the Metal5 pin and
+                                                                          gives the 7 um exit (``Pad.fR``)
+Via2, Via3, Via4                2,044 cuts each in the neck, 0.19 at      ``V2.a``, ``V2.b1`` (0.29 um space in
+                                0.48 pitch                                arrays), ``V2.c1`` (0.05 um), and the
+                                                                          same for Via3 and Via4
+TopVia1                         574 cuts in the neck, 0.42 at 0.84 pitch  ``TV1.a``, ``TV1.b``, ``TV1.d`` (0.42 um)
+TopVia2                         105 cuts in the neck from y = 64.64, 0.9  ``TV2.a``, ``TV2.b`` (1.06 um), ``TV2.c``
+                                at 1.96 pitch                             and ``TV2.d`` (0.5 um). Kept 1.6 um
+                                                                          outside ``dfpad``, beyond ``Pad.gR``'s
+                                                                          1.4 um, so none lies under the opening
+                                                                          (``Pad.kR``)
+Metal1, Via1 and device layers  nothing, and no ``nofill`` shape          ``Pad.jR``, and the base layers of
+                                                                          release 1.3 stay as they are
+=============================== ========================================= ==========================================
+
+The opening is 65.73 x 58.73 um, centred at x = 35.0 and y = 31.5, which is 3.5 um from the cell's centre
+towards the outer edge. It lies over TopMetal2 alone. Its outer edge and its sides lie where the
+platform pad's did, within 5 nm, so ``Pad.dR`` (25 um to the seal ring) and ``Pad.bR`` (8.4 um between
+openings) hold as before. Its inner edge lies 2.135 um inside ``dfpad``, as the platform pad's edges
+do, which is 15.135 um from the Activ that every pad-row cell has 6.0 um inside the row's outer edge
+(``Pad.d1R``, 11.2 um). Its sides lie between ``Pad.aR``'s 30 um and ``Pad.a1``'s 150 um.
+
+The pin holds the TopMetal2 plate and the frame and neck on Metal2 to TopMetal1, and the abstract
+obstructs Metal1 over the box. Release 1.0's Metal5 joint wires end about 0.8 um inside the pad's inner
+edge near its corner, on the Metal5 neck, where the cuts tie them up to TopMetal2. No Metal5 obstruction
+covers them.
+
+Metal fill
+   The stream's metal fill may tile the inside of the frame on Metal1 to TopMetal1, under the opening.
+   Its tiles are floating 1.6 um squares on Metal1 to Metal5 (at a 2.02 um pitch on Metal2 and Metal3 and
+   2.2 um on the others) and 5 x 10 um tiles on TopMetal1. They keep 0.42 um from drawn metal
+   (``M1Fil.c`` to ``M5Fil.c``) and 3.1 um on TopMetal1 (``TM1Fil.c``'s 3.0 um and 0.1 um of margin).
+   We allow this fill because it keeps the metal density of the pad ring near what the platform pad's
+   plates gave, which the kit's coverage rules judge in 800 x 800 um windows. The fill is floating and
+   ``Pad.jR`` forbids devices only. Its cost is capacitance, bounded below. Metal1 carries no pad shape,
+   so its fill covers the whole box, as it did under the platform pad.
+
+Bond pad capacitance in release 1.4
+   Towards the substrate the pad shows the Metal2 frame and neck (836.3 um2) and the TopMetal2 plate over
+   the inside of the frame (66.4 x 61.2 um, 4,063.7 um2). Fill raises both. Under the frame and neck,
+   Metal1 fill puts the Metal2 to Metal1 figure (67.225 aF/um2) in series with Metal1's (35.015), 23.02
+   aF/um2 against 18.180 without fill. Inside the frame, fill on every layer shortens TopMetal2's way
+   down. In the kit's typical interconnect stack (its technology file for extraction tools) the
+   dielectric under TopMetal2 is 11.23 um thick, field oxide included, and Metal1 to TopMetal1 take
+   0.42, 4 x 0.49 and 2.0 um of it. A full layer of fill on each leaves 6.85 um, which gives 5.30 aF/um2
+   against 3.23 with none. The kit's layer-pair figures in series give the same. Fill next to the frame
+   also couples sideways to it across the keep-out, which a figure per area leaves out, so we extract
+   the whole cell.
+
+   Adding metal to a floating conductor, or joining two, can only raise the pad's capacitance. Full
+   sheets of metal therefore bound any fill that the stream can place in the box: Metal1 over the whole
+   box, Metal2 to Metal5 over 65.56 x 60.36 um and TopMetal1 over 60.2 x 55.0 um, each at its keep-out
+   from the frame and neck. We extracted the cell with these sheets by the kit's extraction rules for
+   Magic, at its nominal and at its maximum figures, and reduced the six floating sheets into the pad's
+   capacitance to the substrate (``python3 pad/capacitance.py --pad build/pad``). The platform pad
+   extracted in the same way checks the method. Without fill it comes to 142.7 fF, where the derivation
+   above, without fill and with the kit's 34.8 aF/um for the bottom plate's edge, gives 142.6 fF.
+
+   ======================================== =============== ===============
+   Layout                                   Nominal figures Maximum figures
+   ======================================== =============== ===============
+   ``pager_bondpad`` without fill           122.8 fF        133.7 fF
+   ``pager_bondpad`` with full sheets       132.0 fF        143.3 fF
+   ``bondpad_70x70`` without fill           142.7 fF        154.1 fF
+   ``bondpad_70x70`` over a full Metal1     171.1 fF        184.2 fF
+   sheet
+   ======================================== =============== ===============
+
+   The sheets settle at 0.43 (Metal1) to 0.87 (TopMetal1) of the pad's voltage. The bound holds for any
+   fill in the box, so it needs no measurement of the release 1.4 stream. It is 132 fF at the nominal
+   figures that the derivation above uses, 135 fF with the technology LEF's 44.7 aF/um on the 280 um of
+   Metal2 outer edge, and 143 fF at the maximum figures. All are within 0.16 pF, so the constraints keep
+   0.16 pF at every port in release 1.4. The pad's outer edges on Metal2 to TopMetal2
+   are those of the platform pad's plates, with the same fill beside them, and the extraction counts them
+   with the kit's edge figures as the derivation above does. With full fill on every layer the new pad
+   stays 39 fF below the platform pad over a full Metal1 sheet alone, because its plates on Metal2 to
+   TopMetal1 shrink to the frame and neck.
 
 Floorplan
 =========

@@ -54,3 +54,10 @@ pad-trial: $(PAD_VIEWS) $(PAD_DIR)/seal.gds
 # opening near the pad cell's Activ and its short metal exits.
 pad-trial-selftest: $(PAD_DIR)/seal.gds
 	$(call pad_trial,bondpad_70x70,$(PAD_PLATFORM_GDS),bondpad_70x70,--expect Pad.kR Pad.d1R Pad.fR_M2 Pad.fR_TM2)
+
+# CAPACITANCE
+# The pad extracted by the kit's rules for Magic, with full floating sheets in place of any fill
+# that the stream can put in its box, against the platform pad.
+.PHONY: pad-capacitance
+pad-capacitance: $(PAD_VIEWS)
+	python3 pad/capacitance.py --pad $(PAD_DIR)
