@@ -7,11 +7,18 @@ import os
 import pathlib
 import re
 import sys
+import xml.etree.ElementTree
+
+import klayout.db as kdb
 
 BIN_UM = 25.0  # spatial index cell
 TOLERANCE_UM = 0.002  # node coordinates are written to 0.1 nm
 VIA_REACH_UM = 2.0  # how far a via node may lie outside the via's cut array
 SAMPLES = (0.1, 0.3, 0.5, 0.7, 0.9)  # points along a segment where its width is taken
+KIT_LAYERS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
+NECK_LAYERS = {"TopMetal2": "TopMetal2.drawing", "TopVia2": "TopVia2.drawing",
+               "TopMetal1": "TopMetal1.drawing", "dfpad": "dfpad.drawing"}
+RAIL_TOLERANCE = 0.01  # the IR log gives the rail's power to three digits
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -241,6 +248,173 @@ def judge_net(net, segments, wires, vias, order, layers, scale):
     return items, unplaced, unjudged
 
 
+# BOND PAD NECK
+def read_masters(def_path):
+    """The master of every instance in the DEF's COMPONENTS."""
+    masters, statement, section = {}, "", False
+    try:
+        with open(def_path) as stream:
+            for line in stream:
+                if not section:
+                    section = line.startswith("COMPONENTS")
+                    continue
+                if line.startswith("END COMPONENTS"):
+                    break
+                statement += line
+                if ";" not in line:
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+                if match:
+                    masters[match.group(1).replace("\\", "")] = match.group(2)
+                statement = ""
+    except OSError as error:
+        raise CheckError(f"cannot read the layout: {error}")
+    if not masters:
+        raise CheckError(f"{def_path} lists no component")
+    return masters
+
+
+def pad_boxes(wires, masters, pad_masters):
+    """The outline of each bond pad on the net, from its pin shapes."""
+    boxes = {}
+    for layer in wires.boxes:
+        for box, info in wires.boxes[layer]:
+            if masters.get(info["owner"]) not in pad_masters:
+                continue
+            known = boxes.get(info["owner"], box)
+            boxes[info["owner"]] = (min(known[0], box[0]), min(known[1], box[1]),
+                                    max(known[2], box[2]), max(known[3], box[3]))
+    return boxes
+
+
+def pad_currents(segments, boxes):
+    """The current through each pad's outline, over the segments with exactly one node inside it."""
+    index = Shapes()
+    for name, box in boxes.items():
+        index.add("pad", box, name)
+
+    def owner(x, y):
+        for box, name in index.near("pad", x, y):
+            if inside(box, x, y):
+                return name
+        return None
+
+    currents = dict.fromkeys(boxes, 0.0)
+    for _, x0, y0, _, x1, y1, amperes in segments:
+        first, second = owner(x0, y0), owner(x1, y1)
+        if first != second:
+            for name in (first, second):
+                if name:
+                    currents[name] += amperes * 1e3
+    return currents
+
+
+def rail_current(log_path, supply):
+    """The rail's whole current in mA, from the total power in the IR run's log."""
+    if not supply:
+        raise CheckError("no supply voltage was given, to turn the rail's power into its current")
+    try:
+        found = re.findall(r"^Total power\s*:\s*(\S+)\s*W", pathlib.Path(log_path).read_text(), re.M)
+        watts = float(found[-1])
+    except (OSError, IndexError, ValueError):
+        raise CheckError(f"cannot read the rail's total power in {log_path}")
+    if watts <= 0:
+        raise CheckError(f"{log_path} gives the rail no power")
+    return watts / supply * 1e3
+
+
+def read_layer_numbers(path):
+    try:
+        tree = xml.etree.ElementTree.parse(path)
+    except (OSError, xml.etree.ElementTree.ParseError) as error:
+        raise CheckError(f"cannot read the kit's layer properties: {error}")
+    numbers = {}
+    for entry in tree.iter("properties"):
+        match = re.match(r"\s*(\d+)/(\d+)\s*$", entry.findtext("source") or "")
+        if entry.findtext("name") in NECK_LAYERS.values() and match:
+            numbers[entry.findtext("name")] = (int(match.group(1)), int(match.group(2)))
+    missing = sorted(set(NECK_LAYERS.values()) - set(numbers))
+    if missing:
+        raise CheckError(f"{path} maps no {', '.join(missing)}")
+    return {key: numbers[name] for key, name in NECK_LAYERS.items()}
+
+
+def measure_neck(gds_path, master, layer_path):
+    """The neck of the pad in its own frame: the strip from the top of dfpad to the cell's inner edge.
+
+    Returns the strip's bottom and top, the narrowest TopMetal2 across it, and the area of
+    each TopVia2 cut that lies wholly in the strip and in both metals.
+    """
+    numbers = read_layer_numbers(layer_path)
+    if not os.path.isfile(gds_path):
+        raise CheckError(f"no stream of {master} at {gds_path}")
+    layout = kdb.Layout()
+    try:
+        layout.read(str(gds_path))
+    except RuntimeError as error:
+        raise CheckError(f"cannot read {gds_path}: {error}")
+    cell = layout.cell(master)
+    if cell is None:
+        raise CheckError(f"{gds_path} has no cell {master}")
+
+    def region(key):
+        index = layout.find_layer(*numbers[key])
+        return kdb.Region(cell.begin_shapes_rec(index)) if index is not None else kdb.Region()
+
+    outline = cell.bbox()
+    opening = region("dfpad")
+    if opening.is_empty():
+        raise CheckError(f"{master} in {gds_path} draws no dfpad, so its neck cannot be found")
+    strip = kdb.Box(outline.left, opening.bbox().top, outline.right, outline.top)
+    if strip.height() <= 0:
+        raise CheckError(f"dfpad of {master} reaches the cell's inner edge, so it has no neck")
+
+    # Narrowest cross-section
+    # The width is constant or linear between the corners' heights, so a strip of one
+    # database unit at each end of every such span finds the narrowest.
+    metal = region("TopMetal2").merged()
+    neck = metal & kdb.Region(strip)
+    heights = {strip.bottom, strip.top}
+    for polygon in neck.each():
+        heights.update(edge.p1.y for edge in polygon.each_edge())
+    heights = sorted(heights)
+    width = None
+    for low, high in zip(heights, heights[1:]):
+        for bottom in (low, high - 1):
+            line = neck & kdb.Region(kdb.Box(strip.left, bottom, strip.right, bottom + 1))
+            across = line.area() * layout.dbu
+            width = across if width is None else min(width, across)
+
+    # Cuts
+    below = region("TopMetal1").merged()
+    cuts = []
+    index = layout.find_layer(*numbers["TopVia2"])
+    iterator = cell.begin_shapes_rec(index) if index is not None else None
+    while iterator is not None and not iterator.at_end():
+        polygon = iterator.shape().polygon.transformed(iterator.trans())
+        piece = kdb.Region(polygon)
+        if polygon.bbox().inside(strip) and (piece - metal).is_empty() and (piece - below).is_empty():
+            cuts.append(polygon.area() * layout.dbu ** 2)
+        iterator.next()
+    return {"bottom": strip.bottom * layout.dbu, "top": strip.top * layout.dbu, "width": width or 0.0, "cuts": cuts}
+
+
+def judge_neck(neck, layers, rails, share):
+    """The worst pad of each rail against the neck's TopMetal2 and TopVia2, all of the current through each."""
+    for name in ("TopMetal2", "TopVia2"):
+        if name not in layers or layers[name]["limit"] is None:
+            raise CheckError(f"the technology LEF gives {name} no DCCURRENTDENSITY")
+    metal = neck["width"] * limit_at(layers["TopMetal2"], neck["width"])
+    cuts = sum(limit_at(layers["TopVia2"], area) * area for area in neck["cuts"])
+    verdicts = []
+    for net, pads in rails.items():
+        pad, current = max(pads.items(), key=lambda entry: entry[1])
+        shares = [current / capacity if capacity > 0 else math.inf for capacity in (metal, cuts)]
+        verdicts.append({"net": net, "pad": pad, "current": current, "metal": metal, "cuts": cuts,
+                         "shares": shares, "pass": all(value <= share for value in shares)})
+    return verdicts
+
+
 # STATIC DROP
 def worst_drop(path, nominal):
     try:
@@ -266,6 +440,13 @@ def main():
     parser.add_argument("--drop-limit-pct", type=float, help="drop limit at the analysed power, in % of supply")
     parser.add_argument("--worst", type=int, default=10, help="number of worst items listed")
     parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--def", dest="def_file", help="the layout, whose supply bond pads are looked up by master")
+    parser.add_argument("--pad-gds", help="stream of the project's bond pad, whose neck is judged")
+    parser.add_argument("--pad-master", default="pager_bondpad", help="the project's bond pad")
+    parser.add_argument("--platform-pad-master", default="bondpad_70x70", help="the platform's bond pad")
+    parser.add_argument("--pad-force", action="store_true",
+                        help="judge the neck at the supply bond pads whatever their master")
+    parser.add_argument("--layer-properties", default=str(KIT_LAYERS), help="the kit's KLayout layer properties")
     args = parser.parse_args()
 
     lines = []
@@ -274,6 +455,8 @@ def main():
     try:
         order, layers = read_limits(args.tech_lef)
         items, unplaced, unjudged, drops = [], [], {}, []
+        masters = read_masters(args.def_file) if args.def_file else None
+        rails, totals = {}, {}
         for path in args.currents:
             path = pathlib.Path(path)
             net = path.name.split(".")[0]
@@ -293,6 +476,16 @@ def main():
                 entry[0] += count
                 if milliamps >= entry[1]:
                     entry[1:] = [milliamps, place]
+            if masters is not None:
+                boxes = pad_boxes(wires, masters, {args.pad_master, args.platform_pad_master})
+                if not boxes:
+                    raise CheckError(f"no {args.pad_master} or {args.platform_pad_master} of {args.def_file} "
+                                     f"has a pin on {net}")
+                rails[net] = pad_currents(segments, boxes)
+                try:
+                    totals[net] = rail_current(path.with_name(f"{net}.log"), args.supply)
+                except CheckError as error:
+                    totals[net] = error
             voltage = path.with_name(f"{net}.voltage.csv")
             if args.supply and voltage.exists():
                 nominal = 0.0 if net.upper().startswith(("VSS", "GND")) else args.supply
@@ -343,6 +536,8 @@ def main():
                 f"{args.scale * value * 1e3:.2f} mV at {args.scale:g} times, at {row['Instance']} "
                 f"({float(row['X location']):.1f}, {float(row['Y location']):.1f})")
 
+    neck_failure, neck_worst = report_neck(args, masters, rails, totals, layers, say)
+
     over = [item for item in items if item["density"] > args.share * item["limit"]]
     say("")
     if unplaced:
@@ -353,9 +548,12 @@ def main():
     if over:
         status = 1
         say(f"EM FAIL: {plural(len(over), 'item')} over {100 * args.share:.0f}% of the limit")
+    if neck_failure:
+        status = 1
+        say(f"EM FAIL: {neck_failure}")
     if not status:
         say(f"EM PASS: {plural(len(items), 'item')}, worst {100 * ranked[0]['density'] / ranked[0]['limit']:.1f}% "
-            f"of the limit ({ranked[0]['net']} {ranked[0]['layer']})")
+            f"of the limit ({ranked[0]['net']} {ranked[0]['layer']}), {neck_worst}")
 
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
@@ -363,6 +561,72 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         pathlib.Path(args.report).write_text(text)
     return status
+
+
+def report_neck(args, masters, rails, totals, layers, say):
+    """Write the neck's part of the report; return the failure, if any, and the neck's figure for the verdict."""
+    say("")
+    if masters is None:
+        say("Bond pad neck: not judged, since no layout was given")
+        return None, "bond pad neck not judged"
+    scale = args.scale
+    say(f"Supply bond pads, with the current through each pad's outline at {scale:g} times:")
+    for net, pads in rails.items():
+        total = totals[net]
+        whole = f"{scale * total:.3f} mA" if isinstance(total, float) else f"unknown ({total})"
+        worst = max(pads, key=pads.get)
+        say(f"  {net}: {plural(len(pads), 'pad')} carrying {scale * sum(pads.values()):.3f} mA of the rail's {whole}, "
+            f"the most {scale * pads[worst]:.3f} mA at {worst} ({masters[worst]})")
+
+    judged = {net: {pad: scale * current for pad, current in pads.items()
+                    if args.pad_force or masters[pad] == args.pad_master}
+              for net, pads in rails.items()}
+    others = sorted({masters[pad] for net, pads in rails.items() for pad in pads if pad not in judged[net]})
+    if not any(judged.values()):
+        say(f"Bond pad neck: not applicable, since the layout's supply bond pads are {', '.join(others)}, the "
+            f"platform's pad. It draws dfpad over the whole cell with TopVia2 under the opening, so it has no neck, "
+            f"and its metal is not measured here. The line judges {args.pad_master}, or with --pad-force the "
+            f"stream given at these pads.")
+        return None, "bond pad neck not applicable"
+
+    try:
+        if not args.pad_gds:
+            raise CheckError(f"the layout uses {args.pad_master}, and no stream of it was given")
+        for net, pads in rails.items():
+            total = totals[net]
+            if not isinstance(total, float):
+                raise total
+            if abs(sum(pads.values()) - total) > RAIL_TOLERANCE * total:
+                raise CheckError(f"the bond pads of {net} carry {sum(pads.values()):.3f} mA of the rail's "
+                                 f"{total:.3f} mA, so the analysis feeds the rail elsewhere")
+        neck = measure_neck(args.pad_gds, args.pad_master, args.layer_properties)
+        verdicts = judge_neck(neck, layers, {net: pads for net, pads in judged.items() if pads}, args.share)
+    except CheckError as error:
+        say(f"Bond pad neck: FAIL, not measured: {error}")
+        return f"the bond pad neck was not measured ({error})", None
+
+    forced = " (forced)" if args.pad_force and any(masters[pad] != args.pad_master for pads in judged.values()
+                                                   for pad in pads) else ""
+    say(f"Bond pad neck of {args.pad_master} from {args.pad_gds}{forced}: TopMetal2 {neck['width']:.3f} um across "
+        f"at its narrowest between y = {neck['bottom']:.3f} and {neck['top']:.3f} um, "
+        f"{plural(len(neck['cuts']), 'TopVia2 cut')} there. All of the worst pad's current goes through the "
+        f"TopMetal2, and again through the cuts, against {100 * args.share:.0f}% of the limit:")
+    say(f"  {'rail':<5} {'worst pad':<24} {'current':>10}  {'TopMetal2 limit':>18}  {'TopVia2 limit':>18}  verdict")
+    for verdict in verdicts:
+        metal, cuts = (f"{100 * value:6.1f}%" if math.isfinite(value) else " absent" for value in verdict["shares"])
+        say(f"  {verdict['net']:<5} {verdict['pad']:<24} {verdict['current']:7.3f} mA  "
+            f"{verdict['metal']:8.1f} mA {metal}  {verdict['cuts']:8.1f} mA {cuts}  "
+            f"{'PASS' if verdict['pass'] else 'FAIL'}")
+    if others and not args.pad_force:
+        say(f"  Not judged: the supply bond pads of {', '.join(others)}, whose metal was never measured here.")
+    worst = max(verdicts, key=lambda verdict: max(verdict["shares"]))
+    layer = ("TopMetal2", "TopVia2")[worst["shares"].index(max(worst["shares"]))]
+    if not math.isfinite(max(worst["shares"])):
+        return f"the bond pad neck has no {layer} to carry the current of {worst['net']}", None
+    figure = f"{100 * max(worst['shares']):.1f}% of the limit ({worst['net']} {layer})"
+    if not all(verdict["pass"] for verdict in verdicts):
+        return f"the bond pad neck carries {figure}, over {100 * args.share:.0f}%", None
+    return None, f"bond pad neck {figure}"
 
 
 def plural(number, noun):

@@ -57,6 +57,14 @@ POWER_GRID_RUN = \
     POWER_FALLBACK_ACTIVITY=$(POWER_FALLBACK_ACTIVITY) POWER_TARGET_MW=$(POWER_TARGET_MW) \
     POWER_VOLTAGE=$(POWER_VOLTAGE)
 
+# BOND PAD NECK
+# em-check judges the neck of the project's bond pad, on this stream, when the layout's DEF
+# places pager_bondpad at its supply pads. A layout with the platform's bondpad_70x70 gets a
+# line saying that the neck does not apply. EM_PAD_FORCE=1 judges the stream at the pads of
+# such a layout all the same.
+EM_PAD_GDS ?= build/pad/pager_bondpad.gds
+EM_PAD_FORCE ?=
+
 # CURRENT DENSITY
 .PHONY: em-check
 em-check:
@@ -67,7 +75,15 @@ em-check:
 	    || { tail -20 $(POWER_DIR)/power_grid.log; echo "EM FAIL: the grid analysis stopped"; exit 1; }
 	python3 checks/em_check.py --tech-lef $(POWER_LIMITS_LEF) --shapes $(POWER_DIR) \
 	    --scale $(POWER_SCALE) --share $(POWER_SHARE) --supply $(POWER_VOLTAGE) --drop-limit-pct $(POWER_DROP_PCT) \
+	    --def $(POWER_DEF) --pad-gds $(EM_PAD_GDS) $(if $(EM_PAD_FORCE),--pad-force) \
 	    --report $(POWER_DIR)/em_report.txt $(EM_CURRENT_DIR)/VDD.current.csv $(EM_CURRENT_DIR)/VSS.current.csv
+
+# The neck must fail once when drawn too narrow and once when pinched, and pass as drawn.
+EM_NECK_SELFTEST_DIR ?= build/em_neck_selftest
+
+.PHONY: em-neck-selftest
+em-neck-selftest:
+	tests/cases/em_neck_bad/run.sh $(EM_NECK_SELFTEST_DIR) $(POWER_LIMITS_LEF)
 
 # TOPMETAL2 SPACING
 # The final GDS by default; TM2_LAYOUT may name the DEF before it is streamed.
