@@ -12,6 +12,7 @@ PASSIV = (9, 0)
 DFPAD = (41, 0)
 METALS = {"Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0), "TopMetal1": (126, 0)}
 TOP_METAL2 = (134, 0)
+TOP_METAL2_LABEL = (134, 25)
 VIAS = [
     # layer, cut, space in arrays (Vn.b1, TV1.b, TV2.b), enclosure by the metals on both sides
     ("Via2", (29, 0), 0.19, 0.29, 0.05),
@@ -96,15 +97,21 @@ def draw(args, path):
     for layer in METALS.values():
         for frame in frame_boxes():
             shapes(layer).insert(box(*frame))
-    for layer, cuts in neck_vias().values():
-        if args.neck_width < SIDE and layer == VIAS[-1][1]:
+    counts = {}
+    for name, (layer, cuts) in neck_vias().items():
+        if args.neck_width < SIDE and name == "TopVia2":
             cuts = [cut for cut in cuts if cut[0] >= margin + 0.5 and cut[2] <= SIDE - margin - 0.5]
         for cut in cuts:
             shapes(layer).insert(box(*cut))
+        counts[name] = len(cuts)
     shapes(DFPAD).insert(box(0.0, 0.0, SIDE, DFPAD_TOP))
     shapes(PASSIV).insert(box(*OPENING))
-    layout.write(str(path))
-    return cell
+    centre = ((OPENING[0] + OPENING[2]) / 2, (OPENING[1] + OPENING[3]) / 2)
+    shapes(TOP_METAL2_LABEL).insert(db.Text("pad", db.Trans(round(centre[0] / DBU), round(centre[1] / DBU))))
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(path), options)
+    return counts
 
 
 def write_lef(path, neck_width):
@@ -195,8 +202,7 @@ endmodule
 """)
 
 
-def write_geometry(path, neck_width):
-    cuts = {name: len(cuts) for name, (layer, cuts) in neck_vias().items()}
+def write_geometry(path, neck_width, cuts):
     data = {
         "cell": NAME,
         "side": SIDE,
@@ -213,12 +219,12 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     assert DFPAD_TOP - OPENING_INSET <= SIDE + ACTIV_INSET - OPENING_TO_ACTIV
-    draw(args, out / f"{NAME}.gds")
+    cuts = draw(args, out / f"{NAME}.gds")
     write_lef(out / f"{NAME}.lef", args.neck_width)
     write_spice(out / f"{NAME}.sp")
     write_liberty(out / f"{NAME}.lib")
     write_model(out / f"{NAME}_model.sv")
-    write_geometry(out / f"{NAME}.json", args.neck_width)
+    write_geometry(out / f"{NAME}.json", args.neck_width, cuts)
     print(f"{NAME}: opening {OPENING[2] - OPENING[0]:.3f} x {OPENING[3] - OPENING[1]:.3f} um, "
           f"dfpad to y = {DFPAD_TOP:.3f} um, neck {args.neck_width:.3f} x {EXIT_LENGTH:.3f} um, written to {out}")
 
