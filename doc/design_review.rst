@@ -14,7 +14,8 @@ through the same way before the gated layout was signed off. The RTL of release 
 ``a7a6a03``, after the rows G1 and G2 had been fixed in it. T marks a finding of the review of the mutants
 that the bench of release 1.1 left alive; release 1.2 added assertions for it, and no logic. Row T2
 asks whether sign-off's proof settles them with more time. E marks a finding of the review of the plan for
-the spare cells of release 1.2 and the metal-only ECO of release 1.3.
+the spare cells of release 1.2 and the metal-only ECO of release 1.3, and P one of the review of the plan
+for the bond pad of release 1.4.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -480,3 +481,81 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - minor
      - The documents are updated in place and name the ECO.
      - *Pager chip interface*, section Interrupt; *Pager chip specification*, Host interface
+   * - P1
+     - The base-layer digest counts every layer but metal and via, so the new pad's opening and
+       ``dfpad`` at all 60 pads would fail an XOR against release 1.3's stream, and adding the two layers
+       to the metal list would change the digest that release 1.3's start check recomputes.
+     - serious
+     - The digest keeps its definition. The comparison with release 1.3's stream allows metal, via,
+       passivation and ``dfpad`` to change inside the 60 pad boxes only and holds every other layer equal.
+       The pad draws nothing on a device layer.
+     - ``make stream-compare`` on release 1.4's stream; ``make stream-compare-selftest`` (an Activ box
+       and a passivation shape outside the pads, and a moved pad, fail)
+   * - P2
+     - A pad drawn short of its 70 um box lets the device fill, which keeps 1.1 um off each instance's
+       box, move in under its rim and change the base layers.
+     - serious
+     - The TopMetal2 plate covers exactly the platform pad's box, and the frame on Metal2 to TopMetal1
+       keeps the metal fill outside the box where the platform pad's plates kept it.
+     - The stream comparison (no device layer changed, metal fill changed only inside the pads); the
+       frozen check's ``base_layers``
+   * - P3
+     - Release 1.0's Metal5 joint wires land on the bond pad's pin about 0.8 um inside its inner edge.
+       A pin on TopMetal2 alone leaves 44 signal nets open, and a Metal5 obstruction over the joint shorts
+       them.
+     - serious
+     - The pin keeps a full-width Metal5 neck at the inner edge, tied up to TopMetal2 by via stacks in the
+       neck and clear of ``dfpad``, with no Metal5 obstruction.
+     - Sign-off's ``routing`` (opens and shorts) and ``lvs`` on release 1.4
+   * - P4
+     - Sign-off's extraction leaves the bond pads out and the common constraints add 0.16 pF at every
+       port, so a new pad changes no sign-off timing, and editing the shared constraints would change
+       releases 1.2 and 1.3.
+     - moderate
+     - The specification bounds the new pad's capacitance with full floating sheets in place of any fill
+       under it: 132 fF at the kit's nominal figures and 143 fF at its maximum ones, within 0.16 pF, so
+       the constraints stay as they are.
+     - ``make pad-capacitance``; release 1.4's sign-off timing
+   * - P5
+     - The grid analysis feeds each rail at the I/O cell's pin and leaves the inside of pads out, so the
+       neck and its cuts were never judged against the EM limit.
+     - moderate
+     - The EM report judges the neck's TopMetal2 and TopVia2 at the worst supply pad's current from the
+       IR run, times 1.25, against 70% of the limits, measured from the pad's stream.
+     - ``make em-check`` on release 1.4; ``make em-neck-selftest`` (a neck drawn too narrow and one
+       pinched fail)
+   * - P6
+     - Sign-off leaves the kit's extra rules out on a design of this size, and release 1.3 ran them by
+       hand.
+     - minor
+     - ``make signoff`` runs them on release 1.4's stream beside the sign-off run and fails on any
+       marker.
+     - ``make drc-extra`` on release 1.4's stream, inside ``make signoff``
+   * - P7
+     - A macro of the project's own needs a stream and a SPICE netlist in its sign-off entry.
+     - minor
+     - The configuration's entry for ``pager_bondpad`` names its LEF, stream, netlist, Liberty view and
+       model, all written by ``pad/bondpad.py``.
+     - Sign-off's ``macros`` and ``lvs`` on release 1.4
+   * - P8
+     - The pinout takes each bond pad's centre from its LEF box, and the new opening sits 3.5 um off that
+       centre.
+     - minor
+     - The pinout gives each opening's centre and size, read from the master's stream, and the views and
+       their checks take the bond pad master as a variable.
+     - ``make pinout-check`` and ``make views-check`` with their self-tests, on releases 1.3 and 1.4
+   * - P9
+     - Release 1.3's DEF hash appeared only in prose, so release 1.4's start check had no record to read.
+     - minor
+     - *Release 1.3: the irq_polarity ECO* has a record of the DEF's sha256 and the stream's base-layer
+       digest, measured on the rebuild of run ``release-1.3-2``.
+     - ``make revision-start-check`` and its self-test (a DEF with one cell moved fails)
+   * - P10
+     - Release 1.3's goal of no cell resized would fail if the frozen check counted the 60 swaps as
+       resized cells.
+     - minor
+     - Sign-off's frozen check counts a swap as a base-layer change under ``except``, not as a resized
+       cell. The configuration names each of the 60 bond pads there, so that its ``listed`` item fails
+       unless every pad changed, and keeps the goals of no cell added, removed, moved or resized.
+     - Sign-off's ``frozen`` (``except`` allows 120 changes, 60 pads each removed and added) and
+       ``goals`` on release 1.4
