@@ -61,3 +61,14 @@ pad-trial-selftest: $(PAD_DIR)/seal.gds
 .PHONY: pad-capacitance
 pad-capacitance: $(PAD_VIEWS)
 	python3 pad/capacitance.py --pad $(PAD_DIR)
+
+# CLOSE-UP
+# A signal pad (adc_q[0]) and a core supply pad (VDD) on the south side with their pad cells.
+PAD_CLOSEUP_GDS ?= $(REVISION_FILLED_GDS)
+PAD_CLOSEUP_PNG ?= doc/images/bondpad_closeup.png
+
+.PHONY: pad-closeup
+pad-closeup:
+	@test -f $(PAD_CLOSEUP_GDS) || { echo "pad-closeup: no stream $(PAD_CLOSEUP_GDS)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen python3 pad/closeup.py --gds $(PAD_CLOSEUP_GDS) --box 725 60 915 330 \
+	    --output $(PAD_CLOSEUP_PNG) --width 560
