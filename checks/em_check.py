@@ -592,15 +592,23 @@ def report_neck(args, masters, rails, totals, layers, say):
     try:
         if not args.pad_gds:
             raise CheckError(f"the layout uses {args.pad_master}, and no stream of it was given")
-        for net, pads in rails.items():
+        # The analysis may feed a rail partly beside its pads, so that the currents through the pads'
+        # outlines need not add up to the rail. Each neck is therefore judged at the whole rail's current,
+        # which bounds its share however the rail is split among its pads.
+        whole = {}
+        for net, pads in judged.items():
             total = totals[net]
             if not isinstance(total, float):
                 raise total
-            if abs(sum(pads.values()) - total) > RAIL_TOLERANCE * total:
-                raise CheckError(f"the bond pads of {net} carry {sum(pads.values()):.3f} mA of the rail's "
-                                 f"{total:.3f} mA, so the analysis feeds the rail elsewhere")
+            if not pads:
+                continue
+            outlines = scale * sum(rails[net].values())
+            if abs(sum(rails[net].values()) - total) > RAIL_TOLERANCE * total:
+                say(f"  {net}: the pads' outlines pass {outlines:.3f} mA of the rail's {scale * total:.3f} mA; "
+                    f"the analysis feeds the rest beside them")
+            whole[net] = {f"whole rail, {plural(len(pads), 'pad')}": scale * total}
         neck = measure_neck(args.pad_gds, args.pad_master, args.layer_properties)
-        verdicts = judge_neck(neck, layers, {net: pads for net, pads in judged.items() if pads}, args.share)
+        verdicts = judge_neck(neck, layers, whole, args.share)
     except CheckError as error:
         say(f"Bond pad neck: FAIL, not measured: {error}")
         return f"the bond pad neck was not measured ({error})", None
@@ -609,9 +617,9 @@ def report_neck(args, masters, rails, totals, layers, say):
                                                    for pad in pads) else ""
     say(f"Bond pad neck of {args.pad_master} from {args.pad_gds}{forced}: TopMetal2 {neck['width']:.3f} um across "
         f"at its narrowest between y = {neck['bottom']:.3f} and {neck['top']:.3f} um, "
-        f"{plural(len(neck['cuts']), 'TopVia2 cut')} there. All of the worst pad's current goes through the "
-        f"TopMetal2, and again through the cuts, against {100 * args.share:.0f}% of the limit:")
-    say(f"  {'rail':<5} {'worst pad':<24} {'current':>10}  {'TopMetal2 limit':>18}  {'TopVia2 limit':>18}  verdict")
+        f"{plural(len(neck['cuts']), 'TopVia2 cut')} there. The whole rail's current goes through one pad's "
+        f"TopMetal2, and again through its cuts, against {100 * args.share:.0f}% of the limit:")
+    say(f"  {'rail':<5} {'current of':<24} {'current':>10}  {'TopMetal2 limit':>18}  {'TopVia2 limit':>18}  verdict")
     for verdict in verdicts:
         metal, cuts = (f"{100 * value:6.1f}%" if math.isfinite(value) else " absent" for value in verdict["shares"])
         say(f"  {verdict['net']:<5} {verdict['pad']:<24} {verdict['current']:7.3f} mA  "

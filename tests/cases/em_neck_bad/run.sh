@@ -55,12 +55,16 @@ expect pass "Bond pad neck: not applicable, since the layout's supply bond pads 
 expect fail "EM FAIL: the bond pad neck has no TopVia2" platform_forced \
     --def "$out/platform.def" --pad-gds "$out/narrow/pager_bondpad.gds" --pad-force "${pads[@]}"
 
+# FED BESIDE THE PADS
+# The neck is judged at the whole rail's current, so an analysis that feeds the rail at the pad cells
+# still gets a verdict, with a note of what the pads' outlines carry.
+expect pass "the analysis feeds the rest beside them" fed_at_cells \
+    --def "$out/pager.def" --pad-gds "$out/drawn/pager_bondpad.gds" \
+    "$out/at_cells/VDD.current.csv" "$out/at_cells/VSS.current.csv"
+
 # NOT MEASURABLE
 expect fail "no stream of pager_bondpad at $out/missing.gds" missing_stream \
     --def "$out/pager.def" --pad-gds "$out/missing.gds" "${pads[@]}"
-expect fail "the bond pads of VDD carry 0.000 mA of the rail's 11.000 mA, so the analysis feeds the rail elsewhere" \
-    fed_at_cells --def "$out/pager.def" --pad-gds "$out/drawn/pager_bondpad.gds" \
-    "$out/at_cells/VDD.current.csv" "$out/at_cells/VSS.current.csv"
 expect fail "not measured: cannot read the rail's total power in $out/unlogged/VDD.log" unlogged \
     --def "$out/pager.def" --pad-gds "$out/drawn/pager_bondpad.gds" "$out/unlogged/VDD.current.csv"
 expect fail "cannot read the layout" missing_layout \
