@@ -753,6 +753,15 @@ openings) hold as before. Its inner edge lies 2.135 um inside ``dfpad``, as the 
 do, which is 15.135 um from the Activ that every pad-row cell has 6.0 um inside the row's outer edge
 (``Pad.d1R``, 11.2 um). Its sides lie between ``Pad.aR``'s 30 um and ``Pad.a1``'s 150 um.
 
+The picture shows the bond pads of ``adc_q[0]`` (left, under its ``sg13g2_IOPadIn``) and of a VDD pad
+(right, under its ``sg13g2_IOPadVdd``) on the south side, drawn by ``make pad-closeup`` from the filled
+stream of run ``release-1.4-2``. It shows Activ, Metal2, Metal5, TopMetal1 with its fill, TopVia2,
+TopMetal2, ``dfpad`` (blue outline) and the opening. The TopVia2 rows lie in the neck between ``dfpad``
+and the pad cell.
+
+.. image:: images/bondpad_closeup.png
+   :width: 60%
+
 The pin holds the TopMetal2 plate and the frame and neck on Metal2 to TopMetal1, and the abstract
 obstructs Metal1 over the box. Release 1.0's Metal5 joint wires end about 0.8 um inside the pad's inner
 edge near its corner, on the Metal5 neck, where the cuts tie them up to TopMetal2. No Metal5 obstruction
@@ -865,7 +874,7 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
-The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.3``, with the
+The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.4-2``, with the
 standard cells coloured by unit and the spare cell groups in black. The ADC pins arrive on the west and
 south-west, the input stage lies along the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit
 on the south edge, the correlator bank fills the centre and the east above them, and the host interface
