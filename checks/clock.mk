@@ -1,3 +1,5 @@
+include pad/bondpad_views.mk
+
 # LAYOUT UNDER CHECK
 LAYOUT_RESULTS ?= build/flow/results/ihp-sg13g2/pager_chip/base
 CLOCK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
@@ -81,7 +83,8 @@ UTILIZATION_DIR ?= build/utilization
 
 utilization:
 	python3 checks/utilization.py --placed $(UTILIZATION_PLACED_DEF) --final $(UTILIZATION_FINAL_DEF) \
-	    --report $(UTILIZATION_DIR)/report.txt
+	    --lef $(BOND_PAD_LEF) --report $(UTILIZATION_DIR)/report.txt
 
 utilization-selftest:
-	tests/cases/utilization_bad/run.sh $(UTILIZATION_PLACED_DEF) $(UTILIZATION_FINAL_DEF) $(UTILIZATION_DIR)/selftest
+	tests/cases/utilization_bad/run.sh $(UTILIZATION_PLACED_DEF) $(UTILIZATION_FINAL_DEF) $(UTILIZATION_DIR)/selftest \
+	    $(BOND_PAD_LEF)

@@ -1,3 +1,5 @@
+include pad/bondpad_views.mk
+
 # The cell and memory models come from the scan simulation.
 ifeq ($(filter checks/scan.mk,$(MAKEFILE_LIST)),)
 include checks/scan.mk

@@ -1,3 +1,5 @@
+include pad/bondpad_views.mk
+
 # LAYOUT UNDER CHECK
 POWER_RESULTS ?= build/flow/results/ihp-sg13g2/pager_chip/base
 POWER_DEF ?= $(POWER_RESULTS)/6_final.def

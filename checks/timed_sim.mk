@@ -1,3 +1,5 @@
+include pad/bondpad_views.mk
+
 # TIMED NETLIST SIMULATIONS
 # TAP and MBIST on the routed netlist with the delays and check limits of the sign-off
 # extraction, in four states: late delays at the slow corner (setup), early delays at the

@@ -38,7 +38,7 @@ def judge(args):
         if not pathlib.Path(path).is_file():
             print(f"UTILIZATION FAIL: {path} is missing")
             return 1
-    masters = floorplan_check.read_lef(floorplan_check.kit_lefs())
+    masters = floorplan_check.read_lef(floorplan_check.kit_lefs() + args.lef)
     failures = floorplan_check.Failures()
 
     # PLACEMENT
@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--placed", required=True, help="the legalized placement")
     parser.add_argument("--final", required=True, help="the routed layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs of cells beside the kit's, such as a bond pad")
     args = parser.parse_args()
 
     # The floorplan check's steps print, so the report is what they printed.

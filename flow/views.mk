@@ -8,23 +8,8 @@ VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift mbist
 
-# BOND PAD
-# Releases up to 1.3 carry the platform's bond pad, and release 1.4 the project's own,
-# written by pad/bondpad.py into $(BUILD)/pad: make own-checks BOND_PAD=pager_bondpad ...
-# The views, the pinout and their checks take the master's LEF, Liberty view and stream.
-BOND_PAD ?= bondpad_70x70
+include pad/bondpad_views.mk
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-ifeq ($(BOND_PAD),bondpad_70x70)
-BOND_PAD_LEF ?= $(PLATFORM_LEF)/bondpad_70x70.lef
-BOND_PAD_LIB ?= $(CURDIR)/views/bondpad_70x70.lib
-BOND_PAD_GDS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
-BOND_PAD_MODEL ?= tb/bondpad_70x70_model.sv
-else
-BOND_PAD_LEF ?= $(abspath $(BUILD)/pad/$(BOND_PAD).lef)
-BOND_PAD_LIB ?= $(abspath $(BUILD)/pad/$(BOND_PAD).lib)
-BOND_PAD_GDS ?= $(abspath $(BUILD)/pad/$(BOND_PAD).gds)
-BOND_PAD_MODEL ?= $(BUILD)/pad/$(BOND_PAD)_model.sv
-endif
 
 # LIBRARIES
 # Cell, pad, SRAM and bond pad views of each sign-off corner. The SRAM views name their

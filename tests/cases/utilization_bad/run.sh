@@ -1,6 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 placed=$1 final=$2 work=$3
+lefs=("${@:4}")
 here=$(dirname "$0")
 root=$here/../../..
 
@@ -9,7 +10,7 @@ python3 "$here/make_cases.py" "$placed" "$final" "$work" || exit 1
 failed=0
 
 # The good layouts must not show any of the faults that the bad copies carry.
-python3 "$root/checks/utilization.py" --placed "$placed" --final "$final" --report "$work/good.txt" \
+python3 "$root/checks/utilization.py" --placed "$placed" --final "$final" --lef "${lefs[@]}" --report "$work/good.txt" \
     > "$work/good.log" 2>&1
 if ! grep -q '^UTILIZATION ' "$work/good.log"; then
     echo "utilization_bad: the good layouts were not read"; tail -5 "$work/good.log"; failed=1
@@ -24,10 +25,10 @@ done < "$work/expect.txt"
 pids=""
 while IFS=$'\t' read -r name layout message; do
     if [ "$layout" = placed ]; then
-        python3 "$root/checks/utilization.py" --placed "$work/$name.def" --final "$final" \
+        python3 "$root/checks/utilization.py" --placed "$work/$name.def" --final "$final" --lef "${lefs[@]}" \
             --report "$work/$name.txt" > "$work/$name.log" 2>&1 &
     else
-        python3 "$root/checks/utilization.py" --placed "$placed" --final "$work/$name.def" \
+        python3 "$root/checks/utilization.py" --placed "$placed" --final "$work/$name.def" --lef "${lefs[@]}" \
             --report "$work/$name.txt" > "$work/$name.log" 2>&1 &
     fi
     pids="$pids $!"
