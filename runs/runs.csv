@@ -30,3 +30,5 @@ release-1.3,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.
 release-1.3-2,make signoff with the ECO from a clean clone,0.782,0.000,0.062,,0,0.808,"from 05dc11f; both configurations SIGNOFF OPEN on the mutant bar alone with record 20 of 20; routed DEFs equal to release-1.3; ECO start, frozen and base-layer XOR pass; every own check passes on both layouts, the power report on the ECO's included; 197 minutes with the extra DRC rules beside it"
 mutants-p3,sign-off mutants check alone at patience 3,,,,,,,"both configurations: 25 of 30 and 19 of 20, survivors 9 25 26 27 29 and 92; proofs stop at 20 s and 19 s CPU; 490 s and 511 s side by side"
 mutants-p10,sign-off mutants check alone at patience 10,,,,,,,"both configurations: 25 of 30 and 19 of 20, the same survivors; the proofs keep their 20 s and 19 s CPU limits and reach the same frames as at 3; 463 s and 484 s side by side"
+release-1.4,make signoff with the bond pad revision from a clean clone,0.782,0.000,0.062,,0,0.808,"from c0c6c61; pager_chip_bondpad SIGNOFF OPEN on the mutant bar alone; releases 1.2 and 1.3 rebuilt to their records; frozen 7 of 7, goals 7 of 7; stream comparison passes; extra DRC rules 0 markers in 6690 s; the EM check's neck line stopped on its own consistency guard (pads' outlines 24.2 of 38.1 mA), fixed in a02ff60; own checks stopped there; 120 minutes"
+release-1.4-2,make signoff with the bond pad revision from a clean clone,0.782,0.000,0.062,,0,0.808,"from a02ff60; pager_chip_bondpad SIGNOFF OPEN on the mutant bar alone; releases 1.2 and 1.3 rebuilt to their records and the same three routed DEFs as release-1.4; frozen 7 of 7, goals 7 of 7; stream comparison passes; extra DRC rules 0 markers in 6239 s; EM neck 4.5% of the limit; every own check passes but the clock report self-test and the utilization check, which could not read the new pad LEF, fixed in ef22779 and passed on the run files; 112 minutes"
