@@ -489,8 +489,9 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - The digest keeps its definition. The comparison with release 1.3's stream allows metal, via,
        passivation and ``dfpad`` to change inside the 60 pad boxes only and holds every other layer equal.
        The pad draws nothing on a device layer.
-     - ``make stream-compare`` on release 1.4's stream; ``make stream-compare-selftest`` (an Activ box
-       and a passivation shape outside the pads, and a moved pad, fail)
+     - ``make stream-compare`` in run ``release-1.4-2`` (18 of 58 layers changed, all inside the pads);
+       ``make stream-compare-selftest`` (an Activ box and a passivation shape outside the pads, and a moved
+       pad, fail)
    * - P2
      - A pad drawn short of its 70 um box lets the device fill, which keeps 1.1 um off each instance's
        box, move in under its rim and change the base layers.
@@ -506,7 +507,8 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - serious
      - The pin keeps a full-width Metal5 neck at the inner edge, tied up to TopMetal2 by via stacks in the
        neck and clear of ``dfpad``, with no Metal5 obstruction.
-     - Sign-off's ``routing`` (opens and shorts) and ``lvs`` on release 1.4
+     - Sign-off's ``routing`` (6 of 6, opens and shorts) and ``lvs`` (29 of 29) in runs ``release-1.4``
+       and ``release-1.4-2``
    * - P4
      - Sign-off's extraction leaves the bond pads out and the common constraints add 0.16 pF at every
        port, so a new pad changes no sign-off timing, and editing the shared constraints would change
@@ -515,22 +517,23 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - The specification bounds the new pad's capacitance with full floating sheets in place of any fill
        under it: 132 fF at the kit's nominal figures and 143 fF at its maximum ones, within 0.16 pF, so
        the constraints stay as they are.
-     - ``make pad-capacitance``; release 1.4's sign-off timing
+     - ``make pad-capacitance``; run ``release-1.4-2``'s sign-off timing, equal to release 1.3's
    * - P5
      - The grid analysis feeds each rail at the I/O cell's pin and leaves the inside of pads out, so the
        neck and its cuts were never judged against the EM limit.
      - moderate
      - The EM report judges the neck's TopMetal2 and TopVia2 at the worst supply pad's current from the
        IR run, times 1.25, against 70% of the limits, measured from the pad's stream.
-     - ``make em-check`` on release 1.4; ``make em-neck-selftest`` (a neck drawn too narrow and one
-       pinched fail)
+     - ``make em-check`` in run ``release-1.4-2`` (4.5% of the TopVia2 limit with a whole rail's current
+       through one pad); ``make em-neck-selftest`` (a neck drawn too narrow and one pinched fail)
    * - P6
      - Sign-off leaves the kit's extra rules out on a design of this size, and release 1.3 ran them by
        hand.
      - minor
      - ``make signoff`` runs them on release 1.4's stream beside the sign-off run and fails on any
        marker.
-     - ``make drc-extra`` on release 1.4's stream, inside ``make signoff``
+     - ``make drc-extra`` on release 1.4's stream, inside ``make signoff``: 272 rules, 0 markers in runs
+       ``release-1.4`` and ``release-1.4-2``
    * - P7
      - A macro of the project's own needs a stream and a SPICE netlist in its sign-off entry.
      - minor
@@ -557,5 +560,5 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - Sign-off's frozen check counts a swap as a base-layer change under ``except``, not as a resized
        cell. The configuration names each of the 60 bond pads there, so that its ``listed`` item fails
        unless every pad changed, and keeps the goals of no cell added, removed, moved or resized.
-     - Sign-off's ``frozen`` (``except`` allows 120 changes, 60 pads each removed and added) and
-       ``goals`` on release 1.4
+     - Sign-off's ``frozen`` (7 of 7, ``except`` allows 120 changes, 60 pads each removed and added) and
+       ``goals`` (7 of 7) in run ``release-1.4-2``

@@ -54,7 +54,7 @@ the routed DEF and the digest of the stream's base layers, from which every late
 banks that hold through a slot, which took peak power from 62.96 mW to 35.58 mW (run `release-1.1-2`,
 *Release 1.1: sign-off runs and record*, RTL freeze `a7a6a03`).
 
-In releases 1.1 to 1.3 the mutant bar stays open as a limit of the tool. The bench catches 25 of the 30
+In releases 1.1 to 1.4 the mutant bar stays open as a limit of the tool. The bench catches 25 of the 30
 mutants drawn over the gated RTL, against 26. Each of the five survivors changes no pin under any stimulus
 that the specification allows, and sign-off's proof does not settle them, so `signoff/pending` lists the
 bar for each configuration, with `make mutant-proofs` (on the RTL of each release) and `make gate-check`
