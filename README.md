@@ -180,8 +180,8 @@ It runs the unit tests, the sign-off bench with coverage and mutants, the proofs
 mutants, the cell count, the flow through global placement with its floorplan check, the equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout, release 1.3's patched bench
 with its self-test, and the bond pad's trial stream through both of the kit's DRC decks with its
-self-test. From a clean clone of `c0c6c61`, with an empty HOME, it took 22.9 minutes on 15 cores
-that release 1.4's run shared, with its mutants check at `patience` 3.
+self-test. From a clean clone of `2a07499`, with an empty HOME, it took 21.7 minutes on 15 cores,
+with its mutants check at `patience` 3.
 
 Other targets:
 
