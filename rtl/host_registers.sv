@@ -98,6 +98,7 @@ module host_registers (
     // REGISTERS
     logic [5:0]  irq_status;
     logic [5:0]  irq_mask;
+    logic        irq_active_low;
     logic [15:0] pattern_error_slot;
     logic [15:0] state_error_slot;
     logic [15:0] slip_count;
@@ -151,7 +152,7 @@ module host_registers (
             REG_DETECT_THRESHOLD: register_value = detect_threshold;
             REG_LOOP_GAIN: register_value = {4'd0, soft_shift, ki_shift, kp_shift};
             REG_IRQ_STATUS: register_value = {10'd0, irq_status};
-            REG_IRQ_MASK: register_value = {10'd0, irq_mask};
+            REG_IRQ_MASK: register_value = {irq_active_low, 9'd0, irq_mask};
             REG_PATTERN_ERR_SLOT: register_value = pattern_error_slot;
             REG_STATE_ERR_SLOT: register_value = state_error_slot;
             REG_CHECKER: register_value = {4'd0, checker_status};
@@ -461,12 +462,22 @@ module host_registers (
         end
     end
 
+    // INTERRUPT POLARITY
+    // The bit is clocked by the free-running clk with its own load enable, not by the
+    // configuration gate, because the spare flip-flop that carries it in the layout is.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            irq_active_low <= 1'b0;
+        else if (register_write && register_index == REG_IRQ_MASK)
+            irq_active_low <= access_wdata[15];
+    end
+
     // INTERRUPT PAD REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             irq <= 1'b0;
         else if (strobe8)
-            irq <= irq_pending;
+            irq <= irq_pending ^ irq_active_low;
     end
 
 endmodule

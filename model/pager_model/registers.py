@@ -40,6 +40,17 @@ RESET_VALUES = {
 }
 
 
+# IRQ_MASK bits 5:0 mask IRQ_STATUS, and bit 15 (active_low) inverts the irq pin.
+IRQ_MASK_BITS = 0x803F
+IRQ_ACTIVE_LOW = 0x8000
+
+
+def irq_level(irq_status, irq_mask):
+    """Level that the irq pin takes at the next strobe."""
+    pending = (irq_status & irq_mask & 0x3F) != 0
+    return int(pending != bool(irq_mask & IRQ_ACTIVE_LOW))
+
+
 def loop_gain_fields(value):
     """KP_SHIFT, KI_SHIFT and SOFT_SHIFT from LOOP_GAIN."""
     return value & 0xF, (value >> 4) & 0xF, (value >> 8) & 0xF

@@ -129,6 +129,7 @@ module host_registers_miter #(
                       && original.symbol_half == mutant.symbol_half
                       && original.irq_status == mutant.irq_status
                       && original.irq_mask == mutant.irq_mask
+                      && original.irq_active_low == mutant.irq_active_low
                       && original.pattern_error_slot == mutant.pattern_error_slot
                       && original.state_error_slot == mutant.state_error_slot
                       && original.slip_count == mutant.slip_count
