@@ -3,7 +3,10 @@ module reset_sync (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
-    output logic rst_n_out
+    input  logic scan_enable,
+    input  logic scan_in,
+    output logic rst_n_out,
+    output logic scan_out
 );
 
     logic meta;    // first stage, may go metastable
@@ -13,11 +16,15 @@ module reset_sync (
         if (!rst_n_in) begin
             meta <= 1'b0;
             stable <= 1'b0;
+        end else if (scan_enable) begin
+            {stable, meta} <= {meta, scan_in};
         end else begin
             meta <= 1'b1;
             stable <= meta;
         end
     end
+
+    assign scan_out = stable;
 
     // Scan needs the pin reset directly, so test_mode bypasses both stages. The
     // bypass is a library multiplexer kept as drawn: with test_mode held low, the pin

@@ -3,6 +3,8 @@ module sram_1p_256x64 (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
 
     // FUNCTIONAL PORT
     input  logic        men,
@@ -26,6 +28,8 @@ module sram_1p_256x64 (
     logic [63:0] macro_dout;
     logic        dout_enable;    // macro read at the last edge
     logic        dout_clk;
+
+    assign scan_out = dout[63];
 
     // MACRO
     // Both clock pins share clk because the macro's read timing is characterized from the functional clock only.
@@ -55,6 +59,8 @@ module sram_1p_256x64 (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dout_enable <= 1'b0;
+        end else if (scan_enable) begin
+            dout_enable <= scan_in;
         end else begin
             dout_enable <= bist_en ? (bist_men & bist_ren) : (men & ren);
         end
@@ -71,6 +77,8 @@ module sram_1p_256x64 (
     always_ff @(posedge dout_clk or negedge rst_n) begin
         if (!rst_n) begin
             dout <= '0;
+        end else if (scan_enable) begin
+            dout <= {dout[62:0], dout_enable};
         end else begin
             dout <= macro_dout;
         end

@@ -3,6 +3,8 @@ module sram_2p_512x32 (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
 
     // PORT A
     input  logic        a_men,
@@ -83,6 +85,8 @@ module sram_2p_512x32 (
         .B_BIST_BM  ({32{1'b1}})
     );
 
+    assign scan_out = b_dout[31];
+
     // READ REGISTERS
     // Each macro output changes only at a read of its port and holds until the next, so
     // each register is clocked only in the cycle after a functional or BIST read.
@@ -90,6 +94,8 @@ module sram_2p_512x32 (
         if (!rst_n) begin
             a_dout_enable <= 1'b0;
             b_dout_enable <= 1'b0;
+        end else if (scan_enable) begin
+            {b_dout_enable, a_dout_enable} <= {a_dout_enable, scan_in};
         end else begin
             a_dout_enable <= a_bist_en ? (a_bist_men & a_bist_ren) : (a_men & a_ren);
             b_dout_enable <= b_bist_en ? (b_bist_men & b_bist_ren) : (b_men & b_ren);
@@ -115,6 +121,8 @@ module sram_2p_512x32 (
     always_ff @(posedge a_dout_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_dout <= '0;
+        end else if (scan_enable) begin
+            a_dout <= {a_dout[30:0], b_dout_enable};
         end else begin
             a_dout <= a_macro_dout;
         end
@@ -123,6 +131,8 @@ module sram_2p_512x32 (
     always_ff @(posedge b_dout_clk or negedge rst_n) begin
         if (!rst_n) begin
             b_dout <= '0;
+        end else if (scan_enable) begin
+            b_dout <= {b_dout[30:0], a_dout[31]};
         end else begin
             b_dout <= b_macro_dout;
         end
