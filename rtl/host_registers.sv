@@ -283,7 +283,7 @@ module host_registers (
                         enable <= access_wdata[0];
                         parity_invert <= access_wdata[1];
                     end
-                    REG_PATTERN_LEN: pattern_valid <= access_wdata != 16'd0 && access_wdata <= 16'd512;
+                    REG_PATTERN_LEN: pattern_valid <= access_wdata[9:0] != 10'd0 && access_wdata[9:0] <= 10'd512;
                     REG_SYMBOL_ACK: bank_release <= access_wdata[0] ? 2'b10 : 2'b01;
                     REG_CHECKER: checker_clear <= access_wdata[11:6];
                     default: begin
