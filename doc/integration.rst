@@ -56,10 +56,13 @@ timed into 10.16 pF and every input's driver, taken as a ``sg13g2_buf_4``, into 
 - ``syn_*``, ``fe_*`` and ``irq`` change at most once in 68 ns (8 ``clk`` cycles), so the synthesizer and
   the front end can sample them on their own clocks.
 - ``spi_miso`` is valid under 40 ns after SCK falls.
-- ``tms`` and ``tdi`` must be valid 40 ns before the rising TCK. ``tdo`` is driven by a 30 mA pad, changes
-  on the falling TCK and is valid within 40 ns of it, with 0.76 ns to spare at the slow corner.
-- In shift mode ``scan_in[2:0]`` are sampled and ``scan_out[2:0]`` change within 22.5 ns of the rising
-  ``clk`` at the pins.
+- ``tms`` and ``tdi`` may change until 40 ns after the rising TCK, so they are valid 60 ns before the
+  next rising edge, which samples them. ``tdo`` is driven by a 30 mA pad and changes on the falling TCK.
+  It is timed against an output delay of 40 ns before the rising TCK, so it must be valid within 10 ns of
+  the falling edge, with 0.78 ns to spare at the slow corner.
+- In shift mode ``scan_in[0]`` is sampled and ``scan_out[0]`` changes within 22.5 ns of the rising
+  ``adc_clk``, which clocks chain 0, and ``scan_in[2:1]`` and ``scan_out[2:1]`` within 22.5 ns of the
+  rising ``clk``, at the pins.
 
 Pinout
 ======
@@ -93,6 +96,8 @@ SPI host
 The host must:
 
 - use SPI mode 0 with SCK at most 10 MHz, and sample MISO on the rising SCK edge,
+- let ``spi_cs_n`` fall at least 50 ns before the first rising SCK, rise at least 50 ns after the last
+  falling SCK and stay high at least 50 ns between frames,
 - raise ``spi_cs_n`` between frames, and after a chip reset raise it before the first frame, because a
   frame that is already running when the reset ends is ignored,
 - read the status byte in each frame and repeat the frame while the busy bit is set,
@@ -167,7 +172,7 @@ MBIST
       again on every poll, since the value shifted in is taken at Update-DR and a 0 aborts the run, as does
       any other instruction or ``trst_n``.
    4. When done is set, fail set means that at least one of the seven SRAMs failed March C-. A full run
-      took 357.1 us at the 8.5106 ns clock in the timed netlist simulation.
+      takes about 41,100 ``clk`` cycles from Update-DR to ``IRQ_STATUS.mbist_done`` (349.8 us at 8.5106 ns).
    5. Load another instruction to end. The SPI status shows ``mbist_active`` and busy during the run, and
       ``IRQ_STATUS.mbist_done`` is set when it ends. Then follow *After MBIST* above.
 

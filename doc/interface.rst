@@ -24,11 +24,12 @@ Port               Dir    Side    Pad cell             Timing
 ``clk``            in     south   IOPadIn              clock, 117.5 MHz (8.5106 ns)
 ``rst_n``          in     south   IOPadIn              asynchronous, low for at least 200 ns
 ``tck``            in     south   IOPadIn              clock, at most 10 MHz
-``tms``, ``tdi``   in     south   IOPadIn              input delay 40 ns against ``tck``, sampled on the rising edge
+``tms``, ``tdi``   in     south   IOPadIn              may change until 40 ns after the rising ``tck``, sampled at
+                                                       the next rising edge
 ``trst_n``         in     south   IOPadIn              asynchronous, low for at least 100 ns
-``tdo``            out    south   IOPadOut30mA         changes on the falling ``tck``, output delay 40 ns
+``tdo``            out    south   IOPadOut30mA         changes on the falling ``tck``, valid within 10 ns of it
 ``spi_sck``        in     north   IOPadIn              asynchronous, at most 10 MHz, high and low at least 50 ns
-``spi_cs_n``       in     north   IOPadIn              asynchronous
+``spi_cs_n``       in     north   IOPadIn              asynchronous, with the frame timing of the SPI protocol
 ``spi_mosi``       in     north   IOPadIn              asynchronous, changes only after SCK falls
 ``spi_miso``       out    north   IOPadOut16mA         valid under 40 ns after SCK falls
 ``irq``            out    north   IOPadOut16mA         pad register, changes at most once in 8 ``clk`` cycles
@@ -40,8 +41,10 @@ Port               Dir    Side    Pad cell             Timing
 ``fe_gain[1:0]``   out    east    IOPadOut16mA         as ``syn_clk``
 ``test_mode``      in     north   IOPadIn              static, low in functional use
 ``scan_en``        in     north   IOPadIn              static in a mode, no effect while ``test_mode`` is low
-``scan_in[2:0]``   in     north   IOPadIn              valid 22.5 ns after the rising ``clk`` in scan shift
-``scan_out[2:0]``  out    east    IOPadOut16mA         valid within 22.5 ns of the 50 ns shift period, low outside test mode
+``scan_in[2:0]``   in     north   IOPadIn              valid 22.5 ns after the rising edge in scan shift, of ``adc_clk``
+                                                       for ``scan_in[0]`` and of ``clk`` for ``scan_in[2:1]``
+``scan_out[2:0]``  out    east    IOPadOut16mA         valid within 22.5 ns of the same edge as ``scan_in``, low outside
+                                                       test mode
 ================== ====== ======= ==================== ==========================================================
 
 The outputs clocked by ``clk`` come from pad registers, and the external parts sample them at a far lower
@@ -54,7 +57,8 @@ The host interface is an SPI slave in mode 0 (clock idle low, data sampled on th
 changed on the falling edge), with SCK at most 10 MHz. The slave oversamples SCK, ``spi_cs_n`` and MOSI
 with ``clk``. ``spi_miso`` changes in the cycle after the synchronized falling SCK edge and is valid under
 40 ns after SCK falls, so the host samples it on the next rising edge. A frame is the time ``spi_cs_n`` is
-low, and bytes are sent MSB first.
+low, and bytes are sent MSB first. ``spi_cs_n`` falls at least 50 ns before the first rising SCK, rises at
+least 50 ns after the last falling SCK and stays high at least 50 ns between frames.
 
 Write frame
    - Byte 0, the command: 0x00.
@@ -85,10 +89,11 @@ Status byte
    ===== ==================================================================
 
 Busy refusal
-   The busy bit is sampled at the end of byte 0 and holds for the frame. In a busy frame every register
-   and RAM access is refused: reads return 0 and writes are ignored. An access that is made while the init
-   sweep or MBIST is running is refused in the same way, even in a frame that started before. The host
-   tries again with a new frame.
+   The status byte, busy bit included, is taken when the slave sees ``spi_cs_n`` fall, about three ``clk``
+   cycles after the pin, and the frame's refusal is decided then. A frame whose status byte shows busy, or
+   in which busy rises, is refused: reads return 0 and writes are ignored. An access that is made while the
+   init sweep or MBIST is running is refused in the same way, even in a frame that started before. The
+   host tries again with a new frame.
 
 Register map
 ============
@@ -122,9 +127,11 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    ======= ============== ======== ======= ==========================================================
    0       init_busy      R        1       the init sweep is running (it starts at the reset)
    1       mbist_active   R        0       an MBIST run is in progress
-   2       pattern_valid  R        0       set by a non-zero write to ``PATTERN_LEN``
+   2       pattern_valid  R        0       set by a write of 1 to 512 to ``PATTERN_LEN``
    3       hopping        R        0       enable, pattern valid and init done
-   4       filling_bank   R        0       symbol bank that the demodulator fills
+   4       filling_bank   R        0       symbol bank that the demodulator fills; changes when the
+                                           demodulator writes the first slot into the other bank, so
+                                           it shows the bank last filled while slots are dropped
    5       overflow       R        0       set when a slot is dropped because neither symbol bank is
                                            free, cleared by a write to ``SYMBOL_ACK``
    15:6    reserved       R        0
@@ -135,7 +142,8 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    Bits    Name           Access   Reset   Description
    ======= ============== ======== ======= ==========================================================
    9:0     length         RW       0       pattern length, 1 to 512. A write of 1 to 512 sets
-                                           ``pattern_valid``, a write of 0 clears it.
+                                           ``pattern_valid``, a write of 0 clears it, and a write of
+                                           513 to 1023 keeps the length and clears it.
    15:10   reserved       R        0
    ======= ============== ======== ======= ==========================================================
 
@@ -177,8 +185,10 @@ clear) or SC (self-clearing). Reset values hold after ``rst_n``.
    0       bank0_ready    W1C      0       symbol bank 0 is full
    1       bank1_ready    W1C      0       symbol bank 1 is full
    2       overflow       W1C      0       a slot was dropped
-   3       pattern_error  W1C      0       a pattern word had bad parity
-   4       state_error    W1C      0       a state word had bad parity
+   3       pattern_error  W1C      0       a pattern word had bad parity; set with ``PATTERN_ERR_SLOT``
+                                           at the start of the slot
+   4       state_error    W1C      0       a state word had bad parity; set with ``STATE_ERR_SLOT`` at
+                                           the start of the slot
    5       mbist_done     W1C      0       an MBIST run ended, completed or aborted
    15:6    reserved       R        0
    ======= ============== ======== ======= ==========================================================
@@ -354,7 +364,9 @@ other bank if the host has released it with ``SYMBOL_ACK`` or it has not been fi
 Otherwise it drops slots until a bank is released. Each dropped slot sets ``IRQ_STATUS.overflow`` and
 ``STATUS.overflow``, and the second stays set until the host writes ``SYMBOL_ACK``. A ``SYMBOL_ACK`` write
 releases only the bank that it names: a filled bank that the host has not released stays held, however
-often the other bank is released, and when the demodulator next needs it, it drops slots.
+often the other bank is released, and when the demodulator next needs it, it drops slots. A
+``SYMBOL_ACK`` of the bank being filled is ignored. The demodulator decides at the start of a slot's
+replay whether it has a bank, and a release during that replay serves the next slot.
 
 Synthesizer port
 ================
@@ -367,6 +379,8 @@ periods of 8 ``clk`` cycles (68.1 ns).
 - For each bit, ``syn_clk`` is high for one period and low for one. ``syn_data`` moves to the next bit as
   ``syn_clk`` falls, so it is stable for a period on each side of the rising edge.
 - After the last bit ``syn_le`` is high for one period.
+
+A frame takes ``SYN_HIGH`` as it is when the frame starts.
 
 The frame takes 50 periods (about 3.4 us). At the slot boundary ``fe_hop`` is high for one period,
 ``fe_gain`` takes the pattern word's gain, and ``fe_rx_en`` is high for the slot. In a void slot there is
@@ -411,11 +425,11 @@ MBIST and functional access
 
 Transfers cut by a reset
    A frame cut by ``rst_n`` is dropped. After the reset the slave takes a frame only once ``spi_cs_n`` has
-   been seen high, so a frame that was already running is ignored to its end. Words completed before the
-   reset may have been written, but the reset clears the registers and the RAM contents are not kept.
+   been seen high, so a frame that was already running is ignored to its end. A frame is taken only if
+   ``spi_cs_n`` is high at a rising ``clk`` edge from the third after ``rst_n`` rises. Words completed
+   before the reset may have been written, but the reset clears the registers and the RAM contents are not kept.
    ``trst_n`` alone cuts no SPI frame.
 
 FIFO across ``rst_n``
-   Both sides of the FIFO are reset, and the samples in it are lost. The input stage numbers ADC samples
-   from the first one captured after the release of its ``adc_clk`` reset, and the halfband decimators
-   restart with zero history.
+   Both sides of the FIFO are reset, and the samples in it are lost. ADC sample 0 is the data at the third
+   rising ``adc_clk`` edge after ``rst_n`` rises, and the halfband decimators restart with zero history.

@@ -235,8 +235,9 @@ Slip tracking
    The peak search can request one slip per slot, and only for a detected burst: a drop when
    ``t_best > 0`` and a repeat when ``t_best < 0``. The writer applies it at ``j = 8`` of the next slot, in
    the guard. A drop discards the next decimated sample without advancing ``j``. A repeat writes the same
-   sample at ``j`` and ``j + 1``. The header of that slot carries the "slip applied" flag, and
-   ``SLIP_COUNT`` adds one for a drop and subtracts one for a repeat. With one sample a slot, the slot grid
+   sample at ``j`` and ``j + 1``. The header of that slot carries the "slip applied" flag.
+   ``SLIP_COUNT`` adds one for a drop and subtracts one for a repeat when the search requests the slip, at
+   its end. With one sample a slot, the slot grid
    follows the received timing for as long as the link lasts, which covers a ``clk`` or ``adc_clk`` offset
    of up to one sample in 512 (about 2,000 ppm).
 
@@ -259,7 +260,10 @@ taken as the reset state (frequency 0, ``mu`` 0), header flag bit 1 is set, and 
 the slot number.
 
 The slot number (``SLOT_COUNT``) counts slots from the first hop after hopping was enabled, which is slot
-number 0.
+number 0. A slot starts only if hopping is on at its boundary. Otherwise it has no ``fe_hop``,
+``fe_rx_en`` stays low, and it is neither searched nor replayed. ``SLOT_COUNT`` holds while hopping is off.
+The first hop after hopping starts again is slot 0 and reads pattern word 0. A new ``PATTERN_LEN`` takes
+effect after the next pattern read, which uses the index already set.
 
 State and pattern words
    Data bits are packed seven to a byte. Byte ``i`` holds data bits ``[7i+6:7i]`` in its bits ``[6:0]`` and
@@ -489,8 +493,9 @@ write (init sweep, write-back and host writes) as ``bit7 = ~XOR(bits[6:0])``. ``
 inverts the generated parity of host writes to the pattern and state RAMs, which is how the benches make a
 bad word.
 
-Every read of a state or pattern word is checked by a totally self-checking two-rail tree, as in the
-textbook treatment of self-checking checkers:
+Every read of a state or pattern word by the hop controller is checked by a totally self-checking
+two-rail tree, as in the textbook treatment of self-checking checkers. Host reads of the RAMs are not
+checked, and leave ``CHECKER`` and the masks as they are. The tree is built from three modules:
 
 - ``parity_two_rail`` turns a byte into the pair ``(f, g) = (XOR(byte[3:0]), XOR(byte[7:4]))``, which is
   a code word (01 or 10) exactly when the byte has odd parity.
@@ -583,7 +588,11 @@ accesses get the busy status. After every run, completed or aborted:
 - hopping is disabled (``CTRL.enable`` cleared) and ``pattern_valid`` is cleared,
 - the init sweep writes the reset state into both state RAMs again,
 - the host must reload the hop pattern and set the enable, because the run has overwritten the pattern
-  RAM.
+  RAM,
+- the halfband stages restart with zero history and keep their output phase counted from ``rst_n``, the
+  NCO keeps its sample count, and the writer puts the first decimated sample after the run at ``j = 0`` of
+  bank 0,
+- the run level must be seen low before another run starts.
 
 TAP, scan and modes
 ===================
@@ -600,11 +609,12 @@ MBIST         1000      8-bit MBIST register: run, done, fail, running
 BYPASS        1111      bypass, also for every other code
 ============= ========= ==========================================================
 
-``tdo`` changes on the falling edge of TCK. The boundary-scan register covers the functional signal pins of
-``pager_core``. From ``tdi`` it holds observe cells for ``adc_i[7:0]``, ``adc_q[7:0]``, ``rst_n``,
-``spi_sck``, ``spi_cs_n`` and ``spi_mosi``, then control and observe cells for ``spi_miso``, ``irq``,
-``syn_clk``, ``syn_data``, ``syn_le``, ``fe_rx_en``, ``fe_hop`` and ``fe_gain[1:0]``. Clocks, JTAG and test
-pins are not in the chain.
+``tdo`` changes on the falling edge of TCK. The boundary-scan register has 29 cells, one for each
+functional signal pin of ``pager_core``. From ``tdi`` they are ``adc_i[7]`` to ``adc_i[0]``, ``adc_q[7]`` to
+``adc_q[0]``, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, ``syn_clk``,
+``syn_data``, ``syn_le``, ``fe_rx_en``, ``fe_hop``, ``fe_gain[1]`` and ``fe_gain[0]``, next to ``tdo``. An
+output's cell captures the core's value and drives the pin under EXTEST. Clocks, JTAG and test pins are not
+in the register.
 
 The observe cells of the ADC bus read the ADC capture register, not the pins. The pins carry a 22.5 ns
 input delay against ``adc_clk``, which no TCK path could meet inside the 8.5 ns bound on a crossing, while
@@ -634,7 +644,9 @@ Output timing
 Every output driven by ``clk`` (``syn_*``, ``fe_*``, ``spi_miso``, ``irq``) comes from a pad register that
 changes at most once in 8 core cycles. ``syn_*``, ``fe_*`` and ``irq`` update on a strobe every 8 cycles,
 and ``spi_miso`` loads in the cycle after the synchronized SCK fall, which at 10 MHz SCK is at least 11.75
-cycles after the previous load. The strobe counter runs freely from the release of the ``clk`` reset, so
+cycles after the previous load. ``spi_miso`` also loads at the start of a frame, which the chip-select
+times of the interface keep more than 8 cycles from the load before it. The strobe counter runs freely from
+the release of the ``clk`` reset, so
 with ``test_mode`` low the strobed pad registers load only at the rising ``clk`` edges numbered ``11 + 8k``
 after ``rst_n`` rises, counting the first edge after the rise as 1: the release takes two edges, and the
 counter's eighth edge raises the strobe for the ninth. The phase of the strobed outputs at the pins
