@@ -5,6 +5,9 @@ module two_rail_tree #(
     input  logic               clk,
     input  logic               rst_n,
     input  logic               srst,
+    input  logic               scan_enable,
+    input  logic               scan_in,
+    output logic               scan_out,
     input  logic [8*BYTES-1:0] word,
     input  logic               check,      // word is a read to be checked
     output logic               rail0,
@@ -51,6 +54,14 @@ module two_rail_tree #(
         return label;
     endfunction
 
+    localparam logic [9:0] SEQUENCE_START = 10'h146;  // all four mask pairs in the first four checks
+    localparam int BITS_STAGE = 9;     // stage of the sequence that gives invert_bits
+    localparam int RAILS_STAGE = 4;    // stage that gives invert_rails
+
+    logic [9:0]         mask_sequence;
+    logic [9:0]         mask_complement;
+    logic               sequence_feedback;
+    logic               complement_feedback;
     logic               invert_bits;
     logic               invert_bits_check;
     logic               invert_rails;
@@ -58,34 +69,46 @@ module two_rail_tree #(
     logic [8*BYTES-1:0] masked_word;
     logic [NODES-1:0]   node_rail0;
     logic [NODES-1:0]   node_rail1;
+    logic [2:0]         scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[2];
 
     // CHECK MASKS
-    // Successive checks see the word through four parity-keeping masks, so that every
-    // checker line, leaf and cell is exercised even when a byte is constant in normal
-    // reads (the zero fields of the state words). Each leaf's label makes both of its
-    // rails toggle and gives the two inputs of every cell all four code-word pairs.
-    // The leaves (invert_bits, invert_bits_check) and (invert_rails, invert_rails_check)
-    // expose a stuck mask flop, so each pair must stay two registers through synthesis.
+    // Successive checks see the word through parity-keeping masks, so that every checker
+    // line, leaf and cell is exercised even when a byte is constant in normal reads (the
+    // zero fields of the state words). Each leaf's label makes both of its rails toggle
+    // and gives the two inputs of every cell all four code-word pairs.
+    // At the final rails the labels add up to invert_bits alone. The masks follow a
+    // maximal-length sequence of 1023 checks, longer than the longest hop pattern, so that
+    // no repeating pattern of reads can cancel them there.
+    // The complement register runs on its own feedback, so a stuck bit in either register
+    // soon shows as a non-code mask leaf. Synthesis must keep both.
+    assign sequence_feedback = mask_sequence[9] ^ mask_sequence[6];        // x^10 + x^7 + 1
+    assign complement_feedback = mask_complement[9] ~^ mask_complement[6];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            invert_bits <= 1'b0;
-            invert_bits_check <= 1'b1;
-            invert_rails <= 1'b0;
-            invert_rails_check <= 1'b1;
+            mask_sequence <= SEQUENCE_START;
+            mask_complement <= ~SEQUENCE_START;
+        end else if (scan_enable) begin
+            {mask_sequence, mask_complement} <= {mask_sequence[8:0], mask_complement, scan_link[0]};
         end else if (srst) begin
-            invert_bits <= 1'b0;
-            invert_bits_check <= 1'b1;
-            invert_rails <= 1'b0;
-            invert_rails_check <= 1'b1;
+            mask_sequence <= SEQUENCE_START;
+            mask_complement <= ~SEQUENCE_START;
         end else if (check) begin
-            invert_bits <= ~invert_bits;
-            invert_bits_check <= ~invert_bits_check;
-            if (invert_bits)
-                invert_rails <= ~invert_rails;
-            if (!invert_bits_check)
-                invert_rails_check <= ~invert_rails_check;
+            mask_sequence <= {mask_sequence[8:0], sequence_feedback};
+            mask_complement <= {mask_complement[8:0], complement_feedback};
         end
     end
+
+    assign scan_link[1] = mask_sequence[9];
+
+    assign invert_bits = mask_sequence[BITS_STAGE];
+    assign invert_bits_check = mask_complement[BITS_STAGE];
+    assign invert_rails = mask_sequence[RAILS_STAGE];
+    assign invert_rails_check = mask_complement[RAILS_STAGE];
 
     // LEAVES
     // In each nibble three lines take the next label and one the sum of both, so the
@@ -150,6 +173,8 @@ module two_rail_tree #(
             rail0 <= 1'b0;
             rail1 <= 1'b0;
             checked <= 1'b0;
+        end else if (scan_enable) begin
+            {rail0, rail1, checked} <= {rail1, checked, scan_link[1]};
         end else if (srst) begin
             rail0 <= 1'b0;
             rail1 <= 1'b0;
@@ -162,5 +187,7 @@ module two_rail_tree #(
             end
         end
     end
+
+    assign scan_link[2] = rail0;
 
 endmodule

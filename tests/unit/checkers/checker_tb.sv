@@ -10,11 +10,11 @@ module checker_tb;
     localparam int SITE_WORD_BIT = 2;
     localparam int SITE_FINAL_RAIL0 = 3;
     localparam int SITE_FINAL_RAIL1 = 4;
-    localparam int SITE_INVERT_BITS = 5;
-    localparam int SITE_INVERT_BITS_CHECK = 6;
-    localparam int SITE_INVERT_RAILS = 7;
-    localparam int SITE_INVERT_RAILS_CHECK = 8;
-    localparam int SITE_KINDS = 9;
+    localparam int SITE_MASK_SEQUENCE = 5;
+    localparam int SITE_MASK_COMPLEMENT = 6;
+    localparam int SITE_KINDS = 7;
+
+    localparam logic [9:0] SEQUENCE_START = 10'h146;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -36,29 +36,35 @@ module checker_tb;
     int fault_index = 0;
     logic fault_value = 1'b0;
     int fault_serial = 0;
-    bit hold_toggles = 1'b0;
+    bit hold_masks = 1'b0;
 
     always #5 clk = ~clk;
 
     // DEVICES UNDER TEST
     two_rail_tree #(.BYTES(2)) u_pattern_tree (
-        .clk (clk), .rst_n (rst_n), .srst (1'b0), .word (pattern_word), .check (check),
+        .clk (clk), .rst_n (rst_n), .srst (1'b0),
+        .scan_enable (1'b0), .scan_in (1'b0), .scan_out (),
+        .word (pattern_word), .check (check),
         .rail0 (rail0[0]), .rail1 (rail1[0]), .checked (checked[0])
     );
 
     two_rail_tree #(.BYTES(8)) u_carrier_tree (
-        .clk (clk), .rst_n (rst_n), .srst (1'b0), .word (carrier_word), .check (check),
+        .clk (clk), .rst_n (rst_n), .srst (1'b0),
+        .scan_enable (1'b0), .scan_in (1'b0), .scan_out (),
+        .word (carrier_word), .check (check),
         .rail0 (rail0[1]), .rail1 (rail1[1]), .checked (checked[1])
     );
 
     two_rail_tree #(.BYTES(8)) u_timing_tree (
-        .clk (clk), .rst_n (rst_n), .srst (1'b0), .word (timing_word), .check (check),
+        .clk (clk), .rst_n (rst_n), .srst (1'b0),
+        .scan_enable (1'b0), .scan_in (1'b0), .scan_out (),
+        .word (timing_word), .check (check),
         .rail0 (rail0[2]), .rail1 (rail1[2]), .checked (checked[2])
     );
 
     for (genvar t = 0; t < TREES; t++) begin : g_monitor
         checker_monitor u_monitor (
-            .clk (clk), .rst_n (rst_n), .srst (1'b0),
+            .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .scan_in (1'b0), .scan_out (), .srst (1'b0),
             .rail0 (rail0[t]), .rail1 (rail1[t]), .check (checked[t]),
             .clear_seen01 (1'b0), .clear_seen10 (1'b0),
             .code_valid (code_valid[t]),
@@ -94,11 +100,11 @@ module checker_tb;
     `TREE_SITES(2, u_timing_tree, 8)
 
     // The mask flops are held at their reset values in +plain_tree runs.
-    `define HELD_SITE(TREE, KIND, TARGET, HELD) \
+    `define HELD_SITE(TREE, KIND, INDEX, TARGET, HELD) \
         always @(fault_serial) begin \
-            if (hold_toggles) begin \
+            if (hold_masks) begin \
                 force TARGET = HELD; \
-            end else if (fault_tree == TREE && fault_kind == KIND) begin \
+            end else if (fault_tree == TREE && fault_kind == KIND && fault_index == INDEX) begin \
                 if (fault_value) force TARGET = 1'b1; \
                 else force TARGET = 1'b0; \
             end else begin \
@@ -106,15 +112,15 @@ module checker_tb;
             end \
         end
 
-    `define TOGGLE_SITES(TREE, INSTANCE) \
-        `HELD_SITE(TREE, SITE_INVERT_BITS, INSTANCE.invert_bits, 1'b0) \
-        `HELD_SITE(TREE, SITE_INVERT_BITS_CHECK, INSTANCE.invert_bits_check, 1'b1) \
-        `HELD_SITE(TREE, SITE_INVERT_RAILS, INSTANCE.invert_rails, 1'b0) \
-        `HELD_SITE(TREE, SITE_INVERT_RAILS_CHECK, INSTANCE.invert_rails_check, 1'b1)
+    `define MASK_SITES(TREE, INSTANCE) \
+        for (genvar k = 0; k < 10; k++) begin : g_mask_``INSTANCE \
+            `HELD_SITE(TREE, SITE_MASK_SEQUENCE, k, INSTANCE.mask_sequence[k], SEQUENCE_START[k]) \
+            `HELD_SITE(TREE, SITE_MASK_COMPLEMENT, k, INSTANCE.mask_complement[k], ~SEQUENCE_START[k]) \
+        end
 
-    `TOGGLE_SITES(0, u_pattern_tree)
-    `TOGGLE_SITES(1, u_carrier_tree)
-    `TOGGLE_SITES(2, u_timing_tree)
+    `MASK_SITES(0, u_pattern_tree)
+    `MASK_SITES(1, u_carrier_tree)
+    `MASK_SITES(2, u_timing_tree)
 
     // NORMAL READ WORDS
     function automatic logic [63:0] pack_state(input logic [55:0] data);
@@ -200,13 +206,14 @@ module checker_tb;
         int detected;
         int undetected;
         int total;
+        int latest;
         bit found;
 
         make_reads();
         if ($test$plusargs("corrupt"))
             carrier_reads[5] ^= 64'h0000_0100_0000_0000;
         if ($test$plusargs("plain_tree")) begin
-            hold_toggles = 1'b1;
+            hold_masks = 1'b1;
             fault_serial++;
         end
 
@@ -250,6 +257,7 @@ module checker_tb;
         detected = 0;
         undetected = 0;
         total = 0;
+        latest = 0;
         for (int t = 0; t < TREES; t++) begin
             int bytes;
             bytes = (t == 0) ? 2 : 8;
@@ -259,9 +267,10 @@ module checker_tb;
                 case (kind)
                     SITE_NODE_RAIL0, SITE_NODE_RAIL1: sites = 2 * bytes + 3;
                     SITE_WORD_BIT: sites = 8 * bytes;
+                    SITE_MASK_SEQUENCE, SITE_MASK_COMPLEMENT: sites = 10;
                     default: sites = 1;
                 endcase
-                if (hold_toggles && kind >= SITE_INVERT_BITS)
+                if (hold_masks && kind >= SITE_MASK_SEQUENCE)
                     continue;
                 for (int index = 0; index < sites; index++) begin
                     for (int value = 0; value < 2; value++) begin
@@ -275,8 +284,10 @@ module checker_tb;
                         for (int k = 0; k < WORDS; k++) begin
                             present(k);
                             if (!code_valid[t]) begin
+                                if (!found && k + 1 > latest)
+                                    latest = k + 1;
                                 found = 1'b1;
-                            end else if ({rail0[t], rail1[t]} != golden[t][k] && kind < SITE_INVERT_BITS) begin
+                            end else if ({rail0[t], rail1[t]} != golden[t][k] && kind < SITE_MASK_SEQUENCE) begin
                                 $display("FAIL tree %0d site %0d.%0d stuck-at-%0d gives wrong code word at read %0d",
                                          t, kind, index, value, k);
                                 failures++;
@@ -297,7 +308,8 @@ module checker_tb;
         fault_tree = -1;
         fault_serial++;
 
-        $display("faults %0d detected %0d undetected %0d", total, detected, undetected);
+        $display("faults %0d detected %0d undetected %0d, the last found at read %0d",
+                 total, detected, undetected, latest);
         if (failures == 0)
             $display("PASS checkers");
         else
