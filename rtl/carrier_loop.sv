@@ -4,6 +4,8 @@ module carrier_loop (
     input  logic               rst_n,
     input  logic               srst,
     input  logic               scan_enable,
+    input  logic               scan_in,
+    output logic               scan_out,
     input  logic               replay_start,
     input  logic [3:0]         b_best,
     input  logic signed [1:0]  dq,
@@ -71,6 +73,12 @@ module carrier_loop (
     logic               filter_clk;
     logic               phase_enable;
     logic               phase_clk;
+
+    logic [15:0]        scan_link;
+
+    // SCAN CHAIN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[15];
 
     // CLOCK GATES
     // Each stage is clocked only while a symbol passes through it. The loop filter and
@@ -156,6 +164,8 @@ module carrier_loop (
         if (!rst_n) begin
             select_active <= 1'b0;
             select_step <= '0;
+        end else if (scan_enable) begin
+            {select_active, select_step} <= {select_step, scan_link[0]};
         end else if (srst || replay_start) begin
             select_active <= 1'b0;
             select_step <= '0;
@@ -168,20 +178,28 @@ module carrier_loop (
         end
     end
 
+    assign scan_link[1] = select_active;
+
     // OPERAND SELECTION
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else if (scan_enable) begin
+            operand_valid <= scan_link[1];
         end else begin
             operand_valid <= select_active && !srst && !replay_start;
         end
     end
+
+    assign scan_link[2] = operand_valid;
 
     always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_step <= '0;
             multiplicand <= '0;
             multiplier <= '0;
+        end else if (scan_enable) begin
+            {operand_step, multiplicand, multiplier} <= {operand_step[0], multiplicand, multiplier, scan_link[2]};
         end else begin
             operand_step <= select_step;
             multiplicand <= (select_step[0] ^ select_step[1]) ? symbol_q : symbol_i;
@@ -189,24 +207,34 @@ module carrier_loop (
         end
     end
 
+    assign scan_link[3] = operand_step[1];
+
     // SHARED MULTIPLIER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else if (scan_enable) begin
+            product_valid <= scan_link[3];
         end else begin
             product_valid <= operand_valid && !srst && !replay_start;
         end
     end
 
+    assign scan_link[4] = product_valid;
+
     always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_step <= '0;
             product <= '0;
+        end else if (scan_enable) begin
+            {product_step, product} <= {product_step[0], product, scan_link[4]};
         end else begin
             product_step <= operand_step;
             product <= 19'(multiplicand) * 19'(multiplier);
         end
     end
+
+    assign scan_link[5] = product_step[1];
 
     // ROTATION SUMS
     always_comb begin
@@ -222,6 +250,8 @@ module carrier_loop (
             accumulator <= '0;
             z_i <= '0;
             z_q <= '0;
+        end else if (scan_enable) begin
+            {accumulator, z_i, z_q} <= {accumulator[17:0], z_i, z_q, scan_link[5]};
         end else begin
             accumulator <= sum;
             if (product_step == 2'd1) begin
@@ -233,13 +263,19 @@ module carrier_loop (
         end
     end
 
+    assign scan_link[6] = accumulator[18];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier_error_valid <= 1'b0;
+        end else if (scan_enable) begin
+            carrier_error_valid <= scan_link[6];
         end else begin
             carrier_error_valid <= product_valid && (product_step == 2'd3) && !srst && !replay_start;
         end
     end
+
+    assign scan_link[7] = carrier_error_valid;
 
     // PHASE ERROR
     assign negative_i = training ? reference_symbol[1] : z_i[11];
@@ -250,18 +286,26 @@ module carrier_loop (
     always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
             error <= '0;
+        end else if (scan_enable) begin
+            error <= {error[11:0], scan_link[7]};
         end else begin
             error <= term_q - term_i;
         end
     end
 
+    assign scan_link[8] = error[12];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_valid <= 1'b0;
+        end else if (scan_enable) begin
+            error_valid <= scan_link[8];
         end else begin
             error_valid <= carrier_error_valid && !srst && !replay_start;
         end
     end
+
+    assign scan_link[9] = error_valid;
 
     // SOFT SYMBOLS
     assign scaled_i = z_i >>> soft_shift;
@@ -271,19 +315,27 @@ module carrier_loop (
         if (!rst_n) begin
             soft_i <= '0;
             soft_q <= '0;
+        end else if (scan_enable) begin
+            {soft_i, soft_q} <= {soft_i[2:0], soft_q, scan_link[9]};
         end else begin
             soft_i <= (scaled_i < -12'sd8) ? 4'b1000 : (scaled_i > 12'sd7) ? 4'b0111 : scaled_i[3:0];
             soft_q <= (scaled_q < -12'sd8) ? 4'b1000 : (scaled_q > 12'sd7) ? 4'b0111 : scaled_q[3:0];
         end
     end
 
+    assign scan_link[10] = soft_i[3];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             soft_valid <= 1'b0;
+        end else if (scan_enable) begin
+            soft_valid <= scan_link[10];
         end else begin
             soft_valid <= carrier_error_valid && !training && !srst && !replay_start;
         end
     end
+
+    assign scan_link[11] = soft_valid;
 
     // LOOP FILTER
     // The error is scaled by 256 first, so a shift below 8 raises the gain and one
@@ -294,6 +346,8 @@ module carrier_loop (
         if (!rst_n) begin
             frequency <= '0;
             proportional <= '0;
+        end else if (scan_enable) begin
+            {frequency, proportional} <= {frequency[14:0], proportional, scan_link[11]};
         end else begin
             if (replay_start) begin
                 frequency <= initial_frequency;
@@ -306,18 +360,26 @@ module carrier_loop (
         end
     end
 
+    assign scan_link[12] = frequency[15];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frequency_valid <= 1'b0;
+        end else if (scan_enable) begin
+            frequency_valid <= scan_link[12];
         end else begin
             frequency_valid <= error_valid && !srst && !replay_start;
         end
     end
 
+    assign scan_link[13] = frequency_valid;
+
     // PHASE ACCUMULATOR
     always_ff @(posedge phase_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
+        end else if (scan_enable) begin
+            phase <= {phase[14:0], scan_link[13]};
         end else if (replay_start) begin
             phase <= '0;
         end else begin
@@ -325,12 +387,18 @@ module carrier_loop (
         end
     end
 
+    assign scan_link[14] = phase[15];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier_phase_update <= 1'b0;
+        end else if (scan_enable) begin
+            carrier_phase_update <= scan_link[14];
         end else begin
             carrier_phase_update <= frequency_valid && !srst && !replay_start;
         end
     end
+
+    assign scan_link[15] = carrier_phase_update;
 
 endmodule

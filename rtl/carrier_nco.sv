@@ -4,6 +4,8 @@ module carrier_nco (
     input  logic              rst_n,
     input  logic              srst,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
     input  logic              load,
     input  logic [23:0]       load_frequency,
     input  logic              in_valid,
@@ -27,6 +29,11 @@ module carrier_nco (
     logic        sample_clk;
     logic        srst_held;
     logic        clear_start;
+    logic [7:0]  scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[7];
 
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
@@ -34,10 +41,14 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -67,10 +78,14 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_count <= '0;
+        end else if (scan_enable) begin
+            input_count <= {input_count[0], scan_link[1]};
         end else if (in_valid) begin
             input_count <= input_count + 2'd1;
         end
     end
+
+    assign scan_link[2] = input_count[1];
 
     // LOAD REGISTER
     // A load waits here for the next input whose number is a multiple of 4. A load in
@@ -81,6 +96,8 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_pending <= 1'b0;
+        end else if (scan_enable) begin
+            load_pending <= scan_link[2];
         end else if (srst) begin
             load_pending <= 1'b0;
         end else if (load) begin
@@ -90,9 +107,13 @@ module carrier_nco (
         end
     end
 
+    assign scan_link[3] = load_pending;
+
     always_ff @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_frequency <= '0;
+        end else if (scan_enable) begin
+            pending_frequency <= {pending_frequency[22:0], scan_link[3]};
         end else if (srst) begin
             pending_frequency <= '0;
         end else begin
@@ -100,12 +121,16 @@ module carrier_nco (
         end
     end
 
+    assign scan_link[4] = pending_frequency[23];
+
     // ACCUMULATOR WITH LOAD
     // The applying sample is rotated by phase 0 and the next one by the new word.
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
             frequency <= '0;
+        end else if (scan_enable) begin
+            {phase, frequency} <= {phase[22:0], frequency, scan_link[4]};
         end else if (srst) begin
             phase <= '0;
             frequency <= '0;
@@ -117,13 +142,15 @@ module carrier_nco (
         end
     end
 
+    assign scan_link[5] = phase[23];
+
     // ONE-CYCLE ACCUMULATOR ASSERTIONS
     // An input moves the phase by the frequency word at the next edge, an applied load restarts it from
     // the new word, and without an input nothing moves. The disable goes through its own net, because a
     // property that reads the asynchronous reset itself counts as a synchronous use of it.
     logic checks_enabled;
 
-    assign checks_enabled = rst_n & ~srst;
+    assign checks_enabled = rst_n & ~srst & ~scan_enable;
 
     nco_phase_step: assert property (@(posedge clk) disable iff (!checks_enabled)
         in_valid && !apply |=> phase == $past(phase + frequency))
@@ -142,16 +169,22 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+        end else if (scan_enable) begin
+            out_valid <= scan_link[5];
         end else begin
             out_valid <= in_valid;
         end
     end
+
+    assign scan_link[6] = out_valid;
 
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_index <= '0;
             out_i <= '0;
             out_q <= '0;
+        end else if (scan_enable) begin
+            {out_index, out_i, out_q} <= {out_index[6:0], out_i, out_q, scan_link[6]};
         end else if (srst) begin
             out_index <= '0;
             out_i <= '0;
@@ -162,5 +195,7 @@ module carrier_nco (
             out_q <= in_q;
         end
     end
+
+    assign scan_link[7] = out_index[7];
 
 endmodule

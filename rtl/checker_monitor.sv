@@ -2,6 +2,9 @@
 module checker_monitor (
     input  logic clk,
     input  logic rst_n,
+    input  logic scan_enable,
+    input  logic scan_in,
+    output logic scan_out,
     input  logic srst,
     input  logic rail0,
     input  logic rail1,
@@ -21,6 +24,8 @@ module checker_monitor (
         if (!rst_n) begin
             seen01 <= 1'b0;
             seen10 <= 1'b0;
+        end else if (scan_enable) begin
+            {seen01, seen10} <= {seen10, scan_in};
         end else if (srst) begin
             seen01 <= 1'b0;
             seen10 <= 1'b0;
@@ -36,5 +41,7 @@ module checker_monitor (
                 seen10 <= 1'b0;
         end
     end
+
+    assign scan_out = seen01;
 
 endmodule

@@ -6,6 +6,8 @@ module correlator_bank #(
     input  logic                  rst_n,
     input  logic                  srst,
     input  logic                  scan_enable,
+    input  logic                  scan_in,
+    output logic                  scan_out,
 
     // SEARCH CONTROL
     input  logic                  search_start,
@@ -88,6 +90,21 @@ module correlator_bank #(
     logic              srst_held;
     logic              clear_start;
 
+    logic [8:0]        scan_link;
+    logic [3*LANES:0]  lane_link;       // one segment a lane, in lane order
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_link[1] = lanes_busy;
+    assign scan_link[2] = srst_held;
+    assign scan_link[3] = sample_read_bank;
+    assign scan_link[5] = valid_1;
+    assign scan_link[6] = group_step[15];
+    assign scan_link[7] = broadcast_i[8];
+    assign scan_link[8] = flag_count[3];
+    assign lane_link[0] = scan_link[8];
+    assign scan_out = lane_link[3*LANES];
+
     // SEARCH START
     // A start is taken only when the lanes have drained.
     assign search_accept = search_start && !lanes_busy;
@@ -96,6 +113,8 @@ module correlator_bank #(
         if (!rst_n) begin
             lanes_busy <= 1'b0;
             drain_count <= '0;
+        end else if (scan_enable) begin
+            {lanes_busy, drain_count} <= {drain_count, scan_link[0]};
         end else if (srst) begin
             lanes_busy <= 1'b0;
             drain_count <= '0;
@@ -116,6 +135,8 @@ module correlator_bank #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[1];
         end else begin
             srst_held <= srst;
         end
@@ -143,6 +164,8 @@ module correlator_bank #(
             sample_read_bank <= 1'b0;
             search_bin_step <= '0;
             lanes_step <= '0;
+        end else if (scan_enable) begin
+            {sample_read_bank, search_bin_step, lanes_step} <= {search_bin_step, lanes_step, scan_link[2]};
         end else if (srst) begin
             sample_read_bank <= 1'b0;
             search_bin_step <= '0;
@@ -161,6 +184,9 @@ module correlator_bank #(
         .clk         (clk),
         .rst_n       (rst_n),
         .srst        (srst),
+        .scan_enable (scan_enable),
+        .scan_in     (scan_link[3]),
+        .scan_out    (scan_link[4]),
         .start       (search_accept),
         .running     (sample_read_enable),
         .first_read  (search_first_read),
@@ -189,6 +215,11 @@ module correlator_bank #(
             symbol_i_2 <= 1'b0;
             symbol_q_2 <= 1'b0;
             group_2 <= '0;
+        end else if (scan_enable) begin
+            {valid_1, first_1, last_1, search_last_1, symbol_i_1, symbol_q_1, group_1,
+             valid_2, first_2, last_2, search_last_2, symbol_i_2, symbol_q_2, group_2}
+                <= {first_1, last_1, search_last_1, symbol_i_1, symbol_q_1, group_1,
+                    valid_2, first_2, last_2, search_last_2, symbol_i_2, symbol_q_2, group_2, scan_link[4]};
         end else if (srst) begin
             valid_1 <= 1'b0;
             first_1 <= 1'b0;
@@ -251,6 +282,8 @@ module correlator_bank #(
     always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_step <= '0;
+        end else if (scan_enable) begin
+            group_step <= {group_step[14:0], scan_link[5]};
         end else if (srst) begin
             group_step <= '0;
         end else begin
@@ -271,6 +304,11 @@ module correlator_bank #(
             broadcast_search_last <= 1'b0;
             broadcast_symbol_i <= 1'b0;
             broadcast_symbol_q <= 1'b0;
+        end else if (scan_enable) begin
+            {broadcast_i, broadcast_q, broadcast_valid, broadcast_first, broadcast_last, broadcast_search_last,
+             broadcast_symbol_i, broadcast_symbol_q}
+                <= {broadcast_i[7:0], broadcast_q, broadcast_valid, broadcast_first, broadcast_last,
+                    broadcast_search_last, broadcast_symbol_i, broadcast_symbol_q, scan_link[6]};
         end else if (srst) begin
             broadcast_i <= '0;
             broadcast_q <= '0;
@@ -299,6 +337,8 @@ module correlator_bank #(
         if (!rst_n) begin
             flag_count <= '0;
             flag_window <= 1'b0;
+        end else if (scan_enable) begin
+            {flag_count, flag_window} <= {flag_count[2:0], flag_window, scan_link[7]};
         end else if (srst) begin
             flag_count <= '0;
             flag_window <= 1'b0;
@@ -319,9 +359,14 @@ module correlator_bank #(
     assign clock_enable = lanes_busy || clear_start;
 
     for (genvar l = 0; l < LANES; l++) begin : lanes
+        assign lane_link[3*l+1] = lane_offset_step[l][15];
+        assign lane_link[3*l+2] = lane_step[l][15];
+
         always_ff @(posedge setup_clk or negedge rst_n) begin
             if (!rst_n) begin
                 lane_offset_step[l] <= '0;
+            end else if (scan_enable) begin
+                lane_offset_step[l] <= {lane_offset_step[l][14:0], lane_link[3*l]};
             end else if (srst) begin
                 lane_offset_step[l] <= '0;
             end else if (search_accept) begin
@@ -333,6 +378,8 @@ module correlator_bank #(
             if (!rst_n) begin
                 lane_step[l] <= '0;
                 lane_active[l] <= 1'b0;
+            end else if (scan_enable) begin
+                {lane_step[l], lane_active[l]} <= {lane_step[l][14:0], lane_active[l], lane_link[3*l+1]};
             end else if (srst) begin
                 lane_step[l] <= '0;
                 lane_active[l] <= 1'b0;
@@ -355,6 +402,8 @@ module correlator_bank #(
             .rst_n          (rst_n),
             .srst           (srst),
             .scan_enable    (scan_enable),
+            .scan_in        (lane_link[3*l+2]),
+            .scan_out       (lane_link[3*l+3]),
             .valid          (broadcast_valid),
             .first          (broadcast_first),
             .last           (broadcast_last),

@@ -4,6 +4,8 @@ module correlator_lane (
     input  logic              rst_n,
     input  logic              srst,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
     input  logic              valid,
     input  logic              first,
     input  logic              last,
@@ -83,6 +85,22 @@ module correlator_lane (
     logic [15:0]        smaller_half;
     logic               last_7;
 
+    logic [10:0]        scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_link[1] = phase[15];
+    assign scan_link[2] = first_1;
+    assign scan_link[3] = input_i[8];
+    assign scan_link[4] = product_ic[16];
+    assign scan_link[5] = rotated_i[9];
+    assign scan_link[6] = stripped_i[10];
+    assign scan_link[7] = accumulator_i[17];
+    assign scan_link[8] = absolute_i[16];
+    assign scan_link[9] = larger[16];
+    assign scan_link[10] = magnitude[16];
+    assign scan_out = scan_link[10];
+
     // CLOCK GATES
     // The pass flags move only in the window that the bank marks around each pass boundary, and each
     // magnitude stage loads once a pass, on its own last flag.
@@ -134,6 +152,8 @@ module correlator_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
+        end else if (scan_enable) begin
+            phase <= {phase[14:0], scan_link[0]};
         end else if (srst) begin
             phase <= '0;
         end else if (valid && !last) begin
@@ -158,6 +178,11 @@ module correlator_lane (
             last_6 <= 1'b0;
             last_7 <= 1'b0;
             magnitude_valid <= 1'b0;
+        end else if (scan_enable) begin
+            {first_1, first_2, first_3, first_4, last_1, last_2, last_3, last_4, last_5, last_6, last_7,
+             magnitude_valid}
+                <= {first_2, first_3, first_4, last_1, last_2, last_3, last_4, last_5, last_6, last_7,
+                    magnitude_valid, scan_link[1]};
         end else if (srst) begin
             first_1 <= 1'b0;
             first_2 <= 1'b0;
@@ -197,6 +222,9 @@ module correlator_lane (
             sine <= '0;
             symbol_i_1 <= 1'b0;
             symbol_q_1 <= 1'b0;
+        end else if (scan_enable) begin
+            {input_i, input_q, cosine, sine, symbol_i_1, symbol_q_1}
+                <= {input_i[7:0], input_q, cosine, sine, symbol_i_1, symbol_q_1, scan_link[2]};
         end else if (srst) begin
             input_i <= '0;
             input_q <= '0;
@@ -223,6 +251,9 @@ module correlator_lane (
             product_is <= '0;
             symbol_i_2 <= 1'b0;
             symbol_q_2 <= 1'b0;
+        end else if (scan_enable) begin
+            {product_ic, product_qs, product_qc, product_is, symbol_i_2, symbol_q_2}
+                <= {product_ic[15:0], product_qs, product_qc, product_is, symbol_i_2, symbol_q_2, scan_link[3]};
         end else if (srst) begin
             product_ic <= '0;
             product_qs <= '0;
@@ -251,6 +282,9 @@ module correlator_lane (
             rotated_q <= '0;
             symbol_i_3 <= 1'b0;
             symbol_q_3 <= 1'b0;
+        end else if (scan_enable) begin
+            {rotated_i, rotated_q, symbol_i_3, symbol_q_3}
+                <= {rotated_i[8:0], rotated_q, symbol_i_3, symbol_q_3, scan_link[4]};
         end else if (srst) begin
             rotated_i <= '0;
             rotated_q <= '0;
@@ -276,6 +310,8 @@ module correlator_lane (
         if (!rst_n) begin
             stripped_i <= '0;
             stripped_q <= '0;
+        end else if (scan_enable) begin
+            {stripped_i, stripped_q} <= {stripped_i[9:0], stripped_q, scan_link[5]};
         end else if (srst) begin
             stripped_i <= '0;
             stripped_q <= '0;
@@ -290,6 +326,8 @@ module correlator_lane (
         if (!rst_n) begin
             accumulator_i <= '0;
             accumulator_q <= '0;
+        end else if (scan_enable) begin
+            {accumulator_i, accumulator_q} <= {accumulator_i[16:0], accumulator_q, scan_link[6]};
         end else if (srst) begin
             accumulator_i <= '0;
             accumulator_q <= '0;
@@ -312,6 +350,8 @@ module correlator_lane (
         if (!rst_n) begin
             absolute_i <= '0;
             absolute_q <= '0;
+        end else if (scan_enable) begin
+            {absolute_i, absolute_q} <= {absolute_i[15:0], absolute_q, scan_link[7]};
         end else if (srst) begin
             absolute_i <= '0;
             absolute_q <= '0;
@@ -326,6 +366,8 @@ module correlator_lane (
         if (!rst_n) begin
             larger <= '0;
             smaller_half <= '0;
+        end else if (scan_enable) begin
+            {larger, smaller_half} <= {larger[15:0], smaller_half, scan_link[8]};
         end else if (srst) begin
             larger <= '0;
             smaller_half <= '0;
@@ -343,6 +385,8 @@ module correlator_lane (
     always_ff @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
             magnitude <= '0;
+        end else if (scan_enable) begin
+            magnitude <= {magnitude[15:0], scan_link[9]};
         end else if (srst) begin
             magnitude <= '0;
         end else begin

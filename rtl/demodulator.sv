@@ -4,6 +4,8 @@ module demodulator (
     input  logic               rst_n,
     input  logic               srst,
     input  logic               scan_enable,
+    input  logic               scan_in,
+    output logic               scan_out,
 
     // SAMPLE WRITER
     input  logic               slot_start,
@@ -112,10 +114,18 @@ module demodulator (
     logic               srst_held;
     logic               clear_start;
 
+    logic [13:0]        scan_link;
+
+    // SCAN CHAIN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[13];
+
     // RESULT CAPTURE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_pending <= 1'b0;
+        end else if (scan_enable) begin
+            result_pending <= scan_link[0];
         end else if (srst) begin
             result_pending <= 1'b0;
         end else if (result_valid) begin
@@ -124,6 +134,8 @@ module demodulator (
             result_pending <= 1'b0;
         end
     end
+
+    assign scan_link[1] = result_pending;
 
     clock_gate u_result_gate (
         .clk         (clk),
@@ -144,6 +156,11 @@ module demodulator (
             held_freq_index <= '0;
             held_state_reset <= 1'b0;
             held_void <= 1'b0;
+        end else if (scan_enable) begin
+            {held_b_best, held_t_best, held_dq, held_mu, held_detected, held_slot_number, held_freq_index,
+             held_state_reset, held_void}
+                <= {held_b_best[2:0], held_t_best, held_dq, held_mu, held_detected, held_slot_number,
+                    held_freq_index, held_state_reset, held_void, scan_link[1]};
         end else begin
             held_b_best <= b_best;
             held_t_best <= t_best;
@@ -157,17 +174,23 @@ module demodulator (
         end
     end
 
+    assign scan_link[2] = held_b_best[3];
+
     // The slip flag is a level for the slot being written, so it is taken with that
     // slot's last sample.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_slip <= 1'b0;
+        end else if (scan_enable) begin
+            slot_slip <= scan_link[2];
         end else if (srst) begin
             slot_slip <= 1'b0;
         end else if (write_strobe && (write_index == LAST_SAMPLE)) begin
             slot_slip <= slip_applied;
         end
     end
+
+    assign scan_link[3] = slot_slip;
 
     // REPLAY CONTROL
     assign slot_begin = slot_start && result_pending && !held_void;
@@ -182,6 +205,8 @@ module demodulator (
             replay_armed <= 1'b0;
             replay_start <= 1'b0;
             demod_active <= 1'b0;
+        end else if (scan_enable) begin
+            {replay_armed, replay_start, demod_active} <= {replay_start, demod_active, scan_link[3]};
         end else if (srst) begin
             replay_armed <= 1'b0;
             replay_start <= 1'b0;
@@ -200,16 +225,22 @@ module demodulator (
         end
     end
 
+    assign scan_link[4] = replay_armed;
+
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
     // the gates stay closed through an MBIST run, which holds srst.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[4];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[5] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -230,6 +261,8 @@ module demodulator (
         if (!rst_n) begin
             trigger_index <= '0;
             symbol_index <= '0;
+        end else if (scan_enable) begin
+            {trigger_index, symbol_index} <= {trigger_index[7:0], symbol_index, scan_link[5]};
         end else if (srst) begin
             trigger_index <= '0;
             symbol_index <= '0;
@@ -246,11 +279,15 @@ module demodulator (
         end
     end
 
+    assign scan_link[6] = trigger_index[8];
+
     // SAMPLE READ
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_read_enable <= '0;
             read_trigger_1 <= 1'b0;
+        end else if (scan_enable) begin
+            {sample_read_enable, read_trigger_1} <= {sample_read_enable[0], read_trigger_1, scan_link[6]};
         end else if (srst) begin
             sample_read_enable <= '0;
             read_trigger_1 <= 1'b0;
@@ -261,6 +298,8 @@ module demodulator (
         end
     end
 
+    assign scan_link[7] = sample_read_enable[1];
+
     // The write position moves only at a write strobe, so the address and bank take the
     // read position clock. Under srst they follow the cleared write position, which no
     // read uses.
@@ -268,11 +307,15 @@ module demodulator (
         if (!rst_n) begin
             sample_read_address <= '0;
             read_bank_1 <= 1'b0;
+        end else if (scan_enable) begin
+            {sample_read_address, read_bank_1} <= {sample_read_address[7:0], read_bank_1, scan_link[7]};
         end else begin
             sample_read_address <= write_index;
             read_bank_1 <= !write_bank;
         end
     end
+
+    assign scan_link[8] = sample_read_address[8];
 
     // The RAM wrapper returns data two cycles after the address register.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -283,6 +326,9 @@ module demodulator (
             read_trigger_3 <= 1'b0;
             read_bank_2 <= 1'b0;
             read_bank_3 <= 1'b0;
+        end else if (scan_enable) begin
+            {read_valid_2, read_valid_3, read_trigger_2, read_trigger_3, read_bank_2, read_bank_3}
+                <= {read_valid_3, read_trigger_2, read_trigger_3, read_bank_2, read_bank_3, scan_link[8]};
         end else if (srst) begin
             read_valid_2 <= 1'b0;
             read_valid_3 <= 1'b0;
@@ -297,6 +343,8 @@ module demodulator (
             read_bank_3 <= read_bank_2;
         end
     end
+
+    assign scan_link[9] = read_valid_2;
 
     assign sample_word = read_bank_3 ? sample_read_data_1 : sample_read_data_0;
 
@@ -315,6 +363,8 @@ module demodulator (
         .rst_n               (rst_n),
         .srst                (srst),
         .scan_enable         (scan_enable),
+        .scan_in             (scan_link[9]),
+        .scan_out            (scan_link[10]),
         .replay_start        (replay_start),
         .sample_valid        (read_valid_3),
         .symbol_trigger      (read_trigger_3),
@@ -333,6 +383,8 @@ module demodulator (
         .rst_n               (rst_n),
         .srst                (srst),
         .scan_enable         (scan_enable),
+        .scan_in             (scan_link[10]),
+        .scan_out            (scan_link[11]),
         .replay_start        (replay_start),
         .mu_initial          (held_mu),
         .interpolation_valid (interpolation_valid),
@@ -349,6 +401,8 @@ module demodulator (
         .rst_n                (rst_n),
         .srst                 (srst),
         .scan_enable          (scan_enable),
+        .scan_in              (scan_link[11]),
+        .scan_out             (scan_link[12]),
         .replay_start         (replay_start),
         .b_best               (held_b_best),
         .dq                   (held_dq),
@@ -374,6 +428,8 @@ module demodulator (
         .rst_n            (rst_n),
         .srst             (srst),
         .scan_enable      (scan_enable),
+        .scan_in          (scan_link[12]),
+        .scan_out         (scan_link[13]),
         .slot_begin       (slot_begin),
         .header_word      (header_word),
         .soft_valid       (soft_valid),

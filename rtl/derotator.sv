@@ -4,6 +4,8 @@ module derotator (
     input  logic              rst_n,
     input  logic              srst,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
     input  logic              in_valid,     // at most every second cycle, inputs held in between
     input  logic [7:0]        phase_index,
     input  logic signed [7:0] in_i,
@@ -31,6 +33,11 @@ module derotator (
     logic               out_clk;
     logic               srst_held;
     logic               clear_start;
+    logic [5:0]         scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[5];
 
     // TABLE LOOKUP
     sincos_table u_sincos_table (
@@ -49,10 +56,14 @@ module derotator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -82,6 +93,8 @@ module derotator (
             second_pass <= 1'b0;
             operand_valid <= 1'b0;
             operand_q <= 1'b0;
+        end else if (scan_enable) begin
+            {second_pass, operand_valid, operand_q} <= {operand_valid, operand_q, scan_link[1]};
         end else begin
             second_pass <= in_valid;
             operand_valid <= in_valid | second_pass;
@@ -89,12 +102,17 @@ module derotator (
         end
     end
 
+    assign scan_link[2] = second_pass;
+
     always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_cos <= '0;
             operand_sin <= '0;
             operand_cos_factor <= '0;
             operand_sin_factor <= '0;
+        end else if (scan_enable) begin
+            {operand_cos, operand_sin, operand_cos_factor, operand_sin_factor} <=
+                {operand_cos[6:0], operand_sin, operand_cos_factor, operand_sin_factor, scan_link[2]};
         end else begin
             operand_cos <= table_cos;
             operand_sin <= table_sin;
@@ -102,6 +120,8 @@ module derotator (
             operand_sin_factor <= second_pass ? ~in_i : in_q;
         end
     end
+
+    assign scan_link[3] = operand_cos[7];
 
     // MULTIPLY-ADD
     // The sum stays within 16 bits because the table amplitude is 127, so
@@ -112,15 +132,21 @@ module derotator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+        end else if (scan_enable) begin
+            out_valid <= scan_link[3];
         end else begin
             out_valid <= operand_valid & operand_q;
         end
     end
 
+    assign scan_link[4] = out_valid;
+
     always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_i <= '0;
             out_q <= '0;
+        end else if (scan_enable) begin
+            {out_i, out_q} <= {out_i[7:0], out_q, scan_link[4]};
         end else if (srst) begin
             out_i <= '0;
             out_q <= '0;
@@ -130,5 +156,7 @@ module derotator (
             out_i <= rotated;
         end
     end
+
+    assign scan_link[5] = out_i[8];
 
 endmodule

@@ -4,6 +4,8 @@ module halfband_decimator (
     input  logic              rst_n,
     input  logic              srst,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
     input  logic              in_valid,     // at most every second cycle
     input  logic signed [8:0] in_i,
     input  logic signed [8:0] in_q,
@@ -55,6 +57,11 @@ module halfband_decimator (
     logic                out_clk;
     logic                srst_held;
     logic                clear_start;
+    logic [11:0]         scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[11];
 
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
@@ -62,10 +69,14 @@ module halfband_decimator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -123,10 +134,14 @@ module halfband_decimator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_odd <= 1'b0;
+        end else if (scan_enable) begin
+            input_odd <= scan_link[1];
         end else if (in_valid) begin
             input_odd <= ~input_odd;
         end
     end
+
+    assign scan_link[2] = input_odd;
 
     // POLYPHASE DELAY LINES
     always_ff @(posedge odd_clk or negedge rst_n) begin
@@ -134,6 +149,13 @@ module halfband_decimator (
             for (int k = 0; k < ODD_TAPS; k++) begin
                 odd_i[k] <= '0;
                 odd_q[k] <= '0;
+            end
+        end else if (scan_enable) begin
+            odd_i[0] <= {odd_i[0][7:0], scan_link[2]};
+            odd_q[0] <= {odd_q[0][7:0], odd_i[0][8]};
+            for (int k = 1; k < ODD_TAPS; k++) begin
+                odd_i[k] <= {odd_i[k][7:0], odd_q[k-1][8]};
+                odd_q[k] <= {odd_q[k][7:0], odd_i[k][8]};
             end
         end else if (srst) begin
             for (int k = 0; k < ODD_TAPS; k++) begin
@@ -150,11 +172,20 @@ module halfband_decimator (
         end
     end
 
+    assign scan_link[3] = odd_q[ODD_TAPS-1][8];
+
     always_ff @(posedge even_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < EVEN_TAPS; k++) begin
                 even_i[k] <= '0;
                 even_q[k] <= '0;
+            end
+        end else if (scan_enable) begin
+            even_i[0] <= {even_i[0][7:0], scan_link[3]};
+            even_q[0] <= {even_q[0][7:0], even_i[0][8]};
+            for (int k = 1; k < EVEN_TAPS; k++) begin
+                even_i[k] <= {even_i[k][7:0], even_q[k-1][8]};
+                even_q[k] <= {even_q[k][7:0], even_i[k][8]};
             end
         end else if (srst) begin
             for (int k = 0; k < EVEN_TAPS; k++) begin
@@ -171,17 +202,23 @@ module halfband_decimator (
         end
     end
 
+    assign scan_link[4] = even_q[EVEN_TAPS-1][8];
+
     // PASS SEQUENCE
     // An odd input starts two passes, I in the next cycle and Q in the one after.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_i <= 1'b0;
             pass_q <= 1'b0;
+        end else if (scan_enable) begin
+            {pass_i, pass_q} <= {pass_q, scan_link[4]};
         end else begin
             pass_i <= in_valid & input_odd;
             pass_q <= pass_i;
         end
     end
+
+    assign scan_link[5] = pass_i;
 
     always_comb begin
         for (int k = 0; k < ODD_TAPS; k++) begin
@@ -197,11 +234,15 @@ module halfband_decimator (
         if (!rst_n) begin
             folded_valid <= 1'b0;
             folded_q <= 1'b0;
+        end else if (scan_enable) begin
+            {folded_valid, folded_q} <= {folded_q, scan_link[5]};
         end else begin
             folded_valid <= pass_i | pass_q;
             folded_q <= pass_q;
         end
     end
+
+    assign scan_link[6] = folded_valid;
 
     always_ff @(posedge fold_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,6 +250,8 @@ module halfband_decimator (
             middle_pair <= '0;
             inner_pair <= '0;
             centre <= '0;
+        end else if (scan_enable) begin
+            {outer_pair, middle_pair, inner_pair, centre} <= {outer_pair[8:0], middle_pair, inner_pair, centre, scan_link[6]};
         end else begin
             outer_pair <= 10'(tap[0]) + 10'(tap[5]);
             middle_pair <= 10'(tap[1]) + 10'(tap[4]);
@@ -216,6 +259,8 @@ module halfband_decimator (
             centre <= centre_tap;
         end
     end
+
+    assign scan_link[7] = outer_pair[9];
 
     // SHIFT-ADD PRODUCTS
     // 3 = 2 + 1, 25 = 16 + 8 + 1, 150 = 128 + 16 + 4 + 2, 256 = shift.
@@ -226,21 +271,29 @@ module halfband_decimator (
         if (!rst_n) begin
             partial_valid <= 1'b0;
             partial_q <= 1'b0;
+        end else if (scan_enable) begin
+            {partial_valid, partial_q} <= {partial_q, scan_link[7]};
         end else begin
             partial_valid <= folded_valid;
             partial_q <= folded_q;
         end
     end
 
+    assign scan_link[8] = partial_valid;
+
     always_ff @(posedge partial_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_outer <= '0;
             partial_inner <= '0;
+        end else if (scan_enable) begin
+            {partial_outer, partial_inner} <= {partial_outer[14:0], partial_inner, scan_link[8]};
         end else begin
             partial_outer <= outer_terms;
             partial_inner <= inner_terms;
         end
     end
+
+    assign scan_link[9] = partial_outer[15];
 
     // ROUND, SCALE AND SATURATE
     assign {scaled, unused_fraction} = 19'(partial_outer) + partial_inner + 19'sd256;
@@ -249,15 +302,21 @@ module halfband_decimator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+        end else if (scan_enable) begin
+            out_valid <= scan_link[9];
         end else begin
             out_valid <= partial_valid & partial_q;
         end
     end
 
+    assign scan_link[10] = out_valid;
+
     always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_i <= '0;
             out_q <= '0;
+        end else if (scan_enable) begin
+            {out_i, out_q} <= {out_i[7:0], out_q, scan_link[10]};
         end else if (srst) begin
             out_i <= '0;
             out_q <= '0;
@@ -267,5 +326,7 @@ module halfband_decimator (
             out_i <= clamped;
         end
     end
+
+    assign scan_link[11] = out_i[8];
 
 endmodule

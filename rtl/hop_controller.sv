@@ -3,6 +3,8 @@ module hop_controller (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        srst,
     input  logic        strobe8,
     input  logic        mbist_done,
@@ -109,6 +111,12 @@ module hop_controller (
         return {~^data[13:7] ^ invert, data[13:7], ~^data[6:0] ^ invert, data[6:0]};
     endfunction
 
+    // SCAN
+    logic [20:0] scan_link;
+
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[20];
+
     // ENABLE
     logic hopping_now;
     logic srst_held;
@@ -120,10 +128,14 @@ module hop_controller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -149,6 +161,8 @@ module hop_controller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_index <= '0;
+        end else if (scan_enable) begin
+            pattern_index <= {pattern_index[7:0], scan_link[1]};
         end else if (srst || !hopping_now) begin
             pattern_index <= '0;
         end else if (pattern_trigger) begin
@@ -158,6 +172,8 @@ module hop_controller (
                 pattern_index <= pattern_index + 9'd1;
         end
     end
+
+    assign scan_link[2] = pattern_index[8];
 
     // pattern_data keeps its last word when hopping stops instead of being cleared. It is
     // read only in the cycle after a load, so the old word is never used.
@@ -174,6 +190,8 @@ module hop_controller (
     always_ff @(posedge pattern_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_data <= '0;
+        end else if (scan_enable) begin
+            pattern_data <= {pattern_data[8:0], scan_link[2]};
         end else if (srst || !hopping_now) begin
             pattern_data <= '0;
         end else begin
@@ -181,20 +199,28 @@ module hop_controller (
         end
     end
 
+    assign scan_link[3] = pattern_data[9];
+
     two_rail_tree #(.BYTES(2)) u_pattern_tree (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .srst    (srst),
-        .word    (pattern_dout),
-        .check   (pattern_stage[2]),
-        .rail0   (pattern_rail0),
-        .rail1   (pattern_rail1),
-        .checked (pattern_checked)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_enable (scan_enable),
+        .scan_in     (scan_link[3]),
+        .scan_out    (scan_link[4]),
+        .srst        (srst),
+        .word        (pattern_dout),
+        .check       (pattern_stage[2]),
+        .rail0       (pattern_rail0),
+        .rail1       (pattern_rail1),
+        .checked     (pattern_checked)
     );
 
     checker_monitor u_pattern_monitor (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .scan_in      (scan_link[4]),
+        .scan_out     (scan_link[5]),
         .srst         (srst),
         .rail0        (pattern_rail0),
         .rail1        (pattern_rail1),
@@ -232,6 +258,8 @@ module hop_controller (
         if (!rst_n) begin
             pattern_addr <= '0;
             pattern_din <= '0;
+        end else if (scan_enable) begin
+            {pattern_addr, pattern_din} <= {pattern_addr[7:0], pattern_din, scan_link[5]};
         end else if (srst) begin
             pattern_addr <= '0;
             pattern_din <= '0;
@@ -243,6 +271,8 @@ module hop_controller (
         end
     end
 
+    assign scan_link[6] = pattern_addr[8];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_men <= 1'b0;
@@ -252,6 +282,9 @@ module hop_controller (
             host_pattern_busy <= 1'b0;
             host_pattern_write_q <= 1'b0;
             host_pattern_stage <= '0;
+        end else if (scan_enable) begin
+            {pattern_men, pattern_wen, pattern_ren, pattern_stage, host_pattern_busy, host_pattern_write_q, host_pattern_stage} <=
+                {pattern_wen, pattern_ren, pattern_stage, host_pattern_busy, host_pattern_write_q, host_pattern_stage, scan_link[6]};
         end else if (srst) begin
             pattern_men <= 1'b0;
             pattern_wen <= 1'b0;
@@ -275,6 +308,8 @@ module hop_controller (
         end
     end
 
+    assign scan_link[7] = pattern_men;
+
     assign host_pattern_ack = host_pattern_write_q ? host_pattern_stage[0] : host_pattern_stage[2];
     assign host_pattern_rdata = pattern_dout;
 
@@ -294,6 +329,8 @@ module hop_controller (
         if (!rst_n) begin
             next_planned <= 1'b0;
             next_good <= 1'b0;
+        end else if (scan_enable) begin
+            {next_planned, next_good} <= {next_good, scan_link[7]};
         end else if (srst || !hopping_now) begin
             next_planned <= 1'b0;
             next_good <= 1'b0;
@@ -304,6 +341,8 @@ module hop_controller (
             next_planned <= 1'b0;
         end
     end
+
+    assign scan_link[8] = next_planned;
 
     // next_index and next_gain keep their values when hopping stops instead of being
     // cleared. They are read only while next_planned is set, and are loaded with it.
@@ -321,6 +360,8 @@ module hop_controller (
         if (!rst_n) begin
             next_index <= '0;
             next_gain <= '0;
+        end else if (scan_enable) begin
+            {next_index, next_gain} <= {next_index[6:0], next_gain, scan_link[8]};
         end else if (srst || !hopping_now) begin
             next_index <= '0;
             next_gain <= '0;
@@ -330,10 +371,14 @@ module hop_controller (
         end
     end
 
+    assign scan_link[9] = next_index[7];
+
     synth_serial u_synth_serial (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_enable  (scan_enable),
+        .scan_in      (scan_link[9]),
+        .scan_out     (scan_link[10]),
         .srst         (srst),
         .strobe8      (strobe8),
         .start        (synth_start),
@@ -350,7 +395,7 @@ module hop_controller (
     // that reads the asynchronous reset itself counts as a synchronous use of it.
     logic checks_enabled;
 
-    assign checks_enabled = rst_n;
+    assign checks_enabled = rst_n && !scan_enable;
 
     synth_start_in_window: assert property (@(posedge clk) disable iff (!checks_enabled)
         synth_start |-> pattern_checked)
@@ -385,6 +430,8 @@ module hop_controller (
             slot_index <= '0;
             slot_number <= '0;
             slot_gain <= '0;
+        end else if (scan_enable) begin
+            {slot_index, slot_number, slot_gain} <= {slot_index[6:0], slot_number, slot_gain, scan_link[10]};
         end else if (srst) begin
             slot_index <= '0;
             slot_number <= '0;
@@ -398,6 +445,8 @@ module hop_controller (
         end
     end
 
+    assign scan_link[11] = slot_index[7];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_active <= 1'b0;
@@ -406,6 +455,9 @@ module hop_controller (
             slot_rx <= 1'b0;
             retune_pending <= 1'b0;
             pattern_error <= 1'b0;
+        end else if (scan_enable) begin
+            {slot_active, slot_void, first_slot, slot_rx, retune_pending, pattern_error} <=
+                {slot_void, first_slot, slot_rx, retune_pending, pattern_error, scan_link[11]};
         end else if (srst) begin
             slot_active <= 1'b0;
             slot_void <= 1'b0;
@@ -437,6 +489,8 @@ module hop_controller (
         end
     end
 
+    assign scan_link[12] = slot_active;
+
     // FRONT-END PAD REGISTERS
     // They change only in a strobe cycle, which is what the output timing exception assumes.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -444,6 +498,8 @@ module hop_controller (
             fe_rx_en <= 1'b0;
             fe_hop <= 1'b0;
             fe_gain <= '0;
+        end else if (scan_enable) begin
+            {fe_rx_en, fe_hop, fe_gain} <= {fe_hop, fe_gain, scan_link[12]};
         end else if (strobe8) begin
             if (srst) begin
                 fe_rx_en <= 1'b0;
@@ -456,6 +512,8 @@ module hop_controller (
             end
         end
     end
+
+    assign scan_link[13] = fe_rx_en;
 
     // STATE LOAD
     // Address in cycle c (state_read_strobe), read registers in c+2, checked rails and
@@ -493,6 +551,8 @@ module hop_controller (
         if (!rst_n) begin
             load_freq <= '0;
             load_mu <= '0;
+        end else if (scan_enable) begin
+            {load_freq, load_mu} <= {load_freq[22:0], load_mu, scan_link[13]};
         end else if (srst) begin
             load_freq <= '0;
             load_mu <= '0;
@@ -502,20 +562,28 @@ module hop_controller (
         end
     end
 
+    assign scan_link[14] = load_freq[23];
+
     two_rail_tree #(.BYTES(8)) u_carrier_tree (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .srst    (srst),
-        .word    (carrier_dout),
-        .check   (load_data_valid),
-        .rail0   (carrier_rail0),
-        .rail1   (carrier_rail1),
-        .checked (carrier_checked)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_enable (scan_enable),
+        .scan_in     (scan_link[14]),
+        .scan_out    (scan_link[15]),
+        .srst        (srst),
+        .word        (carrier_dout),
+        .check       (load_data_valid),
+        .rail0       (carrier_rail0),
+        .rail1       (carrier_rail1),
+        .checked     (carrier_checked)
     );
 
     checker_monitor u_carrier_monitor (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .scan_in      (scan_link[15]),
+        .scan_out     (scan_link[16]),
         .srst         (srst),
         .rail0        (carrier_rail0),
         .rail1        (carrier_rail1),
@@ -528,19 +596,25 @@ module hop_controller (
     );
 
     two_rail_tree #(.BYTES(8)) u_timing_tree (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .srst    (srst),
-        .word    (timing_dout),
-        .check   (load_data_valid),
-        .rail0   (timing_rail0),
-        .rail1   (timing_rail1),
-        .checked (timing_checked)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_enable (scan_enable),
+        .scan_in     (scan_link[16]),
+        .scan_out    (scan_link[17]),
+        .srst        (srst),
+        .word        (timing_dout),
+        .check       (load_data_valid),
+        .rail0       (timing_rail0),
+        .rail1       (timing_rail1),
+        .checked     (timing_checked)
     );
 
     checker_monitor u_timing_monitor (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .scan_in      (scan_link[17]),
+        .scan_out     (scan_link[18]),
         .srst         (srst),
         .rail0        (timing_rail0),
         .rail1        (timing_rail1),
@@ -586,6 +660,8 @@ module hop_controller (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_enable (scan_enable),
+        .scan_in     (scan_link[18]),
+        .scan_out    (scan_link[19]),
         .srst        (srst),
         .restart     (mbist_done),
         .grant       (init_grant),
@@ -599,6 +675,8 @@ module hop_controller (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_enable       (scan_enable),
+        .scan_in           (scan_link[19]),
+        .scan_out          (scan_link[20]),
         .srst              (srst),
         .port_enable       (state_port_enable),
         .load_request      (load_request),

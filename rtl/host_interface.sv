@@ -3,6 +3,8 @@ module host_interface (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_enable,
+    input  logic         scan_in,
+    output logic         scan_out,
 
     // SPI AND INTERRUPT PINS
     input  logic         spi_sck,
@@ -70,6 +72,12 @@ module host_interface (
     input  logic [31:0]  symbol_ram_rdata
 );
 
+    // SCAN CHAIN
+    logic [3:0] scan_link;
+
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[3];
+
     // PAD STROBE
     // Free running from rst_n alone, so the pad registers keep their timing through MBIST.
     logic [2:0] strobe_count;
@@ -78,11 +86,15 @@ module host_interface (
         if (!rst_n) begin
             strobe_count <= '0;
             strobe8 <= 1'b0;
+        end else if (scan_enable) begin
+            {strobe_count, strobe8} <= {strobe_count[1:0], strobe8, scan_link[0]};
         end else begin
             strobe_count <= strobe_count + 3'd1;
             strobe8 <= strobe_count == 3'd7;
         end
     end
+
+    assign scan_link[1] = strobe_count[2];
 
     // SPI SLAVE
     logic        access_req;
@@ -98,6 +110,8 @@ module host_interface (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_enable  (scan_enable),
+        .scan_in      (scan_link[1]),
+        .scan_out     (scan_link[2]),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
         .spi_mosi     (spi_mosi),
@@ -117,6 +131,8 @@ module host_interface (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_enable        (scan_enable),
+        .scan_in            (scan_link[2]),
+        .scan_out           (scan_link[3]),
         .strobe8            (strobe8),
         .access_req         (access_req),
         .access_write       (access_write),

@@ -3,6 +3,8 @@ module host_registers (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_enable,
+    input  logic         scan_in,
+    output logic         scan_out,
     input  logic         strobe8,
 
     // SPI ACCESS
@@ -118,6 +120,12 @@ module host_registers (
         end
     end
 
+    // SCAN CHAIN
+    logic [11:0] scan_link;
+
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[11];
+
     // ACCESS DECODE
     logic        serving;
     logic        start;
@@ -195,6 +203,13 @@ module host_registers (
             host_state_wdata <= '0;
             symbol_ram_req <= 1'b0;
             symbol_ram_addr <= '0;
+        end else if (scan_enable) begin
+            {serving, ram_wait, access_ack, access_rdata, symbol_half, host_pattern_req, host_pattern_we,
+             host_pattern_addr, host_pattern_wdata, host_state_req, host_state_we, host_state_addr,
+             host_state_wdata, symbol_ram_req, symbol_ram_addr}
+                <= {ram_wait, access_ack, access_rdata, symbol_half, host_pattern_req, host_pattern_we,
+                    host_pattern_addr, host_pattern_wdata, host_state_req, host_state_we, host_state_addr,
+                    host_state_wdata, symbol_ram_req, symbol_ram_addr, scan_link[0]};
         end else begin
             access_ack <= 1'b0;
 
@@ -256,6 +271,8 @@ module host_registers (
         end
     end
 
+    assign scan_link[1] = serving;
+
     // CONTROL REGISTERS
     // The end of an MBIST run wins over a host write in the same cycle.
     logic statistics_clear;
@@ -273,6 +290,9 @@ module host_registers (
             pattern_valid <= 1'b0;
             bank_release <= '0;
             checker_clear <= '0;
+        end else if (scan_enable) begin
+            {enable, parity_invert, pattern_valid, bank_release, checker_clear}
+                <= {parity_invert, pattern_valid, bank_release, checker_clear, scan_link[1]};
         end else begin
             bank_release <= '0;
             checker_clear <= '0;
@@ -297,6 +317,8 @@ module host_registers (
             end
         end
     end
+
+    assign scan_link[2] = enable;
 
     // CONFIGURATION AND UNIQUE WORD
     // These are written only by the host, so their clocks run only during an SPI access.
@@ -332,6 +354,10 @@ module host_registers (
             ki_shift <= 4'd9;
             soft_shift <= 4'd5;
             irq_mask <= '0;
+        end else if (scan_enable) begin
+            {pattern_len, syn_high, bin_step, detect_threshold, kp_shift, ki_shift, soft_shift, irq_mask}
+                <= {pattern_len[8:0], syn_high, bin_step, detect_threshold, kp_shift, ki_shift, soft_shift,
+                    irq_mask, scan_link[2]};
         end else if (register_write) begin
             case (register_index)
                 REG_PATTERN_LEN: pattern_len <= access_wdata[9:0];
@@ -350,14 +376,22 @@ module host_registers (
         end
     end
 
+    assign scan_link[3] = pattern_len[9];
+
     always_ff @(posedge uw_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int w = 0; w < 8; w++)
                 uw_word[w] <= '0;
+        end else if (scan_enable) begin
+            uw_word[0] <= {uw_word[0][14:0], scan_link[3]};
+            for (int w = 1; w < 8; w++)
+                uw_word[w] <= {uw_word[w][14:0], uw_word[w-1][15]};
         end else if (register_write && register_index[5:3] == 3'b100) begin
             uw_word[register_index[2:0]] <= access_wdata;
         end
     end
+
+    assign scan_link[4] = uw_word[7][15];
 
     // INTERRUPT SOURCES AND STATISTICS
     // A source event wins over a write-one-to-clear of its bit in the same cycle. Error
@@ -377,6 +411,8 @@ module host_registers (
         if (!rst_n) begin
             irq_status <= '0;
             state_error_slot <= '0;
+        end else if (scan_enable) begin
+            {irq_status, state_error_slot} <= {irq_status[4:0], state_error_slot, scan_link[4]};
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_events;
 
@@ -386,6 +422,8 @@ module host_registers (
                 state_error_slot <= slot_number;
         end
     end
+
+    assign scan_link[5] = irq_status[5];
 
     assign pattern_error_enable = write_enable | pattern_error;
 
@@ -400,12 +438,16 @@ module host_registers (
     always_ff @(posedge pattern_error_clk or negedge rst_n) begin
         if (!rst_n) begin
             pattern_error_slot <= '0;
+        end else if (scan_enable) begin
+            pattern_error_slot <= {pattern_error_slot[14:0], scan_link[5]};
         end else if (statistics_clear) begin
             pattern_error_slot <= '0;
         end else if (pattern_error && !mbist_active) begin
             pattern_error_slot <= slot_number;
         end
     end
+
+    assign scan_link[6] = pattern_error_slot[15];
 
     assign slip_enable = write_enable | slip_drop | slip_repeat;
 
@@ -420,6 +462,8 @@ module host_registers (
     always_ff @(posedge slip_clk or negedge rst_n) begin
         if (!rst_n) begin
             slip_count <= '0;
+        end else if (scan_enable) begin
+            slip_count <= {slip_count[14:0], scan_link[6]};
         end else if (statistics_clear) begin
             slip_count <= '0;
         end else if (slip_drop && !slip_repeat) begin
@@ -428,6 +472,8 @@ module host_registers (
             slip_count <= slip_count - 16'd1;
         end
     end
+
+    assign scan_link[7] = slip_count[15];
 
     // OVERFLOW LEVEL AND SEARCH RESULT
     // An overflow in the cycle of a SYMBOL_ACK write leaves the level set.
@@ -439,12 +485,16 @@ module host_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow <= 1'b0;
+        end else if (scan_enable) begin
+            overflow <= scan_link[7];
         end else if (overflow_event) begin
             overflow <= 1'b1;
         end else if (symbol_ack_write) begin
             overflow <= 1'b0;
         end
     end
+
+    assign scan_link[8] = overflow;
 
     clock_gate u_result_gate (
         .clk        (clk),
@@ -457,10 +507,14 @@ module host_registers (
     always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_result <= '0;
+        end else if (scan_enable) begin
+            last_result <= {last_result[7:0], scan_link[8]};
         end else begin
             last_result <= search_result;
         end
     end
+
+    assign scan_link[9] = last_result[8];
 
     // INTERRUPT POLARITY
     // The bit is clocked by the free-running clk with its own load enable, not by the
@@ -468,16 +522,24 @@ module host_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             irq_active_low <= 1'b0;
+        else if (scan_enable)
+            irq_active_low <= scan_link[9];
         else if (register_write && register_index == REG_IRQ_MASK)
             irq_active_low <= access_wdata[15];
     end
+
+    assign scan_link[10] = irq_active_low;
 
     // INTERRUPT PAD REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             irq <= 1'b0;
+        else if (scan_enable)
+            irq <= scan_link[10];
         else if (strobe8)
             irq <= irq_pending ^ irq_active_low;
     end
+
+    assign scan_link[11] = irq;
 
 endmodule

@@ -6,6 +6,10 @@ module input_stage (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
+    input  logic              adc_scan_in,
+    output logic              adc_scan_out,
     input  logic              srst,
 
     // ADC PINS
@@ -62,10 +66,22 @@ module input_stage (
     logic signed [8:0] half_i;
     logic signed [8:0] half_q;
 
+    logic [2:0]        adc_scan_link;
+    logic [6:0]        scan_link;
+
+    // SCAN
+    assign adc_scan_link[0] = adc_scan_in;
+    assign adc_scan_out = adc_scan_link[2];
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[6];
+
     // ADC CLOCK DOMAIN
     adc_capture u_adc_capture (
         .adc_clk       (adc_clk),
         .adc_rst_n     (adc_rst_n),
+        .scan_enable   (scan_enable),
+        .adc_scan_in   (adc_scan_link[0]),
+        .adc_scan_out  (adc_scan_link[1]),
         .adc_i         (adc_i),
         .adc_q         (adc_q),
         .capture_valid (capture_valid),
@@ -78,14 +94,19 @@ module input_stage (
         .WIDTH     (16),
         .ADDR_BITS (3)
     ) u_async_fifo (
-        .wr_clk   (adc_clk),
-        .wr_rst_n (adc_rst_n),
-        .wr_en    (capture_valid),
-        .wr_data  (capture_data),
-        .rd_clk   (clk),
-        .rd_rst_n (rst_n),
-        .rd_valid (fifo_valid),
-        .rd_data  (fifo_data)
+        .scan_enable (scan_enable),
+        .wr_scan_in  (adc_scan_link[1]),
+        .wr_scan_out (adc_scan_link[2]),
+        .rd_scan_in  (scan_link[0]),
+        .rd_scan_out (scan_link[1]),
+        .wr_clk      (adc_clk),
+        .wr_rst_n    (adc_rst_n),
+        .wr_en       (capture_valid),
+        .wr_data     (capture_data),
+        .rd_clk      (clk),
+        .rd_rst_n    (rst_n),
+        .rd_valid    (fifo_valid),
+        .rd_data     (fifo_data)
     );
 
     // CARRIER REMOVAL AT 20 MSPS
@@ -94,6 +115,8 @@ module input_stage (
         .rst_n          (rst_n),
         .srst           (srst),
         .scan_enable    (scan_enable),
+        .scan_in        (scan_link[1]),
+        .scan_out       (scan_link[2]),
         .load           (nco_load),
         .load_frequency (nco_freq),
         .in_valid       (fifo_valid),
@@ -110,6 +133,8 @@ module input_stage (
         .rst_n       (rst_n),
         .srst        (srst),
         .scan_enable (scan_enable),
+        .scan_in     (scan_link[2]),
+        .scan_out    (scan_link[3]),
         .in_valid    (tagged_valid),
         .phase_index (tagged_index),
         .in_i        (tagged_i),
@@ -125,6 +150,8 @@ module input_stage (
         .rst_n       (rst_n),
         .srst        (srst),
         .scan_enable (scan_enable),
+        .scan_in     (scan_link[3]),
+        .scan_out    (scan_link[4]),
         .in_valid    (rotated_valid),
         .in_i        (rotated_i),
         .in_q        (rotated_q),
@@ -138,6 +165,8 @@ module input_stage (
         .rst_n       (rst_n),
         .srst        (srst),
         .scan_enable (scan_enable),
+        .scan_in     (scan_link[4]),
+        .scan_out    (scan_link[5]),
         .in_valid    (half_valid),
         .in_i        (half_i),
         .in_q        (half_q),
@@ -152,6 +181,8 @@ module input_stage (
         .rst_n        (rst_n),
         .srst         (srst),
         .scan_enable  (scan_enable),
+        .scan_in      (scan_link[5]),
+        .scan_out     (scan_link[6]),
         .sample_valid (sample_valid),
         .sample_i     (sample_i),
         .sample_q     (sample_q),

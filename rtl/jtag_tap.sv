@@ -151,10 +151,13 @@ module jtag_tap (
     sync_2ff #(
         .WIDTH(3)
     ) mbist_status_sync (
-        .clk  (tck),
-        .rst_n(trst_n),
-        .d    ({mbist_running, mbist_fail, mbist_done}),
-        .q    (mbist_status)
+        .clk        (tck),
+        .rst_n      (trst_n),
+        .scan_enable(1'b0),
+        .scan_in    (1'b0),
+        .d          ({mbist_running, mbist_fail, mbist_done}),
+        .q          (mbist_status),
+        .scan_out   ()
     );
 
     // MBIST DATA REGISTER

@@ -3,6 +3,8 @@ module mbist_controller (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_enable,
+    input  logic             scan_in,
+    output logic             scan_out,
     input  logic             run_level,          // tck domain
 
     // RUN CONTROL
@@ -104,14 +106,31 @@ module mbist_controller (
     logic             selected_zeros;
     logic             mismatch;
 
+    logic [9:0]       scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_link[2] = flush[1];
+    assign scan_link[3] = armed;
+    assign scan_link[4] = state[2];
+    assign scan_link[5] = mbist_active;
+    assign scan_link[6] = port_en[PORTS-1];
+    assign scan_link[7] = pattern_bist_addr[8];
+    assign scan_link[8] = check_pipe[2];
+    assign scan_link[9] = status_fail;
+    assign scan_out = scan_link[9];
+
     // RUN LEVEL SYNCHRONIZER
     sync_2ff #(
         .WIDTH(1)
     ) run_sync (
-        .clk  (clk),
-        .rst_n(rst_n),
-        .d    (run_level),
-        .q    (run_synced)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_enable(scan_enable),
+        .scan_in    (scan_link[0]),
+        .d          (run_level),
+        .q          (run_synced),
+        .scan_out   (scan_link[1])
     );
 
     // The synchronizer reads 0 for two cycles after reset whatever the level is, so a low
@@ -119,6 +138,8 @@ module mbist_controller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush <= 2'b00;
+        end else if (scan_enable) begin
+            flush <= {flush[0], scan_link[1]};
         end else begin
             flush <= {flush[0], 1'b1};
         end
@@ -127,6 +148,8 @@ module mbist_controller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
+        end else if (scan_enable) begin
+            armed <= scan_link[2];
         end else if (flush[1] && !run_synced) begin
             armed <= 1'b1;
         end else if (state == IDLE && run_synced) begin
@@ -175,6 +198,10 @@ module mbist_controller (
             element <= 3'd0;
             second_op <= 1'b0;
             address <= 9'd0;
+        end else if (scan_enable) begin
+            state <= mbist_state_t'({state[1:0], aborting});
+            {aborting, wait_count, port_select, element, second_op, address}
+                <= {wait_count, port_select, element, second_op, address, scan_link[3]};
         end else begin
             case (state)
                 IDLE: begin
@@ -264,6 +291,9 @@ module mbist_controller (
             mbist_done <= 1'b0;
             status_done <= 1'b0;
             status_running <= 1'b0;
+        end else if (scan_enable) begin
+            {mbist_active, mbist_done, status_done, status_running}
+                <= {mbist_done, status_done, status_running, scan_link[4]};
         end else begin
             mbist_done <= (state == FINISH);
             if (state == IDLE && armed && run_synced) begin
@@ -287,6 +317,9 @@ module mbist_controller (
             port_wen <= '0;
             port_ren <= '0;
             port_data <= '0;
+        end else if (scan_enable) begin
+            {port_en, port_men, port_wen, port_ren, port_data}
+                <= {port_en[PORTS-2:0], port_men, port_wen, port_ren, port_data, scan_link[5]};
         end else begin
             port_en <= port_select & {PORTS{bist_enable}};
             port_men <= port_select & {PORTS{issue}};
@@ -306,6 +339,9 @@ module mbist_controller (
             state_bist_addr <= '0;
             pattern_bist_addr <= '0;
             symbol_bist_addr <= '0;
+        end else if (scan_enable) begin
+            {pattern_bist_addr, sample_bist_addr, state_bist_addr, symbol_bist_addr}
+                <= {pattern_bist_addr[7:0], sample_bist_addr, state_bist_addr, symbol_bist_addr, scan_link[6]};
         end else begin
             for (int p = 0; p < 4; p++) begin
                 if (port_select[p]) begin
@@ -355,6 +391,8 @@ module mbist_controller (
         if (!rst_n) begin
             check_pipe <= 3'b000;
             expect_pipe <= 3'b000;
+        end else if (scan_enable) begin
+            {check_pipe, expect_pipe} <= {check_pipe[1:0], expect_pipe, scan_link[7]};
         end else begin
             check_pipe <= {check_pipe[1:0], issue && op_read};
             expect_pipe <= {expect_pipe[1:0], read_expect};
@@ -385,6 +423,8 @@ module mbist_controller (
     always_ff @(posedge controller_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_fail <= 1'b0;
+        end else if (scan_enable) begin
+            status_fail <= scan_link[8];
         end else if (state == IDLE && armed && run_synced) begin
             status_fail <= 1'b0;
         end else if (mismatch) begin

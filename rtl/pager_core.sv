@@ -231,19 +231,39 @@ module pager_core #(
     logic        symbol1_men;
     logic [8:0]  symbol1_addr;
 
+    // SCAN CHAINS
+    // Chain 0 holds the adc_clk registers. Chain 1 holds the SRAM read registers and the
+    // correlator bank, and chain 2 the other clk registers, so that the two are about equal.
+    logic [2:0] chain_head;
+    logic [2:0] chain_tail;
+    logic [2:0] chain0_link;
+    logic [8:0] chain1_link;
+    logic [8:0] chain2_link;
+
+    assign chain0_link[0] = chain_head[0];
+    assign chain1_link[0] = chain_head[1];
+    assign chain2_link[0] = chain_head[2];
+    assign chain_tail = {chain2_link[8], chain1_link[8], chain0_link[2]};
+
     // RESET SYNCHRONIZERS
     reset_sync u_clk_reset_sync (
-        .clk      (clk),
-        .rst_n_in (rst_n),
-        .test_mode(test_mode),
-        .rst_n_out(rst_n_clk)
+        .clk        (clk),
+        .rst_n_in   (rst_n),
+        .test_mode  (test_mode),
+        .scan_enable(scan_enable),
+        .scan_in    (chain2_link[0]),
+        .scan_out   (chain2_link[1]),
+        .rst_n_out  (rst_n_clk)
     );
 
     reset_sync u_adc_reset_sync (
-        .clk      (adc_clk),
-        .rst_n_in (rst_n),
-        .test_mode(test_mode),
-        .rst_n_out(rst_n_adc)
+        .clk        (adc_clk),
+        .rst_n_in   (rst_n),
+        .test_mode  (test_mode),
+        .scan_enable(scan_enable),
+        .scan_in    (chain0_link[0]),
+        .scan_out   (chain0_link[1]),
+        .rst_n_out  (rst_n_adc)
     );
 
     // TEST CONTROL
@@ -251,7 +271,9 @@ module pager_core #(
         .test_mode  (test_mode),
         .scan_en    (scan_en),
         .scan_in    (scan_in),
+        .chain_tail (chain_tail),
         .scan_enable(scan_enable),
+        .chain_head (chain_head),
         .scan_out   (scan_out)
     );
 
@@ -312,6 +334,8 @@ module pager_core #(
         .clk              (clk),
         .rst_n            (rst_n_clk),
         .scan_enable      (scan_enable),
+        .scan_in          (chain2_link[1]),
+        .scan_out         (chain2_link[2]),
         .run_level        (mbist_run),
         .mbist_active     (mbist_active),
         .mbist_done       (mbist_done),
@@ -355,6 +379,10 @@ module pager_core #(
         .clk         (clk),
         .rst_n       (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain2_link[2]),
+        .scan_out    (chain2_link[3]),
+        .adc_scan_in (chain0_link[1]),
+        .adc_scan_out(chain0_link[2]),
         .srst        (mbist_active),
         .adc_i       (adc_i),
         .adc_q       (adc_q),
@@ -386,6 +414,8 @@ module pager_core #(
         .clk               (clk),
         .rst_n             (rst_n_clk),
         .scan_enable       (scan_enable),
+        .scan_in           (chain2_link[3]),
+        .scan_out          (chain2_link[4]),
         .srst              (mbist_active),
         .strobe8           (strobe8),
         .mbist_done        (mbist_done),
@@ -469,6 +499,8 @@ module pager_core #(
         .rst_n              (rst_n_clk),
         .srst               (mbist_active),
         .scan_enable        (scan_enable),
+        .scan_in            (chain1_link[7]),
+        .scan_out           (chain1_link[8]),
         .search_start       (search_start),
         .bank_select        (write_bank),
         .unique_word        (unique_word),
@@ -493,6 +525,8 @@ module pager_core #(
         .rst_n             (rst_n_clk),
         .srst              (mbist_active),
         .scan_enable       (scan_enable),
+        .scan_in           (chain2_link[4]),
+        .scan_out          (chain2_link[5]),
         .search_begin      (search_first_read),
         .magnitude_valid   (magnitude_valid),
         .lane_magnitudes   (lane_magnitudes),
@@ -533,6 +567,8 @@ module pager_core #(
         .rst_n               (rst_n_clk),
         .srst                (mbist_active),
         .scan_enable         (scan_enable),
+        .scan_in             (chain2_link[5]),
+        .scan_out            (chain2_link[6]),
         .slot_start          (slot_start),
         .write_strobe        (write_strobe),
         .write_index         (write_index),
@@ -578,6 +614,8 @@ module pager_core #(
         .clk               (clk),
         .rst_n             (rst_n_clk),
         .scan_enable       (scan_enable),
+        .scan_in           (chain2_link[6]),
+        .scan_out          (chain2_link[7]),
         .spi_sck           (spi_sck),
         .spi_cs_n          (spi_cs_n),
         .spi_mosi          (spi_mosi),
@@ -652,6 +690,9 @@ module pager_core #(
             host_symbol_pending <= 1'b0;
             host_symbol_stage <= 2'b00;
             host_symbol_bank <= 1'b0;
+        end else if (scan_enable) begin
+            {host_symbol_pending, host_symbol_stage, host_symbol_bank} <=
+                {host_symbol_stage, host_symbol_bank, chain2_link[7]};
         end else if (mbist_active) begin
             host_symbol_pending <= 1'b0;
             host_symbol_stage <= 2'b00;
@@ -667,6 +708,7 @@ module pager_core #(
         end
     end
 
+    assign chain2_link[8] = host_symbol_pending;
     assign symbol_ram_ack = host_symbol_stage[1];
     assign symbol_ram_rdata = host_symbol_bank ? symbol_dout[1] : symbol_dout[0];
 
@@ -680,6 +722,8 @@ module pager_core #(
         .clk        (clk),
         .rst_n      (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[0]),
+        .scan_out    (chain1_link[1]),
         .a_men      (bank0_a_men),
         .a_wen      (bank0_a_wen),
         .a_ren      (1'b0),
@@ -710,6 +754,8 @@ module pager_core #(
         .clk        (clk),
         .rst_n      (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[1]),
+        .scan_out    (chain1_link[2]),
         .a_men      (bank1_a_men),
         .a_wen      (bank1_a_wen),
         .a_ren      (1'b0),
@@ -741,6 +787,8 @@ module pager_core #(
         .clk      (clk),
         .rst_n    (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[2]),
+        .scan_out    (chain1_link[3]),
         .men      (carrier_men),
         .wen      (carrier_wen),
         .ren      (carrier_ren),
@@ -761,6 +809,8 @@ module pager_core #(
         .clk      (clk),
         .rst_n    (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[3]),
+        .scan_out    (chain1_link[4]),
         .men      (timing_men),
         .wen      (timing_wen),
         .ren      (timing_ren),
@@ -782,6 +832,8 @@ module pager_core #(
         .clk      (clk),
         .rst_n    (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[4]),
+        .scan_out    (chain1_link[5]),
         .men      (pattern_men),
         .wen      (pattern_wen),
         .ren      (pattern_ren),
@@ -801,6 +853,8 @@ module pager_core #(
         .clk      (clk),
         .rst_n    (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[5]),
+        .scan_out    (chain1_link[6]),
         .men      (symbol0_men),
         .wen      (demod_symbol0_wen),
         .ren      (host_symbol_read[0]),
@@ -819,6 +873,8 @@ module pager_core #(
         .clk      (clk),
         .rst_n    (rst_n_clk),
         .scan_enable (scan_enable),
+        .scan_in     (chain1_link[6]),
+        .scan_out    (chain1_link[7]),
         .men      (symbol1_men),
         .wen      (demod_symbol1_wen),
         .ren      (host_symbol_read[1]),
@@ -836,13 +892,14 @@ module pager_core #(
     // SCHEDULE AND LATENCY ASSERTIONS
     // The properties are disabled through their own net, because one that reads the asynchronous reset
     // itself counts as a synchronous use of it. Latency windows look back with $past, since the simulator
-    // takes no ranged delay. The two slot flags are read only by the properties, so synthesis leaves no
-    // cells for them.
+    // takes no ranged delay. The two slot flags are read only by the properties, so they stay off the
+    // scan chains and synthesis leaves no cells for them. Test mode turns the properties off, since a
+    // shift loads any state.
     logic checks_enabled;
     logic slot_searched;            // a search of this slot has ended
     logic previous_slot_searched;   // the slot before this one was active and searched
 
-    assign checks_enabled = rst_n_clk && !mbist_active;
+    assign checks_enabled = rst_n_clk && !mbist_active && !test_mode;
 
     always_ff @(posedge clk or negedge rst_n_clk) begin
         if (!rst_n_clk) begin
@@ -884,10 +941,10 @@ module pager_core #(
     // EQUIVALENCE PROOF CONDITIONS
     // The module proofs of three clock gates assume these of the inputs that this level gives. They also
     // read the chip reset itself, so that they stay off until the first reset has acted in a simulation
-    // that starts from random values.
+    // that starts from random values, and stay off in test mode.
     logic reset_released;
 
-    assign reset_released = rst_n && rst_n_clk;
+    assign reset_released = rst_n && rst_n_clk && !test_mode;
 
     // The slot bank loads only with search_begin, and the proof of its gate assumes that its inputs
     // then hold for the rest of the search, which the slot schedule gives.

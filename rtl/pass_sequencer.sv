@@ -5,6 +5,9 @@ module pass_sequencer #(
     input  logic       clk,
     input  logic       rst_n,
     input  logic       srst,
+    input  logic       scan_enable,
+    input  logic       scan_in,
+    output logic       scan_out,
     input  logic       start,
     output logic       running,
     output logic       first_read,
@@ -33,6 +36,9 @@ module pass_sequencer #(
     assign pass_last = running && (symbol == 6'd63);
     assign search_last = pass_last && group_last && offset_last;
 
+    // SCAN
+    assign scan_out = running;
+
     // COUNTERS AND ADDRESS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -42,6 +48,9 @@ module pass_sequencer #(
             symbol <= '0;
             group <= '0;
             offset <= '0;
+        end else if (scan_enable) begin
+            {running, first_read, read_address, symbol, group, offset}
+                <= {first_read, read_address, symbol, group, offset, scan_in};
         end else if (srst) begin
             running <= 1'b0;
             first_read <= 1'b0;

@@ -6,6 +6,8 @@ module peak_search #(
     input  logic                rst_n,
     input  logic                srst,
     input  logic                scan_enable,
+    input  logic                scan_in,
+    output logic                scan_out,
 
     // SEARCH
     input  logic                search_begin,
@@ -125,12 +127,34 @@ module peak_search #(
     logic               srst_held;
     logic               clear_start;
 
+    logic [14:0]        scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_link[1] = srst_held;
+    assign scan_link[2] = active;
+    assign scan_link[3] = search_count[11];
+    assign scan_link[4] = search_cycles[11];
+    assign scan_link[5] = old_freq[23];
+    assign scan_link[6] = scan_run;
+    assign scan_link[7] = visit_valid;
+    assign scan_link[8] = visit_magnitude[16];
+    assign scan_link[9] = row[15][16];
+    assign scan_link[10] = best_magnitude[16];
+    assign scan_link[11] = settled;
+    assign scan_link[12] = mu_increase;
+    assign scan_link[13] = new_freq[23];
+    assign scan_link[14] = wb_req;
+    assign scan_out = scan_link[14];
+
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
     // the gates stay closed through an MBIST run, which holds srst.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
@@ -222,6 +246,8 @@ module peak_search #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
+        end else if (scan_enable) begin
+            active <= scan_link[1];
         end else if (srst) begin
             active <= 1'b0;
         end else if (search_begin) begin
@@ -237,6 +263,8 @@ module peak_search #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_count <= '0;
+        end else if (scan_enable) begin
+            search_count <= {search_count[10:0], scan_link[2]};
         end else if (srst) begin
             search_count <= '0;
         end else if (search_begin) begin
@@ -250,6 +278,8 @@ module peak_search #(
     always_ff @(posedge length_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_cycles <= '0;
+        end else if (scan_enable) begin
+            search_cycles <= {search_cycles[10:0], scan_link[3]};
         end else if (srst) begin
             search_cycles <= '0;
         end else if (search_writeback) begin
@@ -268,6 +298,10 @@ module peak_search #(
             result_index <= '0;
             result_slot_number <= '0;
             result_state_reset <= 1'b0;
+        end else if (scan_enable) begin
+            {old_freq, old_mu, void_slot, result_index, result_slot_number, result_state_reset}
+                <= {old_freq[22:0], old_mu, void_slot, result_index, result_slot_number, result_state_reset,
+                    scan_link[4]};
         end else if (srst) begin
             old_freq <= '0;
             old_mu <= '0;
@@ -305,6 +339,8 @@ module peak_search #(
             scan_lane <= '0;
             scan_bin <= '0;
             scan_offset <= '0;
+        end else if (scan_enable) begin
+            {scan_run, scan_lane, scan_bin, scan_offset} <= {scan_lane, scan_bin, scan_offset, scan_link[5]};
         end else if (srst) begin
             scan_run <= 1'b0;
             scan_lane <= '0;
@@ -328,6 +364,8 @@ module peak_search #(
         if (!rst_n) begin
             visit_valid <= 1'b0;
             visit_last <= 1'b0;
+        end else if (scan_enable) begin
+            {visit_valid, visit_last} <= {visit_last, scan_link[6]};
         end else if (srst) begin
             visit_valid <= 1'b0;
             visit_last <= 1'b0;
@@ -343,6 +381,9 @@ module peak_search #(
             visit_magnitude <= '0;
             visit_bin <= '0;
             visit_offset <= '0;
+        end else if (scan_enable) begin
+            {visit_magnitude, visit_bin, visit_offset}
+                <= {visit_magnitude[15:0], visit_bin, visit_offset, scan_link[7]};
         end else if (srst) begin
             visit_magnitude <= '0;
             visit_bin <= '0;
@@ -359,6 +400,11 @@ module peak_search #(
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 row[i] <= '0;
+            end
+        end else if (scan_enable) begin
+            row[0] <= {row[0][15:0], scan_link[8]};
+            for (int i = 1; i < 16; i++) begin
+                row[i] <= {row[i][15:0], row[i-1][16]};
             end
         end else if (srst) begin
             for (int i = 0; i < 16; i++) begin
@@ -390,6 +436,10 @@ module peak_search #(
             neighbour_down <= '0;
             neighbour_left <= '0;
             neighbour_right <= '0;
+        end else if (scan_enable) begin
+            {best_magnitude, best_bin, best_offset, neighbour_up, neighbour_down, neighbour_left, neighbour_right}
+                <= {best_magnitude[15:0], best_bin, best_offset, neighbour_up, neighbour_down, neighbour_left,
+                    neighbour_right, scan_link[9]};
         end else if (srst) begin
             best_magnitude <= '0;
             best_bin <= '0;
@@ -441,6 +491,8 @@ module peak_search #(
         if (!rst_n) begin
             settled <= 1'b0;
             decided <= 1'b0;
+        end else if (scan_enable) begin
+            {settled, decided} <= {decided, scan_link[10]};
         end else if (srst) begin
             settled <= 1'b0;
             decided <= 1'b0;
@@ -461,6 +513,9 @@ module peak_search #(
             dq_minus <= 1'b0;
             result_detected <= 1'b0;
             bin_product <= '0;
+        end else if (scan_enable) begin
+            {mu_increase, mu_decrease, dq_plus, dq_minus, result_detected, bin_product}
+                <= {mu_decrease, dq_plus, dq_minus, result_detected, bin_product, scan_link[11]};
         end else if (srst) begin
             mu_increase <= 1'b0;
             mu_decrease <= 1'b0;
@@ -491,6 +546,8 @@ module peak_search #(
         if (!rst_n) begin
             new_freq <= '0;
             result_mu_new <= '0;
+        end else if (scan_enable) begin
+            {new_freq, result_mu_new} <= {new_freq[22:0], result_mu_new, scan_link[12]};
         end else if (srst) begin
             new_freq <= '0;
             result_mu_new <= '0;
@@ -506,6 +563,8 @@ module peak_search #(
             search_done <= 1'b0;
             slip_drop <= 1'b0;
             slip_repeat <= 1'b0;
+        end else if (scan_enable) begin
+            {wb_req, search_done, slip_drop, slip_repeat} <= {search_done, slip_drop, slip_repeat, scan_link[13]};
         end else if (srst) begin
             wb_req <= 1'b0;
             search_done <= 1'b0;

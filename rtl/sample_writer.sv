@@ -4,6 +4,8 @@ module sample_writer (
     input  logic              rst_n,
     input  logic              srst,
     input  logic              scan_enable,
+    input  logic              scan_in,
+    output logic              scan_out,
     input  logic              sample_valid,
     input  logic signed [8:0] sample_i,
     input  logic signed [8:0] sample_q,
@@ -48,6 +50,11 @@ module sample_writer (
     logic        write_clk;
     logic        srst_held;
     logic        clear_start;
+    logic [7:0]  scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[7];
 
     assign at_slip_index = (next_index == SLIP_INDEX);
     assign drop_now = sample_valid & at_slip_index & armed_drop;
@@ -61,10 +68,14 @@ module sample_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -85,6 +96,8 @@ module sample_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             repeat_second <= 1'b0;
+        end else if (scan_enable) begin
+            repeat_second <= scan_link[1];
         end else if (srst) begin
             repeat_second <= 1'b0;
         end else begin
@@ -92,10 +105,14 @@ module sample_writer (
         end
     end
 
+    assign scan_link[2] = repeat_second;
+
     always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_bank <= 1'b0;
             next_index <= '0;
+        end else if (scan_enable) begin
+            {next_bank, next_index} <= {next_index, scan_link[2]};
         end else if (srst) begin
             next_bank <= 1'b0;
             next_index <= '0;
@@ -107,6 +124,8 @@ module sample_writer (
         end
     end
 
+    assign scan_link[3] = next_bank;
+
     // SLIP REQUESTS
     // A request is held until the slot ends and armed for the next slot. A later
     // request in the same slot replaces an earlier one.
@@ -116,6 +135,8 @@ module sample_writer (
             request_repeat <= 1'b0;
             armed_drop <= 1'b0;
             armed_repeat <= 1'b0;
+        end else if (scan_enable) begin
+            {request_drop, request_repeat, armed_drop, armed_repeat} <= {request_repeat, armed_drop, armed_repeat, scan_link[3]};
         end else if (srst) begin
             request_drop <= 1'b0;
             request_repeat <= 1'b0;
@@ -140,12 +161,16 @@ module sample_writer (
         end
     end
 
+    assign scan_link[4] = request_drop;
+
     // SLOT FLAG
     // The flag stays up through the slot_start cycle of the following slot, so
     // that a unit latching at slot_start still sees the finished slot.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slip_applied <= 1'b0;
+        end else if (scan_enable) begin
+            slip_applied <= scan_link[4];
         end else if (srst) begin
             slip_applied <= 1'b0;
         end else if (drop_now | repeat_now) begin
@@ -155,6 +180,8 @@ module sample_writer (
         end
     end
 
+    assign scan_link[5] = slip_applied;
+
     // PORT A DRIVES
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,6 +189,8 @@ module sample_writer (
             bank1_a_men <= 1'b0;
             write_strobe <= 1'b0;
             slot_start <= 1'b0;
+        end else if (scan_enable) begin
+            {bank0_a_men, bank1_a_men, write_strobe, slot_start} <= {bank1_a_men, write_strobe, slot_start, scan_link[5]};
         end else if (srst) begin
             bank0_a_men <= 1'b0;
             bank1_a_men <= 1'b0;
@@ -175,11 +204,15 @@ module sample_writer (
         end
     end
 
+    assign scan_link[6] = bank0_a_men;
+
     always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= '0;
             write_bank <= 1'b0;
             held_word <= '0;
+        end else if (scan_enable) begin
+            {write_index, write_bank, held_word} <= {write_index[7:0], write_bank, held_word, scan_link[6]};
         end else if (srst) begin
             write_index <= '0;
             write_bank <= 1'b0;
@@ -194,6 +227,8 @@ module sample_writer (
             end
         end
     end
+
+    assign scan_link[7] = write_index[8];
 
     assign bank0_a_wen = bank0_a_men;
     assign bank1_a_wen = bank1_a_men;

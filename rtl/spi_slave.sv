@@ -3,6 +3,8 @@ module spi_slave (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        spi_sck,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
@@ -24,16 +26,25 @@ module spi_slave (
     localparam logic [2:0] PHASE_DATA = 3'd4;
     localparam logic [2:0] PHASE_IGNORE = 3'd5;
 
+    // SCAN CHAIN
+    logic [8:0] scan_link;
+
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[8];
+
     // INPUT SYNCHRONIZERS
     logic sck_sync;
     logic cs_n_sync;
     logic mosi_sync;
 
     sync_2ff #(.WIDTH(3)) u_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     ({spi_sck, spi_cs_n, spi_mosi}),
-        .q     ({sck_sync, cs_n_sync, mosi_sync})
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_enable (scan_enable),
+        .scan_in     (scan_link[0]),
+        .d           ({spi_sck, spi_cs_n, spi_mosi}),
+        .q           ({sck_sync, cs_n_sync, mosi_sync}),
+        .scan_out    (scan_link[1])
     );
 
     // EDGES
@@ -71,11 +82,15 @@ module spi_slave (
         if (!rst_n) begin
             sck_last <= 1'b0;
             cs_n_last <= 1'b0;
+        end else if (scan_enable) begin
+            {sck_last, cs_n_last} <= {cs_n_last, scan_link[1]};
         end else begin
             sck_last <= sck_sync;
             cs_n_last <= cs_n_sync;
         end
     end
+
+    assign scan_link[2] = sck_last;
 
     // FRAME DECODE
     logic [3:0]  bit_count;
@@ -99,12 +114,16 @@ module spi_slave (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refused <= 1'b0;
+        end else if (scan_enable) begin
+            refused <= scan_link[2];
         end else if (frame_start) begin
             refused <= busy;
         end else if (busy && in_frame) begin
             refused <= 1'b1;
         end
     end
+
+    assign scan_link[3] = refused;
 
     always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -114,6 +133,9 @@ module spi_slave (
             read_frame <= 1'b0;
             load_pending <= 1'b0;
             next_addr <= '0;
+        end else if (scan_enable) begin
+            {phase, bit_count, receive, read_frame, load_pending, next_addr}
+                <= {phase[1:0], bit_count, receive, read_frame, load_pending, next_addr, scan_link[3]};
         end else if (cs_n_sync) begin
             phase <= PHASE_IDLE;
             bit_count <= '0;
@@ -175,12 +197,16 @@ module spi_slave (
         end
     end
 
+    assign scan_link[4] = phase[2];
+
     // ACCESS REQUESTS
     // A read is issued once the address is in and again each time a word is loaded for
     // output, so every word is fetched 16 SCK periods ahead of its first bit.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_req <= 1'b0;
+        end else if (scan_enable) begin
+            access_req <= scan_link[4];
         end else if ((issue_read || issue_write) && !refused && !busy) begin
             access_req <= 1'b1;
         end else if (access_ack) begin
@@ -188,11 +214,15 @@ module spi_slave (
         end
     end
 
+    assign scan_link[5] = access_req;
+
     always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             access_write <= 1'b0;
             access_addr <= '0;
             access_wdata <= '0;
+        end else if (scan_enable) begin
+            {access_write, access_addr, access_wdata} <= {access_addr, access_wdata, scan_link[5]};
         end else if (issue_read && !refused && !busy) begin
             access_write <= 1'b0;
             access_addr <= (phase == PHASE_ADDRESS) ? received_word : next_addr;
@@ -202,6 +232,8 @@ module spi_slave (
             access_wdata <= received_word;
         end
     end
+
+    assign scan_link[6] = access_write;
 
     // READ DATA
     clock_gate u_read_gate (
@@ -215,10 +247,14 @@ module spi_slave (
     always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= '0;
+        end else if (scan_enable) begin
+            read_word <= {read_word[14:0], scan_link[6]};
         end else if (!access_write) begin
             read_word <= access_rdata;
         end
     end
+
+    assign scan_link[7] = read_word[15];
 
     // MISO SHIFT REGISTER
     // spi_miso changes only at a frame start and in the cycle after a synchronized SCK
@@ -230,6 +266,8 @@ module spi_slave (
     always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             transmit <= '0;
+        end else if (scan_enable) begin
+            transmit <= {transmit[14:0], scan_link[7]};
         end else if (frame_start) begin
             transmit <= {status, 8'd0};
         end else if (sck_fall) begin
@@ -239,5 +277,7 @@ module spi_slave (
                 transmit <= {transmit[14:0], 1'b0};
         end
     end
+
+    assign scan_link[8] = transmit[15];
 
 endmodule

@@ -3,6 +3,8 @@ module state_arbiter (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        srst,
     input  logic        port_enable,         // high in every cycle that can carry a request or srst
 
@@ -65,6 +67,11 @@ module state_arbiter (
     logic [63:0] host_word;
     logic        carrier_clk;
     logic        timing_clk;
+    logic [4:0]  scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[4];
 
     // GRANTS
     assign writeback_grant = writeback_request & ~load_request;
@@ -83,6 +90,9 @@ module state_arbiter (
             timing_men <= 1'b0;
             timing_wen <= 1'b0;
             timing_ren <= 1'b0;
+        end else if (scan_enable) begin
+            {carrier_men, carrier_wen, carrier_ren, timing_men, timing_wen, timing_ren} <=
+                {carrier_wen, carrier_ren, timing_men, timing_wen, timing_ren, scan_link[0]};
         end else if (srst) begin
             carrier_men <= 1'b0;
             carrier_wen <= 1'b0;
@@ -122,6 +132,8 @@ module state_arbiter (
         end
     end
 
+    assign scan_link[1] = carrier_men;
+
     // RAM PORT ADDRESS AND DATA
     // Each RAM's address, data and mask registers hold between requests, which also keeps
     // the macro inputs still.
@@ -146,6 +158,8 @@ module state_arbiter (
             carrier_addr <= '0;
             carrier_din <= '0;
             carrier_bm <= '0;
+        end else if (scan_enable) begin
+            {carrier_addr, carrier_din, carrier_bm} <= {carrier_addr[6:0], carrier_din, carrier_bm, scan_link[1]};
         end else if (srst) begin
             carrier_addr <= '0;
             carrier_din <= '0;
@@ -167,11 +181,15 @@ module state_arbiter (
         end
     end
 
+    assign scan_link[2] = carrier_addr[7];
+
     always_ff @(posedge timing_clk or negedge rst_n) begin
         if (!rst_n) begin
             timing_addr <= '0;
             timing_din <= '0;
             timing_bm <= '0;
+        end else if (scan_enable) begin
+            {timing_addr, timing_din, timing_bm} <= {timing_addr[6:0], timing_din, timing_bm, scan_link[2]};
         end else if (srst) begin
             timing_addr <= '0;
             timing_din <= '0;
@@ -193,6 +211,8 @@ module state_arbiter (
         end
     end
 
+    assign scan_link[3] = timing_addr[7];
+
     // READ TRACKING
     // host_stage[0] marks the cycle at the RAM and host_stage[2] the cycle of read data.
     // host_busy covers the ack cycle too, so a request still high then is not granted twice.
@@ -205,6 +225,9 @@ module state_arbiter (
             host_timing_q <= 1'b0;
             host_half_q <= '0;
             host_stage <= '0;
+        end else if (scan_enable) begin
+            {state_read_strobe, load_stage, host_busy, host_write_q, host_timing_q, host_half_q, host_stage} <=
+                {load_stage, host_busy, host_write_q, host_timing_q, host_half_q, host_stage, scan_link[3]};
         end else if (srst) begin
             state_read_strobe <= 1'b0;
             load_stage <= '0;
@@ -228,6 +251,8 @@ module state_arbiter (
             end
         end
     end
+
+    assign scan_link[4] = state_read_strobe;
 
     assign load_data_valid = load_stage[1];
     assign host_ack = host_write_q ? host_stage[0] : host_stage[2];

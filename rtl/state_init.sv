@@ -3,6 +3,8 @@ module state_init (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        srst,
     input  logic        restart,    // end of an MBIST run
     input  logic        grant,
@@ -19,6 +21,11 @@ module state_init (
     logic index_clk;
     logic srst_held;
     logic clear_start;
+    logic [3:0] scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[3];
 
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
@@ -26,10 +33,14 @@ module state_init (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -45,6 +56,8 @@ module state_init (
             pending <= 1'b1;
             active <= 1'b0;
             last_write <= 1'b0;
+        end else if (scan_enable) begin
+            {pending, active, last_write} <= {active, last_write, scan_link[1]};
         end else begin
             last_write <= active && grant && index == 8'd255 && !srst;
 
@@ -63,6 +76,8 @@ module state_init (
         end
     end
 
+    assign scan_link[2] = pending;
+
     // ENTRY INDEX
     assign index_enable = clear_start | pending | active;
 
@@ -77,6 +92,8 @@ module state_init (
     always_ff @(posedge index_clk or negedge rst_n) begin
         if (!rst_n) begin
             index <= '0;
+        end else if (scan_enable) begin
+            index <= {index[6:0], scan_link[2]};
         end else if (srst) begin
             index <= '0;
         end else if (pending && !restart) begin
@@ -85,5 +102,7 @@ module state_init (
             index <= index + 8'd1;
         end
     end
+
+    assign scan_link[3] = index[7];
 
 endmodule

@@ -4,6 +4,8 @@ module symbol_writer (
     input  logic        rst_n,
     input  logic        srst,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        slot_begin,
     input  logic [31:0] header_word,
     input  logic        soft_valid,
@@ -49,6 +51,12 @@ module symbol_writer (
     logic        srst_held;
     logic        clear_start;
 
+    logic [6:0]  scan_link;
+
+    // SCAN CHAIN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[6];
+
     assign bank_full = (slot_base == BANK_WORDS);
     assign switch_bank = slot_begin && bank_full && bank_free[~fill_bank];
     assign payload_write = soft_valid && !slot_dropped && (symbol_index[1:0] == 2'd3);
@@ -61,10 +69,14 @@ module symbol_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -95,6 +107,8 @@ module symbol_writer (
             bank_free <= 2'b11;
             bank_ready <= '0;
             overflow <= 1'b0;
+        end else if (scan_enable) begin
+            {bank_free, bank_ready, overflow} <= {bank_free[0], bank_ready, overflow, scan_link[1]};
         end else if (srst) begin
             bank_free <= 2'b11;
             bank_ready <= '0;
@@ -116,11 +130,15 @@ module symbol_writer (
         end
     end
 
+    assign scan_link[2] = bank_free[1];
+
     always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_bank <= 1'b0;
             slot_base <= '0;
             slot_dropped <= 1'b0;
+        end else if (scan_enable) begin
+            {fill_bank, slot_base, slot_dropped} <= {slot_base, slot_dropped, scan_link[2]};
         end else if (srst) begin
             fill_bank <= 1'b0;
             slot_base <= '0;
@@ -136,19 +154,27 @@ module symbol_writer (
         end
     end
 
+    assign scan_link[3] = fill_bank;
+
     // SYMBOL PACKING
     always_ff @(posedge packing_clk or negedge rst_n) begin
         if (!rst_n) begin
             packed_symbols <= '0;
+        end else if (scan_enable) begin
+            packed_symbols <= {packed_symbols[22:0], scan_link[3]};
         end else begin
             packed_symbols <= {packed_symbols[15:0], soft_i, soft_q};
         end
     end
 
+    assign scan_link[4] = packed_symbols[23];
+
     // WRITE PORT
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= '0;
+        end else if (scan_enable) begin
+            write_enable <= {write_enable[0], scan_link[4]};
         end else if (srst) begin
             write_enable <= '0;
         end else if (slot_begin) begin
@@ -160,10 +186,14 @@ module symbol_writer (
         end
     end
 
+    assign scan_link[5] = write_enable[1];
+
     always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_address <= '0;
             write_data <= '0;
+        end else if (scan_enable) begin
+            {write_address, write_data} <= {write_address[7:0], write_data, scan_link[5]};
         end else if (slot_begin) begin
             write_address <= switch_bank ? 9'd0 : slot_base;
             write_data <= header_word;
@@ -172,6 +202,8 @@ module symbol_writer (
             write_data <= {packed_symbols, soft_i, soft_q};
         end
     end
+
+    assign scan_link[6] = write_address[8];
 
     assign symbol_ram0_men = write_enable[0];
     assign symbol_ram0_wen = write_enable[0];

@@ -17,7 +17,7 @@ module sync_2ff #(
 
     // The chain passes the first stage before the second, so it never ends on a first stage.
     assign chain = {stable, meta};
-    assign scan_out = stable[WIDTH-1];
+    assign scan_out = chain[2*WIDTH-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

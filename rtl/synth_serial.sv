@@ -3,6 +3,8 @@ module synth_serial (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
+    output logic        scan_out,
     input  logic        srst,
     input  logic        strobe8,
     input  logic        start,      // one cycle, ignored while busy
@@ -28,6 +30,11 @@ module synth_serial (
     logic        shift_clk;
     logic        srst_held;
     logic        clear_start;
+    logic [4:0]  scan_link;
+
+    // SCAN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[4];
 
     // CLEAR START
     // A gate opens for the first cycle of srst only, since its registers then hold their clear values, so
@@ -35,10 +42,14 @@ module synth_serial (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             srst_held <= 1'b0;
+        end else if (scan_enable) begin
+            srst_held <= scan_link[0];
         end else begin
             srst_held <= srst;
         end
     end
+
+    assign scan_link[1] = srst_held;
 
     assign clear_start = srst && !srst_held;
 
@@ -50,6 +61,8 @@ module synth_serial (
             pending <= 1'b0;
             active <= 1'b0;
             step <= '0;
+        end else if (scan_enable) begin
+            {pending, active, step} <= {active, step, scan_link[1]};
         end else if (srst) begin
             pending <= 1'b0;
             active <= 1'b0;
@@ -72,6 +85,8 @@ module synth_serial (
         end
     end
 
+    assign scan_link[2] = pending;
+
     // SHIFT REGISTER
     // It moves only in odd steps, and step is even between frames (0 after reset, END_STEP
     // after a frame), so the strobes of an idle port leave the gate closed.
@@ -88,6 +103,8 @@ module synth_serial (
     always_ff @(posedge shift_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift <= '0;
+        end else if (scan_enable) begin
+            shift <= {shift[22:0], scan_link[2]};
         end else if (srst) begin
             shift <= '0;
         end else if (start && !busy) begin
@@ -97,6 +114,8 @@ module synth_serial (
         end
     end
 
+    assign scan_link[3] = shift[23];
+
     // PAD REGISTERS
     // They change only in a strobe cycle, which is what the output timing exception assumes.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -104,6 +123,8 @@ module synth_serial (
             syn_clk <= 1'b0;
             syn_data <= 1'b0;
             syn_le <= 1'b0;
+        end else if (scan_enable) begin
+            {syn_clk, syn_data, syn_le} <= {syn_data, syn_le, scan_link[3]};
         end else if (strobe8) begin
             if (srst) begin
                 syn_clk <= 1'b0;
@@ -126,5 +147,7 @@ module synth_serial (
             end
         end
     end
+
+    assign scan_link[4] = syn_clk;
 
 endmodule

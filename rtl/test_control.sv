@@ -3,15 +3,11 @@ module test_control (
     input  logic       test_mode,
     input  logic       scan_en,
     input  logic [2:0] scan_in,
+    input  logic [2:0] chain_tail,
     output logic       scan_enable,
+    output logic [2:0] chain_head,
     output logic [2:0] scan_out
 );
-
-    logic [2:0] chain_head;
-    logic [2:0] chain_tail;
-
-    // The flow stitches the chains between these gates, so the tails are tied low here.
-    assign chain_tail = 3'b000;
 
     // SCAN ENABLE
     scan_gate scan_enable_gate (

@@ -4,6 +4,8 @@ module timing_interpolator (
     input  logic               rst_n,
     input  logic               srst,
     input  logic               scan_enable,
+    input  logic               scan_in,
+    output logic               scan_out,
     input  logic               replay_start,
     input  logic               sample_valid,
     input  logic               symbol_trigger,
@@ -42,6 +44,12 @@ module timing_interpolator (
     logic               operand_clk;
     logic               product_clk;
     logic               result_clk;
+
+    logic [8:0]         scan_link;
+
+    // SCAN CHAIN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[8];
 
     // CLOCK GATES
     // The operand and product registers load only in the four steps of a symbol and
@@ -85,6 +93,15 @@ module timing_interpolator (
                 window_i[i] <= '0;
                 window_q[i] <= '0;
             end
+        end else if (scan_enable) begin
+            window_q[0] <= {window_q[0][7:0], scan_link[0]};
+            for (int i = 1; i < 5; i++) begin
+                window_q[i] <= {window_q[i][7:0], window_q[i-1][8]};
+            end
+            window_i[0] <= {window_i[0][7:0], window_q[4][8]};
+            for (int i = 1; i < 5; i++) begin
+                window_i[i] <= {window_i[i][7:0], window_i[i-1][8]};
+            end
         end else begin
             for (int i = 0; i < 4; i++) begin
                 window_i[i] <= window_i[i+1];
@@ -95,11 +112,15 @@ module timing_interpolator (
         end
     end
 
+    assign scan_link[1] = window_i[4][8];
+
     // STEP SEQUENCER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_active <= 1'b0;
             select_step <= '0;
+        end else if (scan_enable) begin
+            {select_active, select_step} <= {select_step, scan_link[1]};
         end else if (srst || replay_start) begin
             select_active <= 1'b0;
             select_step <= '0;
@@ -111,6 +132,8 @@ module timing_interpolator (
             select_step <= select_step + 2'd1;
         end
     end
+
+    assign scan_link[2] = select_active;
 
     // OPERAND SELECTION
     always_comb begin
@@ -141,16 +164,22 @@ module timing_interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else if (scan_enable) begin
+            operand_valid <= scan_link[2];
         end else begin
             operand_valid <= select_active && !srst && !replay_start;
         end
     end
+
+    assign scan_link[3] = operand_valid;
 
     always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_step <= '0;
             difference <= '0;
             operand_base <= '0;
+        end else if (scan_enable) begin
+            {operand_step, difference, operand_base} <= {operand_step[0], difference, operand_base, scan_link[3]};
         end else begin
             operand_step <= select_step;
             difference <= 10'(upper) - 10'(lower);
@@ -158,26 +187,36 @@ module timing_interpolator (
         end
     end
 
+    assign scan_link[4] = operand_step[1];
+
     // SHARED MULTIPLIER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else if (scan_enable) begin
+            product_valid <= scan_link[4];
         end else begin
             product_valid <= operand_valid && !srst && !replay_start;
         end
     end
+
+    assign scan_link[5] = product_valid;
 
     always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_step <= '0;
             product <= '0;
             product_base <= '0;
+        end else if (scan_enable) begin
+            {product_step, product, product_base} <= {product_step[0], product, product_base, scan_link[5]};
         end else begin
             product_step <= operand_step;
             product <= 18'(mu) * 18'(difference);
             product_base <= operand_base;
         end
     end
+
+    assign scan_link[6] = product_step[1];
 
     // SUM AND RESULT REGISTERS
     assign value = 11'(product_base) + 11'(product >>> 8);
@@ -188,6 +227,9 @@ module timing_interpolator (
             symbol_q <= '0;
             middle_i <= '0;
             middle_q <= '0;
+        end else if (scan_enable) begin
+            {symbol_i, symbol_q, middle_i, middle_q}
+                <= {symbol_i[9:0], symbol_q, middle_i, middle_q, scan_link[6]};
         end else begin
             case (product_step)
                 2'd0: symbol_i <= value;
@@ -198,12 +240,18 @@ module timing_interpolator (
         end
     end
 
+    assign scan_link[7] = symbol_i[10];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             interpolation_valid <= 1'b0;
+        end else if (scan_enable) begin
+            interpolation_valid <= scan_link[7];
         end else begin
             interpolation_valid <= product_valid && (product_step == 2'd3) && !srst && !replay_start;
         end
     end
+
+    assign scan_link[8] = interpolation_valid;
 
 endmodule

@@ -4,6 +4,8 @@ module timing_loop (
     input  logic               rst_n,
     input  logic               srst,
     input  logic               scan_enable,
+    input  logic               scan_in,
+    output logic               scan_out,
     input  logic               replay_start,
     input  logic signed [7:0]  mu_initial,
     input  logic               interpolation_valid,
@@ -44,6 +46,12 @@ module timing_loop (
     logic               accumulator_clk;
     logic               update_enable;
     logic               update_clk;
+
+    logic [8:0]         scan_link;
+
+    // SCAN CHAIN
+    assign scan_link[0] = scan_in;
+    assign scan_out = scan_link[8];
 
     // CLOCK GATES
     // Each stage of the error pipeline is clocked only while a symbol passes through
@@ -88,6 +96,8 @@ module timing_loop (
             select_active <= 1'b0;
             select_step <= '0;
             skip_update <= 1'b0;
+        end else if (scan_enable) begin
+            {select_active, select_step, skip_update} <= {select_step, skip_update, scan_link[0]};
         end else if (srst || replay_start) begin
             select_active <= 1'b0;
             select_step <= '0;
@@ -102,6 +112,8 @@ module timing_loop (
         end
     end
 
+    assign scan_link[1] = select_active;
+
     // OPERAND SELECTION
     // The mid value is split into a signed high part and an unsigned 7-bit low part so
     // that every product fits the 11 x 8 multiplier.
@@ -114,16 +126,23 @@ module timing_loop (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
+        end else if (scan_enable) begin
+            operand_valid <= scan_link[1];
         end else begin
             operand_valid <= select_active && !srst && !replay_start;
         end
     end
+
+    assign scan_link[2] = operand_valid;
 
     always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_step <= '0;
             difference <= '0;
             operand_factor <= '0;
+        end else if (scan_enable) begin
+            {operand_step, difference, operand_factor}
+                <= {operand_step[0], difference, operand_factor, scan_link[2]};
         end else begin
             operand_step <= select_step;
             difference <= current - earlier;
@@ -131,24 +150,34 @@ module timing_loop (
         end
     end
 
+    assign scan_link[3] = operand_step[1];
+
     // SHARED MULTIPLIER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
+        end else if (scan_enable) begin
+            product_valid <= scan_link[3];
         end else begin
             product_valid <= operand_valid && !srst && !replay_start;
         end
     end
 
+    assign scan_link[4] = product_valid;
+
     always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_step <= '0;
             product <= '0;
+        end else if (scan_enable) begin
+            {product_step, product} <= {product_step[0], product, scan_link[4]};
         end else begin
             product_step <= operand_step;
             product <= 19'(difference) * 19'(operand_factor);
         end
     end
+
+    assign scan_link[5] = product_step[1];
 
     // ERROR ACCUMULATION
     always_comb begin
@@ -162,18 +191,26 @@ module timing_loop (
     always_ff @(posedge accumulator_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
+        end else if (scan_enable) begin
+            accumulator <= {accumulator[21:0], scan_link[5]};
         end else begin
             accumulator <= accumulator_in + 23'(product);
         end
     end
 
+    assign scan_link[6] = accumulator[22];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decide <= 1'b0;
+        end else if (scan_enable) begin
+            decide <= scan_link[6];
         end else begin
             decide <= product_valid && (product_step == 2'd3) && !srst && !replay_start;
         end
     end
+
+    assign scan_link[7] = decide;
 
     // MU UPDATE
     // A late sample gives a positive error, so mu steps down on it.
@@ -182,6 +219,8 @@ module timing_loop (
             mu <= '0;
             previous_i <= '0;
             previous_q <= '0;
+        end else if (scan_enable) begin
+            {mu, previous_i, previous_q} <= {mu[6:0], previous_i, previous_q, scan_link[7]};
         end else if (srst) begin
             mu <= '0;
         end else if (replay_start) begin
@@ -198,5 +237,7 @@ module timing_loop (
             end
         end
     end
+
+    assign scan_link[8] = mu[7];
 
 endmodule

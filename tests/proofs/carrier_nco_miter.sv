@@ -25,6 +25,8 @@ module carrier_nco_miter #(
 
     carrier_nco original (
         .*,
+        .scan_in  (1'b0),
+        .scan_out (),
         .out_valid(original_out_valid),
         .out_index(original_out_index),
         .out_i    (original_out_i),
@@ -33,6 +35,8 @@ module carrier_nco_miter #(
 
     carrier_nco_mutant mutant (
         .*,
+        .scan_in  (1'b0),
+        .scan_out (),
         .out_valid(mutant_out_valid),
         .out_index(mutant_out_index),
         .out_i    (mutant_out_i),

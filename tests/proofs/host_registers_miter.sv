@@ -45,6 +45,8 @@ module host_registers_miter #(
 
     host_registers original (
         .*,
+        .scan_in           (1'b0),
+        .scan_out          (),
         .access_ack        (original_outputs[0]),
         .access_rdata      (original_outputs[16:1]),
         .status_byte       (original_outputs[24:17]),
@@ -77,6 +79,8 @@ module host_registers_miter #(
 
     host_registers_mutant mutant (
         .*,
+        .scan_in           (1'b0),
+        .scan_out          (),
         .access_ack        (mutant_outputs[0]),
         .access_rdata      (mutant_outputs[16:1]),
         .status_byte       (mutant_outputs[24:17]),

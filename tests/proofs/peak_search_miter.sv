@@ -8,6 +8,7 @@ module peak_search_miter #(
     input  logic               rst_n,
     input  logic               srst,
     input  logic               scan_enable,
+    input  logic               scan_in,
     input  logic               search_begin,
     input  logic               magnitude_valid,
     input  logic [8*17-1:0]    lane_magnitudes,
@@ -48,7 +49,8 @@ module peak_search_miter #(
         .result_detected   (original_outputs[156]),
         .result_index      (original_outputs[164:157]),
         .result_slot_number(original_outputs[180:165]),
-        .result_state_reset(original_outputs[181])
+        .result_state_reset(original_outputs[181]),
+        .scan_out          ()
     );
 
     peak_search_mutant mutant (
@@ -70,7 +72,8 @@ module peak_search_miter #(
         .result_detected   (mutant_outputs[156]),
         .result_index      (mutant_outputs[164:157]),
         .result_slot_number(mutant_outputs[180:165]),
-        .result_state_reset(mutant_outputs[181])
+        .result_state_reset(mutant_outputs[181]),
+        .scan_out          ()
     );
 
     // CONDITIONS

@@ -7,6 +7,7 @@ module sram_1p_512x32_miter #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_enable,
+    input  logic        scan_in,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -25,12 +26,14 @@ module sram_1p_512x32_miter #(
 
     sram_1p_512x32 original (
         .*,
-        .dout(original_dout)
+        .dout    (original_dout),
+        .scan_out()
     );
 
     sram_1p_512x32_mutant mutant (
         .*,
-        .dout(mutant_dout)
+        .dout    (mutant_dout),
+        .scan_out()
     );
 
     // CONDITIONS

@@ -23,6 +23,8 @@ module synth_serial_miter #(
 
     synth_serial original (
         .*,
+        .scan_in (1'b0),
+        .scan_out(),
         .syn_clk (original_syn_clk),
         .syn_data(original_syn_data),
         .syn_le  (original_syn_le)
@@ -30,6 +32,8 @@ module synth_serial_miter #(
 
     synth_serial_mutant mutant (
         .*,
+        .scan_in (1'b0),
+        .scan_out(),
         .syn_clk (mutant_syn_clk),
         .syn_data(mutant_syn_data),
         .syn_le  (mutant_syn_le)

@@ -54,6 +54,8 @@ module demodulator_tb;
         .rst_n                (rst_n),
         .srst                 (srst),
         .scan_enable          (1'b0),
+        .scan_in              (1'b0),
+        .scan_out             (),
         .slot_start           (slot_start),
         .write_strobe         (write_strobe),
         .write_index          (write_index),

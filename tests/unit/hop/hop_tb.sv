@@ -76,7 +76,8 @@ module hop_tb;
     logic [63:0] timing_din, timing_bm, timing_dout;
 
     hop_controller u_hop (
-        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .srst (srst), .strobe8 (strobe8), .mbist_done (1'b0),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .scan_in (1'b0), .scan_out (), .srst (srst),
+        .strobe8 (strobe8), .mbist_done (1'b0),
         .slot_start (slot_start), .write_strobe (write_strobe), .write_index (write_index),
         .enable (enable), .pattern_valid (pattern_valid), .pattern_len (pattern_len), .syn_high (syn_high),
         .parity_invert (parity_invert), .checker_clear (6'd0),

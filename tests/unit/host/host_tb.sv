@@ -63,7 +63,7 @@ module host_tb;
     logic [31:0]  symbol_ram_rdata = '0;
 
     host_interface u_host (
-        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .scan_in (1'b0), .scan_out (),
         .spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi), .spi_miso (spi_miso), .irq (irq),
         .strobe8 (strobe8),
         .enable (enable), .parity_invert (parity_invert), .pattern_valid (pattern_valid),
@@ -98,8 +98,8 @@ module host_tb;
     logic [63:0] timing_din, timing_bm, timing_dout;
 
     hop_controller u_hop (
-        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .srst (srst), .strobe8 (strobe8),
-        .mbist_done (mbist_done),
+        .clk (clk), .rst_n (rst_n), .scan_enable (1'b0), .scan_in (1'b0), .scan_out (), .srst (srst),
+        .strobe8 (strobe8), .mbist_done (mbist_done),
         .slot_start (1'b0), .write_strobe (1'b0), .write_index (9'd0),
         .enable (enable), .pattern_valid (pattern_valid), .pattern_len (pattern_len), .syn_high (syn_high),
         .parity_invert (parity_invert), .checker_clear (checker_clear),

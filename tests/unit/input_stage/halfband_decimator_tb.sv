@@ -14,7 +14,7 @@ module halfband_decimator_tb;
     logic signed [8:0] out_i;
     logic signed [8:0] out_q;
 
-    halfband_decimator dut (.*);
+    halfband_decimator dut (.*, .scan_in(1'b0), .scan_out());
 
     always #CLK_HALF clk = ~clk;
 

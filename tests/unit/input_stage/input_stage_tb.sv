@@ -48,7 +48,7 @@ module input_stage_tb;
     logic              slip_applied;
     logic [15:0]       adc_captured;
 
-    input_stage dut (.*);
+    input_stage dut (.*, .scan_in(1'b0), .scan_out(), .adc_scan_in(1'b0), .adc_scan_out());
 
     // CLOCKS
     always #CLK_HALF clk = ~clk;

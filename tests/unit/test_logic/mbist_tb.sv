@@ -92,6 +92,8 @@ module mbist_tb;
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_enable      (1'b0),
+        .scan_in          (1'b0),
+        .scan_out         (),
         .run_level        (mbist_run),
         .mbist_active     (mbist_active),
         .mbist_done       (mbist_done),

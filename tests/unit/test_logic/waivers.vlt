@@ -4,8 +4,8 @@
 lint_off -file "*/ihp-sg13g2/libs.ref/*"
 lint_off -rule SPECIFYIGN -file "*/ihp-sg13g2/libs.ref/*"
 
-// The scan chain heads are stitched by the flow, so nothing in RTL reads them.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/test_control.sv" -match "*chain_head*"
+// The TAP's synchronizer is clocked by tck and stays off the chains, so its scan output is open.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/jtag_tap.sv" -match "*'scan_out'*"
 
 // Pad supply pins are joined by the flow's global connections, not in RTL.
 lint_off -rule PINMISSING -file "*rtl/pager_chip.sv"
