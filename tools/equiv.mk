@@ -10,8 +10,8 @@ EQUIV_WALL ?= 300
 # eqcheck refuses paths through a symbolic link, and build/ is one.
 EQUIV_WORK := $(shell realpath -m build/equiv)
 
-# The netlist of the flow after global placement, with its scan chains stitched, or the
-# synthesized netlist until the flow has written one.
+# The netlist of the flow after global placement, or the synthesized netlist until the
+# flow has written one.
 EQUIV_FLOW_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/pager_chip/base)
 EQUIV_NETLIST ?= $(firstword $(wildcard $(EQUIV_FLOW_RESULTS)/3_3_place_gp.v $(EQUIV_FLOW_RESULTS)/3_place_gp.v) \
     $(or $(SYNTH_DIR),build/synth)/pager_chip.v)
@@ -35,23 +35,22 @@ $(EQUIV_WORK)/synth/stages/ladder.txt: tools/equiv_synth.tcl tools/synth.tcl $(E
 	    > $(EQUIV_WORK)/synth/synth.log 2>&1 || { tail -30 $(EQUIV_WORK)/synth/synth.log; exit 1; }
 
 # REFERENCE
-# The pads and macros stay in the reference as the netlist keeps them. The scan outputs
-# are taken off both sides, since the chains exist only in the netlist.
+# The pads and macros stay in the reference as the netlist keeps them.
 $(EQUIV_WORK)/ref/$(EQUIV_TOP).ref.v: $(EQUIV_RTL) design.json
 	mkdir -p $(EQUIV_WORK)/ref
-	$(EQUIV_SYNTH_EXE) ref --top $(EQUIV_TOP) --all-boxes $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	$(EQUIV_SYNTH_EXE) ref --top $(EQUIV_TOP) --all-boxes $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 	    --findings $(EQUIV_WORK)/ref/findings.txt -o $@ $(EQUIV_RTL) > $(EQUIV_WORK)/ref/ref.log 2>&1 \
 	    || { cat $(EQUIV_WORK)/ref/ref.log; exit 1; }
 
 # JOB
-# Functional mode: scan_en and test_mode are held low, and the three clocks are listed.
+# Every mode: scan_en and test_mode are free, since the RTL holds the scan chains, and the
+# three clocks are listed.
 # Both resets are held for 4 ticks, the shortest rst_n of the specification in adc_clk
 # periods.
 EQUIV_JOB = python3 tools/equiv_job.py --top $(EQUIV_TOP) \
     --reference $(EQUIV_WORK)/ref/$(EQUIV_TOP).ref.v --stages $(EQUIV_WORK)/synth/stages \
     --liberty $(EQUIV_CELL_LIBERTY) --pad-liberty $(EQUIV_PAD_LIBERTY) $(addprefix --liberty ,$(EQUIV_MACRO_LIBERTY)) \
     --clock clk --clock adc_clk --clock tck \
-    --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
     --reset rst_n=0 --reset trst_n=0 --reset-cycles 4 \
     --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
 

@@ -73,7 +73,7 @@ def drop_ports(module, ports):
 
 
 # Bond pads are metal alone, with no function and no Liberty, so the checker gets them out of the way.
-BOND_PAD = re.compile(r"^[ \t]*bondpad_\w+\s+\S+\s*\([^;]*\);[ \t]*\n", re.MULTILINE)
+BOND_PAD = re.compile(r"^[ \t]*(?:bondpad_\w+|pager_bondpad)\s+\S+\s*\([^;]*\);[ \t]*\n", re.MULTILINE)
 
 
 def copy_netlist(source, target, top, ports):

@@ -30,8 +30,8 @@ foreach macro $macros {
 }
 
 # CELLS
-# Flip-flops are limited to sg13g2_dfrbpq_1, which the layout swaps for its scan twin
-# sg13g2_sdfrbpq_1. Clock gates, latches, scan flops, pads and three-state drivers
+# Flip-flops are limited to sg13g2_dfrbpq_1, and the RTL's scan multiplexers stay as
+# logic in front of them. Clock gates, latches, scan flops, pads and three-state drivers
 # only appear where the RTL instantiates them.
 set_dont_use {
     sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner
@@ -66,8 +66,8 @@ read_sdc -read_dir [file dirname $flow_sdc] $flow_sdc
 # the clock tree that the estimate does not see.
 set_timing_derate -late 1.10 -cell_delay
 
-# The scan gates stay even where nothing reads them yet: the chains are stitched to them
-# in the layout. The reset synchronizers' bypass multiplexers stay as drawn.
+# The scan gates at the chain ends and the reset synchronizers' bypass multiplexers
+# stay as drawn.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_and2_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
