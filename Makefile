@@ -25,12 +25,7 @@ include checks/gate_check.mk
 include checks/drc_extra.mk
 include checks/mutant_proof.mk
 include checks/spare.mk
-include checks/base_layers.mk
-include eco/irq_polarity/eco.mk
-include eco/irq_polarity/layout.mk
 include pad/pad.mk
-include eco/bondpad/layout.mk
-include flow/stream_compare.mk
 
 UNIT_TESTS := $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 
@@ -62,9 +57,9 @@ cell-count: $(SYNTH_DIR)/pager_chip.v
 
 # LANDING CHECKS
 # Source checks first, then the layout through global placement and the checks that read it, and last
-# the patched copy of the irq_polarity ECO with its bench, and the bond pad's trial stream.
+# the bond pad's trial stream.
 ci: unit bench-mutants mutant-proofs mutant-proofs-selftest cell-count floorplan-check floorplan-check-selftest equiv \
-    equiv-selftest early eco-bench eco-bench-selftest eco-mutant-survivors-selftest pad-trial pad-trial-selftest
+    equiv-selftest early pad-trial pad-trial-selftest
 
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
@@ -88,103 +83,27 @@ OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULT
 # Extra flags of the whole sign-off run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 
-# Release 1.4 is the part handed off. The flow rebuilds release 1.2, the irq_polarity ECO on
-# it gives release 1.3, and the bond pad revision on that gives release 1.4; each stage first
-# holds its start to the record of the release before it. Release 1.4 is signed off with the
-# kit's extra DRC rules and the strict antenna deck running beside the sign-off run, since
-# both read only the stream; then come the comparison with release 1.3's stream and every own
-# check on release 1.4's layout. SIGNOFF_EARLIER=1 signs off releases 1.2 and 1.3 again too.
-SIGNOFF_EARLIER ?= 0
-ECO_SIGNOFF_CONFIG := signoff/pager_chip_irq_polarity.toml
-ECO_SIGNOFF_FULL ?= $(BUILD)/signoff/full_irq_polarity
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO_ANTENNA_DIR = $(BUILD)/antenna_irq_polarity
-REVISION_SIGNOFF_CONFIG := signoff/pager_chip_bondpad.toml
-REVISION_SIGNOFF_FULL ?= $(BUILD)/signoff/full_bondpad
-REVISION_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-REVISION_ANTENNA_DIR = $(BUILD)/antenna_bondpad
-REVISION_DRC_EXTRA_DIR = $(BUILD)/drc_extra_bondpad
-REVISION_DRC_EXTRA_THREADS ?= 3
+# The kit's extra DRC rules and the strict antenna deck read only the stream, so they run
+# beside the sign-off run; every own check follows on the same layout.
+DRC_EXTRA_SIGNOFF_DIR = $(BUILD)/drc_extra_signoff
+DRC_EXTRA_SIGNOFF_THREADS ?= 3
 
 signoff:
 	$(MAKE) flow-final
 	$(MAKE) flow-gds
-	$(MAKE) eco-source eco-synth eco-gds
-	$(MAKE) revision-gds
-	mkdir -p $(REVISION_ANTENNA_DIR) $(REVISION_DRC_EXTRA_DIR)
+	mkdir -p $(ANTENNA_DIR) $(DRC_EXTRA_SIGNOFF_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_GDS=$(REVISION_FILLED_GDS) DRC_EXTRA_DIR=$(REVISION_DRC_EXTRA_DIR) \
-	    DRC_EXTRA_THREADS=$(REVISION_DRC_EXTRA_THREADS) > $(BUILD)/drc_extra_bondpad.log 2>&1 & \
+	$(MAKE) --no-print-directory drc-extra DRC_EXTRA_GDS=$(OWN_RESULTS)/6_filled.gds DRC_EXTRA_DIR=$(DRC_EXTRA_SIGNOFF_DIR) \
+	    DRC_EXTRA_THREADS=$(DRC_EXTRA_SIGNOFF_THREADS) > $(BUILD)/drc_extra_signoff.log 2>&1 & \
 	extra=$$!; \
-	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(REVISION_FILLED_GDS) ANTENNA_DIR=$(REVISION_ANTENNA_DIR) \
-	    > $(REVISION_ANTENNA_DIR)/run.log 2>&1 & \
-	antenna=$$!; \
-	signoff run $(REVISION_SIGNOFF_CONFIG) --out $(REVISION_SIGNOFF_FULL) $(REVISION_SIGNOFF_FLAGS) || status=1; \
-	wait $$antenna || status=1; \
-	cat $(REVISION_ANTENNA_DIR)/run.log; \
-	$(MAKE) revision-own-checks || status=1; \
-	if [ "$(SIGNOFF_EARLIER)" = 1 ]; then $(MAKE) signoff-earlier || status=1; fi; \
-	wait $$extra || status=1; \
-	cat $(BUILD)/drc_extra_bondpad.log; \
-	exit $$status
-
-# Releases 1.2 and 1.3 under their own configurations, as their release runs judged them,
-# with their own checks one layout after the other, since they share their folders.
-.PHONY: signoff-earlier
-signoff-earlier:
-	$(MAKE) flow-final
-	$(MAKE) flow-gds
-	mkdir -p $(ANTENNA_DIR) $(ECO_ANTENNA_DIR)
-	status=0; \
 	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(OWN_RESULTS)/6_filled.gds > $(ANTENNA_DIR)/run.log 2>&1 & \
 	antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
-	$(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & \
-	own=$$!; \
-	if $(MAKE) eco-source eco-synth eco-gds; then \
-	    $(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(ECO_IRQ_FILLED_GDS) ANTENNA_DIR=$(ECO_ANTENNA_DIR) \
-	        > $(ECO_ANTENNA_DIR)/run.log 2>&1 & \
-	    antenna=$$!; \
-	    signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_FULL) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	    wait $$antenna || status=1; \
-	    cat $(ECO_ANTENNA_DIR)/run.log; \
-	    $(MAKE) eco-xor || status=1; \
-	    eco=1; \
-	else \
-	    echo "signoff: the irq_polarity ECO could not be built"; status=1; eco=0; \
-	fi; \
-	wait $$own || status=1; \
-	cat $(BUILD)/own_checks.log; \
-	if [ $$eco -eq 1 ]; then $(MAKE) eco-own-checks || status=1; fi; \
-	exit $$status
-
-# The ECO's layout gets every own check too, with the mutant proofs on the patched RTL and the
-# checks of the ECO itself. Their reports take the place of release 1.2's under build/.
-.PHONY: eco-own-checks
-eco-own-checks:
-	status=0; \
-	$(MAKE) own-checks OWN_RESULTS=$(ECO_IRQ_RESULTS) SIGNOFF_FULL=$(ECO_SIGNOFF_FULL) \
-	    POWER_REPORT_CONFIG=$(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k eco-mutant-proofs eco-mutant-survivors-selftest eco-bench-selftest eco-start-check-selftest eco-paths eco-paths-selftest \
-	    base-layers-selftest ECO_IRQ_MUTANTS=$(ECO_SIGNOFF_FULL)/mutants/mutants.csv || status=1; \
-	exit $$status
-
-# Release 1.4's layout gets every own check, the mutant proofs on the patched RTL, the
-# comparison with release 1.3's stream and the bond pad's own checks.
-REVISION_OWN_SETTINGS = OWN_RESULTS=$(REVISION_RESULTS) SIGNOFF_FULL=$(REVISION_SIGNOFF_FULL) \
-    POWER_REPORT_CONFIG=$(REVISION_SIGNOFF_CONFIG) BOND_PAD=pager_bondpad
-
-.PHONY: revision-own-checks
-revision-own-checks:
-	status=0; \
-	$(MAKE) stream-compare || status=1; \
-	$(MAKE) own-checks $(REVISION_OWN_SETTINGS) || status=1; \
-	$(MAKE) -k eco-mutant-proofs eco-mutant-survivors-selftest eco-bench-selftest revision-start-check-selftest \
-	    stream-compare-selftest pad-trial pad-trial-selftest base-layers-selftest \
-	    eco-paths ECO_IRQ_PATHS_RUN=$(REVISION_SIGNOFF_FULL) ECO_IRQ_MUTANTS=$(REVISION_SIGNOFF_FULL)/mutants/mutants.csv \
-	    || status=1; \
+	$(MAKE) own-checks || status=1; \
+	wait $$extra || status=1; \
+	cat $(BUILD)/drc_extra_signoff.log; \
 	exit $$status
 
 # Every own check on the layout under OWN_RESULTS and the whole run in SIGNOFF_FULL, for

@@ -9,6 +9,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
 import floorplan  # noqa: E402  (the plan's pad order and macro places)
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import scan_trace  # noqa: E402
+from scan_netlist import Netlist as VerilogNetlist  # noqa: E402
+
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 2.0  # of the core area, either way
 PLACE_TOLERANCE_UM = 1.0  # macro place against the plan, after rounding to the pitch
@@ -16,10 +20,8 @@ EDGE_TOLERANCE_UM = 1.0  # a macro on a core edge
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PAD_COUNT = 60
 ROW_HEIGHT_UM = 3.78  # the kit's core site
-CHAIN_CLOCKS = {0: "adc_clk", 1: "clk", 2: "clk"}
 DEF_ORIENT = {"N": "R0", "FS": "MX", "W": "R90", "E": "R270", "S": "R180", "FN": "MY", "FE": "MYR90", "FW": "MXR90"}
 NOT_CELLS = re.compile(r"sg13g2_(IOPad|Corner|Filler|fill_|decap_)|bondpad")
-SCAN_FLOP = re.compile(r"sg13g2_sdf")
 SUPPLY_NETS = {"VDD", "VSS", "IOVDD", "IOVSS"}
 
 
@@ -242,7 +244,7 @@ def cell_areas(layout, masters, failures):
 
 
 def check_utilization(layout, masters, failures):
-    """Synthesized cells (scan flops included) and macros over the core; cells that the
+    """Synthesized cells and macros over the core; cells that the
     flow's repairs added count only in the second figure."""
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -397,25 +399,6 @@ def check_layers(layout, settings, failures):
 REPEATER = ("sg13g2_buf_", "sg13g2_inv_")
 
 
-def reached(netlist, net):
-    """Pins that a net reaches through buffers and inverters, with the count of inversions."""
-    found, frontier, seen = [], [(net, 0)], set()
-    while frontier:
-        net, inversions = frontier.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for instance, pin in netlist.loads.get(net, []):
-            master = netlist.master(instance)
-            if master.startswith(REPEATER):
-                out = "X" if master.startswith("sg13g2_buf_") else "Y"
-                if (instance, out) in netlist.net_of:
-                    frontier.append((netlist.net_of[(instance, out)], inversions + master.startswith("sg13g2_inv_")))
-            else:
-                found.append((instance, pin, inversions))
-    return found
-
-
 def driven_by(netlist, net):
     """The cell behind a net, through buffers and inverters, with the count of inversions."""
     inversions = 0
@@ -431,111 +414,37 @@ def driven_by(netlist, net):
     return None, inversions
 
 
-def gate_of_port(netlist, port, output):
-    """The scan gate behind a scan port: the AND gate that reads it or drives it."""
-    net = next((n for n, p in netlist.port_of_net.items() if p == port), None)
-    if net is None:
-        return None
-    if output:
-        pads = [i for i, pin in netlist.loads[net] if netlist.master(i).startswith("sg13g2_IOPad")]
-        if not pads:
-            return None
-        gate, inversions = driven_by(netlist, netlist.net_of.get((pads[0], "c2p")))
-        if gate and netlist.master(gate).startswith("sg13g2_and2_") and inversions % 2 == 0:
-            return gate
-        return None
-    pads = [i for i, pin in netlist.loads[net] if netlist.master(i).startswith("sg13g2_IOPadIn")]
-    if not pads:
-        return None
-    for instance, pin, inversions in reached(netlist, netlist.net_of.get((pads[0], "p2c"))):
-        if netlist.master(instance).startswith("sg13g2_and2_") and inversions % 2 == 0:
-            return instance
-    return None
-
-
-def first_stage(netlist, instance, domain):
-    source, inversions = driven_by(netlist, netlist.net_of.get((instance, "D")))
-    if source is None:
-        return True
-    master = netlist.master(source)
-    if master.startswith(("sg13g2_tie", "sg13g2_IOPad")):
-        return True
-    if re.match(r"sg13g2_s?df", master):
-        return netlist.clock_of(source) != domain
-    return False
-
-
-def check_chains(layout, netlist, chains_file, failures):
-    scan_flops = {name for name, component in layout["components"].items() if SCAN_FLOP.match(component["master"])}
-    listed = collections.defaultdict(list)
-    if chains_file:
-        for line in pathlib.Path(chains_file).read_text().splitlines():
-            chain, clock, name = line.split(maxsplit=2)
-            listed[int(chain)].append(name)
-    seen = set()
-    lengths = {}
-    for chain, clock in CHAIN_CLOCKS.items():
-        head = gate_of_port(netlist, f"scan_in[{chain}]", output=False)
-        tail = gate_of_port(netlist, f"scan_out[{chain}]", output=True)
-        if head is None or tail is None:
-            failures.add("chains", f"chain {chain}: no scan gate at scan_in[{chain}] or scan_out[{chain}]")
-            continue
-        net = netlist.net_of.get((head, "X"))
-        flops = []
-        reaches_tail = False
-        while net is not None:
-            loads = reached(netlist, net)
-            nexts = [(i, inv) for i, pin, inv in loads if pin == "SCD" and i in scan_flops]
-            reaches_tail = any(i == tail and inv % 2 == 0 for i, pin, inv in loads)
-            if len(nexts) != 1:
-                if len(nexts) > 1:
-                    failures.add("chains", f"chain {chain} forks after {flops[-1] if flops else head}")
-                break
-            flop, inversions = nexts[0]
-            if inversions % 2:
-                failures.add("chains", f"chain {chain} is inverted before {flop}")
-            if flop in seen:
-                failures.add("chains", f"chain {chain} loops at {flop}")
-                break
-            seen.add(flop)
-            flops.append(flop)
-            net = netlist.net_of.get((flop, "Q"))
-        lengths[chain] = len(flops)
-        failures.check(bool(flops) and reaches_tail, "chains", f"chain {chain} does not reach scan_out[{chain}]")
-        wrong = [f for f in flops if netlist.clock_of(f) != clock]
-        failures.check(not wrong, "chains", f"chain {chain}: {len(wrong)} flops not on {clock}, such as {wrong[:3]}")
-        if flops:
-            failures.check(not first_stage(netlist, flops[-1], clock), "chains",
-                           f"chain {chain} ends on a synchronizer's first stage, {flops[-1]}")
-        if chains_file:
-            failures.check(len(listed[chain]) == len(flops), "chains",
-                           f"chain {chain}: {len(flops)} flops in the layout, {len(listed[chain])} in the stitching record")
-    print("scan chains " + ", ".join(f"{c}: {n}" for c, n in sorted(lengths.items())))
-    unchained = scan_flops - seen
-    failures.check(not unchained, "chains", f"{len(unchained)} scan flops are in no chain, such as {sorted(unchained)[:3]}")
-    plain = [n for n, c in layout["components"].items()
-             if re.match(r"sg13g2_dfrbp", c["master"]) and netlist.clock_of(n) in ("clk", "adc_clk")]
-    failures.check(not plain, "chains", f"{len(plain)} clk or adc_clk flops are not scan flops, such as {plain[:3]}")
-    tap = [n for n in seen if netlist.clock_of(n) == "tck"]
-    failures.check(not tap, "chains", f"{len(tap)} tck flops are scanned")
-    if 1 in lengths and 2 in lengths:
-        failures.check(abs(lengths[1] - lengths[2]) <= 1, "chains", f"chains 1 and 2 hold {lengths[1]} and {lengths[2]} flops")
+def check_chains(netlist_path, lengths, failures):
+    """The chains as the placed netlist shifts them: one clock domain each, every clk and adc_clk
+    register on one, the RTL's lengths, and no tck register."""
+    netlist = VerilogNetlist(netlist_path)
+    chains, problems = scan_trace.trace(netlist)
+    for text in problems:
+        failures.add("chains", text)
+    print("scan chains " + ", ".join(f"{c}: {len(flops)}" for c, (_, flops) in sorted(chains.items())))
+    for chain, (clock, flops) in sorted(chains.items()):
+        failures.check(len(flops) == lengths[chain], "chains",
+                       f"chain {chain}: {len(flops)} registers, the RTL has {lengths[chain]}")
+        tap = [flop for flop in flops if netlist.clock_of(flop)[0] == "tck"]
+        failures.check(not tap, "chains", f"chain {chain}: {len(tap)} tck registers are scanned")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="the flow's settings, NAME: value a line")
-    parser.add_argument("--chains", help="stitching record: chain, clock and flop a line")
+    parser.add_argument("--netlist", required=True, help="the placed layout's netlist, for the scan chains")
+    parser.add_argument("--chain-lengths", required=True, help="the RTL's chain lengths, as L0,L1,L2")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs of cells beside the kit's, such as a bond pad")
     parser.add_argument("--legal", action="store_true",
                         help="the placement is legalized, so no cell may lie in a keep-out")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.settings, args.chains):
+    for path in (args.def_file, args.settings, args.netlist):
         if path and not pathlib.Path(path).is_file():
             print(f"FLOORPLAN CHECK FAIL: {path} is missing")
             return 1
-    masters = read_lef(kit_lefs())
+    masters = read_lef(kit_lefs() + args.lef)
     layout = read_def(args.def_file)
     settings = read_settings(args.settings)
     netlist = Netlist(layout, masters)
@@ -548,7 +457,7 @@ def main():
     check_pads(layout, netlist, failures)
     check_pins(layout, failures)
     check_layers(layout, settings, failures)
-    check_chains(layout, netlist, args.chains, failures)
+    check_chains(args.netlist, [int(n) for n in args.chain_lengths.split(",")], failures)
 
     for check, text in failures.items:
         print(f"FAIL {check}: {text}")

@@ -4,7 +4,8 @@ SCAN_SIM_SEEDS ?= 1 2
 SCAN_SIM_STATES ?= two four
 SCAN_FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/pager_chip/base
 SCAN_NETLIST = $(if $(NETLIST),$(NETLIST),$(SCAN_FLOW_RESULTS)/6_final.v)
-SCAN_CHAINS = $(if $(CHAINS),$(CHAINS),$(SCAN_FLOW_RESULTS)/scan_chains.txt)
+# The chain lengths that the RTL gives, from scan_in to scan_out.
+SCAN_CHAIN_LENGTHS ?= 163,3116,3163
 SCAN_RUN_DIR = $(SCAN_SIM_DIR)/$(SCAN_SIM_RUN)
 
 SCAN_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -30,14 +31,14 @@ $(SCAN_CELL_MODELS):
 # The static trace, the two-state run from random starts and the four-state run from X all have to pass.
 # Every step runs even after a failure, so that the logs tell which link is broken.
 # The two-state build takes -Wno-ASSIGNIN because the netlist's input ports drive the pad models' inout pins.
-scan-sim: $(SCAN_CELL_MODELS) $(SCAN_BENCH) tests/scan/clock_gate_cells.v checks/scan_chains.py checks/scan_netlist.py
+scan-sim: $(SCAN_CELL_MODELS) $(SCAN_BENCH) tests/scan/clock_gate_cells.v checks/scan_chains.py checks/scan_trace.py \
+    checks/scan_netlist.py
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }
-	@test -f $(SCAN_CHAINS) || { echo "scan-sim: FAIL, no chain file $(SCAN_CHAINS)"; exit 1; }
 	@rm -rf $(SCAN_RUN_DIR) && mkdir -p $(SCAN_RUN_DIR)
 	@failed=0; \
 	\
-	python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) --plusargs $(SCAN_RUN_DIR)/lengths.args \
-	    > $(SCAN_RUN_DIR)/trace.log 2>&1 || failed=1; \
+	python3 checks/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_RUN_DIR)/lengths.args \
+	    --chains $(SCAN_RUN_DIR)/chains.txt --expect $(SCAN_CHAIN_LENGTHS) > $(SCAN_RUN_DIR)/trace.log 2>&1 || failed=1; \
 	cat $(SCAN_RUN_DIR)/trace.log; \
 	test -s $(SCAN_RUN_DIR)/lengths.args || { echo "scan-sim: FAIL, no chain lengths"; exit 1; }; \
 	\
@@ -81,29 +82,30 @@ scan-sim: $(SCAN_CELL_MODELS) $(SCAN_BENCH) tests/scan/clock_gate_cells.v checks
 	echo "scan-sim: PASS, $(SCAN_NETLIST)"
 
 # SELF-TEST
-# Stitches a synthesized netlist twice, once with the scan inputs of two flops of chain 1 exchanged.
-# The good copy must pass the trace and the two-state run; the broken one must fail the trace and both runs.
+# The synthesized netlist shifts as it is, and a copy with the data inputs of two registers of chain 1
+# exchanged cuts that chain. The good netlist must pass the trace and the two-state run; the broken one
+# must fail the trace and both runs.
 SCAN_SELFTEST_DIR := $(SCAN_SIM_DIR)/selftest
 SCAN_SELFTEST_SOURCE = $(if $(NETLIST),$(NETLIST),build/synth/pager_chip.v)
 
-scan-sim-selftest: $(SCAN_CELL_MODELS) checks/scan_stitch.py
-	python3 checks/scan_stitch.py $(SCAN_SELFTEST_SOURCE) $(SCAN_SELFTEST_DIR)/good/pager_chip.v \
-	    $(SCAN_SELFTEST_DIR)/good/scan_chains.txt
-	python3 checks/scan_stitch.py $(SCAN_SELFTEST_SOURCE) $(SCAN_SELFTEST_DIR)/broken/pager_chip.v \
-	    $(SCAN_SELFTEST_DIR)/broken/scan_chains.txt --swap 1:100:200
+scan-sim-selftest: $(SCAN_CELL_MODELS) tests/cases/scan_bad/swap_links.py
+	mkdir -p $(SCAN_SELFTEST_DIR)/good
+	cp $(SCAN_SELFTEST_SOURCE) $(SCAN_SELFTEST_DIR)/good/pager_chip.v
+	python3 tests/cases/scan_bad/swap_links.py $(SCAN_SELFTEST_SOURCE) $(SCAN_SELFTEST_DIR)/broken/pager_chip.v \
+	    --chain 1 --first 100 --second 200
 
 	$(MAKE) --no-print-directory -f checks/scan.mk scan-sim SCAN_SIM_DIR=$(SCAN_SELFTEST_DIR) SCAN_SIM_RUN=good_run \
-	    NETLIST=$(SCAN_SELFTEST_DIR)/good/pager_chip.v CHAINS=$(SCAN_SELFTEST_DIR)/good/scan_chains.txt \
+	    NETLIST=$(SCAN_SELFTEST_DIR)/good/pager_chip.v SCAN_CHAIN_LENGTHS=$(SCAN_CHAIN_LENGTHS) \
 	    SCAN_SIM_SEEDS=1 SCAN_SIM_STATES=two 2>&1 | tee $(SCAN_SELFTEST_DIR)/good.log || true
 	grep -q '^scan-sim: PASS' $(SCAN_SELFTEST_DIR)/good.log \
-	    || { echo "scan-sim-selftest: FAIL, the good stitched netlist does not shift"; exit 1; }
+	    || { echo "scan-sim-selftest: FAIL, the good netlist does not shift"; exit 1; }
 
 	if $(MAKE) --no-print-directory -f checks/scan.mk scan-sim SCAN_SIM_DIR=$(SCAN_SELFTEST_DIR) SCAN_SIM_RUN=broken_run \
-	        NETLIST=$(SCAN_SELFTEST_DIR)/broken/pager_chip.v CHAINS=$(SCAN_SELFTEST_DIR)/broken/scan_chains.txt \
+	        NETLIST=$(SCAN_SELFTEST_DIR)/broken/pager_chip.v SCAN_CHAIN_LENGTHS=$(SCAN_CHAIN_LENGTHS) \
 	        SCAN_SIM_SEEDS=1; then \
 	    echo "scan-sim-selftest: FAIL, the broken chain passed"; exit 1; \
 	fi
-	grep -q '^scan_chains: chain 1: flop 100 ' $(SCAN_SELFTEST_DIR)/broken_run/trace.log \
+	grep -q '^scan_chains: .*in no chain' $(SCAN_SELFTEST_DIR)/broken_run/trace.log \
 	    || { echo "scan-sim-selftest: FAIL, the trace missed the broken link"; exit 1; }
 	grep -q '^chain 1: .* mismatches' $(SCAN_SELFTEST_DIR)/broken_run/two_state_seed1.log \
 	    || { echo "scan-sim-selftest: FAIL, the two-state run missed the broken chain"; exit 1; }

@@ -70,14 +70,14 @@ def reached(netlist, net):
 
 
 # A spare is free while every input sits on a tie and no output drives a cell, through
-# buffers, but the next flop's scan input.
+# buffers.
 def is_free(netlist, pins):
     for pin, net in pins:
         if pin in OUTPUTS:
-            loads = [load for load in reached(netlist, net) if not (pin == "Q" and load[1] == "SCD")]
+            loads = reached(netlist, net)
             if loads or net in netlist.port_of_net:
                 return False
-        elif pin in ("D", "A", "B", "A0", "A1", "S", "A2", "B1"):
+        elif pin in ("D", "SCD", "A", "B", "A0", "A1", "S", "A2", "B1"):
             driver = netlist.driver.get(net)
             if driver is None or not netlist.master(driver[0]).startswith("sg13g2_tie"):
                 return False

@@ -42,7 +42,7 @@ def judge(args):
     failures = floorplan_check.Failures()
 
     # PLACEMENT
-    # The plan's figure: synthesized cells with scan flops and the macros, over the core.
+    # The plan's figure: synthesized cells and the macros, over the core.
     placed = floorplan_check.read_def(args.placed)
     print(f"placement {args.placed}")
     placed_pct = floorplan_check.check_utilization(placed, masters, failures)

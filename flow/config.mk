@@ -49,6 +49,11 @@ CORE_END := $(shell echo "$(DIE_MARGIN) + $(CORE_SIDE)" | bc)
 export DIE_AREA := 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA := $(DIE_MARGIN) $(DIE_MARGIN) $(CORE_END) $(CORE_END)
 
+# The bond pads are the project's own, drawn by pad/bondpad.py into build/pad.
+export IO_BONDPAD_NAME = pager_bondpad
+export ADDITIONAL_LEFS += $(PAGER_ROOT)/build/pad/pager_bondpad.lef
+export ADDITIONAL_GDS += $(PAGER_ROOT)/build/pad/pager_bondpad.gds
+
 export FOOTPRINT_TCL = $(FLOW_GENERATED)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_GENERATED)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -66,12 +71,10 @@ export PAGER_STATIC_PINS = test_mode scan_en
 export PAGER_MODE_SDCS = $(foreach mode,func shift mbist,$(PAGER_ROOT)/constraints/pager_chip.$(mode).sdc)
 
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/pre_floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/post_floorplan.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
 

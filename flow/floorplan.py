@@ -212,10 +212,9 @@ def macro_script():
 
 
 # CORE SIZE
-# Utilization counts the synthesized cells, with every clk and adc_clk flop as its scan
-# twin, and the macros, over the core.
+# Utilization counts the synthesized cells, scan multiplexers included, and the macros,
+# over the core.
 UTILIZATION = 0.56
-SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 
 
 def lef_areas(paths):
@@ -227,14 +226,13 @@ def lef_areas(paths):
     return areas
 
 
-def core_side(netlist, lefs, tck_flops):
+def core_side(netlist, lefs):
     areas = lef_areas(lefs)
     total = 0.0
     for master in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s", pathlib.Path(netlist).read_text(), re.M):
         if re.match(r"sg13g2_(IOPad|Corner|Filler)", master):
             continue
-        total += areas[SCAN_TWINS.get(master, master)]
-    total -= tck_flops * (areas["sg13g2_sdfrbpq_1"] - areas["sg13g2_dfrbpq_1"])
+        total += areas[master]
     return total, math.sqrt(total / UTILIZATION)
 
 
@@ -245,10 +243,9 @@ def main():
     parser.add_argument("--out", help="folder for pads.tcl and macros.tcl")
     parser.add_argument("--netlist", help="print the core side that the plan's utilization gives for this netlist")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files, with --netlist")
-    parser.add_argument("--tck-flops", type=int, default=0, help="flops that stay out of the scan chains")
     args = parser.parse_args()
     if args.netlist:
-        area, side = core_side(args.netlist, args.lef, args.tck_flops)
+        area, side = core_side(args.netlist, args.lef)
         print(f"cells and macros {area:.0f} um2, core side {side:.1f} um at {UTILIZATION:.0%}")
         return
     out = pathlib.Path(args.out)

@@ -32,7 +32,8 @@ $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(SYNTH_DIR)/pager_
 
 FLOW_STAGES = python3 flow/stages.py $(FLOW_RESULTS)
 
-FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_GENERATED)/pads.tcl $(FLOW_GENERATED)/macros.tcl
+FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_GENERATED)/pads.tcl $(FLOW_GENERATED)/macros.tcl \
+    build/pad/pager_bondpad.lef build/pad/pager_bondpad.gds
 
 # STAGES
 .PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final
@@ -76,22 +77,24 @@ FLOW_SETTINGS = CORE_AREA DIE_AREA CORE_SIDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 .PHONY: floorplan-check
 floorplan-check: flow-global-place
 	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
-	python3 checks/floorplan_check.py --def $(PLACED_DEF) \
-	    --settings $(FLOW_WORK)/settings.txt --chains $(FLOW_RESULTS)/scan_chains.txt
+	python3 checks/floorplan_check.py --def $(PLACED_DEF) --settings $(FLOW_WORK)/settings.txt \
+	    --netlist $(FLOW_RESULTS)/3_3_place_gp.v --chain-lengths $(SCAN_CHAIN_LENGTHS) \
+	    --lef $(BOND_PAD_LEF)
 
 # The same on the legalized placement, where no cell may stand in a keep-out.
 .PHONY: floorplan-check-placed
 floorplan-check-placed: flow-place
 	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
-	python3 checks/floorplan_check.py --def $(FLOW_RESULTS)/3_5_place_dp.def --legal \
-	    --settings $(FLOW_WORK)/settings.txt --chains $(FLOW_RESULTS)/scan_chains.txt
+	python3 checks/floorplan_check.py --def $(FLOW_RESULTS)/3_5_place_dp.def --legal --settings $(FLOW_WORK)/settings.txt \
+	    --netlist $(FLOW_RESULTS)/3_5_place_dp.v --chain-lengths $(SCAN_CHAIN_LENGTHS) \
+	    --lef $(BOND_PAD_LEF)
 
 # The check must fail on layouts that each break one target.
 .PHONY: floorplan-check-selftest
 floorplan-check-selftest: flow-place
 	$(FLOW_MAKE) $(addprefix print-,$(FLOW_SETTINGS)) > $(FLOW_WORK)/settings.txt
 	tests/cases/floorplan_bad/run.sh $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_WORK)/settings.txt \
-	    $(FLOW_RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_bad
+	    $(FLOW_RESULTS)/3_5_place_dp.v $(SCAN_CHAIN_LENGTHS) $(FLOW_WORK)/floorplan_bad $(BOND_PAD_LEF)
 
 .PHONY: flow-clean
 flow-clean:

@@ -1,8 +1,8 @@
 # SPARE CELLS
 # A group holds two scan flops and one of each gate below, in one row. The flops hang on
-# the clk trunk and the core reset, so the tree builder and the scan chains take them in
-# like any register, and an ECO rewires only their D and Q. Every other input sits on the
-# group's tie cells, and every output is open.
+# the clk trunk, the core reset and the scan enable, so the tree builder takes them in like
+# any register, and an ECO rewires only their D and Q, or SCD and Q to join a chain. Every
+# other input sits on the group's tie cells, and every output is open.
 set ::spare_flop_master sg13g2_sdfrbp_1
 set ::spare_gate_masters {
     nand2_0 sg13g2_nand2_1
@@ -151,7 +151,7 @@ proc spare_cells_place {} {
     # Group width
     set masters [list $::spare_flop_master $::spare_flop_master]
     foreach {kind master} $::spare_gate_masters { lappend masters $master }
-    set inputs 2
+    set inputs 4
     foreach {kind master} $::spare_gate_masters {
         foreach mterm [[spare_master $master] getMTerms] {
             if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs }
@@ -188,7 +188,7 @@ proc spare_cells_place {} {
                 [$flop findITerm CLK] connect $clock
                 [$flop findITerm RESET_B] connect $reset
                 [$flop findITerm SCE] connect $enable
-                lappend tied [$flop findITerm D]
+                lappend tied [$flop findITerm D] [$flop findITerm SCD]
             }
             set held {}
             foreach {kind master} $::spare_gate_masters {

@@ -24,12 +24,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 STAGES = [
     ("synth", ["1_"], ["build/synth/pager_chip.v", "build/synth/pager_chip.sdc"]),
     ("floorplan", ["2_"], [
-        "flow/config.mk", "flow/floorplan.py", "flow/pdn.tcl", "flow/tracks.tcl", "flow/scan.tcl",
-        "flow/hooks/pre_floorplan.tcl", "flow/hooks/post_floorplan.tcl", "flow/hooks/post_pdn.tcl", "flow/channels.tcl", "flow/spares.tcl",
+        "flow/config.mk", "flow/floorplan.py", "pad/bondpad.py", "flow/pdn.tcl", "flow/tracks.tcl", "flow/scan.tcl",
+        "flow/hooks/pre_floorplan.tcl", "flow/hooks/post_pdn.tcl", "flow/channels.tcl", "flow/spares.tcl",
         "constraints/*.sdc",
     ]),
-    ("place", ["3_", "scan_chains"], [
-        "flow/hooks/post_global_place_skip_io.tcl", "flow/hooks/post_global_place.tcl",
+    ("place", ["3_"], [
+        "flow/hooks/post_global_place.tcl",
         "flow/hooks/post_detail_place.tcl",
     ]),
     ("cts", ["4_"], [

@@ -1,11 +1,10 @@
 # BOND PAD VIEWS
-# Releases up to 1.3 carry the platform's bond pad, and release 1.4 the project's own, which
-# pad/bondpad.py writes into build/pad: make own-checks BOND_PAD=pager_bondpad ...
-# Every own check that reads the layout takes the master's LEF, Liberty view, stream and model
+# The layout carries the project's bond pad, which pad/bondpad.py writes into build/pad. A
+# layout with the platform's takes BOND_PAD=bondpad_70x70. Every own check that reads the layout takes the master's LEF, Liberty view, stream and model
 # from here, also when its self-test calls its make include alone.
 ifndef BOND_PAD_VIEWS
 BOND_PAD_VIEWS := 1
-BOND_PAD ?= bondpad_70x70
+BOND_PAD ?= pager_bondpad
 ifeq ($(BOND_PAD),bondpad_70x70)
 BOND_PAD_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 BOND_PAD_LIB ?= $(CURDIR)/views/bondpad_70x70.lib

@@ -44,21 +44,21 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The pad ring: the kit's I/O cells, whose one LEF also holds the corners and fillers,
-# and the platform's bond pad, a cover cell with a metal stack only.
+# The pad ring: the kit's I/O cells, whose one LEF also holds the corners and fillers.
 [[macro]]
 name = "sg13g2_IOPadIn"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/sg13g2_iopadin_model.sv"]
 
-# The bond pad has no view in the kit: its Liberty view and model are the project's,
-# a pin with no timing and no logic.
+# The project's bond pad: metal, passivation and dfpad, with no device.
 [[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
-model = ["tb/bondpad_70x70_model.sv"]
+name = "pager_bondpad"
+lef = "build/pad/pager_bondpad.lef"
+gds = "build/pad/pager_bondpad.gds"
+netlist = "build/pad/pager_bondpad.sp"
+lib = { slow = "build/pad/pager_bondpad.lib", typical = "build/pad/pager_bondpad.lib", fast = "build/pad/pager_bondpad.lib" }
+model = ["build/pad/pager_bondpad_model.sv"]
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour on this die; a release of
@@ -140,10 +140,3 @@ workload = "test=workload"
 mode = "func"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The flow swaps every clk and adc_clk flop for its scan twin after the floorplan and stitches three chains after global placement; the RTL has the scan ports with the chains' ends tied low."

@@ -37,7 +37,7 @@ def swapped_pads(text):
 
 def cell_in_keepout(text):
     macro = component_line(text, r"\S*symbol_ram_1\S*", "RM_IHPSG13_\\w+")
-    cell = component_line(text, r"\S+", "sg13g2_sdfrbpq_1")
+    cell = component_line(text, r"\S+", "sg13g2_dfrbpq_1")
     x, y = int(macro.group(4)) + 100000, int(macro.group(5)) + 50000
     moved = re.sub(r"\( \d+ \d+ \)", f"( {x} {y} )", cell.group(0))
     return text.replace(cell.group(0), moved)
