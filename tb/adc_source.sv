@@ -10,12 +10,14 @@ module adc_source (
   real ppm            = 0.0;
   real amplitude      = 80.0;     // per rail, ADC steps
   real noise_sigma    = 3.0;
+  real dc_level       = 0.0;      // ADC steps, added to both rails
   real chip_delay     = 2.0;      // adc_clk edges from reset release to the chip's first sample
   real timing_drift   = 0.0;      // ADC samples per slot
   int  edge_count     = -1;       // rising edges since the last rst_n release
   int  grid_shift     = 0;        // ADC samples by which an MBIST run moved the chip's slot grid
   int  tx_slot        = -1;
   int  tx_j           = 0;
+  bit  clock_held     = 1'b0;     // adc_clk is driven by the scan test
   event sample_tick;
   event slot_tick;
 
@@ -26,7 +28,7 @@ module adc_source (
     next_edge = 13.0;
     forever begin
       #(next_edge - $realtime);
-      adc_clk = ~adc_clk;
+      if (!clock_held) adc_clk = ~adc_clk;
       next_edge = next_edge + 0.5 * period_ns / (1.0 + ppm * 1.0e-6);
     end
   end
@@ -179,8 +181,8 @@ module adc_source (
         end
       end
     end
-    value_i = quantize(burst_i + noise_sigma * gaussian());
-    value_q = quantize(burst_q + noise_sigma * gaussian());
+    value_i = quantize(burst_i + dc_level + noise_sigma * gaussian());
+    value_q = quantize(burst_q + dc_level + noise_sigma * gaussian());
   endfunction
 
   // SCHEDULING HELPERS

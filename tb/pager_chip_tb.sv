@@ -111,14 +111,15 @@ module pager_chip_tb;
   // CORE CLOCK
   real clk_period_ns = 8.5106;
   real clk_phase_ns  = 0.0;
+  bit  clk_held      = 1'b0;     // clk is driven by the scan test
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     #(2.0 + clk_phase_ns);
     forever begin
-      clk = 1'b1;
+      if (!clk_held) clk = 1'b1;
       #(clk_period_ns / 2.0);
-      clk = 1'b0;
+      if (!clk_held) clk = 1'b0;
       #(clk_period_ns / 2.0);
     end
   end
@@ -142,8 +143,10 @@ module pager_chip_tb;
   initial begin
     #1;
     // The bank run's first sequence keeps its 10,000 us deadline (checked where it ends); its second
-    // sequence, which fills bank 0 a second time, has 4,000 us more.
+    // sequence, which fills bank 0 a second time, has 4,000 us more. The pattern parity run also holds
+    // two check mask sessions of 14 slots each.
     if (test_name == "banks") watchdog_us = 14000.0;
+    if (test_name == "pattern_parity") watchdog_us = 6000.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s did not finish within %.0f us", test_name, watchdog_us));
     finish_run();
@@ -1113,6 +1116,77 @@ module pager_chip_tb;
     if (irq !== 1'b0) fail("irq still high after clearing the pattern parity error");
   endtask
 
+  // PATTERN_LEN RESERVED BITS
+  // Bits 15:10 are read only and a write ignores them, so pattern_valid follows bits 9:0 alone.
+  task automatic test_pattern_length();
+    logic [15:0] written [4] = '{16'h0405, 16'h7DBD, 16'h8200, 16'hFC00};
+    logic [15:0] value;
+    pulse_rst(RST_MIN_NS);
+    wait_init("pattern length");
+    foreach (written[i]) begin
+      logic [15:0] length;
+      string       what;
+      length = {6'd0, written[i][9:0]};
+      what = $sformatf("PATTERN_LEN write %h", written[i]);
+      host_write(REG_PATTERN_LEN, written[i]);
+      host_read(REG_STATUS, value);
+      if (value[ST_PATTERN_OK] !== (length != 16'd0))
+        fail($sformatf("%s: STATUS %h, pattern_valid %b, expected %b", what, value, value[ST_PATTERN_OK], length != 16'd0));
+      host_expect(REG_PATTERN_LEN, length, 16'hFFFF, what);
+    end
+  endtask
+
+  // CHECK MASKS
+  // The pattern tree sees one read a slot, and the checker moves to the next mask at every check, so
+  // constant pattern words must still give both code words at the end of every tree. The input is
+  // silent, and the state words stay in the reset state.
+  localparam int          CHECK_SETTLE_SLOTS = 2;         // from the enable to the clear
+  localparam int          CHECK_MASK_SLOTS   = 12;        // from the clear to the read of CHECKER
+  localparam logic [15:0] CHECKER_SEEN       = 16'h0FC0;  // the six sticky bits
+
+  task automatic check_masks(input int length, input string what);
+    int          slot;
+    logic [15:0] value;
+    string       missing;
+    pulse_rst(RST_MIN_NS);
+    wait_init(what);
+    configure(length, 16'h001C);
+    slot = enable_slot();
+    adc.wait_sample(slot, 150);
+    host_write(REG_CTRL, 16'h0001);
+
+    adc.wait_sample(slot + CHECK_SETTLE_SLOTS, 150);
+    host_write(REG_CHECKER, CHECKER_SEEN);
+    host_read(REG_CHECKER, value);
+    if ((value & CHECKER_SEEN) !== 16'h0000) fail($sformatf("%s: CHECKER %h after the clear", what, value));
+
+    adc.wait_sample(slot + CHECK_SETTLE_SLOTS + CHECK_MASK_SLOTS, 150);
+    host_read(REG_CHECKER, value);
+    $display("%t %s: CHECKER %h after %0d slots", $realtime, what, value, CHECK_MASK_SLOTS);
+    missing = "";
+    for (int b = 6; b < 12; b++) begin
+      string tree;
+      tree = (b < 8) ? "pattern" : ((b < 10) ? "carrier" : "timing");
+      if (!value[b]) missing = {missing, " ", tree, (b % 2 == 0) ? "_01" : "_10"};
+    end
+    if (missing != "") fail($sformatf("%s: CHECKER %h after %0d slots, not set:%s", what, value, CHECK_MASK_SLOTS, missing));
+    if (value[1] == value[0] || value[3] == value[2] || value[5] == value[4])
+      fail($sformatf("%s: checker rails not a code word, CHECKER %h", what, value));
+    host_write(REG_CTRL, 16'h0000);
+  endtask
+
+  task automatic test_check_masks();
+    random_uw();
+    syn_high = 16'h0C3C;
+    set_pattern_entry(0, 8'h00, 0, 1'b0);
+    set_pattern_entry(1, 8'h01, 0, 1'b0);
+    check_masks(2, "check masks, indexes 0 1");
+    set_pattern_entry(1, 8'h03, 0, 1'b0);
+    set_pattern_entry(2, 8'h01, 0, 1'b0);
+    set_pattern_entry(3, 8'h02, 0, 1'b0);
+    check_masks(4, "check masks, indexes 0 3 1 2");
+  endtask
+
   task automatic test_drift();
     int first;
     real first_ns;
@@ -1162,8 +1236,10 @@ module pager_chip_tb;
     fork
       while (toggling) begin
         #($urandom_range(20, 400));
-        scan_en = $urandom_range(0, 1);
-        scan_in = 3'($urandom_range(0, 7));
+        if (toggling) begin
+          scan_en = $urandom_range(0, 1);
+          scan_in = 3'($urandom_range(0, 7));
+        end
       end
     join_none
     power_up();
@@ -1173,6 +1249,184 @@ module pager_chip_tb;
     check_end_status("scan_en toggling");
     toggling = 1'b0;
     scan_en = 1'b0;
+  endtask
+
+  // SCAN CHAINS
+  // The clock generators are stopped, and clk and adc_clk take one 50 ns shift clock together, as a
+  // tester gives them.
+  localparam real SCAN_PERIOD_NS  = 50.0;
+  localparam real SCAN_PORT_NS    = 22.5;    // scan_in set and scan_out taken after the rising edge
+  localparam int  SCAN_CHECK_BITS = 256;     // random bits through every chain
+  localparam int  SCAN_ADC_BITS   = 16;      // ADC capture register, on chain 0
+  localparam int  SCAN_SPI_BITS   = 3;       // first stages of the SPI input synchronizers, on chains 1 and 2
+
+  function automatic int longest_chain();
+    longest_chain = SCAN_CHAIN_0_LENGTH;
+    if (SCAN_CHAIN_1_LENGTH > longest_chain) longest_chain = SCAN_CHAIN_1_LENGTH;
+    if (SCAN_CHAIN_2_LENGTH > longest_chain) longest_chain = SCAN_CHAIN_2_LENGTH;
+  endfunction
+
+  localparam int  SCAN_LIMIT      = longest_chain() + SCAN_CHECK_BITS;    // longest chain that can be measured
+
+  bit   scan_sent   [3][SCAN_LIMIT + 1];
+  logic scan_seen   [3][SCAN_LIMIT + 1];
+  logic scan_unload [2][3][SCAN_LIMIT];
+
+  // One clock on both domains. It starts 22.5 ns after a rising edge, where scan_out is taken and scan_in
+  // set, and ends 22.5 ns after the next rising edge.
+  task automatic scan_clock(input logic [2:0] in_bits, output logic [2:0] out_bits);
+    out_bits = scan_out;
+    scan_in = in_bits;
+    #(SCAN_PERIOD_NS / 2.0 - SCAN_PORT_NS);
+    clk = 1'b0;
+    adc.adc_clk = 1'b0;
+    #(SCAN_PERIOD_NS / 2.0);
+    clk = 1'b1;
+    adc.adc_clk = 1'b1;
+    #(SCAN_PORT_NS);
+  endtask
+
+  task automatic test_scan_chains();
+    int         expected [3];
+    int         length [3];
+    int         delay [3];
+    int         longest;
+    int         adc_bits;
+    int         spi_bits;
+    real        saved_noise;
+    logic [2:0] out_bits;
+    expected = '{SCAN_CHAIN_0_LENGTH, SCAN_CHAIN_1_LENGTH, SCAN_CHAIN_2_LENGTH};
+    pulse_rst(RST_MIN_NS);
+    wait_init("scan chains");
+
+    // scan_en and scan_in move with test_mode low for longer than any chain shifts, and scan_out stays low
+    scan_en = 1'b1;
+    for (int n = 0; n < SCAN_LIMIT; n++) begin
+      @(posedge clk);
+      #1;
+      scan_in = 3'($urandom_range(0, 7));
+      if (scan_out !== 3'b000) begin
+        fail($sformatf("scan chains: scan_out %b with test_mode low", scan_out));
+        break;
+      end
+    end
+
+    // TEST MODE
+    monitor.enabled = 1'b0;
+    saved_noise = adc.noise_sigma;
+    adc.noise_sigma = 0.0;
+    clk_held = 1'b1;
+    adc.clock_held = 1'b1;
+    clk = 1'b0;
+    adc.adc_clk = 1'b0;
+    #(SCAN_PERIOD_NS);
+    test_mode = 1'b1;
+    scan_in = 3'b000;
+    #(SCAN_PERIOD_NS / 2.0);
+    clk = 1'b1;
+    adc.adc_clk = 1'b1;
+    #(SCAN_PORT_NS);
+
+    // LENGTHS AND RANDOM DATA
+    // Zeros fill every chain, then a single one goes in, followed by random bits and zeros. The first one
+    // out of a chain is that one, so the pass times each chain and then checks that scan_out repeats scan_in
+    // exactly that many clocks later. The zeros at the end leave every chain filled with zeros.
+    for (int n = 0; n < SCAN_LIMIT; n++) scan_clock(3'b000, out_bits);
+    for (int chain = 0; chain < 3; chain++) length[chain] = 0;
+    for (int n = 0; n <= SCAN_LIMIT; n++) begin
+      logic [2:0] in_bits;
+      in_bits = (n == 0) ? 3'b111 : ((n <= SCAN_CHECK_BITS) ? 3'($urandom_range(0, 7)) : 3'b000);
+      scan_clock(in_bits, out_bits);
+      for (int chain = 0; chain < 3; chain++) begin
+        scan_sent[chain][n] = in_bits[chain];
+        scan_seen[chain][n] = out_bits[chain];
+        if (n == 0 && out_bits[chain] !== 1'b0)
+          fail($sformatf("scan chain %0d: scan_out[%0d] %b after %0d zeros", chain, chain, out_bits[chain], SCAN_LIMIT));
+        if (n > 0 && length[chain] == 0 && out_bits[chain] === 1'b1) length[chain] = n;
+      end
+    end
+    longest = 0;
+    for (int chain = 0; chain < 3; chain++) begin
+      int wrong;
+      int first;
+      if (length[chain] == 0)
+        fail($sformatf("scan chain %0d: the single one did not reach scan_out[%0d] within %0d clocks, expected after %0d",
+                       chain, chain, SCAN_LIMIT, expected[chain]));
+      else if (length[chain] != expected[chain])
+        fail($sformatf("scan chain %0d: %0d flip-flops, expected %0d", chain, length[chain], expected[chain]));
+      else
+        $display("%t scan chain %0d: %0d flip-flops", $realtime, chain, length[chain]);
+      delay[chain] = (length[chain] > 0) ? length[chain] : expected[chain];
+      if (delay[chain] > longest) longest = delay[chain];
+
+      wrong = 0;
+      first = -1;
+      for (int n = delay[chain]; n <= SCAN_LIMIT; n++) begin
+        if (scan_seen[chain][n] !== 1'(scan_sent[chain][n - delay[chain]])) begin
+          wrong++;
+          if (first < 0) first = n;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("scan chain %0d: %0d of %0d bits at scan_out[%0d] differ from scan_in %0d clocks earlier, the first at clock %0d",
+                       chain, wrong, SCAN_LIMIT + 1 - delay[chain], chain, delay[chain], first));
+    end
+
+    // CAPTURE
+    // From the zero fill, one clock with scan_en low takes the ADC bus into its capture register and the
+    // SPI inputs into their synchronizers' first stages. Nothing else of a zero-filled core samples those
+    // pins, and the SRAM read registers hold without a read in the cycle before. So a second capture, with
+    // each of the pins inverted, must differ from the first in exactly those bits. The first unload fills
+    // the chains with zeros again.
+    for (int capture = 0; capture < 2; capture++) begin
+      adc.dc_level = (capture == 0) ? 0.0 : -1.0;
+      spi.spi_sck = 1'(capture);
+      spi.spi_cs_n = 1'(1 - capture);
+      spi.spi_mosi = 1'(capture);
+      repeat (2) scan_clock(3'b000, out_bits);
+      scan_en = 1'b0;
+      scan_clock(3'b000, out_bits);
+      scan_en = 1'b1;
+      for (int n = 0; n < longest; n++) begin
+        scan_clock(3'b000, out_bits);
+        for (int chain = 0; chain < 3; chain++) scan_unload[capture][chain][n] = out_bits[chain];
+      end
+    end
+    adc_bits = 0;
+    spi_bits = 0;
+    for (int chain = 0; chain < 3; chain++) begin
+      for (int n = 0; n < delay[chain]; n++) begin
+        if (scan_unload[0][chain][n] !== scan_unload[1][chain][n]) begin
+          if (chain == 0) adc_bits++;
+          else spi_bits++;
+        end
+      end
+    end
+    if (adc_bits != SCAN_ADC_BITS)
+      fail($sformatf("scan capture: %0d bits of chain 0 follow the ADC bus, expected %0d", adc_bits, SCAN_ADC_BITS));
+    if (spi_bits != SCAN_SPI_BITS)
+      fail($sformatf("scan capture: %0d bits of chains 1 and 2 follow the SPI inputs, expected %0d", spi_bits, SCAN_SPI_BITS));
+
+    // BACK TO FUNCTION
+    // rst_n clears the chains' contents before test_mode falls, so no unit runs from them.
+    spi.spi_sck = 1'b0;
+    spi.spi_cs_n = 1'b1;
+    spi.spi_mosi = 1'b0;
+    adc.dc_level = 0.0;
+    adc.noise_sigma = saved_noise;
+    $display("%t rst_n low to leave test mode", $realtime);
+    rst_n = 1'b0;
+    #(SCAN_PERIOD_NS);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 3'b000;
+    clk_held = 1'b0;
+    adc.clock_held = 1'b0;
+    monitor.enabled = 1'b1;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    wait_init("after test mode");
+    check_reset_values("after test mode");
   endtask
 
   // R1: MISO is sampled on the rising SCK edge at 10 MHz, with the SCK phase swept across clk.
@@ -1918,13 +2172,37 @@ module pager_chip_tb;
       "random_phase":     test_random_phase();
       "mbist_resets":     test_mbist_resets();
       "init_busy":        test_init_busy();
-      "pattern_parity":   test_pattern_parity();
+      "pattern_parity": begin
+        test_pattern_parity();
+        test_pattern_length();
+        test_check_masks();
+      end
       "drift":            test_drift();
       "mbist_host":       test_mbist_host();
-      "scan_en_func":     test_scan_en_func();
+      "scan_en_func": begin
+        test_scan_en_func();
+        test_scan_chains();
+      end
       "spi_reset": begin
         test_spi_reset();
         test_irq_polarity();
+      end
+
+      // later parts of the runs above, each alone after power-up
+      "pattern_length": begin
+        power_up();
+        wait_init("power-up");
+        test_pattern_length();
+      end
+      "check_masks": begin
+        power_up();
+        wait_init("power-up");
+        test_check_masks();
+      end
+      "scan_chains": begin
+        power_up();
+        wait_init("power-up");
+        test_scan_chains();
       end
       default:            fail($sformatf("unknown test %s", test_name));
     endcase

@@ -66,6 +66,12 @@ package pager_tb_pkg;
   localparam int IRQ_STATE     = 4;
   localparam int IRQ_MBIST     = 5;
 
+  // SCAN CHAIN LENGTHS
+  // Flip-flops on each chain (Integration notes, Test access). Chain 0 is clocked by adc_clk, chains 1 and 2 by clk.
+  localparam int SCAN_CHAIN_0_LENGTH = 163;
+  localparam int SCAN_CHAIN_1_LENGTH = 3116;
+  localparam int SCAN_CHAIN_2_LENGTH = 3163;
+
   // TAP
   localparam logic [3:0] IR_EXTEST  = 4'b0000;
   localparam logic [3:0] IR_IDCODE  = 4'b0001;
