@@ -1,9 +1,11 @@
 # EQUIVALENT MUTANTS
-# Mutants 9, 25, 26, 27 and 29 change no output of their module under the conditions that the chip gives
-# it, and the sign-off mutant run's bounded proof leaves them undecided. Each is proved here by k-induction
+# Mutants 9, 25, 26, 27 and 29 of the draw over release 1.4's RTL change no output of their module under
+# the conditions that the chip gives it, and the sign-off mutant run's bounded proof left them undecided.
+# In the draw over release 2.0's RTL, 9 and 26 survive again as 10 and 27. Each is proved here by k-induction
 # on a miter of the module and a mutated copy, which tests/proofs/mutant_proof.py makes from rtl/ at
 # run time. Mutant 29's proof replaces the SRAM macro by a model whose output changes only at a read, and
-# compares dout from the first read after reset, since the macro keeps its output word through a reset.
+# compares dout from the first read after reset, since the macro keeps its output word through a reset,
+# and only until a scan shift, which loads the read enable from the chain.
 # Every proof must end PASS, and a counterexample, an undecided proof, a time-out or a missing tool fails
 # the target.
 MUTANT_PROOF_DIR ?= build/mutant_proof

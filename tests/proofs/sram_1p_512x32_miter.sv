@@ -67,8 +67,21 @@ module sram_1p_512x32_miter #(
         end
     end
 
+    // SCAN
+    // A shift loads the read enable from the chain, after which the gate of the original may stay closed
+    // where the mutant's is open. The copies are compared in functional use, from the reset after a shift.
+    logic scanned;          // a shift since reset
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scanned <= 1'b0;
+        end else if (scan_enable) begin
+            scanned <= 1'b1;
+        end
+    end
+
     // OUTPUTS
-    proof_assert outputs_equal (.condition(!(COMPARE_FROM_RESET || read_loaded) || original_dout == mutant_dout));
+    proof_assert outputs_equal (.condition(scanned || !(COMPARE_FROM_RESET || read_loaded) || original_dout == mutant_dout));
 
     // INVARIANTS
     // Outside the cycle after a read the macro output still holds the word that the original loaded last.
@@ -76,11 +89,11 @@ module sram_1p_512x32_miter #(
     logic held_word_loaded;
 
     assign state_equal = original.macro.data_out == mutant.macro.data_out
-                      && original.dout_enable == read_pending
-                      && mutant.dout_enable == read_pending;
+                      && (scanned || original.dout_enable == read_pending)
+                      && (scanned || mutant.dout_enable == read_pending);
     assign held_word_loaded = !read_loaded || read_pending || original_dout == original.macro_dout;
 
     proof_assert registers_equal (.condition(!REGISTER_INVARIANTS || state_equal));
-    proof_assert held_word (.condition(!REGISTER_INVARIANTS || held_word_loaded));
+    proof_assert held_word (.condition(scanned || !REGISTER_INVARIANTS || held_word_loaded));
 
 endmodule
