@@ -65,7 +65,7 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "shift"} {
     # Scan shift: test mode on and the scan enable asserted.
     set_case_analysis 1 [get_ports test_mode]
-    # Scan shift: every scan flop takes its scan input.
+    # Scan shift: every register takes the one before it on its chain.
     set_case_analysis 1 [get_ports scan_en]
     # Scan shift: the chip reset is held released, since a chain in reset cannot shift.
     set_case_analysis 1 [get_ports rst_n]

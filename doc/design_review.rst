@@ -15,7 +15,8 @@ through the same way before the gated layout was signed off. The RTL of release 
 that the bench of release 1.1 left alive; release 1.2 added assertions for it, and no logic. Row T2
 asks whether sign-off's proof settles them with more time. E marks a finding of the review of the plan for
 the spare cells of release 1.2 and the metal-only ECO of release 1.3, and P one of the review of the plan
-for the bond pad of release 1.4.
+for the bond pad of release 1.4. F marks a fault seen at the chip's ports after release 1.4, and the
+review of its repair in release 2.0, which puts the scan chains into the RTL and takes a new layout.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -197,9 +198,9 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        indices below 128) left 101 of 480 stuck-at faults of the trees unseen until a real parity error,
        which they would then mask.
      - serious
-     - Successive checks XOR the word with one of four masks that keep each byte's parity, and two extra
-       leaves check the mask registers, so every node toggles on constant data.
-     - ``tests/unit/checkers``: 504 of 504 faults detected
+     - Successive checks XOR the word with masks that keep each byte's parity, and two extra leaves check
+       the mask registers, so every node toggles on constant data. Row F2 changed the mask sequence.
+     - ``tests/unit/checkers``: 600 of 600 faults detected within 8 reads
    * - D4
      - The boundary-scan observe cells took the ADC pins directly, a path from a 22.5 ns input delay into a
        TCK register that the 8.5 ns bound on crossings cannot meet (placed WNS -15.79 ns).
@@ -562,3 +563,58 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        unless every pad changed, and keeps the goals of no cell added, removed, moved or resized.
      - Sign-off's ``frozen`` (7 of 7, ``except`` allows 120 changes, 60 pads each removed and added) and
        ``goals`` (7 of 7) in run ``release-1.4-2``
+   * - F1
+     - A ``PATTERN_LEN`` write with a reserved bit set (0x0405, 0x7DBD, 0x8200) left ``pattern_valid``
+       clear, because it was decided from all 16 bits while the length takes bits 9:0. Hopping never
+       started.
+     - serious
+     - ``pattern_valid`` is decided from bits 9:0.
+     - ``+test=pattern_parity`` (its part ``pattern_length``), which fails on release 1.4's RTL
+   * - F2
+     - The leaf labels and mask leaves add up to ``invert_bits`` alone at the final rails, which flipped at
+       every check. A pattern of indexes 0 and 1 flips its nibble parity sum at every check too, so the
+       pattern tree's final rails stayed 10 and ``CHECKER`` read 0x0F96: a final rail stuck at 10 would go
+       unseen. With the two mask registers' roles swapped, the pattern 0, 3, 1, 2 is cancelled instead.
+     - serious
+     - The masks are two stages of a 10-bit maximal-length sequence (period 1,023 checks, longer than
+       any pattern), with a complement register on its own feedback. Both final code words appear within
+       ``PATTERN_LEN`` + 10 checks of any start, and a stuck bit of either register within 15.
+     - ``+test=pattern_parity`` (its part ``check_masks``: patterns 0, 1 and 0, 3, 1, 2), which fails on
+       release 1.4's RTL; ``tests/unit/checkers`` (its pattern bench fails the old tree on both patterns)
+   * - F3
+     - With ``test_mode`` and ``scan_en`` high, ``scan_out`` stayed 0 on every chain in the RTL: the
+       chains existed only in the netlist, stitched by the flow, so RTL and netlist differed in test mode
+       and their equivalence was proved with scan held off.
+     - serious
+     - Every ``clk`` and ``adc_clk`` register shifts in the RTL, in three chains of 163, 3,116 and 3,163.
+       The flow inserts no scan, and the equivalence check leaves ``scan_en`` and ``test_mode`` free.
+     - ``+test=scan_en_func`` (its part ``scan_chains``: lengths, random data, capture), which fails on
+       release 1.4's RTL; equivalence and sign-off's ``rtl``; ``make scan-sim``
+   * - F4
+     - Chains fixed in the RTL can no longer be ordered by placement, so a chain can run across the core.
+     - minor
+     - Chain 1 holds the SRAM read registers and the correlator bank, chain 2 the other units, each in
+       module order, so most links stay inside a unit. Shift runs at 50 ns, and hold on the links is
+       repaired with the rest.
+     - Sign-off's ``slack`` in the shift mode at every corner
+   * - F5
+     - A scan multiplexer in front of every register adds a mux delay to every functional path, and one in
+       front of a synchronizer's first stage is gates that could glitch if its select moved with its data.
+     - minor
+     - The select is the scan enable, which is static in every functional mode, so the first stages see
+       only their data. The delay is timed with the rest.
+     - Sign-off's ``slack`` and ``crossings``; the synthesis log's note on multiplexers before first stages
+   * - F6
+     - Registers that only the bench's properties read (two slot flags, the symbol banks' first-read
+       flags) would become cells if they were on a chain, since the chain reads them.
+     - minor
+     - They stay off the chains, so synthesis removes them as before. The properties are off while the
+       scan enable or ``test_mode`` is high, since a shift loads any state.
+     - The scan trace of ``make scan-sim`` and ``make floorplan-check``: every ``clk`` and ``adc_clk``
+       register of the netlist on a chain of the RTL's length
+   * - F7
+     - The spare flip-flops are added by the flow, so the RTL's chains cannot hold them.
+     - minor
+     - The spares keep the scan enable with ``SCD`` and ``D`` on ties, off the chains. An ECO that uses
+       one can put it on a chain by rewiring ``SCD`` and the next scan input in metal.
+     - ``make spare-check``; the scan trace leaves the spares out by name

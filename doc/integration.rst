@@ -80,13 +80,14 @@ Bond pad          Releases   Opening      Opening      Centre of the opening
                              side (um)    side (um)
 ================= ========== ============ ============ =================================================
 ``bondpad_70x70`` 1.0 to 1.3 65.725       65.725       the cell's centre
-``pager_bondpad`` 1.4        65.73        58.73        3.5 um from the cell's centre toward the die edge
+``pager_bondpad`` 1.4, 2.0   65.73        58.73        3.5 um from the cell's centre toward the die edge
 ================= ========== ============ ============ =================================================
 
 The opening of ``pager_bondpad`` ends 9.135 um short of the edge that the bond pad shares with its pad
 cell, against 2.135 um on the platform's bond pad, so it is shorter across the side than along it. Both
-cells are 70 um square and sit at the same place, 70 um inside the die edge. For a layout with
-``pager_bondpad``, ``make pinout`` and ``make views`` are run with ``BOND_PAD=pager_bondpad``.
+cells are 70 um square and sit at the same place, 70 um inside the die edge. The flow places
+``pager_bondpad``, and a layout with the platform's pad takes ``BOND_PAD=bondpad_70x70`` in ``make pinout``
+and ``make views``.
 
 .. include:: pinout.rst
 
@@ -140,8 +141,9 @@ Scan
    ``test_mode`` high selects test mode, in which the reset synchronizers are bypassed, so ``rst_n``
    resets the core directly, and the clock gates follow the scan enable. ``scan_en`` high, with
    ``test_mode`` high, shifts. There are three chains: chain 0 holds the 163 ``adc_clk`` registers and is
-   clocked by ``adc_clk``, chains 1 and 2 hold 3,158 ``clk`` registers each, the 102 spare flip-flops
-   among them, and are clocked by ``clk``.
+   clocked by ``adc_clk``, and chains 1 and 2 hold 3,116 and 3,163 ``clk`` registers and are clocked by
+   ``clk``. Chain 1 holds the SRAM read registers and the correlator bank, and chain 2 the other units.
+   The 102 spare flip-flops are not on the chains.
    Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift and capture with both clocks at 20 MHz
    (50 ns), the frequency at which the shift mode is timed. Outside test mode ``scan_out`` is held low and
    ``scan_in`` is ignored. SRAMs, TAP registers and the boundary-scan register are not on the chains.
@@ -201,8 +203,8 @@ Spare cells
 
 From release 1.2 the core holds 51 groups of spare cells, 765 cells in all, for fixes in metal alone
 (*Pager chip specification*, Spare cells). They appear in the netlists and views as ordinary cells named
-``spare_COLUMN_ROW_KIND``. Release 1.3 uses five cells of one group for ``IRQ_MASK.active_low``, and the
-rest stay free, with their inputs tied low and their outputs open.
+``spare_COLUMN_ROW_KIND``. All of them are free in release 2.0, with their inputs tied low and their
+outputs open.
 
 Hand-off views
 ==============

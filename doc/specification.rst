@@ -393,10 +393,10 @@ after SCK falls and changes at most once in 8 cycles. Frames, registers and arbi
 
 The interrupt pad register loads ``|(IRQ_STATUS & IRQ_MASK[5:0]) ^ active_low`` at each strobe, where
 ``active_low`` is bit 15 of ``IRQ_MASK``. With the bit set the pin is low while an unmasked interrupt is
-pending and high otherwise. The bit came with the metal-only ECO ``irq_polarity`` in release 1.3, which
-builds it from spare cells of release 1.2's layout. Its flip-flop is a spare on the free-running ``clk``
-tree, reset by ``rst_n`` to 0 and loaded by a host write of ``IRQ_MASK`` with write data bit 15, and a
-spare XOR gate sits in front of the pad register's data. The pin therefore still changes only at a strobe,
+pending and high otherwise. The bit came with the metal-only ECO ``irq_polarity`` in release 1.3, built
+from spare cells, and is part of the RTL from release 2.0. Its flip-flop is on the free-running ``clk``,
+reset by ``rst_n`` to 0 and loaded by a host write of ``IRQ_MASK`` with write data bit 15, and an XOR gate
+sits in front of the pad register's data. The pin therefore still changes only at a strobe,
 and the output timing below holds in either polarity. Both the bit and the pad register are 0 after
 ``rst_n``, so ``irq`` is low until the host sets the bit again (*Pager chip interface*, section
 Interrupt).
@@ -513,15 +513,25 @@ Check masks
    A totally self-checking tree must see every code word on every line in normal use, or a stuck line can
    wait unseen for the error that it hides. Normal reads do not give that, because several bytes are
    constant (the zero fields of the state words, the reset state), so in a plain tree some leaves and cells
-   only ever see one code word. The checker therefore looks at each word through one of four masks and moves to the
-   next mask at every check. A mask inverts an even number of bits in each byte, which keeps the byte's
-   parity while its nibble parities can flip. The lines of a leaf take different masks, and every line and
-   both rails of every leaf toggle even on constant data. The labels are chosen so that the two inputs of
-   every cell see all four code-word pairs. The mask state is two registers and their complements, which
-   enter the tree as two more leaves. A stuck mask register is therefore caught too, and synthesis must keep
-   all four. The checker unit test applies every single stuck-at fault of the three trees with the words of
-   normal reads. All 504 are detected within 64 reads. With the masks held at their reset values, 101 of 480
-   are never detected.
+   only ever see one code word. The checker therefore looks at each word through a mask that changes at
+   every check. A mask inverts an even number of bits in each byte, which keeps the byte's parity while its
+   nibble parities can flip. Each line takes ``invert_bits``, ``invert_rails`` or their XOR by its label.
+   The lines of a leaf take different labels, so every line and both rails of every leaf toggle even on
+   constant data, and the two inputs of every cell see all four code-word pairs.
+
+   The two mask bits are stages 9 and 4 of a 10-bit maximal-length shift register (x^10 + x^7 + 1), which
+   shifts towards stage 9 and takes the XOR of stages 9 and 6 into stage 0. It advances at each check of its
+   own tree and returns to 0x146 on reset and ``srst``, a start that gives all four mask pairs in the first
+   four checks. At the final rails the labels add up to ``invert_bits`` alone, which repeats only every
+   1,023 checks. The pattern tree's words repeat every ``PATTERN_LEN`` checks (at most 512), so no pattern
+   of good words can cancel the masks there, and both final code words appear within ``PATTERN_LEN`` + 10
+   checks from any start. A second register runs the complement sequence on its own feedback, and its
+   stages 9 and 4 enter the tree with the mask bits as two more leaves. A stuck bit in either register
+   therefore gives a non-code word within 15 checks, and synthesis must keep all 20 bits.
+
+   The checker unit test applies every single stuck-at fault of the three trees with the words of normal
+   reads. All 600 are detected within 8 reads. With the masks held at their reset values, 101 of 480 are
+   never detected.
 
 A bad hop-state word is not loaded. The hop runs from the reset state, the flag and slot number are
 recorded, and a detected burst is still written back, so one upset costs at most the stored state. A bad
@@ -621,9 +631,12 @@ input delay against ``adc_clk``, which no TCK path could meet inside the 8.5 ns 
 the capture register follows the pins at every ``adc_clk`` edge and reaches TCK as an ordinary bounded
 crossing. A board test of the ADC bus therefore needs ``adc_clk`` running.
 
-Full scan covers every ``clk`` and ``adc_clk`` register in three chains of one clock domain each. Chain 0
-holds the ``adc_clk`` domain, and chains 1 and 2 the ``clk`` domain. TAP registers are not scanned, and no
-chain ends on a synchronizer's first stage. The internal scan enable is ``scan_en & test_mode`` through an
+Full scan covers every ``clk`` and ``adc_clk`` register in three chains of one clock domain each, written
+in the RTL. Each register takes the one before it on its chain while the scan enable is high, ahead of its
+reset, enable and clock-gate conditions, and every clock gate is open. Chain 0 holds the ``adc_clk`` domain
+(163 registers), chain 1 the SRAM read registers and the correlator bank (3,116), and chain 2 the other
+``clk`` registers (3,163). TAP registers, the spare flip-flops and the registers that only the bench's
+properties read are not scanned, and no chain ends on a synchronizer's first stage. The internal scan enable is ``scan_en & test_mode`` through an
 instantiated AND cell (``scan_gate``), so a glitch on ``scan_en`` in functional mode changes nothing.
 ``scan_in`` is gated by ``test_mode``, ``scan_out`` is driven low outside it, and in ``test_mode`` the
 reset synchronizers are bypassed.
@@ -670,8 +683,8 @@ I/O and board loads
 ===================
 
 Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``tdo`` ``sg13g2_IOPadOut30mA``, each with
-a 70 um bond pad outside it. Releases 1.0 to 1.3 use the platform's ``bondpad_70x70`` and release 1.4 our own
-``pager_bondpad`` (see Bond pad of release 1.4). The board drives every input from the equivalent of a
+a 70 um bond pad outside it. Releases 1.0 to 1.3 use the platform's ``bondpad_70x70``, and release 1.4 and
+later our own ``pager_bondpad`` (see Bond pad of release 1.4). The board drives every input from the equivalent of a
 ``sg13g2_buf_4`` and loads every output with 10 pF. The SDC of every mode adds the bond pad's capacitance
 to the substrate to each port: 10.16 pF on every output and 0.16 pF on every input.
 
@@ -849,7 +862,10 @@ reason from a report, a review or a failing test.
 Release 1.1 changed the RTL after that freeze to meet its power goal: the clock gates of the held register
 banks, each with its reason in the power record of the release (*Release 1.1: sign-off runs and record*).
 Its RTL was frozen at commit ``a7a6a03``. The core and the die stay as they were, and the utilization falls
-with the cells that the gates removed.
+with the cells that the gates removed. Release 2.0 writes the scan chains in the RTL, so its synthesized
+netlist holds a multiplexer in front of each register where earlier releases swapped the register for a
+scan flop in the layout. The utilization counts that netlist as it is, 54.3% at placement on the same
+core.
 
 The clock tree and repairs add 15 to 20% of cell area, so the routed layout sits near 60%. Both figures are
 recorded. With the 180 um pad cells the 2,330 um die leaves about 1,690 um for pads between the corner
@@ -947,7 +963,7 @@ function of any kind, an inversion and one buffered net.
 Cell                Count Tied as
 =================== ===== ================================================================
 ``sg13g2_sdfrbp_1`` 2     ``CLK`` on the ``clk`` trunk, ``RESET_B`` on the core reset, ``SCE`` on
-                          the scan enable, ``SCD`` and ``Q`` in a scan chain, ``D`` on a tie
+                          the scan enable, ``D`` and ``SCD`` on a tie, ``Q`` open
 ``sg13g2_nand2_1``  2     inputs on a tie, output open
 ``sg13g2_nor2_1``   2     inputs on a tie, output open
 ``sg13g2_inv_1``    2     input on a tie, output open
@@ -959,9 +975,10 @@ Cell                Count Tied as
 =================== ===== ================================================================
 
 The spare flip-flops are registers like any other. The tree builder clocks them from the free ``clk``
-tree, the core reset (after the ``clk`` reset synchronizer) clears them, and the scan step stitches them
-into chains 1 and 2. An ECO that uses one therefore rewires only ``D`` and ``Q`` and adds no clock or
-reset load, and the flop stays in its chain. A flip-flop with a tied clock could not be scanned later
+tree and the core reset (after the ``clk`` reset synchronizer) clears them. They are scan flip-flops on
+the scan enable but not on the chains, which the RTL writes. An ECO that uses one therefore rewires only
+``D`` and ``Q`` and adds no clock or reset load, and it can put the flop on a chain by rewiring ``SCD``
+and the next register's scan input in metal. A flip-flop with a tied clock could not be scanned later
 without a change to the base layers. The gates and ties are held against the repairs, so that no step
 removes or resizes them. The flip-flops are left free, because a held flop stops the tree builder.
 
@@ -982,9 +999,10 @@ group.
 Rules for using a spare:
 
 - Take the cells from the free group nearest the logic that changes. A spare is free while its inputs
-  sit on the group's ties and its outputs drive nothing but a scan input.
+  sit on the group's ties and its outputs drive nothing.
 - Move an input from its tie to the new net, and leave the tie's other inputs on it.
-- Rewire only ``D`` and ``Q`` of a spare flip-flop. Its clock, reset and scan pins stay.
+- Rewire only ``D`` and ``Q`` of a spare flip-flop, and ``SCD`` to put it on a chain. Its clock, reset
+  and scan enable stay.
 - A net that already has 8 loads takes the group's buffer for the new load.
 - Route every net whose pins change again, then run ``make spare-check`` and a whole sign-off run.
 
