@@ -618,3 +618,15 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - The spares keep the scan enable with ``SCD`` and ``D`` on ties, off the chains. An ECO that uses
        one can put it on a chain by rewiring ``SCD`` and the next scan input in metal.
      - ``make spare-check``; the scan trace leaves the spares out by name
+   * - F8
+     - The mutant draw over release 2.0's RTL leaves four survivors. 10 and 27 are release 1.4's 9 and 26
+       (the peak search's slot bank gate stuck open, the NCO's load flag set in ``srst``). 6 leaves the
+       second halfband stage's even taps (``even_i``) without ``rst_n``, and 9 raises the timing state
+       RAM's write enable during ``srst``.
+     - minor
+     - None in the design. 6 changes only the three even taps' history after ``rst_n``, which the next
+       three samples to that stage flush, long before the init sweep ends and the host can enable
+       hopping. 9 raises a write enable while the RAM's chip enable stays low, during an MBIST run,
+       after which the init sweep writes both state RAMs again. Neither reaches a pin under a stimulus
+       that the specification allows, so no test catches them, and 6 and 9 have no proof yet.
+     - Sign-off's ``mutants`` (26 of 30, the bar); ``make mutant-proofs`` for 10 and 27 (as 9 and 26)

@@ -64,7 +64,7 @@ pad-capacitance: $(PAD_VIEWS)
 
 # CLOSE-UP
 # A signal pad (adc_q[0]) and a core supply pad (VDD) on the south side with their pad cells.
-PAD_CLOSEUP_GDS ?= $(REVISION_FILLED_GDS)
+PAD_CLOSEUP_GDS ?= $(FILLED_GDS)
 PAD_CLOSEUP_PNG ?= doc/images/bondpad_closeup.png
 
 .PHONY: pad-closeup
