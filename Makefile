@@ -41,14 +41,15 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/unit/model
 
 # SIGN-OFF GROUPS
-# Each partial run has its own folder, since a run empties the folder it writes.
-bench:
+# Each partial run has its own folder, since a run empties the folder it writes. The configuration
+# reads the bond pad's model, which pad/bondpad.py writes.
+bench: $(PAD_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-bench-mutants:
+bench-mutants: $(PAD_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mutants
 
-early: flow-global-place
+early: flow-global-place $(PAD_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 cell-count: $(SYNTH_DIR)/pager_chip.v
