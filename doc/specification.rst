@@ -636,8 +636,9 @@ in the RTL. Each register takes the one before it on its chain while the scan en
 reset, enable and clock-gate conditions, and every clock gate is open. Chain 0 holds the ``adc_clk`` domain
 (163 registers), chain 1 the SRAM read registers and the correlator bank (3,116), and chain 2 the other
 ``clk`` registers (3,163). TAP registers, the spare flip-flops and the registers that only the bench's
-properties read are not scanned, and no chain ends on a synchronizer's first stage. The internal scan enable is ``scan_en & test_mode`` through an
-instantiated AND cell (``scan_gate``), so a glitch on ``scan_en`` in functional mode changes nothing.
+properties read are not scanned, and no chain ends on a synchronizer's first stage. The internal scan
+enable is ``scan_en & test_mode`` through an instantiated AND cell (``scan_gate``), so a glitch on
+``scan_en`` in functional mode changes nothing.
 ``scan_in`` is gated by ``test_mode``, ``scan_out`` is driven low outside it, and in ``test_mode`` the
 reset synchronizers are bypassed.
 
