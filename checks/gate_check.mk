@@ -110,7 +110,7 @@ gate-check-selftest: $(SCAN_CELL_MODELS)
 # MUTANT COPIES
 	cp $(GATE_CHECK_RTL) $(GATE_SELFTEST_DIR)/reset_rtl/source/
 	cp $(GATE_CHECK_RTL) $(GATE_SELFTEST_DIR)/scan_enable_rtl/source/
-	sed -i '/reset_sync u_clk_reset_sync (/,/);/ s/\.test_mode(test_mode)/.test_mode(!test_mode)/' \
+	sed -i '/reset_sync u_clk_reset_sync (/,/);/ s/\.test_mode *(test_mode)/.test_mode(!test_mode)/' \
 	    $(GATE_SELFTEST_DIR)/reset_rtl/source/pager_core.sv
 	sed -i '/clock_gate u_clock_gate (/,/);/ s/\.scan_enable(scan_enable)/.scan_enable(!scan_enable)/' \
 	    $(GATE_SELFTEST_DIR)/scan_enable_rtl/source/peak_search.sv

@@ -67,11 +67,17 @@ proc tdo_branch {} {
     $clock_pin disconnect
     $clock_pin connect $branch
 
-    # The old driver goes if it fed this flop alone.
-    if {[llength [$old getITerms]] == 1} {
+    # The old drivers go, up the tree, while each fed this flop alone. The flop takes the falling
+    # edge through an inverter, which may have been the only sink of its leaf buffer.
+    while {[llength [$old getITerms]] == 1} {
         set orphan [[lindex [$old getITerms] 0] getInst]
+        if {[$orphan isPad]} break
+        set input [$orphan findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         odb::dbInst_destroy $orphan
         odb::dbNet_destroy $old
+        if {$next eq "NULL"} break
+        set old $next
     }
 
     # Places: in the core, in front of the tdo pad, which sits on the south side.
