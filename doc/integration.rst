@@ -59,7 +59,7 @@ timed into 10.16 pF and every input's driver, taken as a ``sg13g2_buf_4``, into 
 - ``tms`` and ``tdi`` may change until 40 ns after the rising TCK, so they are valid 60 ns before the
   next rising edge, which samples them. ``tdo`` is driven by a 30 mA pad and changes on the falling TCK.
   It is timed against an output delay of 40 ns before the rising TCK, so it must be valid within 10 ns of
-  the falling edge, with 0.78 ns to spare at the slow corner.
+  the falling edge, with 0.76 ns to spare at the slow corner.
 - In shift mode ``scan_in[0]`` is sampled and ``scan_out[0]`` changes within 22.5 ns of the rising
   ``adc_clk``, which clocks chain 0, and ``scan_in[2:1]`` and ``scan_out[2:1]`` within 22.5 ns of the
   rising ``clk``, at the pins.
@@ -184,19 +184,19 @@ Power
 ============================================ ================= ==========================================
 Workload                                     Core power        Source
 ============================================ ================= ==========================================
-Peak: search while the previous slot replays 37.16 mW typical  sign-off power of the workload bench's
-                                                               search window, run ``release-1.3``
-Peak at the fast corner (1.32 V, -40 C)      46.66 mW          the project's grid analysis of the same
-                                                               window (*Power report of run release-1.3*)
-MBIST, busiest window                        13.14 mW typical  the project's own method, 37.87 mW at the
+Peak: search while the previous slot replays 41.12 mW typical  sign-off power of the workload bench's
+                                                               search window, run ``release-2.0-2``
+Peak at the fast corner (1.32 V, -40 C)      51.2 mW           the project's grid analysis of the same
+                                                               window, run ``release-2.0``
+MBIST, busiest window                        14.44 mW typical  the project's own method, 41.94 mW at the
                                                                search window by the same method
 ============================================ ================= ==========================================
 
-At the typical peak each rail carries about 31 mA. The static drop is 2.5 mV on VDD and 2.1 mV on VSS,
-against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 2.8 and 2.3 mV at
-the fast corner against 21.1 mV (*Power report of run release-1.3*). Release 1.0 drew 62.96 mW at the same
-peak; release 1.1 clocks most registers only when they load, and the spare cells of release 1.2 add
-1.58 mW.
+At the typical peak each rail carries about 34 mA. The static drop is 3.0 mV on VDD and 2.5 mV on VSS,
+against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 3.5 and 2.7 mV at
+the fast corner against 21.1 mV (run ``release-2.0``). Release 1.0 drew 62.96 mW at the same peak; release
+1.1 clocks most registers only when they load, the spare cells of release 1.2 add 1.58 mW, and the scan
+multiplexers of release 2.0 add 3.96 mW.
 
 Spare cells
 ===========
