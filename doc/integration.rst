@@ -187,14 +187,14 @@ Workload                                     Core power        Source
 Peak: search while the previous slot replays 41.12 mW typical  sign-off power of the workload bench's
                                                                search window, run ``release-2.0-2``
 Peak at the fast corner (1.32 V, -40 C)      51.2 mW           the project's grid analysis of the same
-                                                               window, run ``release-2.0``
+                                                               window, run ``release-2.0-2``
 MBIST, busiest window                        14.44 mW typical  the project's own method, 41.94 mW at the
                                                                search window by the same method
 ============================================ ================= ==========================================
 
 At the typical peak each rail carries about 34 mA. The static drop is 3.0 mV on VDD and 2.5 mV on VSS,
 against a limit of 19.2 mV, with the current shared over the six pads of each rail, and 3.5 and 2.7 mV at
-the fast corner against 21.1 mV (run ``release-2.0``). Release 1.0 drew 62.96 mW at the same peak; release
+the fast corner against 21.1 mV (run ``release-2.0-2``). Release 1.0 drew 62.96 mW at the same peak; release
 1.1 clocks most registers only when they load, the spare cells of release 1.2 add 1.58 mW, and the scan
 multiplexers of release 2.0 add 3.96 mW.
 

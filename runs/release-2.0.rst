@@ -111,9 +111,9 @@ it. Each wrote its figures to ``runs/signoff.csv``.
    SIGNOFF PASS, 29 checks passed, on a layout with the leaf buffer gone (56,930 placed cells against
    56,939). Its routed DEF (sha256 ``88252586...``) equals the one that a build in the working tree made at 8
    threads, from which the pictures and the pinout were drawn. Every own check that had ended when this
-   record was written passed, the timed TAP and MBIST simulations at both corners among them. The power
-   report, clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC rules were
-   still running then, and this record does not give their verdicts.
+   record was written passed, the timed TAP and MBIST simulations at both corners and the power report
+   among them. The clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC
+   rules were still running then, and this record does not give their verdicts.
 
 ::
 
@@ -195,7 +195,7 @@ gate-check                          pass, self-test failed         pass, self-te
 em-check, tm2-check                 pass (worst 50.1%, neck 5.0%)  pass (worst 50.2%, neck 5.0%)
 power-mbist                         pass                           pass (14.44 against 41.94 mW)
 utilization                         pass (54.3%, 57.4%)            pass in the working tree on the same DEF
-power-report                        pass (fast 3.45 mV, 57.1%)     still running
+power-report                        pass (fast 3.45 mV, 57.1%)     pass (fast 3.45 mV, 57.2%)
 clock-report                        pass (clk skew 0.279 ns slow)  still running
 views-check                         failed on the leaf buffer      still running
 pinout, mutant proofs, spares       pass                           still running; spares pass in the working tree
@@ -208,6 +208,5 @@ Not finished
 
 The kit's extra DRC rules ran beside each sign-off run on three threads. On run ``release-2.0``'s stream
 they found no marker; on run ``release-2.0-2``'s, which lacks one clock buffer and its fill, they had not
-ended when this record was written. The power report of ``release-2.0-2`` is not committed, since it had
-not ended; its figures above are those of ``release-2.0``.
+ended when this record was written.
 

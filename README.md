@@ -27,7 +27,7 @@ Each fault has a bench test that fails on release 1.4's RTL. The new layout keep
 of release 1.3, now in the RTL, and the project's bond pad `pager_bondpad` of release 1.4, now placed by
 the flow. `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `90fa5f3` (run
 `release-2.0-2`) gave SIGNOFF PASS with 29 checks passed, the mutant bar among them
-(26 of 30). Every own check that had ended when this landed passed: the scan trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, TM2.bR, MBIST power, utilization and the strict antenna deck. Its power report, clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC rules were still running; in run `release-2.0` each of them passed but the views check, on the buffer below. The first run, `release-2.0` from `578f70e`, gave the same verdict; its
+(26 of 30). Every own check that had ended when this landed passed: the scan trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, TM2.bR, MBIST power, the power report and the strict antenna deck. Its clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC rules were still running; in run `release-2.0` each of them passed but the views check, on the buffer below. The first run, `release-2.0` from `578f70e`, gave the same verdict; its
 own checks found a `tck` leaf buffer that the TDO branch script had left without a load, which
 `90fa5f3` removes. The record is *Release 2.0: three RTL faults repaired, a new layout*.
 
@@ -68,8 +68,8 @@ slack gained half a picosecond at each corner.
 | TDO output, 10 pF board load and 0.16 pF bond pad | WNS >= 0 | +0.761 ns slow | slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | electrical |
 | Cells | about 31,000 (lock: 62,000) | 50,023 after synthesis, 56,930 placed, 765 of them spare cells | size, placement |
-| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4) | `make utilization` |
-| Spare cells | about one group per 200 um square; no logic cell over 150 um from a group | 51 groups, 765 cells, 201 um grid; farthest logic cell 126.6 um; none used | `make spare-check` |
+| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4), by the check in the working tree on the same routed DEF | `make utilization` |
+| Spare cells | about one group per 200 um square; no logic cell over 150 um from a group | 51 groups, 765 cells, 201 um grid; farthest logic cell 126.6 um; none used (the check in the working tree on the same routed DEF) | `make spare-check` |
 | Bond pad | the kit's pad rules; the port loads' 0.16 pF | opening 65.73 x 58.73 um over TopMetal2 alone, 15.1 um from the pad cells' Activ, `dfpad` 7 um short of the shared edge; 132 fF to the substrate at most (143 fF at the kit's maximum figures) | `make pad-trial`, `make pad-capacitance` |
 | Die | 5,428,900 um2, fixed at RTL freeze | 5,428,900 um2: core 1,610 um, die 2,330 um | goals |
 | Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | goals |
@@ -86,10 +86,10 @@ slack gained half a picosecond at each corner.
 | TAP and MBIST on the routed netlist | pass | pass without delays; pass in four states with sign-off delays at the slow and fast corners, no timing-check violation, a planted SRAM fault reported through the TAP | `make tap-sim`, `mbist-sim`, `tap-sim-timed`, `mbist-sim-timed` |
 | Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.279 ns slow, 0.119 ns fast; SRAM pins 0.63 to 0.69 ns early (run `release-2.0`) | `make clock-report` |
 | Router DRC, antennas | none | 0 and 0; the kit's strict antenna deck 0 | routing, antenna; `make antenna-check` |
-| Power at the peak workload (search window) | 50.0 mW, release 1.1's goal (62.96 mW in release 1.0) | 41.12 mW typical corner (37.16 mW in release 1.4; the scan multiplexers cost 3.96 mW); 51.2 mW at the fast corner (run `release-2.0`) | power and goals; `make power-report` |
+| Power at the peak workload (search window) | 50.0 mW, release 1.1's goal (62.96 mW in release 1.0) | 41.12 mW typical corner (37.16 mW in release 1.4; the scan multiplexers cost 3.96 mW); 51.2 mW at the fast corner | power and goals; `make power-report` |
 | MBIST power | below the functional peak | 14.44 mW against 41.94 mW by the project's own method | `make power-mbist` |
-| Static IR drop at peak | 1.6% a rail | sign-off 3.02 mV (0.25%); typical 3.02 mV VDD, 2.48 mV VSS; fast 3.45 and 2.66 mV against 21.1 mV (run `release-2.0`); fed at the six supply pads of each rail | ir; `make power-report` |
-| EM at 1.25 times peak | under 70% of the LEF limit | 50.2% worst at the typical corner (Via1 to Via4 stacks under a VDD strap, 37.1% in release 1.4); 57.1% at the fast corner (run `release-2.0`); the bond pad's neck 5.0% (TopVia2) with a whole rail's current through one pad | `make em-check`, `make power-report` |
+| Static IR drop at peak | 1.6% a rail | sign-off 3.02 mV (0.25%); typical 3.02 mV VDD, 2.48 mV VSS; fast 3.45 and 2.67 mV against 21.1 mV; fed at the six supply pads of each rail | ir; `make power-report` |
+| EM at 1.25 times peak | under 70% of the LEF limit | 50.2% worst at the typical corner (Via1 to Via4 stacks under a VDD strap, 37.1% in release 1.4); 57.2% at the fast corner; the bond pad's neck 5.0% (TopVia2) with a whole rail's current through one pad | `make em-check`, `make power-report` |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | lvs |
 | DRC and density | clean | 0 markers with density | drc |
