@@ -111,9 +111,9 @@ it. Each wrote its figures to ``runs/signoff.csv``.
    SIGNOFF PASS, 29 checks passed, on a layout with the leaf buffer gone (56,930 placed cells against
    56,939). Its routed DEF (sha256 ``88252586...``) equals the one that a build in the working tree made at 8
    threads, from which the pictures and the pinout were drawn. Every own check that had ended when this
-   record was written passed, the timed TAP and MBIST simulations at both corners and the power report
-   among them. The clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC
-   rules were still running then, and this record does not give their verdicts.
+   record was written passed, the timed TAP and MBIST simulations at both corners, the power report, the
+   clock report and utilization among them. The views, pinout, mutant proof and spare checks and the
+   kit's extra DRC rules were still running then, and this record does not give their verdicts.
 
 ::
 
@@ -194,9 +194,9 @@ tap-sim-timed, mbist-sim-timed      stopped on the leaf buffer     pass at slow 
 gate-check                          pass, self-test failed         pass, self-test passes (112 gates)
 em-check, tm2-check                 pass (worst 50.1%, neck 5.0%)  pass (worst 50.2%, neck 5.0%)
 power-mbist                         pass                           pass (14.44 against 41.94 mW)
-utilization                         pass (54.3%, 57.4%)            pass in the working tree on the same DEF
+utilization                         pass (54.3%, 57.4%)            pass (54.3%, 57.4%)
 power-report                        pass (fast 3.45 mV, 57.1%)     pass (fast 3.45 mV, 57.2%)
-clock-report                        pass (clk skew 0.279 ns slow)  still running
+clock-report                        pass (clk skew 0.279 ns slow)  pass (clk skew 0.284 ns slow)
 views-check                         failed on the leaf buffer      still running
 pinout, mutant proofs, spares       pass                           still running; spares pass in the working tree
 strict antenna deck                 pass, 0 markers                pass, 0 markers

@@ -27,7 +27,7 @@ Each fault has a bench test that fails on release 1.4's RTL. The new layout keep
 of release 1.3, now in the RTL, and the project's bond pad `pager_bondpad` of release 1.4, now placed by
 the flow. `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `90fa5f3` (run
 `release-2.0-2`) gave SIGNOFF PASS with 29 checks passed, the mutant bar among them
-(26 of 30). Every own check that had ended when this landed passed: the scan trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, TM2.bR, MBIST power, the power report and the strict antenna deck. Its clock report, views, pinout, mutant proof and spare checks and the kit's extra DRC rules were still running; in run `release-2.0` each of them passed but the views check, on the buffer below. The first run, `release-2.0` from `578f70e`, gave the same verdict; its
+(26 of 30). Every own check that had ended when this landed passed: the scan trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, TM2.bR, MBIST power, the power report, the clock report, utilization and the strict antenna deck. Its views, pinout, mutant proof and spare checks and the kit's extra DRC rules were still running; in run `release-2.0` each of them passed but the views check, on the buffer below. The first run, `release-2.0` from `578f70e`, gave the same verdict; its
 own checks found a `tck` leaf buffer that the TDO branch script had left without a load, which
 `90fa5f3` removes. The record is *Release 2.0: three RTL faults repaired, a new layout*.
 
@@ -68,7 +68,7 @@ slack gained half a picosecond at each corner.
 | TDO output, 10 pF board load and 0.16 pF bond pad | WNS >= 0 | +0.761 ns slow | slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | electrical |
 | Cells | about 31,000 (lock: 62,000) | 50,023 after synthesis, 56,930 placed, 765 of them spare cells | size, placement |
-| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4), by the check in the working tree on the same routed DEF | `make utilization` |
+| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4), in run `release-2.0-2` | `make utilization` |
 | Spare cells | about one group per 200 um square; no logic cell over 150 um from a group | 51 groups, 765 cells, 201 um grid; farthest logic cell 126.6 um; none used (the check in the working tree on the same routed DEF) | `make spare-check` |
 | Bond pad | the kit's pad rules; the port loads' 0.16 pF | opening 65.73 x 58.73 um over TopMetal2 alone, 15.1 um from the pad cells' Activ, `dfpad` 7 um short of the shared edge; 132 fF to the substrate at most (143 fF at the kit's maximum figures) | `make pad-trial`, `make pad-capacitance` |
 | Die | 5,428,900 um2, fixed at RTL freeze | 5,428,900 um2: core 1,610 um, die 2,330 um | goals |
@@ -84,7 +84,7 @@ slack gained half a picosecond at each corner.
 | Four-state reset | no control output unknown | none unknown, RTL and routed netlist | `make reset-sim` |
 | Scan shift | every chain shifts, from the RTL on | 3 chains of 163, 3,116 and 3,163 registers in the RTL bench and, traced and simulated in two and four states, in the routed netlist | bench `scan_en_func`; `make scan-sim` |
 | TAP and MBIST on the routed netlist | pass | pass without delays; pass in four states with sign-off delays at the slow and fast corners, no timing-check violation, a planted SRAM fault reported through the TAP | `make tap-sim`, `mbist-sim`, `tap-sim-timed`, `mbist-sim-timed` |
-| Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.279 ns slow, 0.119 ns fast; SRAM pins 0.63 to 0.69 ns early (run `release-2.0`) | `make clock-report` |
+| Clock trees | fanout 8; `clk` flop skew 0.5 ns | fanout 8 at most; `clk` flops 0.284 ns slow, 0.122 ns fast; SRAM pins 0.63 to 0.69 ns early | `make clock-report` |
 | Router DRC, antennas | none | 0 and 0; the kit's strict antenna deck 0 | routing, antenna; `make antenna-check` |
 | Power at the peak workload (search window) | 50.0 mW, release 1.1's goal (62.96 mW in release 1.0) | 41.12 mW typical corner (37.16 mW in release 1.4; the scan multiplexers cost 3.96 mW); 51.2 mW at the fast corner | power and goals; `make power-report` |
 | MBIST power | below the functional peak | 14.44 mW against 41.94 mW by the project's own method | `make power-mbist` |
