@@ -393,11 +393,11 @@ after SCK falls and changes at most once in 8 cycles. Frames, registers and arbi
 
 The interrupt pad register loads ``|(IRQ_STATUS & IRQ_MASK[5:0]) ^ active_low`` at each strobe, where
 ``active_low`` is bit 15 of ``IRQ_MASK``. With the bit set the pin is low while an unmasked interrupt is
-pending and high otherwise. The bit came with the metal-only ECO ``irq_polarity`` in release 1.3, built
-from spare cells, and is part of the RTL from release 2.0. Its flip-flop is on the free-running ``clk``,
-reset by ``rst_n`` to 0 and loaded by a host write of ``IRQ_MASK`` with write data bit 15, and an XOR gate
-sits in front of the pad register's data. The pin therefore still changes only at a strobe,
-and the output timing below holds in either polarity. Both the bit and the pad register are 0 after
+pending and high otherwise. The bit is a flip-flop of the host registers on the free-running ``clk``,
+outside the configuration clock gate, reset by ``rst_n`` to 0, loaded by a host write of ``IRQ_MASK``
+with write data bit 15 and on scan chain 2 beside the pad register; an XOR gate sits in front of the pad
+register's data. The pin therefore changes only at a strobe, and the output timing below holds in
+either polarity. Both the bit and the pad register are 0 after
 ``rst_n``, so ``irq`` is low until the host sets the bit again (*Pager chip interface*, section
 Interrupt).
 
