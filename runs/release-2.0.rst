@@ -83,9 +83,9 @@ The equivalence check proved the placed netlist equal to the RTL with scan free 
 Sign-off
 ========
 
-Two runs of ``make signoff SIGNOFF_FLAGS=--record``, each from a clean clone, built the layout, signed it
-off with the kit's extra DRC rules and the strict antenna deck beside the run, and ran every own check on
-it. Each wrote its figures to ``runs/signoff.csv``.
+Three runs of ``make signoff SIGNOFF_FLAGS=--record``, each from a clean clone, built the layout, signed
+it off with the kit's extra DRC rules and the strict antenna deck beside the run, and ran every own check
+on it. Each wrote its figures to ``runs/signoff.csv``; the file holds those of ``release-2.0-3``.
 
 ``release-2.0``, from ``578f70e``
    SIGNOFF PASS, 29 checks passed. The own checks then failed in four places, all of one cause but the
@@ -110,43 +110,53 @@ it. Each wrote its figures to ``runs/signoff.csv``.
 ``release-2.0-2``, from ``90fa5f3``
    SIGNOFF PASS, 29 checks passed, on a layout with the leaf buffer gone (56,930 placed cells against
    56,939). Its routed DEF (sha256 ``88252586...``) equals the one that a build in the working tree made at 8
-   threads, from which the pictures and the pinout were drawn. Every own check that had ended when this
-   record was written passed, the timed TAP and MBIST simulations at both corners, the power report, the
-   clock report and utilization among them. The views, pinout, mutant proof and spare checks and the
-   kit's extra DRC rules were still running then, and this record does not give their verdicts.
+   threads, from which the pictures and the pinout were drawn. Every own check that it ran passed, the
+   timed TAP and MBIST simulations at both corners, the power report, the clock report, utilization and
+   the views check among them. The run stopped in the views check's self-test, before the pinout, mutant
+   proof and spare checks, and before the kit's extra DRC rules ended. The views check's self-test, the
+   pinout check and its self-test, the spare check and its self-test and the neck check's self-test were
+   then run by hand on this run's files, with the scripts of ``bdb6a81``, and each passed.
 
-::
+``release-2.0-3``, from ``bdb6a81``
+   SIGNOFF PASS, 29 checks passed, and every own check and self-test on its layout passed, with the kit's
+   extra DRC rules finding no marker (see Own checks). Its routed DEF is ``release-2.0-2``'s, sha256
+   ``88252586955248a3...``, byte for byte, so it signs off the layout that the pictures and the pinout
+   show. Commits after ``90fa5f3`` change documents, pictures and run records only. The extra DRC deck ran on five
+   threads (``DRC_EXTRA_SIGNOFF_THREADS=5`` on the command line) instead of three. The run took
+   175 minutes; ``make signoff`` exited 0.
 
-    N/A   frozen       the configuration freezes nothing
+Sign-off's summary in run ``release-2.0-3``::
+
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 13 s
-    PASS  placement    3 of 3 items passed, 31 s
-    PASS  structure    6 of 6 items passed, 49 s
-    PASS  antenna      1 of 1 items passed, 73 s
-    PASS  parasitics   3 of 3 items passed, 108 s
-    PASS  grid         11 of 11 items passed, 109 s
-    PASS  electrical   28 of 28 items passed, 112 s
-    PASS  corners      15 of 15 items passed, 120 s
-    PASS  slack        60 of 60 items passed, 122 s
-    PASS  equiv        6 of 6 items passed, 146 s
-    PASS  crossings    9 of 9 items passed, 150 s
-    PASS  clocks       33 of 33 items passed, 181 s
-    PASS  constrained  26 of 26 items passed, 182 s
-    PASS  exceptions   3 of 3 items passed, 184 s
-    PASS  sdc          34 of 34 items passed, 186 s
-    PASS  routing      6 of 6 items passed, 1019 s
-    PASS  bench        17 of 17 items passed, 1366 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  placement    3 of 3 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  antenna      1 of 1 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 97 s
+    PASS  electrical   28 of 28 items passed, 104 s
+    PASS  slack        60 of 60 items passed, 110 s
+    PASS  corners      15 of 15 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  crossings    9 of 9 items passed, 134 s
+    PASS  grid         11 of 11 items passed, 153 s
+    PASS  constrained  26 of 26 items passed, 658 s
+    PASS  clocks       33 of 33 items passed, 661 s
+    PASS  exceptions   3 of 3 items passed, 661 s
+    PASS  sdc          34 of 34 items passed, 690 s
+    PASS  routing      6 of 6 items passed, 1345 s
+    PASS  bench        17 of 17 items passed, 1356 s
     PASS  coverage     3 of 3 items passed, 1442 s
-    PASS  macros       27 of 27 items passed, 1553 s
-    PASS  gatesim      24 of 24 items passed, 1580 s
-    PASS  power        5 of 5 items passed, 1602 s
-    PASS  rtl          7 of 7 items passed, 1718 s
-    PASS  mutants      2 of 2 items passed, 1842 s
-    PASS  ir           2 of 2 items passed, 1845 s
-    PASS  lvs          29 of 29 items passed, 2084 s
-    PASS  drc          3 of 3 items passed, 2101 s
+    PASS  power        5 of 5 items passed, 1494 s
+    PASS  macros       27 of 27 items passed, 1545 s
+    PASS  gatesim      24 of 24 items passed, 1549 s
+    PASS  ir           2 of 2 items passed, 1722 s
+    PASS  mutants      2 of 2 items passed, 1799 s
+    PASS  lvs          29 of 29 items passed, 1892 s
+    PASS  rtl          7 of 7 items passed, 1913 s
+    PASS  drc          3 of 3 items passed, 2008 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -186,27 +196,49 @@ registers, where release 1.4's scan flops held it inside the cell.
 Own checks
 ==========
 
-=================================== ============================== ===============================================
-Own check                           ``release-2.0``                ``release-2.0-2``
-=================================== ============================== ===============================================
-reset, scan, TAP and MBIST sims     pass, self-tests pass          pass, self-tests pass
-tap-sim-timed, mbist-sim-timed      stopped on the leaf buffer     pass at slow and fast, self-tests pass
-gate-check                          pass, self-test failed         pass, self-test passes (112 gates)
-em-check, tm2-check                 pass (worst 50.1%, neck 5.0%)  pass (worst 50.2%, neck 5.0%)
-power-mbist                         pass                           pass (14.44 against 41.94 mW)
-utilization                         pass (54.3%, 57.4%)            pass (54.3%, 57.4%)
-power-report                        pass (fast 3.45 mV, 57.1%)     pass (fast 3.45 mV, 57.2%)
-clock-report                        pass (clk skew 0.279 ns slow)  pass (clk skew 0.284 ns slow)
-views-check                         failed on the leaf buffer      still running
-pinout, mutant proofs, spares       pass                           still running; spares pass in the working tree
-strict antenna deck                 pass, 0 markers                pass, 0 markers
-kit's extra DRC rules               0 markers, 272 rules, 10,257 s still running
-=================================== ============================== ===============================================
+=================================== ============================== =================================== ===============================
+Own check                           ``release-2.0``                ``release-2.0-2``                   ``release-2.0-3``
+=================================== ============================== =================================== ===============================
+reset, scan, TAP and MBIST sims     pass, self-tests pass          pass, self-tests pass               pass, self-tests pass
+tap-sim-timed, mbist-sim-timed      stopped on the leaf buffer     pass at slow and fast, self-tests   pass at slow and fast,
+                                                                   pass                                self-tests pass
+gate-check                          pass, self-test failed         pass, self-test passes (112 gates)  pass, self-test passes
+em-check, tm2-check                 pass (worst 50.1%, neck 5.0%)  pass (worst 50.2%, neck 5.0%)       pass (worst 50.2%, neck 5.0%)
+em-neck-selftest                    pass                           pass, by hand on its files          pass
+power-mbist                         pass                           pass (14.44 against 41.94 mW)       pass
+utilization                         pass (54.3%, 57.4%)            pass (54.3%, 57.4%)                 pass (54.3%, 57.4%)
+power-report                        pass (fast 3.45 mV, 57.1%)     pass (fast 3.45 mV, 57.2%)          pass (fast 3.45 mV, 57.2%)
+clock-report                        pass (clk skew 0.279 ns slow)  pass (clk skew 0.284 ns slow)       pass (clk skew 0.284 ns slow)
+views-check                         failed on the leaf buffer      pass; self-test passes, by hand     pass, self-test passes
+pinout-check                        pass                           pass, self-test passes, by hand     pass, self-test passes
+mutant-proofs                       pass                           not reached                         pass, self-test passes
+spare-check                         pass                           pass, self-test passes, by hand     pass, self-test passes
+strict antenna deck                 pass, 0 markers                pass, 0 markers                     pass, 0 markers (1,625 s)
+kit's extra DRC rules               0 markers, 272 rules, 10,257 s not ended when the run stopped      0 markers, 272 rules, 10,203 s
+=================================== ============================== =================================== ===============================
 
-Not finished
-============
+"By hand" marks the checks that ran on run ``release-2.0-2``'s files after the run had stopped, with the
+scripts of ``bdb6a81``; run ``release-2.0-3`` repeats them inside ``make signoff`` on the same routed DEF.
 
-The kit's extra DRC rules ran beside each sign-off run on three threads. On run ``release-2.0``'s stream
-they found no marker; on run ``release-2.0-2``'s, which lacks one clock buffer and its fill, they had not
-ended when this record was written.
+Lines from run ``release-2.0-3``'s log for the checks that run ``release-2.0-2`` had not finished::
 
+    views-check: PASS, 13 views read; logs in /var/cache/pager-rel22/views_check
+    views-check-selftest: PASS, the check failed all 15 broken views
+    pinout-check: 60 pads in doc/pinout.rst, 60 in the floorplan
+    pinout-check: PASS
+    pinout-check-selftest: PASS, every broken table and stream failed
+    mutant-proofs: PASS, 5 mutants proved equivalent
+    mutant-proofs-selftest: PASS, 6 output changes, an undecided proof, a time-out and a missing tool failed
+    groups 51 of 51 planned
+    used 0
+    farthest logic cell core.u_hop_controller._3253_ at 126.6 um from its nearest group (limit 150 um)
+    SPARE CHECK PASS
+    spare_bad: PASS
+    em_neck_bad: PASS
+    drc-extra: build/flow/results/ihp-sg13g2/pager_chip/base/6_filled.gds (sha256 afb5559d9f2d8c6a)
+    drc-extra: deck ran 10203 s
+    drc-extra: 272 rules, 0 markers
+    drc-extra: PASS, no marker
+    EM PASS: 763070 items, worst 50.2% of the limit (VDD Via1), bond pad neck 5.0% of the limit (VDD TopVia2)
+    antenna-check chip: 31 rule categories, 0 markers
+    antenna-check chip: PASS, no net over the kit's ratio

@@ -33,4 +33,5 @@ mutants-p10,sign-off mutants check alone at patience 10,,,,,,,"both configuratio
 release-1.4,make signoff with the bond pad revision from a clean clone,0.782,0.000,0.062,,0,0.808,"from c0c6c61; pager_chip_bondpad SIGNOFF OPEN on the mutant bar alone; releases 1.2 and 1.3 rebuilt to their records; frozen 7 of 7, goals 7 of 7; stream comparison passes; extra DRC rules 0 markers in 6690 s; the EM check's neck line stopped on its own consistency guard (pads' outlines 24.2 of 38.1 mA), fixed in a02ff60; own checks stopped there; 120 minutes"
 release-1.4-2,make signoff with the bond pad revision from a clean clone,0.782,0.000,0.062,,0,0.808,"from a02ff60; pager_chip_bondpad SIGNOFF OPEN on the mutant bar alone; releases 1.2 and 1.3 rebuilt to their records and the same three routed DEFs as release-1.4; frozen 7 of 7, goals 7 of 7; stream comparison passes; extra DRC rules 0 markers in 6239 s; EM neck 4.5% of the limit; every own check passes but the clock report self-test and the utilization check, which could not read the new pad LEF, fixed in ef22779 and passed on the run files; 112 minutes"
 release-2.0,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 578f70e; repaired RTL with scan chains written in it, laid out anew with pager_bondpad; pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; own checks failed on a tck leaf buffer without a load (timed TAP and MBIST, views check) and on the gate check self-test's edit pattern, both fixed in 90fa5f3"
-release-2.0-2,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 90fa5f3; pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; own checks that ended passed, the timed TAP and MBIST simulations, the gate check self-test, the power report, the clock report and utilization among them; views, pinout, mutant proofs and the extra DRC rules were still running when this was written"
+release-2.0-2,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 90fa5f3; pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; own checks that ended passed, the timed TAP and MBIST simulations, the gate check self-test, the power report, the clock report and utilization among them; the run stopped in the views check self-test after views-check passed, before the pinout, mutant proof and spare checks and the end of the extra DRC rules; the views self-test, pinout, spare and neck self-test then passed by hand on its files"
+release-2.0-3,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from bdb6a81; routed DEF equal to release-2.0-2 (sha256 88252586); pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; every own check and self-test passed, views, pinout, mutant proofs and spares among them; extra DRC rules 0 markers of 272 in 10203 s on five threads; strict antennas 0; make signoff exit 0 in 175 minutes"
