@@ -9,56 +9,28 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="360">
 
-The picture is the routed layout of run `release-2.0`, drawn by `make picture` without signal wiring and
-fill: sample RAMs on the south edge, symbol and hop-pattern RAMs on the north, the turned state RAMs on the
-west and east, the decap-filled core and the TopMetal power mesh. The specification's floorplan section
-shows the same layout coloured by unit, with the spare cell groups.
+The picture is the routed layout of release 2.0 (routed DEF sha256 `88252586…`, runs `release-2.0-2` and
+`release-2.0-3`), drawn by `make picture` without signal wiring and fill: sample RAMs on the south edge,
+symbol and hop-pattern RAMs on the north, the turned state RAMs on the west and east, the decap-filled core
+and the TopMetal power mesh. The specification's floorplan section shows the same layout coloured by unit,
+with the spare cell groups.
 
-**Release 2.0, the part that is handed off: SIGNOFF PASS.** Release 2.0 repairs three faults of the RTL
-that were seen at the chip's ports on release 1.4, and is laid out anew from the repaired RTL:
+**Release 2.0 is the part that is handed off: SIGNOFF PASS.** Run `release-2.0-3`, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `bdb6a81`, gave SIGNOFF PASS with 29 checks passed
+(the mutant bar among them, 26 of 30), and every own check and self-test on its layout passed: the scan
+trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, the
+bond pad neck, TM2.bR, MBIST power, the power report, the clock report, utilization, the hand-off views,
+the pinout, the mutant proofs, the spare cells, the strict antenna deck (0 markers) and the kit's extra
+DRC rules (0 markers of 272 rules). The record is *Release 2.0: three RTL faults repaired, a new layout*, and
+`runs/` holds the records and the table of every run.
 
-- a `PATTERN_LEN` write with a reserved bit set left `pattern_valid` clear, so hopping never started;
-- the two-rail checkers' masks could be cancelled by an ordinary hop pattern (indexes 0 and 1), so a
-  stuck final rail of the pattern tree went unseen; the masks now follow a 1,023-check sequence;
-- the scan chains existed only in the netlist, stitched by the flow; they are now written in the RTL
-  (chains of 163, 3,116 and 3,163 registers), and the netlist is proved equal to the RTL with scan free.
-
-Each fault has a bench test that fails on release 1.4's RTL. The new layout keeps `IRQ_MASK.active_low`
-of release 1.3, now in the RTL, and the project's bond pad `pager_bondpad` of release 1.4, now placed by
-the flow. `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `90fa5f3` (run
-`release-2.0-2`) gave SIGNOFF PASS with 29 checks passed, the mutant bar among them
-(26 of 30). Every own check that had ended when this landed passed: the scan trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, TM2.bR, MBIST power, the power report, the clock report, utilization and the strict antenna deck. Its views, pinout, mutant proof and spare checks and the kit's extra DRC rules were still running; in run `release-2.0` each of them passed but the views check, on the buffer below. The first run, `release-2.0` from `578f70e`, gave the same verdict; its
-own checks found a `tck` leaf buffer that the TDO branch script had left without a load, which
-`90fa5f3` removes. The record is *Release 2.0: three RTL faults repaired, a new layout*.
-
-The metal-only ECO of release 1.3 and the bond pad revision of release 1.4 are no longer needed: their
-scripts and patch stay in `eco/`, outside the build and the landing checks, and `make signoff` at commit
-`5376656` rebuilds releases 1.2, 1.3 and 1.4 with them.
-
-Earlier releases, each with its record in `runs/`:
-
-- **Release 1.4**, the project's bond pad as a metal-only revision of release 1.3: SIGNOFF OPEN on the
-  mutant bar alone (run `release-1.4-2`, *Release 1.4: the project's bond pad*).
-- **Release 1.3**, `IRQ_MASK.active_low` as a metal-only ECO on spare cells: SIGNOFF OPEN on the mutant bar
-  alone (run `release-1.3-2`, *Release 1.3: the irq_polarity ECO*).
-- **Release 1.2**, 51 groups of spare cells: SIGNOFF OPEN on the mutant bar alone (run `release-1.2`,
-  *Release 1.2: spare cells and record*).
-- **Release 1.1**, clock gates that took peak power from 62.96 mW to 35.58 mW: SIGNOFF OPEN on the mutant
-  bar alone (run `release-1.1-2`, *Release 1.1: sign-off runs and record*).
-- **Release 1.0**: SIGNOFF PASS at commit `cba8115`, with 62.96 mW at the peak (run `release-1.0`,
-  *Release 1.0: sign-off runs and record*).
-
-In releases 1.1 to 1.4 the bench caught 25 of the 30 mutants drawn over their RTL, against 26, and each of
-the five survivors changed no pin. The draw over release 2.0's RTL leaves four (26 of 30), and the design
-review's row F8 gives each one's reason.
-
-The core is 1,610 um and the die 2,330 um on a side in every release.
+`make signoff` at commit `5376656` rebuilds releases 1.2, 1.3 and 1.4 with their ECO and revision
+scripts, which stay in `eco/`, outside the build and the landing checks.
 
 ## Targets and measured results
 
-Figures are release 2.0's, from run `release-2.0-2`: its sign-off run of `signoff/pager_chip.toml` and the
-own checks on its layout. Sign-off setup slack equals that of the first run, `release-2.0`, and hold
-slack gained half a picosecond at each corner.
+Figures are release 2.0's, from run `release-2.0-3`: its sign-off run of `signoff/pager_chip.toml` and the
+own checks on its layout.
 
 | Target | Specification's limit | Measured, release 2.0 | Check |
 |---|---|---|---|
@@ -68,8 +40,8 @@ slack gained half a picosecond at each corner.
 | TDO output, 10 pF board load and 0.16 pF bond pad | WNS >= 0 | +0.761 ns slow | slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | electrical |
 | Cells | about 31,000 (lock: 62,000) | 50,023 after synthesis, 56,930 placed, 765 of them spare cells | size, placement |
-| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4), in run `release-2.0-2` | `make utilization` |
-| Spare cells | about one group per 200 um square; no logic cell over 150 um from a group | 51 groups, 765 cells, 201 um grid; farthest logic cell 126.6 um; none used (the check in the working tree on the same routed DEF) | `make spare-check` |
+| Utilization | 56% at placement, not padded back as cells go | 54.3% placed, 57.4% routed (55.4% and 58.0% in release 1.4) | `make utilization` |
+| Spare cells | about one group per 200 um square; no logic cell over 150 um from a group | 51 groups, 765 cells, 201 um grid; farthest logic cell 126.6 um; none used | `make spare-check` |
 | Bond pad | the kit's pad rules; the port loads' 0.16 pF | opening 65.73 x 58.73 um over TopMetal2 alone, 15.1 um from the pad cells' Activ, `dfpad` 7 um short of the shared edge; 132 fF to the substrate at most (143 fF at the kit's maximum figures) | `make pad-trial`, `make pad-capacitance` |
 | Die | 5,428,900 um2, fixed at RTL freeze | 5,428,900 um2: core 1,610 um, die 2,330 um | goals |
 | Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | goals |
@@ -93,7 +65,7 @@ slack gained half a picosecond at each corner.
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | lvs |
 | DRC and density | clean | 0 markers with density | drc |
-| The kit's extra DRC rules | clean | 0 markers of 272 rules on run `release-2.0`'s whole stream, 10,257 s on three threads; run `release-2.0-2`'s was still running | `make drc-extra` on the filled stream, inside `make signoff` |
+| The kit's extra DRC rules | clean | 0 markers of 272 rules on the whole filled stream, 10,203 s on five threads | `make drc-extra` on the filled stream, inside `make signoff` |
 
 ## Known weaknesses
 
