@@ -121,9 +121,9 @@ on it. Each wrote its figures to ``runs/signoff.csv``; the file holds those of `
    SIGNOFF PASS, 29 checks passed, and every own check and self-test on its layout passed, with the kit's
    extra DRC rules finding no marker (see Own checks). Its routed DEF is ``release-2.0-2``'s, sha256
    ``88252586955248a3...``, byte for byte, so it signs off the layout that the pictures and the pinout
-   show. Commits after ``90fa5f3`` change documents, pictures and run records only. The extra DRC deck ran on five
-   threads (``DRC_EXTRA_SIGNOFF_THREADS=5`` on the command line) instead of three. The run took
-   175 minutes; ``make signoff`` exited 0.
+   show. Commits after ``90fa5f3`` change documents, pictures and run records only. The extra DRC deck
+   ran on five threads (``DRC_EXTRA_SIGNOFF_THREADS=5`` on the command line) instead of three. The run
+   took 175 minutes; ``make signoff`` exited 0.
 
 Sign-off's summary in run ``release-2.0-3``::
 
