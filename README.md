@@ -21,8 +21,8 @@ SIGNOFF_FLAGS=--record` from a clean clone of commit `bdb6a81`, gave SIGNOFF PAS
 trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, the
 bond pad neck, TM2.bR, MBIST power, the power report, the clock report, utilization, the hand-off views,
 the pinout, the mutant proofs, the spare cells, the strict antenna deck (0 markers) and the kit's extra
-DRC rules (0 markers of 272 rules). The record is *Release 2.0: three RTL faults repaired, a new layout*, and
-`runs/` holds the records and the table of every run.
+DRC rules (0 markers of 272 rules). The record is *Release 2.0: three RTL faults repaired, a new
+layout*.
 
 `make signoff` at commit `5376656` rebuilds releases 1.2, 1.3 and 1.4 with their ECO and revision
 scripts, which stay in `eco/`, outside the build and the landing checks.
@@ -119,7 +119,7 @@ It runs the unit tests, the sign-off bench with coverage and mutants, the proofs
 mutants, the cell count, the flow through global placement with its floorplan and scan chain check, the
 equivalence of the placed netlist with the RTL with scan free, the early sign-off of the placed layout,
 and the bond pad's trial stream through both of the kit's DRC decks with its self-test. From a clean
-clone of `a9b982a`, with an empty HOME, it took 29.0 minutes on 15 cores, which a release run shared.
+clone of `d989c26`, with an empty HOME, it took 26.5 minutes on 15 cores.
 
 Other targets:
 
