@@ -341,10 +341,16 @@ proc pdn_connect_supply_pads {} {
         set placed 0
         foreach layer [list $topmetal2 $topmetal1] {
             # A pin on the strap's own layer is met on its own edge, since the pad's
-            # obstruction on that layer surrounds it.
+            # obstruction on that layer surrounds it. A pad with rails on both top layers
+            # (the VDD pad) joins them with TopVia2 of its own, so there the strap takes
+            # no via inside the pad, where one would fall among the pad's (TV2.a, TV2.b).
+            # A pad with a rail on the other layer alone (the VSS pad, TopMetal1) has no
+            # TopVia2 under it, and the strap meets that rail through a via of its own.
+            set own 0
             foreach pin $pins {
                 lassign $pin pin_layer x1 y1 x2 y2
                 if {$pin_layer ne $layer} continue
+                set own 1
                 if {$vertical} {
                     set a1 [expr {$side eq "south" ? $y1 : $a1}]
                     set a2 [expr {$side eq "north" ? $y2 : $a2}]
@@ -382,8 +388,11 @@ proc pdn_connect_supply_pads {} {
                     set box [list $a1 $s1 $a2 $s2]
                 }
                 odb::dbSBox_create $swire $layer {*}$box STRIPE
-                # Vias where the strap meets the rail or the ring on the other top layer.
-                foreach target [concat $pins [list $ring]] {
+                # Vias where the strap meets the ring on the other top layer, and the pad's
+                # rail on that layer if the pad has none on the strap's.
+                set targets [list $ring]
+                if {!$own} { set targets [concat $pins $targets] }
+                foreach target $targets {
                     lassign $target target_layer tx1 ty1 tx2 ty2
                     if {$target_layer eq $layer} continue
                     lassign $box x1 y1 x2 y2
