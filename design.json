@@ -86,7 +86,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/mu_limits"
     ],
     "seconds": 40,
     "plusargs": [

@@ -33,6 +33,7 @@ def channel(bins, extra_hz, amplitude):
 
 
 def scenario():
+    """The workload: twelve pattern entries over five channels, a void entry and a bad saved state."""
     rng = np.random.default_rng(51)
     uw = tuple(int(v) for v in rng.integers(0, 1 << 16, 8))
 
@@ -72,25 +73,54 @@ def scenario():
         Burst(phase=3.0, timing=0.3, **channel_3),
         None,
     ]
-    return uw, config, bursts
+    return uw, config, bursts, PATTERN, SAVED_STATE, BAD_PATTERN_ENTRIES, True
 
 
-def register_writes(config):
+# MU LIMITS
+# Two channels whose saved mu lies one step from each end of its range. Channel 150's burst is 3.6
+# samples late and channel 33's 3.6 early, so each search's best hypothesis lies at the edge of the
+# timing range (t = +4, -4), where the neighbour outside the range counts as 0 and the search steps mu
+# by -64 and +64. The sums, -129 and +128, saturate to -128 and +127. The pattern then returns to
+# channel 150 in a slot without a burst, which loads the saturated state and writes nothing back.
+MU_PATTERN = [(150, 1), (33, 2)]
+MU_SAVED_STATE = {150: (0x000000, -65, 0x0200, 0), 33: (0x000000, 64, 0x0201, 0)}
+
+
+def mu_scenario():
+    rng = np.random.default_rng(61)
+    uw = tuple(int(v) for v in rng.integers(0, 1 << 16, 8))
+    state_words = {index: (parity.encode(carrier_data(freq, slot_number), 8),
+                           parity.encode(timing_data(mu, slot_number, t), 8))
+                   for index, (freq, mu, slot_number, t) in MU_SAVED_STATE.items()}
+    config = HostConfig(uw=uw, bin_step=BIN_STEP, loop_gain=LOOP_GAIN, syn_high=0x5B4A, state_words=state_words)
+    bursts = [None] * FIRST_HOP_SLOT + [
+        Burst(phase=0.7, timing=3.6, **channel(-1, 300, 90)),
+        Burst(phase=-1.6, timing=-3.6, **channel(1, -500, 90)),
+        None,
+    ]
+    return uw, config, bursts, MU_PATTERN, MU_SAVED_STATE, frozenset(), False
+
+
+SCENARIOS = {"top": scenario, "mu_limits": mu_scenario}
+
+
+def register_writes(config, pattern, saved_state, bad_entries, bad_carrier):
     writes = [(registers.UW_BASE + w, word) for w, word in enumerate(config.uw)]
     writes += [(registers.SYN_HIGH, config.syn_high), (registers.BIN_STEP, config.bin_step),
                (registers.DETECT_THRESHOLD, config.detect_threshold), (registers.LOOP_GAIN, config.loop_gain)]
     # The host writes a pattern word packed seven bits a byte, and the chip replaces bits 15 and 7 with the
     # generated parity.
-    words = pattern_words(PATTERN)
+    words = pattern_words(pattern)
     writes += [(PATTERN_BASE + n, word) for n, word in enumerate(words)]
-    for n in sorted(BAD_PATTERN_ENTRIES):
+    for n in sorted(bad_entries):
         writes += [(registers.CTRL, 2), (PATTERN_BASE + n, words[n]), (registers.CTRL, 0)]
-    writes += [(registers.CTRL, 2), (CARRIER_BASE + 4 * BAD_CARRIER_INDEX + 3, BAD_CARRIER_HALF),
-               (registers.CTRL, 0)]
-    for index in SAVED_STATE:
+    if bad_carrier:
+        writes += [(registers.CTRL, 2), (CARRIER_BASE + 4 * BAD_CARRIER_INDEX + 3, BAD_CARRIER_HALF),
+                   (registers.CTRL, 0)]
+    for index in saved_state:
         for base, word in zip((CARRIER_BASE, TIMING_BASE), config.state_words[index]):
             writes += [(base + 4 * index + half, (word >> (48 - 16 * half)) & 0xFFFF) for half in range(4)]
-    writes += [(registers.PATTERN_LEN, len(PATTERN)), (registers.CTRL, 1)]
+    writes += [(registers.PATTERN_LEN, len(pattern)), (registers.CTRL, 1)]
     return writes
 
 
@@ -100,17 +130,17 @@ def write_hex(path, rows, digits):
             handle.write(" ".join(f"{int(value) & ((1 << 4 * digits) - 1):0{digits}x}" for value in row) + "\n")
 
 
-def main(folder):
-    uw, config, bursts = scenario()
+def main(folder, name):
+    uw, config, bursts, pattern, saved_state, bad_entries, bad_carrier = SCENARIOS[name]()
     adc = adc_stream(uw, bursts, noise=3.0, seed=52)
 
     # The threshold sits exactly at bits 16:1 of the weakest detected burst's magnitude, so that burst is
     # detected on equality. Every other burst lies above it and every empty slot below.
-    first_pass = run_chip(adc, config, PATTERN, first_hop_slot=FIRST_HOP_SLOT)
+    first_pass = run_chip(adc, config, pattern, first_hop_slot=FIRST_HOP_SLOT)
     config.detect_threshold = min(r.result.magnitude >> 1 for r in first_pass if r.result and r.result.detected)
-    records = run_chip(adc, config, PATTERN, first_hop_slot=FIRST_HOP_SLOT)
+    records = run_chip(adc, config, pattern, first_hop_slot=FIRST_HOP_SLOT)
     print("DETECT_THRESHOLD", config.detect_threshold)
-    writes = register_writes(config)
+    writes = register_writes(config, pattern, saved_state, bad_entries, bad_carrier)
 
     # RECORDS
     # search.txt, per hop: writer slot, slot number, freq index, gain, void, synthesizer word, LAST_RESULT,
@@ -164,4 +194,8 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    main(case_folder(*(sys.argv[1:] or ["top"])))
+    # python3 gen_top.py [top | mu_limits]: the scenario, written to tests/cases/NAME
+    name = sys.argv[1] if len(sys.argv) > 1 else "top"
+    if name not in SCENARIOS:
+        sys.exit(f"gen_top: no scenario {name}; choose from {', '.join(SCENARIOS)}")
+    main(case_folder(name), name)

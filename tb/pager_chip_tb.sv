@@ -684,7 +684,7 @@ module pager_chip_tb;
   // The workload replays the reference model's scenario bit for bit: its ADC stream, its register
   // writes, and per hop the search result, the state words left at the hop's index and the soft
   // symbols. Files are hex, written by the model's top-level generator.
-  localparam string CASE_DIR    = "tests/cases/top/";
+  string           case_dir     = "tests/cases/top/";
   localparam int    CASE_HOPS   = 40;
   localparam int    CASE_WRITES = 128;
   localparam int    ROW_FIELDS  = 12;
@@ -713,7 +713,7 @@ module pager_chip_tb;
   endfunction
 
   task automatic load_case();
-    $readmemh({CASE_DIR, "settings.txt"}, case_settings);
+    $readmemh({case_dir, "settings.txt"}, case_settings);
     if ($isunknown(case_settings[6])) begin
       fail("model case: settings.txt not read");
       return;
@@ -722,14 +722,14 @@ module pager_chip_tb;
     case_hops = int'(case_settings[1]);
     if (case_hops > CASE_HOPS || int'(case_settings[2]) > CASE_HOPS || int'(case_settings[4]) > CASE_WRITES)
       fail("model case: more rows than the bench holds");
-    $readmemh({CASE_DIR, "registers.txt"}, case_writes);
-    $readmemh({CASE_DIR, "search.txt"}, case_search);
-    $readmemh({CASE_DIR, "symbols.txt"}, case_symbols);
-    $readmemh({CASE_DIR, "magnitudes.txt"}, case_magnitudes);
+    $readmemh({case_dir, "registers.txt"}, case_writes);
+    $readmemh({case_dir, "search.txt"}, case_search);
+    $readmemh({case_dir, "symbols.txt"}, case_symbols);
+    $readmemh({case_dir, "magnitudes.txt"}, case_magnitudes);
     if ($isunknown(case_writes[2 * int'(case_settings[4]) - 1]) || $isunknown(case_search[ROW_FIELDS * case_hops - 1])
         || $isunknown(case_symbols[SYMBOL_FIELDS * int'(case_settings[2]) - 1]) || $isunknown(case_magnitudes[case_hops - 1]))
       fail("model case: a file is shorter than settings.txt says");
-    adc.load_stream({CASE_DIR, "adc.txt"}, int'(case_settings[3]));
+    adc.load_stream({case_dir, "adc.txt"}, int'(case_settings[3]));
     bin_step = case_settings[6][15:0];
     syn_high = 16'h0000;
   endtask
@@ -897,7 +897,42 @@ module pager_chip_tb;
 
   // TESTS
   task automatic test_workload();
+    replay_case();
+    print_search_window(case_first + 2);
+    check_end_status("workload");
+    check_registers_while_hopping("workload");
+  endtask
+
+  // MU LIMITS
+  // The model's second case: saved mu of -65 and +64 on two channels whose bursts put the best
+  // hypothesis at the ends of the timing range, so the searches step mu to sums of -129 and +128,
+  // which must saturate to -128 and +127 in the state words that the next slots read back.
+  // The replay reads each hop's state words at the start of the next slot (check_case_state).
+  task automatic test_mu_limits();
+    logic [7:0] expected_mu [2];
+    expected_mu[0] = 8'h80;
+    expected_mu[1] = 8'h7F;
+    case_dir = "tests/cases/mu_limits/";
+    replay_case();
+    for (int hop = 0; hop < 2; hop++) begin
+      logic [55:0] data;
+      data = state_data(row(hop, 10));
+      if (data[7:0] !== expected_mu[hop] || !row(hop, 6)[8])
+        fail($sformatf("mu limits: the case's hop %0d leaves mu %0d (LAST_RESULT %h), expected %0d", hop,
+                       $signed(data[7:0]), row(hop, 6), $signed(expected_mu[hop])));
+      $display("mu limits: channel %0d, t_best %0d, mu %0d in the timing state", row(hop, 2),
+               int'(row(hop, 6)[7:4]) - 4, $signed(data[7:0]));
+    end
+    check_end_status("mu limits");
+  endtask
+
+  // A model case from power-up: its register writes, then per hop the checks against the model.
+  task automatic replay_case();
     int last_slot;
+    cleared_slips = 0;
+    errors_from = 0;
+    last_result_seen = 16'h0000;
+    search_cycles_seen = 16'h0000;
     load_case();
     adc.stream_mode = 1'b1;
     power_up();
@@ -939,9 +974,6 @@ module pager_chip_tb;
         set_case_threshold(hop + 1);
       end
     end
-    print_search_window(case_first + 2);
-    check_end_status("workload");
-    check_registers_while_hopping("workload");
   endtask
 
   task automatic check_registers_while_hopping(input string what);
@@ -2169,7 +2201,10 @@ module pager_chip_tb;
       end
       "banks":            test_banks();
       "miso_phase":       test_miso_phase();
-      "random_phase":     test_random_phase();
+      "random_phase": begin
+        test_random_phase();
+        test_mu_limits();
+      end
       "mbist_resets":     test_mbist_resets();
       "init_busy":        test_init_busy();
       "pattern_parity": begin

@@ -48,6 +48,12 @@ CASES = [
      0x0200, 0x0400, 0x000010, -120, 44, 0, 0),
     ("unit_step_wrap", lambda uw, seed: slot_samples(uw, Burst(freq_offset=bin_frequency(13, 0x0240) + 900, phase=0.1, timing=3.3), 5.0, seed),
      0x0240, 0x0300, 0xFFFF00, 120, 128, 0, 0),
+    # mu one step from each end of its range, with the best hypothesis at the end of the timing range:
+    # the sums -129 and +128 saturate to -128 and +127.
+    ("unit_mu_low", lambda uw, seed: slot_samples(uw, Burst(freq_offset=bin_frequency(7), phase=0.7, timing=3.6), 3.0, seed),
+     0x0200, 0x0400, 0x000100, -65, 150, 0, 0),
+    ("unit_mu_high", lambda uw, seed: slot_samples(uw, Burst(freq_offset=bin_frequency(9), phase=-1.6, timing=-3.6), 3.0, seed),
+     0x0200, 0x0400, 0x000200, 64, 33, 0, 0),
 ]
 
 
