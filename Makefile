@@ -23,6 +23,7 @@ include flow/views.mk
 include checks/antenna.mk
 include checks/gate_check.mk
 include checks/drc_extra.mk
+include checks/drc_main.mk
 include checks/mutant_proof.mk
 include checks/spare.mk
 include pad/pad.mk
@@ -60,7 +61,7 @@ cell-count: $(SYNTH_DIR)/pager_chip.v
 # Source checks first, then the layout through global placement and the checks that read it, and last
 # the bond pad's trial stream.
 ci: unit bench-mutants mutant-proofs mutant-proofs-selftest cell-count floorplan-check floorplan-check-selftest equiv \
-    equiv-selftest early pad-trial pad-trial-selftest
+    equiv-selftest early drc-floorplan drc-main-selftest pad-trial pad-trial-selftest
 
 # FULL SIGN-OFF
 # The sign-off command judges the routed chip; the project's own checks cover what it does not measure.
@@ -69,7 +70,7 @@ signoff-own: reset-sim reset-sim-selftest scan-sim scan-sim-selftest tap-sim tap
     em-check tm2-check power-unit power-mbist power-report power-report-selftest \
     clock-report clock-report-selftest utilization utilization-selftest antenna-check-selftest \
     views-check views-check-selftest pinout-check pinout-check-selftest mutant-proofs mutant-proofs-selftest \
-    spare-check spare-check-selftest em-neck-selftest
+    spare-check spare-check-selftest em-neck-selftest drc-main-selftest
 
 # The own checks read the layout under OWN_RESULTS, and the EM check the currents that
 # the sign-off run's IR analysis wrote. Every step runs even after a failure.
@@ -84,8 +85,9 @@ OWN_SETTINGS = SCAN_FLOW_RESULTS=$(OWN_RESULTS) NETLIST_SIM_RESULTS=$(OWN_RESULT
 # Extra flags of the whole sign-off run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The kit's extra DRC rules and the strict antenna deck read only the stream, so they run
-# beside the sign-off run; every own check follows on the same layout.
+# The kit's extra DRC rules, its main deck with the kit's cells as drawn and the strict antenna
+# deck read only the stream, so they run beside the sign-off run; every own check follows on the
+# same layout.
 DRC_EXTRA_SIGNOFF_DIR = $(BUILD)/drc_extra_signoff
 DRC_EXTRA_SIGNOFF_THREADS ?= 3
 
@@ -99,9 +101,13 @@ signoff:
 	extra=$$!; \
 	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(OWN_RESULTS)/6_filled.gds > $(ANTENNA_DIR)/run.log 2>&1 & \
 	antenna=$$!; \
+	$(MAKE) --no-print-directory drc-main DRC_MAIN_GDS=$(OWN_RESULTS)/6_filled.gds > $(BUILD)/drc_main_signoff.log 2>&1 & \
+	main=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
+	wait $$main || status=1; \
+	cat $(BUILD)/drc_main_signoff.log; \
 	$(MAKE) own-checks || status=1; \
 	wait $$extra || status=1; \
 	cat $(BUILD)/drc_extra_signoff.log; \
