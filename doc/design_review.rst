@@ -16,7 +16,9 @@ that the bench of release 1.1 left alive; release 1.2 added assertions for it, a
 asks whether sign-off's proof settles them with more time. E marks a finding of the review of the plan for
 the spare cells of release 1.2 and the metal-only ECO of release 1.3, and P one of the review of the plan
 for the bond pad of release 1.4. F marks a fault seen at the chip's ports after release 1.4, and the
-review of its repair in release 2.0, which puts the scan chains into the RTL and takes a new layout.
+review of its repair in release 2.0, which puts the scan chains into the RTL and takes a new layout. H
+marks a fault in release 2.0's layout and a gap in its bench that every landing check and sign-off
+passed, with the check that each lacked; release 2.1 mends the layout and changes no RTL.
 
 Bench runs are selected with ``+test=NAME`` on the top-level testbench.
 
@@ -630,3 +632,27 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
        after which the init sweep writes both state RAMs again. Neither reaches a pin under a stimulus
        that the specification allows, so no test catches them, and 6 and 9 have no proof yet.
      - Sign-off's ``mutants`` (26 of 30, the bar); ``make mutant-proofs`` for 10 and 27 (as 9 and 26)
+   * - H1
+     - The straps that join each supply pad to the ring drew a TopVia2 array wherever a strap crossed the
+       pad's rail on the other top layer. The VDD pad joins its TopMetal1 and TopMetal2 rails with
+       TopVia2 of its own on a 2 um grid, and the strap's array (1.96 um pitch) fell among them: 518
+       ``TV2.a`` and 558 ``TV2.b`` markers at the six VDD pads on the kit's main deck. Sign-off's DRC
+       takes the kit's pads as black boxes, and the extra deck holds no TopVia2 width or space rule, so
+       neither saw them.
+     - serious
+     - A strap meets a pad's rail on its own layer where the pad has one, and takes a via to the other
+       layer's rail only where the pad has none on the strap's layer (the VSS pad's TopMetal1 rail, with
+       no TopVia2 under it). The kit's main deck now runs with the kit's cells as drawn.
+     - ``make drc-main`` (the whole filled stream, in ``make signoff``); ``make drc-floorplan`` (the
+       placed layout's pad ring, SRAMs and grid, in the landing checks), which fails on release 2.0's
+       grid; ``make drc-main-selftest``
+   * - H2
+     - No test reached the peak search's mu saturation at its bounds: the workload's bursts leave mu
+       where it was, and the unit cases step it far past them. Moving the lower bound's test from
+       ``mu_sum < -128`` to ``< -129`` passed every landing check, though a sum of -129 then wraps to
+       +127 in the timing state and the soft symbols.
+     - moderate
+     - None in the design. The model's second case, ``mu_limits``, saves mu of -65 and +64 on two channels
+       whose bursts put the best hypothesis at t = +4 and -4, so the sums are -129 and +128.
+     - ``+test=random_phase`` (its part ``mu_limits``), which fails on the changed RTL with 12 errors;
+       ``tests/unit/correlator`` (``unit_mu_low``, ``unit_mu_high``)

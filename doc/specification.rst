@@ -1045,7 +1045,7 @@ TopMetal2   0.0145 ohm/sq   16 mA/um        11.2 mA/um      horizontal straps, r
 =========== =============== =============== =============== ===============================
 
 The sizes below are those of the power grid script and of the routed layout of run ``signoff-3``. The
-current final layout has the same grid.
+current final layout has the same rings, straps and mesh; its straps take no via inside a VDD pad (below).
 
 Pads and ring
    Each rail has six pads spread over the four sides. If the worst pad takes twice its share, it carries
@@ -1055,8 +1055,13 @@ Pads and ring
    TopMetal1 where the VDD ring's TopMetal2 lies across the path (the south and north VSS pads). A pad has
    one to five such straps. The weakest connection, at the east VSS pad, is a single TopMetal2 strap,
    56 um long. It carries 56 mA at 70% of the limit and has 0.16 ohm, so it drops 1.3 mV at the pad's
-   peak share of 8.3 mA. Each joint between a strap and a rail or ring on the other top layer has at least
-   10 TopVia2 cuts, where 4 are needed for 21 mA. On the west and east sides the grid generator also joins
+   peak share of 8.3 mA. A strap meets a VDD pad's rail on its own layer: the pad has rails on both top
+   layers at its core side and joins them with TopVia2 of its own, among which no via of the grid may
+   fall. The VSS pad has a TopMetal1 rail alone there, with no TopVia2 under it, and a TopMetal2 strap
+   meets it through TopVia2 of its own. Each joint between a strap and the ring or a rail on the other
+   top layer has at least 10 TopVia2 cuts, where 4 are needed for 21 mA. The kit's main deck, run with
+   the kit's pad cells as drawn (``make drc-main``), holds the grid to this. On the west and east sides
+   the grid generator also joins
    the ring to the supply rails of every pad cell, with TopMetal2 straps 3.3 to 20 um wide, which add paths
    beside these.
 
