@@ -106,6 +106,12 @@ own checks on its layout.
   The flow's `6_final.spef` and the repairs before it still carry the plates.
 - The fast-corner drop and current density come from the project's own grid analysis, which feeds each
   rail at the pad pin nearest the core and takes the LEF's metal resistance at -40 C too.
+- Sign-off's DRC takes the kit's pad cells and SRAMs as black boxes. The kit's main deck with those cells
+  as drawn runs on the whole filled stream only in `make signoff` (`make drc-main`); the landing checks
+  run its back-end rules on the placed layout without standard cells (`make drc-floorplan`), so a fault
+  between a standard cell or a signal wire and a kit cell's inside shows only at sign-off. Both leave out
+  the deck's off-grid rules, which judge each shape alone and mark 36 Metal1 pin shapes inside the kit's
+  own cells; sign-off runs them on the project's shapes.
 
 The run records and the table of all runs are in `runs/`.
 
@@ -118,7 +124,9 @@ The test command that every landing runs is
 It runs the unit tests, the sign-off bench with coverage and mutants, the proofs of the surviving
 mutants, the cell count, the flow through global placement with its floorplan and scan chain check, the
 equivalence of the placed netlist with the RTL with scan free, the early sign-off of the placed layout,
-and the bond pad's trial stream through both of the kit's DRC decks with its self-test. From a clean
+the kit's main DRC deck on the placed layout's pad ring, bond pads, SRAMs and power grid with the kit's
+cells as drawn, with its self-test, and the bond pad's trial stream through both of the kit's DRC decks
+with its self-test. From a clean
 clone of `d989c26`, with an empty HOME, it took 26.5 minutes on 15 cores.
 
 Other targets:
@@ -149,7 +157,9 @@ Other targets:
 | `make spare-check` | the spare cells of the routed layout against the floorplan's, and the distance to the nearest group |
 | `make pad-views`, `pad-trial`, `pad-capacitance`, `pad-closeup` | `pager_bondpad`'s stream, abstract, netlist, Liberty view and model; its trial stream through both DRC decks; its capacitance bound; the close-up picture |
 | `make drc-extra` | the kit's extra DRC rules on a filled stream (hours) |
-| `make signoff` | the layout from a clean build, a full sign-off run (`SIGNOFF_FLAGS=--record` records it) with the kit's extra DRC rules and the strict antenna deck beside it, and every own check on the layout |
+| `make drc-main` | the kit's main DRC deck on the filled stream with the kit's pad cells and SRAMs as drawn, which sign-off takes as black boxes |
+| `make drc-floorplan` | the same deck's back-end rules on the placed layout without its standard cells: pad ring, bond pads, SRAMs and power grid |
+| `make signoff` | the layout from a clean build, a full sign-off run (`SIGNOFF_FLAGS=--record` records it) with the kit's extra DRC rules, its main deck with the kit's cells as drawn and the strict antenna deck beside it, and every own check on the layout |
 | `make own-checks` | every own check on a given layout (`OWN_RESULTS`) and whole run (`SIGNOFF_FULL`); `BOND_PAD=bondpad_70x70` for a layout with the platform's bond pad |
 
 Each own check has a `-selftest` target that feeds it a broken input and expects it to fail.
