@@ -106,9 +106,9 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OWN_RESULTS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_DIR)/run.log; \
+	$(MAKE) own-checks || status=1; \
 	wait $$main || status=1; \
 	cat $(BUILD)/drc_main_signoff.log; \
-	$(MAKE) own-checks || status=1; \
 	wait $$extra || status=1; \
 	cat $(BUILD)/drc_extra_signoff.log; \
 	exit $$status
