@@ -781,7 +781,7 @@ do, which is 15.135 um from the Activ that every pad-row cell has 6.0 um inside 
 
 The picture shows the bond pads of ``adc_q[0]`` (left, under its ``sg13g2_IOPadIn``) and of a VDD pad
 (right, under its ``sg13g2_IOPadVdd``) on the south side, drawn by ``make pad-closeup`` from the filled
-stream of run ``release-1.4-2``. It shows Activ, Metal2, Metal5, TopMetal1 with its fill, TopVia2,
+stream of run ``release-2.1``. It shows Activ, Metal2, Metal5, TopMetal1 with its fill, TopVia2,
 TopMetal2, ``dfpad`` (blue outline) and the opening. The TopVia2 rows lie in the neck between ``dfpad``
 and the pad cell.
 
@@ -903,13 +903,13 @@ Macro                                 Place                            Orientati
 - The TAP and MBIST controller are in the south-east, near the JTAG pads, and the BIST signals are
   registered at each macro.
 
-The picture below is drawn by ``make picture`` from the routed layout of run ``release-1.4-2``, with the
+The picture below is drawn by ``make picture`` from the routed layout of run ``release-2.1``, with the
 standard cells coloured by unit and the spare cell groups in black. The ADC pins arrive on the west and
 south-west, the input stage lies along the carrier state RAM and above ``sample_ram_0``, the sample RAMs sit
 on the south edge, the correlator bank fills the centre and the east above them, and the host interface
 lies in the north under the symbol RAMs, near the SPI pins. The placer departed from the plan in four
 places. The peak search sits west of the lanes, between them and the input stage, rather than at their east
-side. The demodulator lies in the north-west, between the carrier state RAM, ``symbol_ram_0`` and the host
+side. The demodulator lies in the north, under ``symbol_ram_1`` and the hop-pattern RAM and east of the host
 interface, rather than west of centre: it writes the symbol RAMs in the north, and the placer put it near
 them. The hop controller lies in strips along both state RAMs and in the north, whose pins it drives,
 rather than in the east alone. The TAP and MBIST cells spread along the middle of the core, between the
