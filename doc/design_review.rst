@@ -643,9 +643,9 @@ Bench runs are selected with ``+test=NAME`` on the top-level testbench.
      - A strap meets a pad's rail on its own layer where the pad has one, and takes a via to the other
        layer's rail only where the pad has none on the strap's layer (the VSS pad's TopMetal1 rail, with
        no TopVia2 under it). The kit's main deck now runs with the kit's cells as drawn.
-     - ``make drc-main`` (the whole filled stream, in ``make signoff``); ``make drc-floorplan`` (the
-       placed layout's pad ring, SRAMs and grid, in the landing checks), which fails on release 2.0's
-       grid; ``make drc-main-selftest``
+     - ``make drc-main`` (the whole filled stream, in ``make signoff``: 0 markers in run ``release-2.1``);
+       ``make drc-floorplan`` (the placed layout's pad ring, SRAMs and grid, in the landing checks), which
+       fails on release 2.0's grid with 1,426 markers; ``make drc-main-selftest``
    * - H2
      - No test reached the peak search's mu saturation at its bounds: the workload's bursts leave mu
        where it was, and the unit cases step it far past them. Moving the lower bound's test from

@@ -35,3 +35,6 @@ release-1.4-2,make signoff with the bond pad revision from a clean clone,0.782,0
 release-2.0,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 578f70e; repaired RTL with scan chains written in it, laid out anew with pager_bondpad; pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; own checks failed on a tck leaf buffer without a load (timed TAP and MBIST, views check) and on the gate check self-test's edit pattern, both fixed in 90fa5f3"
 release-2.0-2,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 90fa5f3; pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; own checks that ended passed, the timed TAP and MBIST simulations, the gate check self-test, the power report, the clock report and utilization among them; the run stopped in the views check self-test after views-check passed, before the pinout, mutant proof and spare checks and the end of the extra DRC rules; the views self-test, pinout, spare and neck self-test then passed by hand on its files"
 release-2.0-3,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from bdb6a81; routed DEF equal to release-2.0-2 (sha256 88252586); pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30; every own check and self-test passed, views, pinout, mutant proofs and spares among them; extra DRC rules 0 markers of 272 in 10203 s on five threads; strict antennas 0; make signoff exit 0 in 175 minutes"
+drc-main-2.0,the kit's main DRC deck on release 2.0's filled stream,,,,,1462,,"routed DEF 88252586 (commit 190cdda); all tables with the kit's cells as drawn, four threads, 3599 s; TV2.b 908 and TV2.a 518 at the six VDD pads, where the supply straps' TopVia2 arrays fell among the pad's own; metal1_pin_Offgrid 36 on pin shapes inside the kit's cells"
+drc-floorplan-2.0,drc-floorplan on release 2.0's placed layout,,,,,1426,,"commit 190cdda; TV2.b 908 and TV2.a 518; the landing check fails on it; 330 s on three threads"
+release-2.1,make signoff from a clean clone,0.761,0.000,0.074,,0,0.792,"from 22bfd2e; release 2.0's RTL, placement and signal wiring, with no grid via inside a VDD pad (routed DEF d1c1199c); pager_chip SIGNOFF PASS, 29 checks, mutants 26 of 30, every figure as release 2.0; every own check and self-test passed; the kit's main deck with its cells as drawn 0 markers in 3836 s, extra DRC rules 0 markers of 272 in 9528 s, strict antennas 0; make signoff exit 0 in 170 minutes"

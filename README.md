@@ -9,30 +9,32 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 <img src="doc/images/layout.png" alt="Routed layout" width="360">
 
-The picture is the routed layout of release 2.0 (routed DEF sha256 `88252586…`, runs `release-2.0-2` and
-`release-2.0-3`), drawn by `make picture` without signal wiring and fill: sample RAMs on the south edge,
-symbol and hop-pattern RAMs on the north, the turned state RAMs on the west and east, the decap-filled core
-and the TopMetal power mesh. The specification's floorplan section shows the same layout coloured by unit,
-with the spare cell groups.
+The picture is the routed layout of release 2.1 (routed DEF sha256 `d1c1199c…`, run `release-2.1`), drawn
+by `make picture` without signal wiring and fill: sample RAMs on the south edge, symbol and hop-pattern RAMs
+on the north, the turned state RAMs on the west and east, the decap-filled core and the TopMetal power mesh.
+The specification's floorplan section shows the same layout coloured by unit, with the spare cell groups.
 
-**Release 2.0 is the part that is handed off: SIGNOFF PASS.** Run `release-2.0-3`, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `bdb6a81`, gave SIGNOFF PASS with 29 checks passed
+**Release 2.1 is the part that is handed off: SIGNOFF PASS.** Run `release-2.1`, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `22bfd2e`, gave SIGNOFF PASS with 29 checks passed
 (the mutant bar among them, 26 of 30), and every own check and self-test on its layout passed: the scan
 trace and shift, the reset, TAP and MBIST simulations with and without delays, the gate check, EM, the
 bond pad neck, TM2.bR, MBIST power, the power report, the clock report, utilization, the hand-off views,
-the pinout, the mutant proofs, the spare cells, the strict antenna deck (0 markers) and the kit's extra
-DRC rules (0 markers of 272 rules). The record is *Release 2.0: three RTL faults repaired, a new
-layout*.
+the pinout, the mutant proofs, the spare cells, the strict antenna deck (0 markers), the kit's extra DRC
+rules (0 markers of 272 rules) and the kit's main DRC deck with the kit's pad cells and SRAMs as drawn,
+which sign-off takes as black boxes (0 markers). `make signoff` exited 0 in 170 minutes. Release 2.1 has
+release 2.0's RTL, placement and signal wiring; its power grid draws no via inside a VDD pad, where the
+pad's own vias are. The record is *Release 2.1: no grid via inside a VDD pad, and mu tested at its
+bounds*.
 
 `make signoff` at commit `5376656` rebuilds releases 1.2, 1.3 and 1.4 with their ECO and revision
 scripts, which stay in `eco/`, outside the build and the landing checks.
 
 ## Targets and measured results
 
-Figures are release 2.0's, from run `release-2.0-3`: its sign-off run of `signoff/pager_chip.toml` and the
+Figures are release 2.1's, from run `release-2.1`: its sign-off run of `signoff/pager_chip.toml` and the
 own checks on its layout.
 
-| Target | Specification's limit | Measured, release 2.0 | Check |
+| Target | Specification's limit | Measured, release 2.1 | Check |
 |---|---|---|---|
 | Setup, slow corner 1.08 V 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | +0.761 ns slow, +3.111 ns typical, +4.278 ns fast, every mode (the TDO output at the slow corner) | slack |
 | Hold, 50 ps uncertainty | WNS >= 0 | +0.074 ns fast, +0.139 ns typical, +0.244 ns slow, every mode | slack |
@@ -47,8 +49,8 @@ own checks on its layout.
 | Search, first read to write-back | 1,200 cycles | 1,173 cycles at 8 lanes | goals |
 | Hop-state load, SRAM address to NCO | <= 4 cycles | 3 cycles (assertion `hop_state_load`) | bench, all runs |
 | Carrier loop, de-rotator to NCO update | <= 6 cycles | 3 cycles (assertion `carrier_loop_latency`) | bench, all runs |
-| Bench | every run passes, all runs within 40 s | 12 of 12 runs, on RTL and on the synthesized and routed netlists; 32.7 s together | bench, gatesim |
-| Coverage | 90% lines and branches | 98.9% lines, 97.0% branches | coverage |
+| Bench | every run passes, all runs within 40 s | 12 of 12 runs, on RTL and on the synthesized and routed netlists; 34.5 s together, one after another on a machine with two other jobs (38.8 s in run `release-2.1`, with other runs sharing the cores) | bench, gatesim |
+| Coverage | 90% lines and branches | 98.9% lines, 97.1% branches | coverage |
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 95% (19 of 20) | mutants; `make mutant-proofs` |
 | Equivalence with the synthesized netlist and the RTL | proved | pass, with `scan_en` and `test_mode` free; sign-off's `rtl` proves 20,704 of 21,231 points and runs the rest | equiv, rtl; `make equiv` |
 | Crossings | every crossing by its scheme | pass in every mode | crossings |
@@ -65,7 +67,8 @@ own checks on its layout.
 | TM2.bR | 5 um between wide TopMetal2 lines | pass | `make tm2-check` |
 | LVS | clean | pass | lvs |
 | DRC and density | clean | 0 markers with density | drc |
-| The kit's extra DRC rules | clean | 0 markers of 272 rules on the whole filled stream, 10,203 s on five threads | `make drc-extra` on the filled stream, inside `make signoff` |
+| The kit's main DRC deck with the kit's pad cells and SRAMs as drawn | clean | 0 markers on the whole filled stream, 3,836 s on four threads (off-grid rules left out, see the known weaknesses); 0 on the placed layout's pad ring, SRAMs and grid | `make drc-main` inside `make signoff`; `make drc-floorplan` in the landing checks |
+| The kit's extra DRC rules | clean | 0 markers of 272 rules on the whole filled stream, 9,528 s on three threads | `make drc-extra` on the filled stream, inside `make signoff` |
 
 ## Known weaknesses
 
@@ -126,8 +129,8 @@ mutants, the cell count, the flow through global placement with its floorplan an
 equivalence of the placed netlist with the RTL with scan free, the early sign-off of the placed layout,
 the kit's main DRC deck on the placed layout's pad ring, bond pads, SRAMs and power grid with the kit's
 cells as drawn, with its self-test, and the bond pad's trial stream through both of the kit's DRC decks
-with its self-test. From a clean
-clone of `d989c26`, with an empty HOME, it took 26.5 minutes on 15 cores.
+with its self-test. From a clean clone of `9f51a9d`, with an empty HOME, it took 32.5 minutes on 15 cores
+while the own checks of a sign-off run shared them; the placed layout's DRC took 292 s of it.
 
 Other targets:
 
